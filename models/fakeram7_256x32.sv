@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------
+// fakeram7_256x32.sv  Behavioral model of the 256x32 macro
+// ----------------------------------------------------------------------
+
+// The platform model ORs each write into the old word, so the project uses
+// this one. A read returns the old word, and a disabled cycle keeps
+// the output.
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [31:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------
+// fakeram_256x128.sv  Behavioral model of the 256x128 macro
+// ----------------------------------------------------------------------
+
+// The platform model ORs each write into the old word, so the project uses
+// this one. A read returns the old word, and a disabled cycle keeps
+// the output.
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [127:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [127:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
