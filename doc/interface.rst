@@ -99,13 +99,13 @@ Port                                 Dir   Width  Function
 ``reg_rdata``                        out   32     Read data, valid with ``reg_ack``
 ``scan_en``                          in    1      Scan shift enable
 ``test_mode``                        in    1      Test mode: resets from the pins
-``scan_in``                          in    40     Scan chain inputs
-``scan_out``                         out   40     Scan chain outputs
+``scan_in``                          in    48     Scan chain inputs
+``scan_out``                         out   48     Scan chain outputs
 ==================================== ===== ====== ==========================================
 
 ``scan_en`` and ``test_mode`` must be 0 in functional operation. Scan chain
 k of slice p is ``scan_in[4p+k]`` to ``scan_out[4p+k]``, and the top's own
-chains are bits 32 to 39.
+chains are bits 32 to 47.
 
 3.2 Transmit
 ------------
@@ -156,7 +156,7 @@ high.
 3.3 Receive
 -----------
 
-The slice parses the first two beats of each MAC frame. The table below
+The slice parses the first beat of each MAC frame. The table below
 gives the outcome of each frame. Checks are made in the order shown, and
 the first that applies decides. Only a frame with a known channel is
 counted in that channel's counters.
@@ -218,7 +218,7 @@ before the next request. A ``reg_req`` while a request is outstanding is
 ignored and gets no answer, and the outstanding request is answered as
 normal. ``reg_rdata`` is 0 outside a read's ``reg_ack``.
 
-``reg_addr`` is a 32-bit word address. Addresses with bit 15 at 0 select
+``reg_addr`` counts 32-bit words. Addresses with bit 15 at 0 select
 the top's registers. Addresses with bit 15 at 1 select slice
 ``reg_addr[14:12]`` at local address ``reg_addr[11:0]``. An address that
 the tables below do not list, a write to a read-only register, and any
@@ -476,8 +476,8 @@ stored length on receive) at cycle ``now``:
 4. stamp = now.
 
 A direction whose PBS is 0 marks every frame green and leaves its state
-unchanged. Each policer also visits one channel every 16,384 cycles in
-turn and, where elapsed is at least 2^20, sets both deficits to 0 and the
+unchanged. Each policer also visits one of its CHANNELS channels every 16,384
+cycles in turn and, where elapsed is at least 2^20, sets both deficits to 0 and the
 stamp to now. Every bucket left idle for 2^20 cycles or more is therefore
 full, and the stamp never wraps. After a core reset every entry is 0, so
 every bucket starts full.
@@ -493,14 +493,14 @@ pipelined synchronous reset. It must be held low for at least 32 ``clk``
 cycles. While it acts, and until every slice has cleared its memories
 (about 140 cycles after it ends), the table below holds.
 
-======================================= =======================================
-Port                                    During core reset and clearing
-======================================= =======================================
-``host<s>_tx_tready``                   0
-``mac<p>_rx_tready``                    0
-``mac<p>_tx_tvalid``, ``host<s>_rx_tvalid`` 0
-``reg_ack``, ``reg_err``                A request gets ``reg_err``
-======================================= =======================================
+============================================ =======================================
+Port                                         During core reset and clearing
+============================================ =======================================
+``host<s>_tx_tready``                        0
+``mac<p>_rx_tready``                         0
+``mac<p>_tx_tvalid``, ``host<s>_rx_tvalid``  0
+``reg_ack``, ``reg_err``                     A request gets ``reg_err``
+============================================ =======================================
 
 A core reset in mid-frame cuts every frame in flight. After it, every port
 starts at a frame boundary: the MAC and the hosts must start new frames. All

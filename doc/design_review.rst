@@ -1,0 +1,197 @@
+=============
+Design review
+=============
+
+The architecture plan was reviewed before design work by reading it
+against the requirements, with a concrete failing case worked through the
+plan for every finding (R1 to R14). A second reading of the plan added
+cases C1 to C4. The fixes are part of the design specification and the
+interface specification. High marks a fault that breaks a function, a rate
+or the latency, and Medium one that breaks a timing, floorplan or power
+budget or the measure of one. The coverage is planned, and its status
+changes to passed when the named run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 20 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - A lone transmit frame reaches the slice one cycle after a fixed
+       four-cycle lookup slot, waits three cycles and leaves after 13
+       cycles against 12.
+     - High
+     - The transmit lookup takes the table and policer memories in the
+       cycle after its first beat arrives. Other users take the remaining
+       cycles through a write buffer that the bypass reads.
+     - ``test=workload`` (``FIGURE tx_latency_cycles``),
+       ``test=slice_rates``
+     - Planned
+   * - R2
+     - Credit flow control with broadcast inputs needs a FIFO for each of
+       the 64 input and output pairs a direction, about 54,000 to 86,000
+       flops against 30,000 top cells.
+     - High
+     - Transmit frames are forwarded at once, granted at the column on
+       arrival and resent from the stream's input FIFO after a loss.
+       Receive grants one slice a stream. There are no pair FIFOs, and the
+       top is re-estimated at about 45,000 cells.
+     - ``test=contention_port``, top cell count at the first synthesis
+     - Planned
+   * - R3
+     - Back-to-back one-cell frames on one channel need five or six link
+       accesses in four cycles, all in one link macro. The queue falls
+       behind and the MAC side drops.
+     - High
+     - Free map of 512 bits and in-progress map in flops, for a one-cycle
+       drop. Tail fields in flops. Link macros interleaved by cell parity
+       under a slot plan.
+     - ``test=workload`` (one channel a port, no drops,
+       ``FIGURE rx_frame_cycles``), ``test=slice_rates``,
+       ``test=slice_buffer``
+     - Planned
+   * - R4
+     - A register write to policer or counter state that lands between a
+       frame's read and its write-back is overwritten. A 64-bit counter
+       read as two words tears by 4 GiB.
+     - High
+     - Register operations run inside the read-modify-write pipelines and
+       their bypass. Holding registers of 128 bits capture a read on its
+       first word and commit a write on its last.
+     - ``test=registers``, ``test=slice_bypass``
+     - Planned
+   * - R5
+     - A host holds ``host7_rx_tready`` low. The single frame-atomic output
+       of slice 0 stops mid-frame, its buffer fills in about 3,700 cycles,
+       and port 0 drops traffic for every host.
+     - High
+     - Eight stream contexts in the dequeue unit, beats interleaved and
+       marked with their stream, and grants and credits for each stream.
+     - ``test=stall``
+     - Planned
+   * - R6
+     - A host frame declares 60 bytes and runs to 9,000. It is policed at
+       60 and sent whole, or cut short with a good FCS.
+     - High
+     - The length is counted against ``tuser``. Long frames are ended with
+       the abort bit and short ones aborted, and both are counted as
+       errors.
+     - ``test=errors``
+     - Planned
+   * - R7
+     - After reset, clock-gated per-channel registers never see the
+       synchronous reset, and the 128x64 memories hold random counters
+       and policer state.
+     - High
+     - The clock gate's enable is forced during reset. Every slice clears
+       its 128x64 memories after each core reset before it accepts traffic
+       or registers. Channels at or above CHANNELS are dropped and
+       refused.
+     - ``test=resets``, ``test=slice_resets``, on the RTL and the netlists
+     - Planned
+   * - R8
+     - A management reset alone during a read leaves a stale acknowledge
+       for the next request. A core reset alone during a request loses or
+       replays it.
+     - High
+     - Each reset is synchronized into the other domain for the bridge.
+       Pending and new requests get ``reg_err`` while the core side is in
+       reset or clearing, and stale responses are dropped.
+     - ``test=resets``
+     - Planned
+   * - R9
+     - Two refill products, the add, the clamp, the compares and the bypass
+       multiplexer do not fit in two policer stages at SS.
+     - Medium
+     - Three policer stages, with the tag insert beside them, inside the
+       latency budget.
+     - Placed timing at SS
+     - Planned
+   * - R10
+     - The stage budget was taken as 580 ps. With the scan flop's 110 ps
+       clock to output and OCV on unshared insertion it is about 470 ps,
+       and a 1,750 um crossbar route in two stages misses.
+     - Medium
+     - Two mid-span registers, four top stages, and at most about 700 um
+       of wire a stage.
+     - Placed timing at SS, flat timing
+     - Planned
+   * - R11
+     - A slice MAC budget of 300 ps left the top 50 ps for its port
+       buffer, the spread of the port registers and OCV, which need 75 to
+       125 ps.
+     - Medium
+     - Slice MAC budgets of 380 ps outside on outputs and 420 ps on
+       inputs, with port registers at the slice pins.
+     - Flat timing
+     - Planned
+   * - R12
+     - Slice origins at x = 21 + 226k put the slice pins up to 40 nm off
+       the top's M5 tracks, and a mirrored copy cannot land on both M3 and
+       M5 tracks.
+     - Medium
+     - Origins and pitch on a 0.432 um grid. Slices are placed R0 unless a
+       mirrored copy is shown to land on the same tracks.
+     - Floorplan check in CI, router DRC at the top
+     - Planned
+   * - R13
+     - At about 1 W/mm2 over the slice row, one source point a bump gives
+       about 1.7% drop in the top grid against a 1.5% share.
+     - Medium
+     - Several source points a bump on the M9 straps, M8 and M9 widened
+       over the slices, and the shares changed to 0.3% in the slice and
+       1.7% in the top.
+     - IR drop at each level, and their sum in the project's own check
+     - Planned
+   * - R14
+     - ``rx_frame_cycles`` counted at the MAC receive pins, which never
+       stall, reads 4.0 while every frame is dropped.
+     - Medium
+     - Counted at the host receive pins with no drops allowed, and the
+       workload repeated at 65, 69 and 127 bytes.
+     - ``test=workload``
+     - Planned
+   * - C1
+     - Stream 0 sends F1 and F2 back to back to port 3, and the column's
+       answer takes six or more cycles. F1 loses, F2 is granted, and F1 is
+       resent after F2. Replaying from F1 instead sends F2 twice.
+     - High
+     - Resend that keeps each stream's order at the column, and a granted
+       flag for each frame in the input FIFO.
+     - ``test=contention_port``, ``test=random``
+     - Planned
+   * - C2
+     - The receive arbiters grant independently. With identical pointers
+       all eight streams grant slice 0, and the streams get 1.3 beats a
+       cycle against the 3.4 needed.
+     - High
+     - Staggered arbiter pointers, and the decline rule of the interface
+       specification, section 5.3.
+     - ``test=contention_stream``
+     - Planned
+   * - C3
+     - The 24-bit policer stamp wraps every 11.9 ms at 1.41 GHz, so an idle
+       channel can see 10 cycles of refill and drop its frames as red. The
+       all-zero state after reset also started with empty buckets.
+     - High
+     - Buckets held as deficits, so that zero is a full bucket, and the
+       refresh sweep of the interface specification, section 6.
+     - ``test=slice_policer``
+     - Planned
+   * - C4
+     - A group frame for a stalled host blocks the channel's unicast
+       frames to another host, because both share one queue.
+     - High
+     - Two queues a channel, unicast and group, both charged to the
+       channel's credit.
+     - ``test=stall``, ``test=slice_buffer``
+     - Planned
+
+Below these findings, the review noted that the scan chain count of a
+slice depends on its flop count, so the count is set at the first
+synthesis.

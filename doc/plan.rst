@@ -1,0 +1,758 @@
+================================================
+S-channel port extender: design specification
+================================================
+
+1 Design
+========
+
+The port extender joins eight 100 Gb/s MAC ports to the eight host streams
+of four PCIe hosts. It is built from one hardened slice (``pe_slice``),
+placed eight times, one for each MAC port, and a top level (``pe_top``)
+that contains the two crossbars, the register bridge, the configuration
+bus, the reset synchronizers and the pipeline registers of the long wires.
+The design is in ASAP7. Everything but the management side of the register
+bridge runs on the core clock ``clk`` at 1.41 GHz (0.709 ns).
+
+What is seen at the pins of both levels is given in the interface
+specification.
+
+1.1 Transmit
+------------
+
+A host stream sends a frame with its port, channel and declared length in
+``tuser``. The stream's input FIFO in the top keeps every beat until the
+frame has been granted, and forwards the frame at once on the stream's
+horizontal bus. The column arbiter above the addressed slice grants it on
+arrival when the column is free. A frame that loses is discarded at the
+column and resent later from the input FIFO. The granted beats enter the
+slice's transmit input FIFO, which is paced by a registered stop signal.
+
+In the slice, the transmit control takes the channel table and the
+transmit policer memory in the cycle after the first beat arrives. The
+policer marks the frame on its declared length while the tag insert builds
+the first output beat, and the frame is then sent with its S-tag, sent
+with DEI set, or dropped. The first beat waits only for this fixed lookup,
+so transmit is cut-through. The length of every frame is counted against
+its declared length on the way out.
+
+1.2 Receive
+-----------
+
+The receive parser reads beat 0 of each MAC frame and matches the S-VID in
+a table of flops. The destination address selects the owner function or,
+for a group address, the group function, and with it the host stream. The
+tag strip removes the S-tag, and the frame is written as a chain of 64-byte
+cells into the cell buffer. At ``tlast`` the receive policer and the
+channel's credit decide. The frame is then linked onto the channel's
+unicast or group queue, or its cells go back to the free map in one cycle.
+
+The scheduler picks complete frames in round-robin order from the queues
+whose host stream has granted the slice. The dequeue unit keeps one frame
+context a host stream and interleaves their beats on the slice output, one
+beat a cycle, each marked with its stream. Each host stream has one arbiter
+and one output FIFO in the top, and credits return from the output FIFO to
+the granted slice one beat at a time. A stalled stream therefore holds only
+its own frames.
+
+1.3 Rates
+---------
+
+A slice moves one 128-bit beat a cycle in each direction and makes one
+lookup every four cycles a direction. A 64-byte frame is four beats, so a
+slice can carry 352 Mframes/s each way. A 100 Gb/s port carries at most
+148.8 Mframes/s of 64-byte frames (with 20 bytes of preamble and gap), which
+leaves a factor of 2.4. The lookup rate is the limit for frames under 64
+bytes, and the beat rate for all longer frames.
+
+2 Slice units
+=============
+
+The slice contains the units below, one module a file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Function
+   * - Transmit input
+     - ``pe_tx_input``
+     - FIFO for granted crossbar beats, with stop headroom (section 8.1)
+   * - Channel table
+     - ``pe_chan_table``
+     - Two 128x64 memories, 128 bits a channel. Transmit lookups have
+       first claim, then receive lookups and register operations.
+   * - Transmit control
+     - ``pe_tx_ctrl``
+     - Lookup, policer request, length check, and the choice between drop,
+       abort and forward
+   * - Tag insert
+     - ``pe_tag_insert``
+     - S-tag insertion and the 4-byte realignment of the frame
+   * - Receive parser
+     - ``pe_rx_parse``
+     - Beat 0 fields, S-VID match table in flops, group bit
+   * - Tag strip
+     - ``pe_tag_strip``
+     - S-tag removal and the 4-byte realignment of the frame
+   * - Receive control
+     - ``pe_rx_ctrl``
+     - Commit or drop of each frame at ``tlast``
+   * - Policer
+     - ``pe_policer``
+     - One a direction, three stages. Read-modify-write of the state with
+       same-channel bypass, deficit encoding and the refresh sweep.
+   * - Counter unit
+     - ``pe_counters``
+     - One a direction. Frames, bytes and drops with same-channel bypass.
+   * - Buffer manager
+     - ``pe_buf_mgr``
+     - Free map and in-progress map in flops, link memories, and for every
+       channel a unicast and a group queue (head, tail, tail fields) with
+       one cell count and credit, all in flops
+   * - Cell buffer
+     - ``pe_cell_buf``
+     - Eight 256x128 banks and their slot plan
+   * - Scheduler
+     - ``pe_sched``
+     - Pipelined round-robin over the queues that hold a complete frame
+   * - Dequeue
+     - ``pe_rx_dequeue``
+     - Eight stream contexts, cell reads, output beats and cell release
+   * - Registers
+     - ``pe_slice_regs``
+     - Configuration, status, and the read and write holding registers
+       for table, policer and counter entries
+   * - Wrappers
+     - ``pe_sram_*``, ``pe_clock_gate``, ``pe_sync``
+     - Macros, the clock gate cell and the synchronizer
+
+Register operations on policer and counter entries enter the same
+read-modify-write pipelines as frame updates and take part in their bypass
+in both directions. A read captures the whole entry on its first word, and
+a write is staged and written whole on its last word, because the macros
+have no write mask. The outcomes are given in the interface specification,
+section 4.8.
+
+3 Top units
+===========
+
+The top contains the units below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Function
+   * - Transmit crossbar
+     - ``pe_xbar_tx``
+     - Eight host streams to eight slices. Input FIFO with a granted flag
+       for each frame, broadcast bus, and a frame-atomic round-robin arbiter at
+       each column that keeps the order of each stream when it resends.
+   * - Receive crossbar
+     - ``pe_xbar_rx``
+     - Eight slices to eight host streams. One arbiter a stream with
+       staggered start pointers, one output FIFO a stream and per-beat
+       credits.
+   * - Register bridge
+     - ``pe_reg_bridge``
+     - Register port on ``mgmt_clk`` to the core-clock configuration bus
+   * - Configuration bus
+     - ``pe_cfg_bus``
+     - Pipelined request and response path to the eight slices
+   * - Reset synchronizers
+     - ``pe_reset_sync``
+     - One a clock, with the test-mode bypass
+
+There is no FIFO for each pair of input and output. Every hop of a
+crossbar bus is registered, and every path has the same number of stages,
+whatever its length.
+
+4 Memories
+==========
+
+Each slice contains the 18 single-port macros of the ASAP7 platform listed
+below. Their areas are taken from the platform's abstracts.
+
+================ ===================== ===== ============= ==========
+Use              Macro                 Count Size (um)     Area (um2)
+================ ===================== ===== ============= ==========
+Cell buffer      ``fakeram_256x128``   8     16.72 x 84.0  11,235.8
+Cell links       ``fakeram7_256x32``   2     8.36 x 42.0   702.2
+Channel table    ``fakeram7_128x64``   2     16.72 x 21.6  722.3
+Policer state    ``fakeram7_128x64``   2     16.72 x 21.6  722.3
+Counters         ``fakeram7_128x64``   4     16.72 x 21.6  1,444.6
+Total                                  18                  14,827.3
+================ ===================== ===== ============= ==========
+
+The macros' Liberty is typical only. They are timed with a 10% derate, as
+240 ps from clock to read data, 55 ps setup and 50 ps hold at every corner,
+and every figure that rests on them is an estimate. The platform has no
+behavioral model of ``fakeram7_128x64``, so the project has its own.
+
+The slot use of each memory is as follows.
+
+- Channel table and policer memories. The transmit lookup takes the cycle
+  after its first beat arrives, at any phase. Receive lookups, write-backs
+  and register operations use the other cycles, at least three in four,
+  through a one-entry write buffer that the bypass also reads.
+- Counter memories. Two macros a direction hold 128 bits a channel. Each
+  frame makes one read and one write-back, and register operations take
+  free cycles inside the same pipeline.
+- Cell buffer. The eight banks form two groups of four, and cells alternate
+  between the groups by cell parity. The four beats of a cell lie in the
+  four banks of its group, so a write of one beat a cycle visits each bank
+  once in four cycles. The write never waits. A read that meets it in one
+  bank slips a cycle and then runs one bank behind it.
+- Cell links. The two macros are interleaved by cell parity and hold the
+  next cell and the cell fields. The free map's find-first allocator
+  alternates parity, so the three link accesses of a one-cell frame spread
+  over both macros under the buffer manager's slot plan.
+
+The 512-entry free map, the in-progress map that releases a dropped frame
+in one cycle, the queue and credit state of every channel and the S-VID
+match table are flops. After each core reset the slice writes zero to all
+128 entries of its 128x64 memories before it accepts traffic or register
+operations.
+
+The policer stamp is 24 bits and wraps every 11.9 ms at 1.41 GHz. The
+refresh sweep visits at most 128 channels at one every 16,384 cycles, a
+round of 2^21 cycles. No stamp is then older than 2^20 + 2^21 cycles
+(2.2 ms) when it is read, well inside the wrap.
+
+5 Sizing
+========
+
+The number of S-channels a slice, CHANNELS, sets the size. It is planned at
+80 and accepted from 24 to 112. The channel index is 7 bits at every size,
+and the 128-entry memories hold up to 128 channels.
+
+The estimate is 36,000 cells a slice with 18 macros, 144 macros in all.
+The top was first estimated at 30,000 cells. Without pair FIFOs, the
+crossbar registers and multiplexers bring it to about 45,000, and the
+count at the first synthesis replaces that figure. A slice at 24 channels
+is expected to lose about a third of its cells. That gives a planning
+model of about 18,900 cells plus 214 cells a channel, or 42,900 cells at
+112 channels.
+
+CHANNELS is set at the first synthesis. Cells are counted at 80 channels,
+and CHANNELS is then moved within its range by the model above to come
+nearest 36,000 slice cells. The value goes into the sizing package and is
+read back in the status registers (the interface specification, sections
+4.2 and 4.3).
+
+6 Clocks, resets and modes
+==========================
+
+The design has two clocks and two modes, as listed below.
+
+============== ============ =========================== ==========
+Clock          Port         Mode func                   Mode shift
+============== ============ =========================== ==========
+Core           ``clk``      0.709 ns                    5.0 ns
+Management     ``mgmt_clk`` 4.0 ns, asynchronous        5.0 ns
+============== ============ =========================== ==========
+
+In mode func, ``scan_en`` and ``test_mode`` are 0. In mode shift, both are
+1 by case analysis. Uncertainty is 21 ps for setup and 8 ps for hold in
+both modes, with 5% OCV on cells and nets. Setup is signed off at SS
+(0.63 V, 100 C), and hold at SS and FF.
+
+The kit's scan flops have no asynchronous reset, so every register has a
+synchronous reset. ``rst_n`` and ``mgmt_rst_n`` are synchronized in their
+own domains and distributed as pipelined synchronous resets. The clock
+gate wrapper forces its enable while reset is asserted, so that gated
+registers are reset as well. The register bridge also synchronizes each
+reset into the other domain, which lets the management side refuse
+requests while the core side is in reset or clearing, and lets the core
+side drop a response after a management reset. The minimum reset lengths
+and the behaviour at the pins are given in the interface specification,
+section 7.
+
+In test mode the reset synchronizers are bypassed and the pins drive the
+resets. The macros' chip enables are held off while ``scan_en`` is 1. All
+clock gating uses one wrapper around the kit's ICG cell, with its test
+enable on ``scan_en``, and every register group with an enable is behind a
+gate.
+
+7 Pipeline and latency
+======================
+
+7.1 Stage budget
+----------------
+
+A register-to-register stage at SS has about 470 ps for logic and wire.
+The table below derives it with planning values for the scan flop and the
+clock tree. Placed timing at SS replaces them.
+
+============================================================ ======
+Item                                                         ps
+============================================================ ======
+Clock period                                                 709
+Clock to output of the scan flop                             -110
+Setup of the scan flop                                       -40
+Setup uncertainty                                            -21
+OCV on data, 5% of about 580 ps                              -29
+OCV on unshared clock insertion, 5% of two 400 ps branches   -40
+Logic and wire                                               469
+============================================================ ======
+
+The unshared insertion is largest between a top register and a slice
+register, where the branches split near the die center and the capture
+branch includes the slice's own tree.
+
+A buffered wire on M6 or M7 costs about 0.35 to 0.45 ps/um. A top stage
+that holds an 8:1 multiplexer and its select (about 150 ps at SS) has about
+320 ps left, which is 700 um of wire at the higher cost. A route across the
+die is about 1,750 um, more than two stages can carry, so every crossbar
+bus has two mid-span registers and three hops.
+
+7.2 Bus arrangement
+-------------------
+
+A single mid-span register cannot reach all eight columns in one hop,
+because the column centers span 1,585 um. Each transmit bus therefore runs
+from its stream's pin register to a first mid-span register near the die
+center, which drives one copy of the second mid-span register in each half
+of the die, and each copy drives the column registers of its four slices.
+With the host pins in the middle 1,000 um of the north edge, the three hops
+are at most about 560, 460 and 390 um, vertical runs included. The receive
+buses run the same tree in the other direction. Placed timing at SS
+confirms the hop lengths.
+
+7.3 Transmit latency
+--------------------
+
+Transmit latency is counted as in the interface specification, section
+3.2, and may be at most 12 cycles. The table below shows how it is spent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 70 14
+
+   * - Part
+     - Registers
+     - Cycles
+   * - Top
+     - Host pin register, two mid-span registers, column register
+     - 4
+   * - Slice
+     - Input register, memory address (captured by the macro), memory data
+       register, three policer stages (the last loads the output register,
+       which the tag insert has filled)
+     - 6
+   * - MAC
+     - Transfer edge
+     - 0
+   * - Reserve
+     - Not assigned
+     - 2
+   * - Total
+     -
+     - 12
+
+A first beat accepted at the host pins at edge 0 reaches the slice input
+register at edge 4 and is transferred at the MAC pins at edge 10, as the
+interface specification, section 5.2, states for the slice. The two
+reserve cycles are not assigned. A register added later, for example at the
+input FIFO's read port, is charged to them, and the workload run measures
+the total.
+
+8 Flow control and FIFO depths
+==============================
+
+Each FIFO below must cover the round trip of its flow control. The hops are
+counted between the host pin register, the two mid-span registers, the
+column register and the slice input register. The exact depths are set in
+the RTL and recorded at the first synthesis. The minimums are derived here.
+
+8.1 Transmit stop
+-----------------
+
+The slice raises ``xbar_tx_stop`` from its input FIFO level. Stop returns
+through four registered hops (column register, two mid-span registers, the
+input FIFO's read control) while beats already sent come forward through
+four (two mid-span registers, column register, slice input register). With
+one more cycle to register stop from the FIFO level, at most 9 beats
+arrive after stop is raised. The interface specification, section 5.2,
+allows 12, which leaves 3 beats of margin.
+
+Stop is raised early enough that 12 entries are free when it rises. After
+stop falls, the next beat arrives 9 cycles later, so the FIFO must still hold
+at least 9 beats at that time to keep the MAC side at one beat a cycle.
+The minimum depth is therefore 21 beats, in addition to any beats that the
+transmit control holds back during the lookup.
+
+8.2 Transmit grant
+------------------
+
+A frame's first beat reaches the column register two hops after the input
+FIFO sends it, and the column's answer needs three hops back, so the input
+FIFO learns the outcome six cycles after sending. It keeps every beat until
+its frame is granted, and the host pin register and the registered
+``tready`` add two more beats. The minimum depth is 8 beats, with a granted
+flag for each frame held. After a loss the FIFO resends from the oldest
+frame that is not granted, and the column refuses later frames of that
+stream until the resent frame arrives. Frames of one stream then leave in
+order and once each.
+
+8.3 Receive credit
+------------------
+
+A credit leaves the stream's output FIFO through the host-side register,
+the two mid-span registers, the column register and the slice input
+register (5 cycles). The slice answers with a beat from its output
+register, which returns through the column register and the two mid-span
+registers into the output FIFO (5 cycles). The round trip is 10 cycles, so
+each output FIFO needs at least 10 entries for a stream to run at one beat
+a cycle.
+
+8.4 Cost in the top
+-------------------
+
+The table below estimates the top's flops at the minimum depths, with
+about 170 bits a beat and the bus arrangement of section 7.2.
+
+===================================================== ======
+Group                                                 Flops
+===================================================== ======
+Host pin registers, both directions                   2,700
+Mid-span registers, 3 a transmit and 2 a receive bus  6,800
+Column registers, both directions                     2,700
+Stream input FIFOs, 8 x 8 beats                       10,900
+Stream output FIFOs, 8 x 10 beats                     13,600
+Total                                                 36,700
+===================================================== ======
+
+These flops take most of the revised estimate of 45,000 top cells before
+the column multiplexers are counted. The top's cell count and its scan
+chains (section 13.2) are therefore checked at the first synthesis against
+this table.
+
+9 Floorplan
+===========
+
+9.1 Outline and slice row
+-------------------------
+
+The eight slices stand in one row along the south edge, each over its own
+MAC pins, slice 0 at the west end. The outline is 1,842.912 um wide (two
+end margins of 21.168 um, eight slices of 216 um and seven channels of
+10.368 um) and about 460 um tall, which is four to one.
+
+Slice origins and their pitch lie on a 0.432 um grid. It is the least
+common multiple of the M3 pitch (0.036 um), the M5 pitch (0.048 um) and
+the 0.054 um site, so that every slice pin and every row lands on the
+top's tracks and sites. Slice k is placed at x = 21.168 + 226.368k and
+y = 10.8 (40 rows of 0.27 um). The channels between slices are 10.368 um,
+within the 12 um limit. All slices are placed R0, unless the floorplan
+script shows that a mirrored copy lands on the same tracks. The origins are
+listed below.
+
+===== ========== ===== ========== ===== ========== ===== ==========
+Slice x (um)     Slice x (um)     Slice x (um)     Slice x (um)
+===== ========== ===== ========== ===== ========== ===== ==========
+0     21.168     2     473.904    4     926.640    6     1,379.376
+1     247.536    3     700.272    5     1,153.008  7     1,605.744
+===== ========== ===== ========== ===== ========== ===== ==========
+
+9.2 Monitor keep-out
+--------------------
+
+The chip's monitor (40 x 40 um) and its 5 um halo form a 50 x 50 um
+keep-out, centered at x = 2W/3 and y = H/2 - 25, so that its top edge is
+at mid-height. It spans about x 1,204 to 1,254 um and y 180 to 230 um,
+above slice 5 and 7.2 um clear of the slice row. It is a hard placement
+blockage and a routing blockage on M1 to M7. In slice 5's own coordinates
+it covers x 50.6 to 100.6 um. The north-going wires of slice 5 that leave
+under it detour round it inside the column-to-slice stage, at most about
+50 um longer, and keep the stage count of every other slice.
+
+9.3 Bands
+---------
+
+The top is arranged in horizontal bands, as listed below. The band edges
+are set by the floorplan script.
+
+========================== ================ ==========================================
+Band                       y (um)           Contents
+========================== ================ ==========================================
+South edge                 0 to 10.8        MAC pins in port order, each under its slice
+Slice row                  10.8 to 172.8    The eight slices
+Slice field                172.8 to 240     North-going slice wires, monitor keep-out
+Crossbar band              240 to 400       Horizontal buses, mid-span and column registers
+North band                 400 to 460       Host pin registers, stream FIFOs and arbiters
+========================== ================ ==========================================
+
+Each slice has 456 signal pins on its north edge, 375 for the crossbar and
+81 for the configuration bus, and 296 MAC pins on its south edge. The
+crossbar's horizontal buses carry about 2,800 wires on M4 and M6 above the
+monitor. At half the tracks of both layers they need about 154 um of
+height, which the crossbar band provides. The column registers and
+arbiters sit in the crossbar band above each slice. The register bridge
+and the root of the configuration bus are at the west end.
+
+9.4 Pins
+--------
+
+MAC pins leave the south edge in port order, each port under its slice.
+Host pins leave the north edge in stream order, within its middle 1,000 um
+(section 7.2). The register port, ``rst_n``, ``mgmt_clk`` and
+``mgmt_rst_n`` are on the west edge, and the test pins on the east edge.
+``clk`` enters at the middle of the north edge.
+
+10 Slice floorplan
+==================
+
+The slice outline is 216 x 162 um (34,992 um2). It contains the 18 macros
+(14,827 um2) and about 6,700 um2 of cells, which is 36,000 cells at an
+average of 0.19 um2. Macros and cells together fill 61.5% of the outline,
+which meets the utilization of 62% at RTL freeze.
+
+The eight buffer banks form a row across the middle as four back-to-back
+pairs. The macros have their pins on M4 along one side, so each pair holds
+one R0 and one mirrored bank, and the pin channels lie between the pairs.
+The row is 133.8 um wide and 84 um tall, which leaves 82 um of the width
+for the channels and the ends of the row, and 39 um above and below it.
+The receive write side is south of the row, next to the MAC pins, and the
+dequeue side is north of it, next to the crossbar pins. The table,
+policer, counter and link memories sit near their control logic with their
+pins facing it.
+
+The macros get a clock that arrives early by about their hold time
+(50 ps). Their hold is then met without long delay chains. Paths into a
+macro give up the same 50 ps of setup, and the read data gains it.
+
+The slice grid has M1 and M2 rails and M5 and M6 straps. Its power pins
+are the M6 straps, and its signals route on M1 to M6.
+
+11 Clock plan
+=============
+
+``clk`` enters at the middle of the north edge (x = 921.5 um). A designed
+trunk carries it to the die center and out to the eight slice clock pins
+and the top's clock gates. From the die center the tree splits three
+times, at 452.7, 226.4 and 113.2 um, which lands on every slice center, so
+every slice pin sees the same 792 um of branch wire. The die center and the
+taps of the first two levels lie above the middles of channels between
+slices. The horizontal branches run in the crossbar band above the
+keep-out.
+
+The slice clock pin is at the middle of the slice's north edge. For slice
+5 that is 7.4 um east of the keep-out, so its drop needs no detour.
+
+The top's registers are balanced against the slice registers. Their target
+arrival is the slice pin arrival plus the slice's insertion delay, read
+from the slice's timing views. ``mgmt_clk`` has a small tree of its own at
+the west end. Insertion delay and skew are recorded at the first clock
+tree.
+
+12 Power plan and IR drop
+=========================
+
+The top grid adds M7, M8 and M9 straps over the whole die to the slice
+grids. The M7 straps stop at the keep-out, and M8 and M9 pass over it. M8
+and M9 carry only power and are widened over the slice row. The grid is
+fed at the bump sites, each modeled as several source points on the M9
+straps under the bump. With a single point a bump, the top grid alone was
+estimated at about 1.7%, its whole share.
+
+The static IR-drop limit of 2% a rail is shared between the levels, since
+their drops add. The budget is listed below.
+
+================================== ===========================
+Quantity                           Budget
+================================== ===========================
+Static IR drop in the slice        0.3% a rail
+Static IR drop in the top          1.7% a rail
+Both levels together               2% a rail
+Each ``fakeram_256x128``           2.0 mW
+Each smaller macro                 1.0 mW
+================================== ===========================
+
+The macro power of a slice is 8 x 2.0 + 10 x 1.0 = 26 mW, and 208 mW for
+the eight slices. Over the slice outline the macros alone draw 0.74 W/mm2.
+The grid is sized for about 1 W/mm2 over the slice row, cells included, and
+cell power comes from the activity of the workload run.
+
+13 Threshold voltage and scan
+=============================
+
+13.1 SLVT share
+---------------
+
+SLVT cells are at most 28% of the cells at each level, for the leakage
+budget, and the flow aims at 20%.
+
+13.2 Scan
+---------
+
+Every register is on a scan chain. A chain holds at most 2,500 flops and
+one clock domain. A slice has 4 chains, which hold up to 10,000 slice
+flops. The top has 16 chains, because the estimate of section 8.4 puts
+about 36,700 flops in it. One chain is for ``mgmt_clk`` and 15, or 37,500
+flops, are for ``clk``. This gives the 48 scan ports of the interface
+specification, section 3.1. The chain counts are confirmed at the first
+synthesis, and a change alters the scan port width.
+Scan shift runs at 200 MHz on both clocks, and ``scan_en`` is distributed
+as a buffer tree.
+
+14 Port budgets
+===============
+
+14.1 Budgets
+------------
+
+Every port of both levels has a budget outside the block, input and output
+alike, as listed below.
+
+===================================== ===== ==========================================
+Ports                                 Level Outside budget
+===================================== ===== ==========================================
+``mac<p>_*``                          Top   250 ps
+``host<s>_*``                         Top   340 ps
+``reg_*``                             Top   1.8 ns, on ``mgmt_clk``
+``mac_tx_*`` (outputs)                Slice 380 ps
+``mac_rx_*`` (inputs)                 Slice 420 ps
+``xbar_*``, ``cfg_*``, other ports    Slice From the longest top path, slice 5's
+                                            detour included
+===================================== ===== ==========================================
+
+The MAC ports of the slice have port registers at the slice pins. Of the
+380 ps on slice outputs, the MAC takes 250 ps and the top keeps 130 ps. On
+inputs the top keeps 170 ps. These cover the top's port buffers, the
+10.8 um from the slice edge to the die edge, the spread of the port
+registers' clock arrival between slices, and OCV, which together need 75
+to 125 ps. After uncertainty, a slice output then has 308 ps from its clock
+for the port register's clock-to-output and the pin wire, and a slice
+input has 228 ps from the pin to its port register. The crossbar and
+configuration budgets are set from the placed top and confirmed by flat
+timing across both levels.
+
+14.2 Drivers and loads
+----------------------
+
+Every top-level input is driven by a BUFx4 of the kit. The output loads are
+4 fF on the MAC ports, 15 fF on the host ports and 10 fF on the register
+port.
+
+15 Verification
+===============
+
+15.1 Testbenches and runs
+-------------------------
+
+The top-level testbench is self-checking. It is written from the interface
+specification and compares every port against a reference model. A slice
+testbench drives one slice at its pins. The runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Run
+     - Level
+     - What it checks
+   * - ``test=workload``
+     - Top
+     - Sustained back-to-back traffic on every port in both directions,
+       first on one channel a port and then spread over all channels,
+       with stream s owning the channels of port s so that nothing
+       contends. Frames are 64 bytes at the MAC pins (60 from the host on
+       transmit), then 65, 69 and 127 bytes. It fails on any dropped frame
+       and on any port below one beat a cycle, prints the figures of
+       section 15.2 and gives the activity for power.
+   * - ``test=random``
+     - Top
+     - Random traffic and register operations against the reference model
+   * - ``test=contention_port``
+     - Top
+     - All eight streams sending to one port, with frame order and
+       duplicates checked a stream
+   * - ``test=contention_stream``
+     - Top
+     - All eight slices holding frames for every stream, with the spread
+       of grants over the slices
+   * - ``test=stall``
+     - Top
+     - One stream's ``tready`` held low, and a stalled group stream, while
+       the other streams run at rate
+   * - ``test=errors``
+     - Top
+     - Long, short and out-of-range frames on transmit, and every drop
+       cause on receive
+   * - ``test=registers``
+     - Top
+     - Register writes and counter reads on a channel under back-to-back
+       traffic, holding registers, and refused requests
+   * - ``test=resets``
+     - Top
+     - Each reset alone and both together, in mid-traffic and in each
+       cycle of a clock crossing, at the minimum length, from a random
+       start state, then an access in the first cycle after reset
+   * - ``test=slice_rates``
+     - Slice
+     - One frame every four cycles on one channel and on many, with the
+       lookup at every arrival phase and the link slot plan
+   * - ``test=slice_policer``
+     - Slice
+     - The marker against the interface specification, section 6,
+       including the bypass, long idle periods and the stamp wrap
+   * - ``test=slice_bypass``
+     - Slice
+     - Back-to-back updates and register operations on one channel in
+       both pipelines
+   * - ``test=slice_buffer``
+     - Slice
+     - A full cell buffer, credits, both queues of a channel and release
+       of dropped frames
+   * - ``test=slice_resets``
+     - Slice
+     - Memory clearing and the reset of gated registers from a random
+       start state
+
+The testbench runs on the RTL and on the netlists of both levels.
+
+15.2 Figures
+------------
+
+The workload run prints the figures below. Each bound is a limit of the
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 54 16
+
+   * - Figure
+     - Meaning
+     - Bound
+   * - ``FIGURE tx_latency_cycles``
+     - Largest transmit latency over all 64 stream and port pairs and
+       every arrival phase
+     - At most 12
+   * - ``FIGURE rx_frame_cycles``
+     - Largest, over the ports, mean cycles between frames delivered at
+       ``host<s>_rx`` from port s
+     - At most 4.0
+   * - ``FIGURE tx_frame_cycles``
+     - Largest, over the ports, mean cycles between frames sent at
+       ``mac<p>_tx``
+     - At most 4.0
+
+15.3 Layout runs and own checks
+-------------------------------
+
+Each level is checked with placed timing at SS, hold at SS and FF, router
+DRC and static IR drop. Flat timing with extracted parasitics across both
+levels confirms the slice port budgets. The floorplan check in CI holds
+the placed design to the utilization, the keep-out, the pin sides, the
+macro orientation, the scan chains and the routing layers of this
+document.
+
+The project's own checks cover what the sign-off command does not measure.
+They are a scan shift simulation through every chain, a short four-state
+simulation in which no control output is unknown after reset, the flat
+timing run, and the sum of the two levels' IR drop against 2%.
