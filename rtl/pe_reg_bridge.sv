@@ -1,0 +1,324 @@
+// ----------------------------------------------------------------------
+// pe_reg_bridge.sv  Register port to the core configuration bus
+// ----------------------------------------------------------------------
+
+module pe_reg_bridge
+  import pe_pkg::*;
+(
+  input  logic                     scan_en,
+
+  // Management side
+  input  logic                     mgmt_clk,
+  input  logic                     mgmt_rst_n,
+  input  logic                     reg_req,
+  input  logic                     reg_we,
+  input  logic [REG_ADDR_BITS-1:0] reg_addr,
+  input  logic [31:0]              reg_wdata,
+  output logic                     reg_ack,
+  output logic                     reg_err,
+  output logic [31:0]              reg_rdata,
+
+  // Core side
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     core_ready,
+  output logic                     cfg_valid,
+  output logic                     cfg_we,
+  output logic [REG_ADDR_BITS-2:0] cfg_address,
+  output logic [31:0]              cfg_wdata,
+  input  logic                     cfg_response_valid,
+  input  logic                     cfg_response_err,
+  input  logic [31:0]              cfg_response_rdata
+);
+
+  // ----------------------------------------------------------------------
+  // Top registers
+  // ----------------------------------------------------------------------
+
+  localparam logic [REG_ADDR_BITS-1:0] ADDRESS_ID      = 16'h0000;
+  localparam logic [REG_ADDR_BITS-1:0] ADDRESS_STATUS  = 16'h0001;
+  localparam logic [REG_ADDR_BITS-1:0] ADDRESS_SCRATCH = 16'h0002;
+
+  // ----------------------------------------------------------------------
+  // Crossings
+  // ----------------------------------------------------------------------
+
+  logic        request_level;
+  logic        answer_level;
+  logic        answer_err;
+  logic [31:0] answer_rdata;
+  logic        core_ready_held;
+  logic        request_core;
+  logic        answer_mgmt;
+  logic        ready_mgmt;
+  logic        mgmt_up_core;
+
+  pe_sync #(
+    .WIDTH (1)
+  ) u_sync_request (
+    .clk      (clk),
+    .data_in  (request_level),
+    .data_out (request_core)
+  );
+
+  pe_sync #(
+    .WIDTH (1)
+  ) u_sync_answer (
+    .clk      (mgmt_clk),
+    .data_in  (answer_level),
+    .data_out (answer_mgmt)
+  );
+
+  pe_sync #(
+    .WIDTH (1)
+  ) u_sync_ready (
+    .clk      (mgmt_clk),
+    .data_in  (core_ready_held),
+    .data_out (ready_mgmt)
+  );
+
+  pe_sync #(
+    .WIDTH (1)
+  ) u_sync_mgmt_reset (
+    .clk      (clk),
+    .data_in  (mgmt_rst_n),
+    .data_out (mgmt_up_core)
+  );
+
+  // ----------------------------------------------------------------------
+  // Management side
+  // ----------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    MGMT_IDLE,
+    MGMT_WAIT,
+    MGMT_CLOSE
+  } mgmt_state_t;
+
+  mgmt_state_t                mgmt_state;
+  logic                       queued;
+  logic                       held_we;
+  logic [REG_ADDR_BITS-1:0]   held_address;
+  logic [31:0]                held_wdata;
+  logic [31:0]                scratch;
+  logic                       capture;
+  logic                       request_clk;
+
+  // Held request, stable while request_level is high. Its gate is not
+  // forced open in reset, so that a reset never changes it under a
+  // capture on the other side.
+  assign capture = reg_req & ~queued & (mgmt_state != MGMT_WAIT);
+
+  pe_clock_gate u_gate_request (
+    .clk       (mgmt_clk),
+    .rst_n     (1'b1),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    held_we      <= reg_we;
+    held_address <= reg_addr;
+    held_wdata   <= reg_wdata;
+  end
+
+  // Local answer of the top registers
+  logic        local_err;
+  logic [31:0] local_rdata;
+  logic        scratch_write;
+
+  always_comb begin
+    local_err     = 1'b0;
+    local_rdata   = '0;
+    scratch_write = 1'b0;
+    case (held_address)
+      ADDRESS_ID: begin
+        local_err   = held_we;
+        local_rdata = PE_ID;
+      end
+      ADDRESS_STATUS: begin
+        local_err   = held_we;
+        local_rdata = {16'd0, 8'(CHANNELS), 7'd0, ready_mgmt};
+      end
+      ADDRESS_SCRATCH: begin
+        scratch_write = held_we;
+        local_rdata   = scratch;
+      end
+      default: begin
+        local_err = 1'b1;
+      end
+    endcase
+  end
+
+  // Request sequencing and answer
+  logic slice_request;
+  logic mgmt_in_reset;
+
+  always_ff @(posedge mgmt_clk) begin
+    if (!mgmt_rst_n) begin
+      mgmt_in_reset <= 1'b1;
+    end else begin
+      mgmt_in_reset <= 1'b0;
+    end
+  end
+
+  assign slice_request = held_address[REG_ADDR_BITS-1];
+
+  always_ff @(posedge mgmt_clk) begin
+    if (!mgmt_rst_n) begin
+      // The synchronized reset ends four cycles after the pin rises, so a
+      // request captured after the first reset cycle is kept for its answer.
+      mgmt_state    <= MGMT_IDLE;
+      queued        <= capture | (queued & mgmt_in_reset);
+      request_level <= 1'b0;
+      reg_ack       <= 1'b0;
+      reg_err       <= 1'b0;
+      reg_rdata     <= '0;
+      scratch       <= '0;
+    end else begin
+      reg_ack   <= 1'b0;
+      reg_err   <= 1'b0;
+      reg_rdata <= '0;
+      if (capture) begin
+        queued <= 1'b1;
+      end
+      case (mgmt_state)
+        MGMT_IDLE: begin
+          if (queued) begin
+            queued <= 1'b0;
+            if (!ready_mgmt) begin
+              reg_err <= 1'b1;
+            end else if (slice_request) begin
+              request_level <= 1'b1;
+              mgmt_state    <= MGMT_WAIT;
+            end else begin
+              reg_ack   <= ~local_err;
+              reg_err   <= local_err;
+              reg_rdata <= (local_err || held_we) ? 32'd0 : local_rdata;
+              if (scratch_write) begin
+                scratch <= held_wdata;
+              end
+            end
+          end
+        end
+        MGMT_WAIT: begin
+          if (answer_mgmt) begin
+            reg_ack       <= ~answer_err;
+            reg_err       <= answer_err;
+            reg_rdata     <= (answer_err || held_we) ? 32'd0 : answer_rdata;
+            request_level <= 1'b0;
+            mgmt_state    <= MGMT_CLOSE;
+          end else if (!ready_mgmt) begin
+            reg_err       <= 1'b1;
+            request_level <= 1'b0;
+            mgmt_state    <= MGMT_CLOSE;
+          end
+        end
+        default: begin
+          if (!answer_mgmt) begin
+            mgmt_state <= MGMT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Core side
+  // ----------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    CORE_IDLE,
+    CORE_ACCESS,
+    CORE_ANSWER
+  } core_state_t;
+
+  core_state_t core_state;
+  logic        core_side_rst_n;
+  logic        cfg_busy;
+  logic        issue;
+  logic        refuse;
+  logic        answer_clk;
+
+  // A management reset alone also clears this side, and the answer of
+  // the access in flight is dropped when it arrives.
+  assign core_side_rst_n = rst_n & mgmt_up_core;
+  assign issue           = core_side_rst_n & (core_state == CORE_IDLE) & request_core & ~cfg_busy & core_ready;
+  assign refuse          = core_side_rst_n & (core_state == CORE_IDLE) & request_core & ~cfg_busy & ~core_ready;
+  assign answer_level    = (core_state == CORE_ANSWER);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_ready_held <= 1'b0;
+      cfg_busy        <= 1'b0;
+    end else begin
+      core_ready_held <= core_ready;
+      if (issue) begin
+        cfg_busy <= 1'b1;
+      end else if (cfg_response_valid) begin
+        cfg_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_side_rst_n) begin
+      core_state <= CORE_IDLE;
+      cfg_valid  <= 1'b0;
+    end else begin
+      cfg_valid <= issue;
+      case (core_state)
+        CORE_IDLE: begin
+          if (issue) begin
+            core_state <= CORE_ACCESS;
+          end else if (refuse) begin
+            core_state <= CORE_ANSWER;
+          end
+        end
+        CORE_ACCESS: begin
+          if (cfg_response_valid) begin
+            core_state <= CORE_ANSWER;
+          end
+        end
+        default: begin
+          if (!request_core) begin
+            core_state <= CORE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The held request is stable here, since request_level rose after it.
+  logic cfg_clk;
+
+  pe_clock_gate u_gate_cfg (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_we      <= held_we;
+    cfg_address <= held_address[REG_ADDR_BITS-2:0];
+    cfg_wdata   <= held_wdata;
+  end
+
+  // Answer, stable while answer_level is high and through a reset
+  pe_clock_gate u_gate_answer (
+    .clk       (clk),
+    .rst_n     (1'b1),
+    .enable    (refuse | (core_side_rst_n & core_state == CORE_ACCESS & cfg_response_valid)),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    answer_err   <= refuse | cfg_response_err;
+    answer_rdata <= refuse ? 32'd0 : cfg_response_rdata;
+  end
+
+endmodule

@@ -1,0 +1,479 @@
+// ----------------------------------------------------------------------
+// pe_xbar_rx.sv  Receive crossbar, slice columns to host streams
+// ----------------------------------------------------------------------
+
+module pe_xbar_rx
+  import pe_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        scan_en,
+  input  logic [STREAMS-1:0]                          stream_rst_n,
+  input  logic [PORTS-1:0]                            column_rst_n,
+
+  // Slice columns
+  input  logic [PORTS-1:0][DATA_BITS-1:0]             slice_tdata,
+  input  logic [PORTS-1:0][KEEP_BITS-1:0]             slice_tkeep,
+  input  logic [PORTS-1:0]                            slice_tlast,
+  input  logic [PORTS-1:0][XBAR_RX_USER_BITS-1:0]     slice_tuser,
+  input  logic [PORTS-1:0][$clog2(STREAMS)-1:0]       slice_tdest,
+  input  logic [PORTS-1:0]                            slice_tvalid,
+  input  logic [PORTS-1:0][STREAMS-1:0]               slice_request,
+  input  logic [PORTS-1:0][STREAMS-1:0]               slice_release,
+  output logic [PORTS-1:0][STREAMS-1:0]               slice_grant,
+  output logic [PORTS-1:0][STREAMS-1:0]               slice_yield,
+  output logic [PORTS-1:0][STREAMS-1:0]               slice_credit,
+
+  // Host streams
+  output logic [STREAMS-1:0][DATA_BITS-1:0]           host_tdata,
+  output logic [STREAMS-1:0][KEEP_BITS-1:0]           host_tkeep,
+  output logic [STREAMS-1:0]                          host_tlast,
+  output logic [STREAMS-1:0][HOST_RX_USER_BITS-1:0]   host_tuser,
+  output logic [STREAMS-1:0]                          host_tvalid,
+  input  logic [STREAMS-1:0]                          host_tready
+);
+
+  // ----------------------------------------------------------------------
+  // Sizes
+  // ----------------------------------------------------------------------
+
+  localparam int PORT_BITS    = $clog2(PORTS);
+  localparam int COUNT_BITS   = $clog2(KEEP_BITS);
+  localparam int HALF_STREAMS = STREAMS / 2;
+  localparam int HALF_PORTS   = PORTS / 2;
+
+  // Credit round trip: credit register, back mid-span, column back
+  // register, slice input register, four slice edges to its output
+  // register, column register, two mid-spans, FIFO write, and one edge
+  // each for the read into the output register and the next credit.
+  localparam int SLICE_CREDIT_EDGES = 4;
+  localparam int FIFO_DEPTH   = 9 + SLICE_CREDIT_EDGES;
+  localparam int INDEX_BITS   = $clog2(FIFO_DEPTH);
+  localparam int LEVEL_BITS   = $clog2(FIFO_DEPTH + 1);
+
+  // ----------------------------------------------------------------------
+  // Beat formats
+  // ----------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [DATA_BITS-1:0]         data;
+    logic [COUNT_BITS-1:0]        count;
+    logic                         last;
+    logic [XBAR_RX_USER_BITS-1:0] user;
+  } bus_beat_t;
+
+  typedef struct packed {
+    logic [DATA_BITS-1:0]         data;
+    logic [COUNT_BITS-1:0]        count;
+    logic                         last;
+    logic [XBAR_RX_USER_BITS-1:0] user;
+    logic [PORT_BITS-1:0]         port;
+  } fifo_beat_t;
+
+  typedef struct packed {
+    logic [HALF_STREAMS-1:0] beat;
+    logic [HALF_STREAMS-1:0] request;
+    logic [HALF_STREAMS-1:0] release_;
+  } half_control_t;
+
+  typedef struct packed {
+    logic [HALF_PORTS-1:0] grant;
+    logic [HALF_PORTS-1:0] yield_;
+    logic [HALF_PORTS-1:0] credit;
+  } back_half_t;
+
+  function automatic logic [COUNT_BITS-1:0] keep_to_count(input logic [KEEP_BITS-1:0] keep);
+    logic [COUNT_BITS-1:0] count;
+    count[3] = keep[8];
+    count[2] = keep[12] | (keep[4] & ~keep[8]);
+    count[1] = keep[14] | (keep[10] & ~keep[12]) | (keep[6] & ~keep[8]) | (keep[2] & ~keep[4]);
+    count[0] = keep[15] | (keep[13] & ~keep[14]) | (keep[11] & ~keep[12]) | (keep[9] & ~keep[10])
+             | (keep[7] & ~keep[8]) | (keep[5] & ~keep[6]) | (keep[3] & ~keep[4]) | (keep[1] & ~keep[2]);
+    return count;
+  endfunction
+
+  function automatic logic [KEEP_BITS-1:0] count_to_keep(input logic [COUNT_BITS-1:0] count);
+    logic [KEEP_BITS-1:0] keep;
+    for (int i = 0; i < KEEP_BITS; i++) begin
+      keep[i] = (i <= int'(count));
+    end
+    return keep;
+  endfunction
+
+  function automatic logic [PORTS-1:0] round_robin_pick(
+    input logic [PORTS-1:0]         request,
+    input logic [PORT_BITS-1:0]     start
+  );
+    logic [PORTS-1:0] pick;
+    logic [PORT_BITS-1:0] index;
+    pick = '0;
+    for (int k = PORTS - 1; k >= 0; k--) begin
+      index = start + PORT_BITS'(k);
+      if (request[index]) begin
+        pick        = '0;
+        pick[index] = 1'b1;
+      end
+    end
+    return pick;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Buses between the column and stream groups
+  // ----------------------------------------------------------------------
+
+  // Mid-span 2, one copy for each half of the streams
+  half_control_t west_control [PORTS];
+  bus_beat_t     west_beat    [PORTS];
+  half_control_t east_control [PORTS];
+  bus_beat_t     east_beat    [PORTS];
+
+  // Back mid-span, one half for each half of the columns
+  back_half_t    back_west    [STREAMS];
+  back_half_t    back_east    [STREAMS];
+
+  // ----------------------------------------------------------------------
+  // Slice columns
+  // ----------------------------------------------------------------------
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_column
+
+    logic rst_n;
+
+    assign rst_n = column_rst_n[p];
+
+    // Column register
+    logic [STREAMS-1:0] column_beat_valid;
+    logic [STREAMS-1:0] column_request;
+    logic [STREAMS-1:0] column_release;
+    bus_beat_t          column_beat;
+    logic [STREAMS-1:0] slice_beat_valid;
+    logic               column_clk;
+
+    always_comb begin
+      slice_beat_valid = '0;
+      slice_beat_valid[slice_tdest[p]] = slice_tvalid[p];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        column_beat_valid <= '0;
+        column_request    <= '0;
+        column_release    <= '0;
+      end else begin
+        column_beat_valid <= slice_beat_valid;
+        column_request    <= slice_request[p];
+        column_release    <= slice_release[p];
+      end
+    end
+
+    pe_clock_gate u_gate_column (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (slice_tvalid[p]),
+      .scan_en   (scan_en),
+      .gated_clk (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      column_beat.data  <= slice_tdata[p];
+      column_beat.count <= keep_to_count(slice_tkeep[p]);
+      column_beat.last  <= slice_tlast[p];
+      column_beat.user  <= slice_tuser[p];
+    end
+
+    // Mid-span 1
+    logic [STREAMS-1:0] midspan1_beat_valid;
+    logic [STREAMS-1:0] midspan1_request;
+    logic [STREAMS-1:0] midspan1_release;
+    bus_beat_t          midspan1_beat;
+    logic               midspan1_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        midspan1_beat_valid <= '0;
+        midspan1_request    <= '0;
+        midspan1_release    <= '0;
+      end else begin
+        midspan1_beat_valid <= column_beat_valid;
+        midspan1_request    <= column_request;
+        midspan1_release    <= column_release;
+      end
+    end
+
+    pe_clock_gate u_gate_midspan1 (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (|column_beat_valid),
+      .scan_en   (scan_en),
+      .gated_clk (midspan1_clk)
+    );
+
+    always_ff @(posedge midspan1_clk) begin
+      midspan1_beat <= column_beat;
+    end
+
+    // Mid-span 2, west and east copies
+    logic      west_clk;
+    logic      east_clk;
+    bus_beat_t west_stored;
+    bus_beat_t east_stored;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        west_control[p] <= '0;
+        east_control[p] <= '0;
+      end else begin
+        west_control[p] <= '{beat:     midspan1_beat_valid[HALF_STREAMS-1:0],
+                             request:  midspan1_request[HALF_STREAMS-1:0],
+                             release_: midspan1_release[HALF_STREAMS-1:0]};
+        east_control[p] <= '{beat:     midspan1_beat_valid[STREAMS-1:HALF_STREAMS],
+                             request:  midspan1_request[STREAMS-1:HALF_STREAMS],
+                             release_: midspan1_release[STREAMS-1:HALF_STREAMS]};
+      end
+    end
+
+    pe_clock_gate u_gate_west (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (|midspan1_beat_valid[HALF_STREAMS-1:0]),
+      .scan_en   (scan_en),
+      .gated_clk (west_clk)
+    );
+
+    pe_clock_gate u_gate_east (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (|midspan1_beat_valid[STREAMS-1:HALF_STREAMS]),
+      .scan_en   (scan_en),
+      .gated_clk (east_clk)
+    );
+
+    always_ff @(posedge west_clk) begin
+      west_stored <= midspan1_beat;
+    end
+
+    always_ff @(posedge east_clk) begin
+      east_stored <= midspan1_beat;
+    end
+
+    assign west_beat[p] = west_stored;
+    assign east_beat[p] = east_stored;
+
+    // Column back register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_grant[p]  <= '0;
+        slice_yield[p]  <= '0;
+        slice_credit[p] <= '0;
+      end else begin
+        for (int s = 0; s < STREAMS; s++) begin
+          if (p < HALF_PORTS) begin
+            slice_grant[p][s]  <= back_west[s].grant[p % HALF_PORTS];
+            slice_yield[p][s]  <= back_west[s].yield_[p % HALF_PORTS];
+            slice_credit[p][s] <= back_west[s].credit[p % HALF_PORTS];
+          end else begin
+            slice_grant[p][s]  <= back_east[s].grant[p % HALF_PORTS];
+            slice_yield[p][s]  <= back_east[s].yield_[p % HALF_PORTS];
+            slice_credit[p][s] <= back_east[s].credit[p % HALF_PORTS];
+          end
+        end
+      end
+    end
+
+  end
+
+  // ----------------------------------------------------------------------
+  // Host streams
+  // ----------------------------------------------------------------------
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+
+    logic rst_n;
+
+    assign rst_n = stream_rst_n[s];
+
+    // Arrivals from the columns
+    logic [PORTS-1:0] beat_seen;
+    logic [PORTS-1:0] request_seen;
+    logic [PORTS-1:0] release_seen;
+    bus_beat_t        arrival_beat [PORTS];
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_arrival
+      if (s < HALF_STREAMS) begin : g_west
+        assign beat_seen[p]    = west_control[p].beat[s % HALF_STREAMS];
+        assign request_seen[p] = west_control[p].request[s % HALF_STREAMS];
+        assign release_seen[p] = west_control[p].release_[s % HALF_STREAMS];
+        assign arrival_beat[p] = west_beat[p];
+      end else begin : g_east
+        assign beat_seen[p]    = east_control[p].beat[s % HALF_STREAMS];
+        assign request_seen[p] = east_control[p].request[s % HALF_STREAMS];
+        assign release_seen[p] = east_control[p].release_[s % HALF_STREAMS];
+        assign arrival_beat[p] = east_beat[p];
+      end
+    end
+
+    // Tenure arbiter
+    logic                  tenure;
+    logic [PORT_BITS-1:0]  tenant;
+    logic [PORT_BITS-1:0]  next_index;
+    logic [LEVEL_BITS-1:0] outstanding;
+    logic [LEVEL_BITS-1:0] level;
+    logic [PORTS-1:0]      grant_pick;
+    logic [PORTS-1:0]      tenant_select;
+    logic                  write_beat;
+    logic                  release_now;
+    logic                  issue_credit;
+    logic                  read_beat;
+    logic [PORTS-1:0]      yield_next;
+
+    assign grant_pick  = round_robin_pick(request_seen, next_index);
+    assign write_beat  = tenure & beat_seen[tenant];
+    assign release_now = tenure & release_seen[tenant];
+
+    // Credits go out while a slot is neither full nor promised.
+    assign issue_credit = tenure & ~release_now
+                        & ((LEVEL_BITS+1)'(level) + (LEVEL_BITS+1)'(outstanding) < (LEVEL_BITS+1)'(FIFO_DEPTH));
+
+    always_comb begin
+      tenant_select = '0;
+      tenant_select[tenant] = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        yield_next[p] = |(request_seen & ~(PORTS'(1) << p));
+      end
+    end
+
+    logic [PORTS-1:0] grant_out;
+    logic [PORTS-1:0] credit_out;
+    logic [PORTS-1:0] yield_out;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tenure      <= 1'b0;
+        tenant      <= '0;
+        next_index  <= PORT_BITS'(s % PORTS);
+        outstanding <= '0;
+        grant_out   <= '0;
+        credit_out  <= '0;
+        yield_out   <= '0;
+      end else begin
+        grant_out  <= '0;
+        credit_out <= issue_credit ? tenant_select : '0;
+        yield_out  <= yield_next;
+        if (!tenure) begin
+          if (|request_seen) begin
+            tenure    <= 1'b1;
+            grant_out <= grant_pick;
+            for (int p = 0; p < PORTS; p++) begin
+              if (grant_pick[p]) begin
+                tenant <= PORT_BITS'(p);
+              end
+            end
+          end
+        end else if (release_now) begin
+          tenure     <= 1'b0;
+          next_index <= PORT_BITS'((int'(tenant) + 1) % PORTS);
+        end
+
+        // Credits not used at release are taken back.
+        if (release_now) begin
+          outstanding <= '0;
+        end else begin
+          outstanding <= outstanding + LEVEL_BITS'(issue_credit) - LEVEL_BITS'(write_beat);
+        end
+      end
+    end
+
+    // Back mid-span
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        back_west[s] <= '0;
+        back_east[s] <= '0;
+      end else begin
+        back_west[s] <= '{grant:  grant_out[HALF_PORTS-1:0],
+                          yield_: yield_out[HALF_PORTS-1:0],
+                          credit: credit_out[HALF_PORTS-1:0]};
+        back_east[s] <= '{grant:  grant_out[PORTS-1:HALF_PORTS],
+                          yield_: yield_out[PORTS-1:HALF_PORTS],
+                          credit: credit_out[PORTS-1:HALF_PORTS]};
+      end
+    end
+
+    // Stream output FIFO
+    logic [INDEX_BITS-1:0] write_index;
+    logic [INDEX_BITS-1:0] read_index;
+    fifo_beat_t            beat_in;
+    fifo_beat_t            entry [FIFO_DEPTH];
+
+    assign beat_in.data  = arrival_beat[tenant].data;
+    assign beat_in.count = arrival_beat[tenant].count;
+    assign beat_in.last  = arrival_beat[tenant].last;
+    assign beat_in.user  = arrival_beat[tenant].user;
+    assign beat_in.port  = tenant;
+
+    for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
+      logic       gated_clk;
+      fifo_beat_t stored;
+
+      pe_clock_gate u_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (write_beat && write_index == INDEX_BITS'(e)),
+        .scan_en   (scan_en),
+        .gated_clk (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        stored <= beat_in;
+      end
+
+      assign entry[e] = stored;
+    end
+
+    // Host output register
+    logic       output_valid;
+    fifo_beat_t output_beat;
+    logic       output_clk;
+
+    assign read_beat = (level != '0) & (~output_valid | host_tready[s]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_index  <= '0;
+        read_index   <= '0;
+        level        <= '0;
+        output_valid <= 1'b0;
+      end else begin
+        if (write_beat) begin
+          write_index <= (write_index == INDEX_BITS'(FIFO_DEPTH - 1)) ? '0 : write_index + 1'b1;
+        end
+        if (read_beat) begin
+          read_index <= (read_index == INDEX_BITS'(FIFO_DEPTH - 1)) ? '0 : read_index + 1'b1;
+        end
+        level        <= level + LEVEL_BITS'(write_beat) - LEVEL_BITS'(read_beat);
+        output_valid <= read_beat | (output_valid & ~host_tready[s]);
+      end
+    end
+
+    pe_clock_gate u_gate_output (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (read_beat),
+      .scan_en   (scan_en),
+      .gated_clk (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+      output_beat <= entry[read_index];
+    end
+
+    // Host tuser is {yellow, channel, port, function}.
+    assign host_tdata[s]  = output_beat.data;
+    assign host_tkeep[s]  = count_to_keep(output_beat.count);
+    assign host_tlast[s]  = output_beat.last;
+    assign host_tuser[s]  = {output_beat.user[XBAR_RX_USER_BITS-1 -: CHANNEL_BITS + 1],
+                             output_beat.port,
+                             output_beat.user[FUNCTION_BITS-1:0]};
+    assign host_tvalid[s] = output_valid;
+
+  end
+
+endmodule

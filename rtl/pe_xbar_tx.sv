@@ -1,0 +1,587 @@
+// ----------------------------------------------------------------------
+// pe_xbar_tx.sv  Transmit crossbar, host streams to slice columns
+// ----------------------------------------------------------------------
+
+module pe_xbar_tx
+  import pe_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        scan_en,
+  input  logic [STREAMS-1:0]                          stream_rst_n,
+  input  logic [PORTS-1:0]                            column_rst_n,
+  input  logic                                        core_ready,
+
+  // Host streams
+  input  logic [STREAMS-1:0][DATA_BITS-1:0]           host_tdata,
+  input  logic [STREAMS-1:0][KEEP_BITS-1:0]           host_tkeep,
+  input  logic [STREAMS-1:0]                          host_tlast,
+  input  logic [STREAMS-1:0][HOST_TX_USER_BITS-1:0]   host_tuser,
+  input  logic [STREAMS-1:0]                          host_tvalid,
+  output logic [STREAMS-1:0]                          host_tready,
+
+  // Slice columns
+  output logic [PORTS-1:0][DATA_BITS-1:0]             slice_tdata,
+  output logic [PORTS-1:0][KEEP_BITS-1:0]             slice_tkeep,
+  output logic [PORTS-1:0]                            slice_tlast,
+  output logic [PORTS-1:0][XBAR_TX_USER_BITS-1:0]     slice_tuser,
+  output logic [PORTS-1:0]                            slice_tvalid,
+  input  logic [PORTS-1:0]                            slice_stop
+);
+
+  // ----------------------------------------------------------------------
+  // Sizes
+  // ----------------------------------------------------------------------
+
+  localparam int PORT_BITS    = $clog2(PORTS);
+  localparam int COUNT_BITS   = $clog2(KEEP_BITS);
+  localparam int HALF_PORTS   = PORTS / 2;
+  localparam int CHANNEL_LSB  = LENGTH_BITS + PORT_BITS;
+
+  // Every beat stays in the input FIFO from its accepting edge until the
+  // result of its frame is back, six edges for a first beat, and tready
+  // is registered, so eight entries keep one beat a cycle.
+  localparam int FIFO_DEPTH   = 8;
+  localparam int INDEX_BITS   = $clog2(FIFO_DEPTH);
+
+  // A first beat launched at edge L is decided at the column at L+2 and
+  // its result is registered at the stream at L+4.
+  localparam int RESULT_DELAY = 5;
+
+  // ----------------------------------------------------------------------
+  // Beat formats
+  // ----------------------------------------------------------------------
+
+  // Byte count instead of tkeep, which holds contiguous ones from bit 0
+  typedef struct packed {
+    logic [DATA_BITS-1:0]         data;
+    logic [COUNT_BITS-1:0]        count;
+    logic                         last;
+    logic [XBAR_TX_USER_BITS-1:0] user;
+    logic [PORT_BITS-1:0]         port;
+    logic                         first;
+  } fifo_beat_t;
+
+  typedef struct packed {
+    logic [DATA_BITS-1:0]         data;
+    logic [COUNT_BITS-1:0]        count;
+    logic                         last;
+    logic [XBAR_TX_USER_BITS-1:0] user;
+    logic                         first;
+    logic                         resend;
+  } bus_beat_t;
+
+  function automatic logic [COUNT_BITS-1:0] keep_to_count(input logic [KEEP_BITS-1:0] keep);
+    logic [COUNT_BITS-1:0] count;
+    count[3] = keep[8];
+    count[2] = keep[12] | (keep[4] & ~keep[8]);
+    count[1] = keep[14] | (keep[10] & ~keep[12]) | (keep[6] & ~keep[8]) | (keep[2] & ~keep[4]);
+    count[0] = keep[15] | (keep[13] & ~keep[14]) | (keep[11] & ~keep[12]) | (keep[9] & ~keep[10])
+             | (keep[7] & ~keep[8]) | (keep[5] & ~keep[6]) | (keep[3] & ~keep[4]) | (keep[1] & ~keep[2]);
+    return count;
+  endfunction
+
+  function automatic logic [KEEP_BITS-1:0] count_to_keep(input logic [COUNT_BITS-1:0] count);
+    logic [KEEP_BITS-1:0] keep;
+    for (int i = 0; i < KEEP_BITS; i++) begin
+      keep[i] = (i <= int'(count));
+    end
+    return keep;
+  endfunction
+
+  function automatic logic [STREAMS-1:0] round_robin_pick(
+    input logic [STREAMS-1:0]         request,
+    input logic [$clog2(STREAMS)-1:0] start
+  );
+    logic [STREAMS-1:0] pick;
+    logic [$clog2(STREAMS)-1:0] index;
+    pick = '0;
+    for (int k = STREAMS - 1; k >= 0; k--) begin
+      index = start + $clog2(STREAMS)'(k);
+      if (request[index]) begin
+        pick        = '0;
+        pick[index] = 1'b1;
+      end
+    end
+    return pick;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Buses between the stream and column groups
+  // ----------------------------------------------------------------------
+
+  // Mid-span 2, one copy for each half of the columns
+  logic      [HALF_PORTS-1:0] west_dest    [STREAMS];
+  bus_beat_t                  west_beat    [STREAMS];
+  logic      [HALF_PORTS-1:0] east_dest    [STREAMS];
+  bus_beat_t                  east_beat    [STREAMS];
+
+  // Column results and stop, back to the streams
+  logic [STREAMS-1:0] column_result_valid   [PORTS];
+  logic [STREAMS-1:0] column_result_granted [PORTS];
+  logic [PORTS-1:0]   column_stop;
+
+  // Core ready toward the streams
+  logic ready_midspan;
+
+  always_ff @(posedge clk) begin
+    if (!column_rst_n[0]) begin
+      ready_midspan <= 1'b0;
+    end else begin
+      ready_midspan <= core_ready;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Streams
+  // ----------------------------------------------------------------------
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+
+    logic rst_n;
+
+    assign rst_n = stream_rst_n[s];
+
+    // Results and stop from the columns
+    logic               back_result_valid;
+    logic               back_result_granted;
+    logic [PORTS-1:0]   back_stop;
+    logic               result_valid;
+    logic               result_granted;
+    logic [PORTS-1:0]   stop_seen;
+    logic               ready_seen;
+    logic               any_result_valid;
+    logic               any_result_granted;
+
+    always_comb begin
+      any_result_valid   = 1'b0;
+      any_result_granted = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        any_result_valid   = any_result_valid   | column_result_valid[p][s];
+        any_result_granted = any_result_granted | column_result_granted[p][s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        back_result_valid   <= 1'b0;
+        back_result_granted <= 1'b0;
+        back_stop           <= '1;
+        result_valid        <= 1'b0;
+        result_granted      <= 1'b0;
+        stop_seen           <= '1;
+        ready_seen          <= 1'b0;
+      end else begin
+        back_result_valid   <= any_result_valid;
+        back_result_granted <= any_result_granted;
+        back_stop           <= column_stop;
+        result_valid        <= back_result_valid;
+        result_granted      <= back_result_granted;
+        stop_seen           <= back_stop;
+        ready_seen          <= ready_midspan;
+      end
+    end
+
+    // Host beat into the FIFO
+    logic                  tready;
+    logic                  accept;
+    logic                  in_frame;
+    logic [PORT_BITS-1:0]  frame_port;
+    logic [PORT_BITS-1:0]  host_port;
+    fifo_beat_t            beat_in;
+
+    assign host_port     = host_tuser[s][LENGTH_BITS +: PORT_BITS];
+    assign accept        = host_tvalid[s] & tready;
+    assign beat_in.data  = host_tdata[s];
+    assign beat_in.count = keep_to_count(host_tkeep[s]);
+    assign beat_in.last  = host_tlast[s];
+    assign beat_in.user  = {host_tuser[s][CHANNEL_LSB +: CHANNEL_BITS], host_tuser[s][LENGTH_BITS-1:0]};
+    assign beat_in.port  = in_frame ? frame_port : host_port;
+    assign beat_in.first = ~in_frame;
+    assign host_tready[s] = tready;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        in_frame   <= 1'b0;
+        frame_port <= '0;
+      end else if (accept) begin
+        in_frame   <= ~host_tlast[s];
+        frame_port <= beat_in.port;
+      end
+    end
+
+    // FIFO entries
+    logic [INDEX_BITS:0] write_pointer;
+    logic [INDEX_BITS:0] send_pointer;
+    logic [INDEX_BITS:0] head_pointer;
+    fifo_beat_t          entry [FIFO_DEPTH];
+
+    for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
+      logic       gated_clk;
+      fifo_beat_t stored;
+
+      pe_clock_gate u_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (accept && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(e)),
+        .scan_en   (scan_en),
+        .gated_clk (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        stored <= beat_in;
+      end
+
+      assign entry[e] = stored;
+    end
+
+    // Frames launched and waiting for their result
+    logic                pending_valid [RESULT_DELAY];
+    logic [INDEX_BITS:0] pending_start [RESULT_DELAY];
+    logic [PORT_BITS-1:0] pending_port;
+    logic                resend_pending;
+    logic                reject;
+    logic                unresolved;
+    logic                oldest_valid;
+    logic [INDEX_BITS:0] oldest_start;
+
+    // A missing result counts as a loss, so the frame is sent again.
+    assign reject = pending_valid[RESULT_DELAY-1] & ~(result_valid & result_granted);
+
+    always_comb begin
+      unresolved   = pending_valid[RESULT_DELAY-1] & ~(result_valid & result_granted);
+      oldest_valid = 1'b0;
+      oldest_start = '0;
+      for (int k = 0; k < RESULT_DELAY; k++) begin
+        if (k < RESULT_DELAY - 1) begin
+          unresolved = unresolved | pending_valid[k];
+        end
+        if (pending_valid[k]) begin
+          oldest_valid = 1'b1;
+          oldest_start = pending_start[k];
+        end
+      end
+    end
+
+    // Launch onto mid-span 1
+    fifo_beat_t send_beat;
+    logic       available;
+    logic       port_blocked;
+    logic       launch;
+
+    assign send_beat    = entry[send_pointer[INDEX_BITS-1:0]];
+    assign available    = send_pointer != write_pointer;
+
+    // A first beat to another port waits until every earlier frame has
+    // won, so that a lost frame is only ever followed by frames to its
+    // own port, which its column refuses until the lost frame returns.
+    assign port_blocked = send_beat.first & unresolved & (pending_port != send_beat.port);
+    assign launch       = available & ~reject & ~port_blocked & ~stop_seen[send_beat.port];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        send_pointer   <= '0;
+        resend_pending <= 1'b0;
+        pending_port   <= '0;
+      end else begin
+        if (reject) begin
+          send_pointer   <= pending_start[RESULT_DELAY-1];
+          resend_pending <= 1'b1;
+        end else if (launch) begin
+          send_pointer <= send_pointer + 1'b1;
+          if (send_beat.first) begin
+            resend_pending <= 1'b0;
+            pending_port   <= send_beat.port;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || reject) begin
+        for (int k = 0; k < RESULT_DELAY; k++) begin
+          pending_valid[k] <= 1'b0;
+        end
+      end else begin
+        pending_valid[0] <= launch & send_beat.first;
+        for (int k = 1; k < RESULT_DELAY; k++) begin
+          pending_valid[k] <= pending_valid[k-1];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pending_start[0] <= send_pointer;
+      for (int k = 1; k < RESULT_DELAY; k++) begin
+        pending_start[k] <= pending_start[k-1];
+      end
+    end
+
+    // Release of sent beats of won frames
+    logic                release_beat;
+    logic [INDEX_BITS:0] occupancy;
+    logic [INDEX_BITS:0] occupancy_bound;
+
+    assign release_beat    = (head_pointer != send_pointer) & ~(oldest_valid & head_pointer == oldest_start);
+    assign occupancy       = write_pointer - head_pointer;
+    assign occupancy_bound = occupancy + (INDEX_BITS+1)'(tready) - (INDEX_BITS+1)'(release_beat);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer <= '0;
+        head_pointer  <= '0;
+        tready        <= 1'b0;
+      end else begin
+        write_pointer <= write_pointer + (INDEX_BITS+1)'(accept);
+        head_pointer  <= head_pointer + (INDEX_BITS+1)'(release_beat);
+        tready        <= ready_seen & (occupancy_bound < (INDEX_BITS+1)'(FIFO_DEPTH));
+      end
+    end
+
+    // Mid-span 1
+    logic       midspan1_valid;
+    logic       midspan1_resend;
+    fifo_beat_t midspan1_beat;
+    logic       midspan1_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        midspan1_valid  <= 1'b0;
+        midspan1_resend <= 1'b0;
+      end else begin
+        midspan1_valid  <= launch;
+        midspan1_resend <= resend_pending & send_beat.first;
+      end
+    end
+
+    pe_clock_gate u_gate_midspan1 (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (launch),
+      .scan_en   (scan_en),
+      .gated_clk (midspan1_clk)
+    );
+
+    always_ff @(posedge midspan1_clk) begin
+      midspan1_beat <= send_beat;
+    end
+
+    // Mid-span 2, west and east copies
+    bus_beat_t            midspan2_beat;
+    logic [PORTS-1:0]     midspan2_dest;
+    logic                 west_clk;
+    logic                 east_clk;
+    bus_beat_t            west_stored;
+    bus_beat_t            east_stored;
+
+    assign midspan2_beat.data   = midspan1_beat.data;
+    assign midspan2_beat.count  = midspan1_beat.count;
+    assign midspan2_beat.last   = midspan1_beat.last;
+    assign midspan2_beat.user   = midspan1_beat.user;
+    assign midspan2_beat.first  = midspan1_beat.first;
+    assign midspan2_beat.resend = midspan1_resend;
+
+    always_comb begin
+      midspan2_dest = '0;
+      midspan2_dest[midspan1_beat.port] = midspan1_valid;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        west_dest[s] <= '0;
+        east_dest[s] <= '0;
+      end else begin
+        west_dest[s] <= midspan2_dest[HALF_PORTS-1:0];
+        east_dest[s] <= midspan2_dest[PORTS-1:HALF_PORTS];
+      end
+    end
+
+    pe_clock_gate u_gate_west (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (|midspan2_dest[HALF_PORTS-1:0]),
+      .scan_en   (scan_en),
+      .gated_clk (west_clk)
+    );
+
+    pe_clock_gate u_gate_east (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (|midspan2_dest[PORTS-1:HALF_PORTS]),
+      .scan_en   (scan_en),
+      .gated_clk (east_clk)
+    );
+
+    always_ff @(posedge west_clk) begin
+      west_stored <= midspan2_beat;
+    end
+
+    always_ff @(posedge east_clk) begin
+      east_stored <= midspan2_beat;
+    end
+
+    assign west_beat[s] = west_stored;
+    assign east_beat[s] = east_stored;
+
+  end
+
+  // ----------------------------------------------------------------------
+  // Slice columns
+  // ----------------------------------------------------------------------
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_column
+
+    logic rst_n;
+
+    assign rst_n = column_rst_n[p];
+
+    // Arrivals from the streams
+    bus_beat_t          arrival_beat [STREAMS];
+    logic [STREAMS-1:0] arrival;
+    logic [STREAMS-1:0] arrival_first;
+    logic [STREAMS-1:0] arrival_resend;
+    logic [STREAMS-1:0] arrival_last;
+
+    for (genvar s = 0; s < STREAMS; s++) begin : g_arrival
+      if (p < HALF_PORTS) begin : g_west
+        assign arrival[s]      = west_dest[s][p];
+        assign arrival_beat[s] = west_beat[s];
+      end else begin : g_east
+        assign arrival[s]      = east_dest[s][p - HALF_PORTS];
+        assign arrival_beat[s] = east_beat[s];
+      end
+      assign arrival_first[s]  = arrival_beat[s].first;
+      assign arrival_resend[s] = arrival_beat[s].resend;
+      assign arrival_last[s]   = arrival_beat[s].last;
+    end
+
+    // Arbiter
+    logic                       busy;
+    logic [STREAMS-1:0]         owner;
+    logic [STREAMS-1:0]         refused;
+    logic [STREAMS-1:0]         turn;
+    logic [$clog2(STREAMS)-1:0] next_index;
+    logic [STREAMS-1:0]         request;
+    logic [STREAMS-1:0]         continuation;
+    logic [STREAMS-1:0]         grant;
+    logic [STREAMS-1:0]         selected;
+    logic [STREAMS-1:0]         refused_next;
+    logic [$clog2(STREAMS)-1:0] next_index_next;
+    logic                       busy_next;
+
+    assign request      = arrival & arrival_first;
+    assign continuation = arrival & ~arrival_first & owner & {STREAMS{busy}};
+
+    // A stream whose frame was refused here has the column reserved in
+    // round-robin turn and only its marked resend can win, so no stream
+    // starves behind back-to-back frames and a refused frame is never
+    // overtaken by a later frame of its own stream.
+    always_comb begin
+      if (busy) begin
+        grant = '0;
+      end else if (|refused) begin
+        grant = request & arrival_resend & turn;
+      end else begin
+        grant = round_robin_pick(request, next_index);
+      end
+    end
+
+    assign selected = grant | continuation;
+
+    always_comb begin
+      busy_next       = busy;
+      next_index_next = next_index;
+      if (|grant) begin
+        busy_next = ~(|(grant & arrival_last));
+        for (int s = 0; s < STREAMS; s++) begin
+          if (grant[s]) begin
+            next_index_next = $clog2(STREAMS)'((s + 1) % STREAMS);
+          end
+        end
+      end else if (|(continuation & arrival_last)) begin
+        busy_next = 1'b0;
+      end
+    end
+
+    assign refused_next = (refused & ~request) | (request & ~grant);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        busy       <= 1'b0;
+        owner      <= '0;
+        refused    <= '0;
+        turn       <= '0;
+        next_index <= '0;
+      end else begin
+        busy       <= busy_next;
+        refused    <= refused_next;
+        turn       <= round_robin_pick(refused_next, next_index_next);
+        next_index <= next_index_next;
+        if (|grant) begin
+          owner <= grant;
+        end
+      end
+    end
+
+    // Results and stop
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        column_result_valid[p]   <= '0;
+        column_result_granted[p] <= '0;
+        column_stop[p]           <= 1'b1;
+      end else begin
+        column_result_valid[p]   <= request;
+        column_result_granted[p] <= grant;
+        column_stop[p]           <= slice_stop[p];
+      end
+    end
+
+    // Column register
+    bus_beat_t                    column_mux;
+    logic                         column_valid;
+    logic                         column_clk;
+    logic [DATA_BITS-1:0]         column_data;
+    logic [KEEP_BITS-1:0]         column_keep;
+    logic                         column_last;
+    logic [XBAR_TX_USER_BITS-1:0] column_user;
+
+    always_comb begin
+      column_mux = '0;
+      for (int s = 0; s < STREAMS; s++) begin
+        if (selected[s]) begin
+          column_mux = column_mux | arrival_beat[s];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        column_valid <= 1'b0;
+      end else begin
+        column_valid <= |selected;
+      end
+    end
+
+    pe_clock_gate u_gate_column (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (|selected),
+      .scan_en   (scan_en),
+      .gated_clk (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      column_data <= column_mux.data;
+      column_keep <= count_to_keep(column_mux.count);
+      column_last <= column_mux.last;
+      column_user <= column_mux.user;
+    end
+
+    assign slice_tdata[p]  = column_data;
+    assign slice_tkeep[p]  = column_keep;
+    assign slice_tlast[p]  = column_last;
+    assign slice_tuser[p]  = column_user;
+    assign slice_tvalid[p] = column_valid;
+
+  end
+
+endmodule
