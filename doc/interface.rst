@@ -99,13 +99,13 @@ Port                                 Dir   Width  Function
 ``reg_rdata``                        out   32     Read data, valid with ``reg_ack``
 ``scan_en``                          in    1      Scan shift enable
 ``test_mode``                        in    1      Test mode: resets from the pins
-``scan_in``                          in    48     Scan chain inputs
-``scan_out``                         out   48     Scan chain outputs
+``scan_in``                          in    52     Scan chain inputs
+``scan_out``                         out   52     Scan chain outputs
 ==================================== ===== ====== ==========================================
 
 ``scan_en`` and ``test_mode`` must be 0 in functional operation. Scan chain
 k of slice p is ``scan_in[4p+k]`` to ``scan_out[4p+k]``, and the top's own
-chains are bits 32 to 47.
+chains are bits 32 to 51.
 
 3.2 Transmit
 ------------

@@ -592,11 +592,10 @@ budget, and the flow aims at 20%.
 
 Every register is on a scan chain. A chain holds at most 2,500 flops and
 one clock domain. A slice has 4 chains, which hold up to 10,000 slice
-flops. The top has 16 chains, because the estimate of section 8.4 puts
-about 36,700 flops in it. One chain is for ``mgmt_clk`` and 15, or 37,500
-flops, are for ``clk``. This gives the 48 scan ports of the interface
-specification, section 3.1. The chain counts are confirmed at the first
-synthesis, and a change alters the scan port width.
+flops. The top has 20 chains, because its first synthesis gave about
+40,100 flops against the estimate of section 8.4. One chain is for
+``mgmt_clk`` and 19, or 47,500 flops, are for ``clk``. This gives the 52
+scan ports of the interface specification, section 3.1.
 Scan shift runs at 200 MHz on both clocks, and ``scan_en`` is distributed
 as a buffer tree.
 
