@@ -1,0 +1,652 @@
+// ----------------------------------------------------------------------
+// pe_rx_dequeue.sv  Stream contexts, cell reads and crossbar tenure
+// ----------------------------------------------------------------------
+
+module pe_rx_dequeue
+  import pe_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+
+  input  logic                         pick_valid,
+  input  logic [CHANNEL_BITS:0]        pick_queue,
+  input  logic [2:0]                   pick_stream,
+  input  logic                         pick_head_valid,
+  input  logic [CELL_BITS-1:0]         pick_head,
+  output logic [STREAMS-1:0]           stream_space,
+  output logic [STREAMS-1:0]           stream_busy,
+  input  logic [STREAMS-1:0]           stream_request,
+  output logic                         done_valid,
+  output logic [CHANNEL_BITS:0]        done_queue,
+
+  output logic                         link_read_valid,
+  output logic [CELL_BITS-1:0]         link_read_cell,
+  input  logic [1:0]                   link_read_ready,
+  input  logic [31:0]                  link_read_data,
+  output logic                         report_valid,
+  output logic [CHANNEL_BITS:0]        report_queue,
+  output logic [CELL_BITS-1:0]         report_next,
+
+  output logic                         read_valid,
+  output logic [CELL_BITS-1:0]         read_cell,
+  output logic [1:0]                   read_beat,
+  input  logic                         read_stall,
+  input  logic [DATA_BITS-1:0]         read_data,
+
+  output logic                         release_valid,
+  output logic [CELL_BITS-1:0]         release_cell,
+  output logic [CHANNEL_BITS-1:0]      release_channel,
+
+  output logic [DATA_BITS-1:0]         xbar_rx_tdata,
+  output logic [KEEP_BITS-1:0]         xbar_rx_tkeep,
+  output logic                         xbar_rx_tlast,
+  output logic [XBAR_RX_USER_BITS-1:0] xbar_rx_tuser,
+  output logic [2:0]                   xbar_rx_tdest,
+  output logic                         xbar_rx_tvalid,
+  output logic [STREAMS-1:0]           xbar_rx_release,
+  input  logic [STREAMS-1:0]           xbar_rx_grant,
+  input  logic [STREAMS-1:0]           xbar_rx_yield,
+  input  logic [STREAMS-1:0]           xbar_rx_credit
+);
+
+  localparam int QUEUE_BITS  = CHANNEL_BITS + 1;
+  localparam int PICK_DEPTH  = 2;
+  localparam int DESC_DEPTH  = 3;
+  localparam int CREDIT_BITS = 6;
+
+  typedef struct packed {
+    logic [CELL_BITS-1:0]     index;
+    logic [1:0]               beats;
+    logic                     last;
+    logic [3:0]               bytes;
+    logic                     first;
+    logic [FUNCTION_BITS-1:0] host_function;
+    logic                     yellow;
+    logic [CHANNEL_BITS-1:0]  channel;
+  } cell_t;
+
+  typedef struct packed {
+    logic [QUEUE_BITS-1:0] channel_queue;
+    logic [CELL_BITS-1:0]  head;
+    logic                  known;
+  } pick_t;
+
+  typedef struct packed {
+    logic [2:0]               stream;
+    logic [CELL_BITS-1:0]     index;
+    logic                     cell_done;
+    logic                     frame_last;
+    logic [3:0]               bytes;
+    logic [FUNCTION_BITS-1:0] host_function;
+    logic                     yellow;
+    logic [CHANNEL_BITS-1:0]  channel;
+  } beat_t;
+
+  // Round-robin choice, lowest index at or after the pointer
+  function automatic logic [2:0] rotate_first(input logic [STREAMS-1:0] requests,
+                                              input logic [2:0]         pointer);
+    logic [2*STREAMS-1:0] rotated;
+    logic [2:0]           choice;
+    rotated = {requests, requests} >> pointer;
+    choice  = '0;
+    for (int k = STREAMS - 1; k >= 0; k--) begin
+      if (rotated[k]) begin
+        choice = pointer + 3'(k);
+      end
+    end
+    return choice;
+  endfunction
+
+  // ====================================================================
+  // Crossbar inputs
+  // ====================================================================
+
+  logic [STREAMS-1:0] grant_q;
+  logic [STREAMS-1:0] yield_q;
+  logic [STREAMS-1:0] credit_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q  <= '0;
+      yield_q  <= '0;
+      credit_q <= '0;
+    end else begin
+      grant_q  <= xbar_rx_grant;
+      yield_q  <= xbar_rx_yield;
+      credit_q <= xbar_rx_credit;
+    end
+  end
+
+  // ====================================================================
+  // Link read arbitration
+  // ====================================================================
+
+  logic [STREAMS-1:0]   walk_active;
+  logic [STREAMS-1:0]   walk_wait;
+  logic [CELL_BITS-1:0] walk_cell [STREAMS];
+  logic [1:0]           desc_count [STREAMS];
+  logic [STREAMS-1:0]   link_want;
+  logic [2:0]           link_pointer;
+  logic [2:0]           link_choice;
+  logic [2:0]           link_owner;
+  logic                 link_owner_valid;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      link_want[s] = walk_active[s] & ~walk_wait[s] & (desc_count[s] != 2'(DESC_DEPTH)) &
+                     link_read_ready[walk_cell[s][0]];
+    end
+  end
+
+  assign link_choice     = rotate_first(link_want, link_pointer);
+  assign link_read_valid = |link_want;
+  assign link_read_cell  = walk_cell[link_choice];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_pointer     <= '0;
+      link_owner_valid <= 1'b0;
+      link_owner       <= '0;
+    end else begin
+      link_owner_valid <= link_read_valid;
+      if (link_read_valid) begin
+        link_owner   <= link_choice;
+        link_pointer <= link_choice + 3'd1;
+      end
+    end
+  end
+
+  // Link word returned in the cycle after the request
+  logic [CELL_BITS-1:0]     word_next;
+  logic                     word_last;
+  logic                     word_linked;
+  logic [1:0]               word_beats;
+  logic [3:0]               word_bytes;
+  logic [FUNCTION_BITS-1:0] word_function;
+  logic                     word_yellow;
+
+  assign word_next     = link_read_data[8:0];
+  assign word_last     = link_read_data[9];
+  assign word_linked   = link_read_data[10];
+  assign word_beats    = link_read_data[12:11];
+  assign word_bytes    = link_read_data[16:13];
+  assign word_function = link_read_data[26:17];
+  assign word_yellow   = link_read_data[27];
+
+  // ====================================================================
+  // Cell read arbitration
+  // ====================================================================
+
+  logic [STREAMS-1:0] read_ready;
+  logic [2:0]         read_pointer;
+  logic [2:0]         read_choice;
+  logic               issue_open;
+  logic               issue;
+  cell_t              desc_head [STREAMS];
+  logic [1:0]         next_beat [STREAMS];
+  logic [STREAMS-1:0] tenure;
+  logic [STREAMS-1:0] ending;
+  logic [STREAMS-1:0] in_frame;
+  logic [STREAMS-1:0] has_credit;
+  beat_t              issue_beat;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      read_ready[s] = (desc_count[s] != '0) & tenure[s] & ~ending[s] & has_credit[s];
+    end
+  end
+
+  assign issue_open  = ~read_valid | ~read_stall;
+  assign read_choice = rotate_first(read_ready, read_pointer);
+  assign issue       = issue_open & (|read_ready);
+
+  always_comb begin
+    cell_t head;
+    head                     = desc_head[read_choice];
+    issue_beat.stream        = read_choice;
+    issue_beat.index         = head.index;
+    issue_beat.cell_done     = (next_beat[read_choice] == head.beats);
+    issue_beat.frame_last    = head.last & (next_beat[read_choice] == head.beats);
+    issue_beat.bytes         = head.bytes;
+    issue_beat.host_function = head.host_function;
+    issue_beat.yellow        = head.yellow;
+    issue_beat.channel       = head.channel;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else if (issue) begin
+      read_pointer <= read_choice + 3'd1;
+    end
+  end
+
+  // Issue stage, read by the tenure logic
+  beat_t      issue_stage;
+  logic [2:0] read_stream;
+
+  assign read_stream = issue_stage.stream;
+
+  // ====================================================================
+  // Stream contexts
+  // ====================================================================
+
+  logic [STREAMS-1:0]  report_here;
+  logic [STREAMS-1:0]  done_here;
+  logic [QUEUE_BITS-1:0] context_queue [STREAMS];
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_context
+    logic incoming;
+    logic data_here;
+    logic issue_here;
+
+    assign incoming   = pick_valid & (pick_stream == 3'(s));
+    assign data_here  = link_owner_valid & (link_owner == 3'(s));
+    assign issue_here = issue & (read_choice == 3'(s));
+
+    // ------------------------------------------------------------------
+    // Picked frames
+    // ------------------------------------------------------------------
+
+    logic [1:0] pick_count;
+    pick_t      picks [PICK_DEPTH];
+    pick_t      arriving;
+    logic       walk_end;
+    logic [1:0] picks_kept;
+
+    assign arriving.channel_queue = pick_queue;
+    assign arriving.head  = pick_head;
+    assign arriving.known = pick_head_valid;
+
+    assign walk_end   = data_here & word_last;
+    assign picks_kept = pick_count - 2'(walk_end);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pick_count <= '0;
+      end else begin
+        pick_count <= picks_kept + 2'(incoming);
+      end
+    end
+
+    for (genvar e = 0; e < PICK_DEPTH; e++) begin : g_pick
+      logic load;
+      logic pick_clk;
+
+      if (e == 0) begin : g_head
+        assign load = walk_end | (incoming & (picks_kept == 2'd0));
+      end else begin : g_tail
+        assign load = incoming & (picks_kept == 2'd1);
+      end
+
+      pe_clock_gate u_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (load),
+        .scan_en   (scan_en),
+        .gated_clk (pick_clk)
+      );
+
+      pick_t pick_q;
+
+      always_ff @(posedge pick_clk) begin
+        if (e == 0 && walk_end && picks_kept != 2'd0) begin
+          pick_q <= picks[1];
+        end else begin
+          pick_q <= arriving;
+        end
+      end
+
+      assign picks[e] = pick_q;
+    end
+
+    assign stream_space[s] = (pick_count != 2'(PICK_DEPTH));
+
+    // ------------------------------------------------------------------
+    // Walker
+    // ------------------------------------------------------------------
+
+    // At the last cell of a frame the walker moves straight on to the
+    // next picked frame. When that frame is of the same queue and its
+    // head was not yet known, the next pointer just read is its head.
+    logic                     walk_first;
+    logic [QUEUE_BITS-1:0]    walk_queue;
+    logic [FUNCTION_BITS-1:0] walk_function;
+    logic                     walk_yellow;
+    logic                     follow_valid;
+    pick_t                    follow;
+    logic                     follow_same;
+    logic                     chain;
+    logic                     start_idle;
+
+    always_comb begin
+      if (pick_count == 2'd2) begin
+        follow_valid = 1'b1;
+        follow       = picks[1];
+      end else begin
+        follow_valid = (pick_count == 2'd1) & incoming;
+        follow       = arriving;
+      end
+    end
+
+    assign follow_same = follow_valid & (follow.channel_queue == walk_queue);
+    assign chain       = follow_same & ~follow.known & word_linked;
+    assign start_idle  = ~walk_active[s] & (pick_count != '0) & picks[0].known;
+
+    assign report_here[s] = walk_end & word_linked & ~chain;
+    assign done_here[s]   = walk_end & ~follow_same;
+    assign context_queue[s] = walk_queue;
+
+    logic link_granted;
+
+    assign link_granted = link_read_valid & (link_choice == 3'(s));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        walk_active[s] <= 1'b0;
+        walk_wait[s]   <= 1'b0;
+        walk_first     <= 1'b0;
+        walk_queue     <= '0;
+        walk_cell[s]   <= '0;
+        walk_function  <= '0;
+        walk_yellow    <= 1'b0;
+      end else begin
+        if (link_granted) begin
+          walk_wait[s] <= 1'b1;
+        end else if (data_here) begin
+          walk_wait[s] <= 1'b0;
+        end
+        if (data_here) begin
+          if (walk_first) begin
+            walk_function <= word_function;
+            walk_yellow   <= word_yellow;
+          end
+          if (!word_last) begin
+            walk_cell[s] <= word_next;
+            walk_first   <= 1'b0;
+          end else if (chain) begin
+            walk_cell[s] <= word_next;
+            walk_first   <= 1'b1;
+          end else if (follow_valid && follow.known) begin
+            walk_cell[s] <= follow.head;
+            walk_first   <= 1'b1;
+            walk_queue   <= follow.channel_queue;
+          end else begin
+            walk_active[s] <= 1'b0;
+          end
+        end else if (start_idle) begin
+          walk_active[s] <= 1'b1;
+          walk_cell[s]   <= picks[0].head;
+          walk_first     <= 1'b1;
+          walk_queue     <= picks[0].channel_queue;
+        end
+      end
+    end
+
+    // ------------------------------------------------------------------
+    // Walked cells
+    // ------------------------------------------------------------------
+
+    cell_t      cells [DESC_DEPTH];
+    cell_t      walked;
+    logic       cell_pop;
+    logic [1:0] cells_kept;
+    logic [1:0] beat;
+
+    assign walked.index         = walk_cell[s];
+    assign walked.beats         = word_last ? word_beats : 2'd3;
+    assign walked.last          = word_last;
+    assign walked.bytes         = word_bytes;
+    assign walked.first         = walk_first;
+    assign walked.host_function = walk_first ? word_function : walk_function;
+    assign walked.yellow        = walk_first ? word_yellow : walk_yellow;
+    assign walked.channel       = walk_queue[QUEUE_BITS-1:1];
+
+    assign cell_pop   = issue_here & issue_beat.cell_done;
+    assign cells_kept = desc_count[s] - 2'(cell_pop);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        desc_count[s] <= '0;
+      end else begin
+        desc_count[s] <= cells_kept + 2'(data_here);
+      end
+    end
+
+    for (genvar e = 0; e < DESC_DEPTH; e++) begin : g_cell
+      logic load;
+      logic cell_clk;
+
+      assign load = (cell_pop & (2'(e) < cells_kept)) | (data_here & (2'(e) == cells_kept));
+
+      pe_clock_gate u_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (load),
+        .scan_en   (scan_en),
+        .gated_clk (cell_clk)
+      );
+
+      cell_t cell_q;
+
+      if (e < DESC_DEPTH - 1) begin : g_shift
+        always_ff @(posedge cell_clk) begin
+          if (data_here && 2'(e) == cells_kept) begin
+            cell_q <= walked;
+          end else begin
+            cell_q <= cells[e+1];
+          end
+        end
+      end else begin : g_end
+        always_ff @(posedge cell_clk) begin
+          cell_q <= walked;
+        end
+      end
+
+      assign cells[e] = cell_q;
+    end
+
+    assign desc_head[s] = cells[0];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        beat <= '0;
+      end else if (issue_here) begin
+        beat <= issue_beat.cell_done ? 2'd0 : beat + 2'd1;
+      end
+    end
+
+    assign next_beat[s]   = beat;
+    assign stream_busy[s] = (pick_count != '0) | (desc_count[s] != '0);
+
+    // ------------------------------------------------------------------
+    // Tenure
+    // ------------------------------------------------------------------
+
+    logic [CREDIT_BITS-1:0] credits;
+    logic                   declined;
+    logic                   served;
+    logic                   served_next;
+    logic                   others_sending;
+    logic                   decline;
+    logic                   accept;
+    logic                   in_flight;
+    logic                   finish;
+    logic                   frame_next;
+    logic                   release_now;
+
+    assign others_sending = |(in_frame & ~(STREAMS'(1) << s));
+    assign decline        = grant_q[s] & others_sending & yield_q[s] & ~declined;
+    assign accept         = grant_q[s] & ~decline;
+    assign in_flight      = read_valid & (read_stream == 3'(s));
+    assign finish         = tenure[s] & ending[s] & ~in_flight;
+    assign release_now    = decline | (accept & ~stream_request[s]) | finish;
+    assign has_credit[s]  = (credits != '0);
+
+    // A tenure that another slice asks for ends after its first frame
+    assign served_next = served | (issue_here & issue_beat.frame_last);
+
+    always_comb begin
+      frame_next = in_frame[s];
+      if (issue_here) begin
+        if (issue_beat.frame_last) begin
+          frame_next = 1'b0;
+        end else if (desc_head[s].first && beat == 2'd0) begin
+          frame_next = 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tenure[s]          <= 1'b0;
+        ending[s]          <= 1'b0;
+        in_frame[s]        <= 1'b0;
+        credits            <= '0;
+        declined           <= 1'b0;
+        served             <= 1'b0;
+        xbar_rx_release[s] <= 1'b0;
+      end else begin
+        xbar_rx_release[s] <= release_now;
+        in_frame[s]        <= frame_next;
+        if (decline) begin
+          declined <= 1'b1;
+        end else if (accept) begin
+          declined <= 1'b0;
+        end
+        if (release_now) begin
+          tenure[s] <= 1'b0;
+          ending[s] <= 1'b0;
+          credits   <= '0;
+        end else if (accept) begin
+          tenure[s] <= 1'b1;
+          ending[s] <= 1'b0;
+          served    <= 1'b0;
+          credits   <= CREDIT_BITS'(credit_q[s]);
+        end else if (tenure[s]) begin
+          credits <= credits + CREDIT_BITS'(credit_q[s]) - CREDIT_BITS'(issue_here);
+          served  <= served_next;
+          if (!frame_next && ((yield_q[s] && served_next) || !stream_request[s])) begin
+            ending[s] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Walk results, at most one a cycle from the context that read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_valid <= 1'b0;
+      done_valid   <= 1'b0;
+    end else begin
+      report_valid <= |report_here;
+      done_valid   <= |done_here;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_owner_valid) begin
+      report_queue <= context_queue[link_owner];
+      report_next  <= word_next;
+      done_queue   <= context_queue[link_owner];
+    end
+  end
+
+  // ====================================================================
+  // Read pipeline
+  // ====================================================================
+
+  // A read waits in the issue stage while it meets the buffer write. Its
+  // data leaves the banks one stage later and is held at the port.
+  logic issue_clk;
+
+  assign read_cell = issue_stage.index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else if (issue_open) begin
+      read_valid <= issue;
+    end
+  end
+
+  pe_clock_gate u_issue_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_stage <= issue_beat;
+    read_beat   <= next_beat[read_choice];
+  end
+
+  logic  memory_valid;
+  beat_t memory_stage;
+  logic  memory_go;
+  logic  memory_clk;
+
+  assign memory_go = read_valid & ~read_stall;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      memory_valid <= 1'b0;
+    end else begin
+      memory_valid <= memory_go;
+    end
+  end
+
+  pe_clock_gate u_memory_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (memory_go),
+    .scan_en   (scan_en),
+    .gated_clk (memory_clk)
+  );
+
+  always_ff @(posedge memory_clk) begin
+    memory_stage <= issue_stage;
+  end
+
+  assign release_valid   = memory_valid & memory_stage.cell_done;
+  assign release_cell    = memory_stage.index;
+  assign release_channel = memory_stage.channel;
+
+  logic [KEEP_BITS-1:0] last_keep;
+  logic                 output_clk;
+
+  always_comb begin
+    for (int i = 0; i < KEEP_BITS; i++) begin
+      last_keep[i] = (4'(i) <= memory_stage.bytes);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xbar_rx_tvalid <= 1'b0;
+    end else begin
+      xbar_rx_tvalid <= memory_valid;
+    end
+  end
+
+  pe_clock_gate u_output_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (memory_valid),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    xbar_rx_tdata <= read_data;
+    xbar_rx_tkeep <= memory_stage.frame_last ? last_keep : '1;
+    xbar_rx_tlast <= memory_stage.frame_last;
+    xbar_rx_tuser <= {memory_stage.yellow, memory_stage.channel, memory_stage.host_function};
+    xbar_rx_tdest <= memory_stage.stream;
+  end
+
+endmodule
