@@ -238,11 +238,31 @@ is expected to lose about a third of its cells. That gives a planning
 model of about 18,900 cells plus 214 cells a channel, or 42,900 cells at
 112 channels.
 
-CHANNELS is set at the first synthesis. Cells are counted at 80 channels,
-and CHANNELS is then moved within its range by the model above to come
-nearest 36,000 slice cells. The value goes into the sizing package and is
-read back in the status registers (the interface specification, sections
-4.2 and 4.3).
+CHANNELS is set at the first synthesis. The table below gives the counts
+of the first synthesis of the slice at the slow corner, at 80 channels and
+at the bottom of the range (run ``synth-first`` in the run table).
+
+========== ========= ========= ================= =======================
+CHANNELS   Cells     Registers Area (um2)        Estimated miss at 709 ps
+========== ========= ========= ================= =======================
+80         81,037    26,087    28,086            55 ps
+24         58,064    18,779    24,024            84 ps
+========== ========= ========= ================= =======================
+
+The slice costs about 410 cells a channel above a fixed 48,000, against
+the planning model of 18,900 plus 214. The fixed part is larger than
+planned mainly because of the transmit input FIFO, the two policer
+pipelines and the buffer manager's cell maps. CHANNELS is therefore set to
+24, the value in range nearest 36,000 slice cells, and the slice is still
+about 60% over that estimate. The area includes the 14,827 um2 of macros,
+so the cells take about 9,200 um2 against the 6,700 um2 planned. The read
+back value is in the status registers (the interface specification,
+sections 4.2 and 4.3).
+
+The top synthesized to about 80,800 cells and 40,100 registers, most of
+them in the stream FIFOs and the crossbar's pipeline registers. That is
+under the 90,000 that the top's limit allows at synthesis, and far above
+the first estimate.
 
 6 Clocks, resets and modes
 ==========================

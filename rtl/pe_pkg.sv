@@ -5,7 +5,7 @@
 package pe_pkg;
 
   // Sizing
-  localparam int CHANNELS          = 80;
+  localparam int CHANNELS          = 24;
   localparam int CHANNEL_BITS      = 7;
   localparam int PORTS             = 8;
   localparam int STREAMS           = 8;
