@@ -66,6 +66,18 @@ module pe_slice
   assign scan_out = '0;
 
   // ====================================================================
+  // Reset
+  // ====================================================================
+
+  // The top's reset is taken into one register a group of units here,
+  // because it fans out to some 18,000 flops and needs a whole cycle.
+  logic [3:0] reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= {4{rst_n}};
+  end
+
+  // ====================================================================
   // Nets
   // ====================================================================
 
@@ -153,7 +165,7 @@ module pe_slice
 
   pe_tx_input u_tx_input (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n[0]),
     .scan_en        (scan_en),
     .slice_ready    (slice_ready),
     .xbar_tx_tdata  (xbar_tx_tdata),
@@ -175,7 +187,7 @@ module pe_slice
 
   pe_tx_ctrl u_tx_ctrl (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n[0]),
     .scan_en           (scan_en),
     .slice_ready       (slice_ready),
     .first_valid       (first_valid),
@@ -217,7 +229,7 @@ module pe_slice
 
   pe_tag_insert u_tag_insert (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n[0]),
     .scan_en       (scan_en),
     .head_data     (head_data),
     .head_pop      (head_pop),
@@ -244,7 +256,7 @@ module pe_slice
 
   pe_chan_table u_chan_table (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n[1]),
     .scan_en            (scan_en),
     .tx_lookup_valid    (tx_lookup_valid),
     .tx_lookup_channel  (tx_lookup_channel),
@@ -270,7 +282,7 @@ module pe_slice
 
   pe_policer u_policer_tx (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n[1]),
     .scan_en         (scan_en),
     .frame_valid     (tx_lookup_valid),
     .frame_channel   (tx_lookup_channel),
@@ -293,7 +305,7 @@ module pe_slice
 
   pe_policer u_policer_rx (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n[1]),
     .scan_en         (scan_en),
     .frame_valid     (rx_police_valid),
     .frame_channel   (rx_police_channel),
@@ -319,7 +331,7 @@ module pe_slice
     .EXTRA_BYTES (4)
   ) u_counters_tx (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n[1]),
     .scan_en         (scan_en),
     .count_valid     (tx_count_valid),
     .count_channel   (tx_count_channel),
@@ -338,7 +350,7 @@ module pe_slice
 
   pe_counters u_counters_rx (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n[1]),
     .scan_en         (scan_en),
     .count_valid     (rx_count_valid),
     .count_channel   (rx_count_channel),
@@ -357,7 +369,7 @@ module pe_slice
 
   pe_slice_regs u_slice_regs (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (reset_n[1]),
     .scan_en               (scan_en),
     .cfg_req_valid         (cfg_req_valid),
     .cfg_req_we            (cfg_req_we),
@@ -522,7 +534,7 @@ module pe_slice
 
   pe_rx_parse u_rx_parse (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n[3]),
     .scan_en            (scan_en),
     .slice_ready        (slice_ready),
     .mac_rx_tdata       (mac_rx_tdata),
@@ -550,7 +562,7 @@ module pe_slice
 
   pe_tag_strip u_tag_strip (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n[3]),
     .scan_en       (scan_en),
     .beat_valid    (rx_beat_valid),
     .beat_first    (rx_beat_first),
@@ -570,7 +582,7 @@ module pe_slice
 
   pe_rx_ctrl u_rx_ctrl (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (reset_n[3]),
     .scan_en               (scan_en),
     .header_tpid_ok        (header_tpid_ok),
     .header_hit            (header_hit),
@@ -633,7 +645,7 @@ module pe_slice
 
   pe_buf_mgr u_buf_mgr (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n[2]),
     .scan_en             (scan_en),
     .write_valid         (write_valid),
     .write_store         (write_store),
@@ -678,7 +690,7 @@ module pe_slice
 
   pe_cell_buf u_cell_buf (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n[2]),
     .scan_en     (scan_en),
     .write_valid (cell_write_valid),
     .write_cell  (cell_write_cell),
@@ -693,7 +705,7 @@ module pe_slice
 
   pe_sched u_sched (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n[3]),
     .scan_en       (scan_en),
     .queue_ready   (queue_ready),
     .stream_space  (stream_space),
@@ -711,7 +723,7 @@ module pe_slice
 
   pe_rx_dequeue u_rx_dequeue (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n[3]),
     .scan_en         (scan_en),
     .pick_valid      (pick_valid),
     .pick_queue      (pick_queue),
