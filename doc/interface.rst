@@ -99,13 +99,13 @@ Port                                 Dir   Width  Function
 ``reg_rdata``                        out   32     Read data, valid with ``reg_ack``
 ``scan_en``                          in    1      Scan shift enable
 ``test_mode``                        in    1      Test mode: resets from the pins
-``scan_in``                          in    52     Scan chain inputs
-``scan_out``                         out   52     Scan chain outputs
+``scan_in``                          in    100    Scan chain inputs
+``scan_out``                         out   100    Scan chain outputs
 ==================================== ===== ====== ==========================================
 
 ``scan_en`` and ``test_mode`` must be 0 in functional operation. Scan chain
-k of slice p is ``scan_in[4p+k]`` to ``scan_out[4p+k]``, and the top's own
-chains are bits 32 to 51.
+k of slice p is ``scan_in[10p+k]`` to ``scan_out[10p+k]``, and the top's own
+chains are bits 80 to 99.
 
 3.2 Transmit
 ------------
@@ -382,8 +382,8 @@ Port                 Dir   Width  Function
 ``rst_n``            in    1      Core reset, synchronous, active low
 ``scan_en``          in    1      Scan shift enable
 ``test_mode``        in    1      Test mode
-``scan_in``          in    4      Scan chain inputs
-``scan_out``         out   4      Scan chain outputs
+``scan_in``          in    10     Scan chain inputs
+``scan_out``         out   10     Scan chain outputs
 ``mac_tx_*``         out   148    As ``mac<p>_tx_*``, ``tready`` in
 ``mac_rx_*``         in    148    As ``mac<p>_rx_*``, ``tready`` out
 ``xbar_tx_tdata``    in    128    Granted transmit beat

@@ -611,11 +611,11 @@ budget, and the flow aims at 20%.
 ---------
 
 Every register is on a scan chain. A chain holds at most 2,500 flops and
-one clock domain. A slice has 4 chains, which hold up to 10,000 slice
-flops. The top has 20 chains, because its first synthesis gave about
-40,100 flops against the estimate of section 8.4. One chain is for
-``mgmt_clk`` and 19, or 47,500 flops, are for ``clk``. This gives the 52
-scan ports of the interface specification, section 3.1.
+one clock domain. The chain counts come from the first synthesis. A slice
+has 10 chains for its 18,779 flops at 24 channels, about 1,900 a chain.
+The top has 20 chains for about 40,100 flops: one for ``mgmt_clk`` and 19,
+or 47,500 flops, for ``clk``. This gives the 100 scan ports of the
+interface specification, section 3.1.
 Scan shift runs at 200 MHz on both clocks, and ``scan_en`` is distributed
 as a buffer tree.
 

@@ -9,7 +9,7 @@ package pe_pkg;
   localparam int CHANNEL_BITS      = 7;
   localparam int PORTS             = 8;
   localparam int STREAMS           = 8;
-  localparam int SLICE_SCAN_CHAINS = 4;
+  localparam int SLICE_SCAN_CHAINS = 10;
   localparam int TOP_SCAN_CHAINS   = 20;
   localparam int SCAN_CHAINS       = PORTS * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
