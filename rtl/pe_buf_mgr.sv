@@ -331,6 +331,7 @@ module pe_buf_mgr
   logic [CELL_BITS-1:0] slot_cells  [SLOTS];
   logic [1:0]           slot_beats  [SLOTS];
   logic [3:0]           slot_bytes  [SLOTS];
+  logic                 slot_single [SLOTS];
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
     logic record;
@@ -352,6 +353,7 @@ module pe_buf_mgr
     logic [CELL_BITS-1:0] cells_q;
     logic [1:0]           beats_q;
     logic [3:0]           bytes_q;
+    logic                 single_q;
 
     always_ff @(posedge record_clk) begin
       first_q  <= frame_first;
@@ -360,6 +362,7 @@ module pe_buf_mgr
       cells_q  <= cells_after;
       beats_q  <= beat_index;
       bytes_q  <= write_bytes;
+      single_q <= (cells_after == CELL_BITS'(1));
     end
 
     assign slot_first[k]  = first_q;
@@ -368,6 +371,7 @@ module pe_buf_mgr
     assign slot_cells[k]  = cells_q;
     assign slot_beats[k]  = beats_q;
     assign slot_bytes[k]  = bytes_q;
+    assign slot_single[k] = single_q;
   end
 
   logic done_clk;
@@ -564,6 +568,7 @@ module pe_buf_mgr
   logic [CELL_BITS-1:0]  queue_tail        [QUEUES];
   logic [TAIL_BITS-1:0]  queue_tail_fields [QUEUES];
   logic [QUEUES-1:0]     queue_tail_picked;
+  logic [QUEUES-1:0]     queue_tail_pick;
 
   logic [QUEUE_BITS-1:0] commit_queue;
   logic                  direct;
@@ -571,7 +576,6 @@ module pe_buf_mgr
   logic                  pick_same;
   logic                  report_same;
   logic [CELL_BITS-1:0]  pick_count;
-  logic                  pick_is_tail;
   logic [CELL_BITS-1:0]  commit_count_next;
   logic [CELL_BITS-1:0]  pick_count_next;
   logic [TAIL_BITS-1:0]  new_tail_fields;
@@ -587,7 +591,7 @@ module pe_buf_mgr
   logic [TAIL_BITS-1:0]  early_fields;
   logic                  early_picked;
   logic                  early_pick;
-  logic                  early_pick_tail;
+  logic                  early_tail_pick;
   logic [CELL_BITS-1:0]  commit_count;
   logic                  commit_picked;
 
@@ -598,11 +602,11 @@ module pe_buf_mgr
     early_fields    <= queue_tail_fields[upcoming_queue];
     early_picked    <= queue_tail_picked[upcoming_queue];
     early_pick      <= pick_valid & (pick_queue == upcoming_queue);
-    early_pick_tail <= pick_is_tail;
+    early_tail_pick <= queue_tail_pick[upcoming_queue];
   end
 
   assign commit_count  = early_count - CELL_BITS'(early_pick);
-  assign commit_picked = early_picked | (early_pick & early_pick_tail);
+  assign commit_picked = early_picked | early_tail_pick;
 
   always_comb begin
     if (commit_valid) begin
@@ -615,28 +619,6 @@ module pe_buf_mgr
   assign direct  = commit_valid & commit_picked;
   assign rewrite = commit_valid & ~commit_picked;
 
-  // A commit in the same cycle counts before the pick
-  assign pick_same    = commit_valid & pick_valid & (commit_queue == pick_queue);
-  assign report_same  = report_valid & (report_queue == pick_queue);
-  assign pick_count   = queue_count[pick_queue] + CELL_BITS'(pick_same);
-  assign pick_is_tail = (pick_count == CELL_BITS'(1));
-
-  assign pick_head_valid = queue_head_valid[pick_queue] | (pick_same & direct) | report_same;
-
-  always_comb begin
-    if (pick_same && direct) begin
-      pick_head = slot_first[decide_slot];
-    end else if (report_same) begin
-      pick_head = report_next;
-    end else begin
-      pick_head = queue_head[pick_queue];
-    end
-  end
-
-  assign commit_count_next = commit_count + CELL_BITS'(1) - CELL_BITS'(pick_same);
-  assign pick_count_next   = queue_count[pick_queue] - CELL_BITS'(1);
-  assign new_tail_fields   = {commit_yellow, commit_function, slot_bytes[decide_slot], slot_beats[decide_slot]};
-
   logic [QUEUES-1:0] commit_queues;
   logic [QUEUES-1:0] pick_queues;
   logic [QUEUES-1:0] report_queues;
@@ -644,6 +626,41 @@ module pe_buf_mgr
   assign commit_queues = decode_queue(commit_valid, commit_queue);
   assign pick_queues   = decode_queue(pick_valid, pick_queue);
   assign report_queues = decode_queue(report_valid, report_queue);
+
+  // The scheduler picks a queue only from a count seen at least two
+  // cycles earlier with no pick since, so a picked queue holds a frame
+  // before any commit in the same cycle. That commit is then never
+  // direct, and the head of a pick comes from the queue or the walk.
+  assign pick_same   = commit_valid & pick_valid & (commit_queue == pick_queue);
+  assign report_same = report_valid & (report_queue == pick_queue);
+
+  always_comb begin
+    if (pick_same) begin
+      assert (!direct);
+    end
+  end
+
+  // Picked queue read as one-hot AND-OR
+  logic                 picked_head_valid;
+  logic [CELL_BITS-1:0] picked_head;
+
+  always_comb begin
+    picked_head_valid = 1'b0;
+    picked_head       = '0;
+    pick_count        = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      picked_head_valid = picked_head_valid | (pick_queues[q] & queue_head_valid[q]);
+      picked_head       = picked_head | ({CELL_BITS{pick_queues[q]}} & queue_head[q]);
+      pick_count        = pick_count | ({CELL_BITS{pick_queues[q]}} & queue_count[q]);
+    end
+  end
+
+  assign pick_head_valid = picked_head_valid | report_same;
+  assign pick_head       = report_same ? report_next : picked_head;
+
+  assign commit_count_next = commit_count + CELL_BITS'(1) - CELL_BITS'(pick_same);
+  assign pick_count_next   = pick_count - CELL_BITS'(1);
+  assign new_tail_fields   = {commit_yellow, commit_function, slot_bytes[decide_slot], slot_beats[decide_slot]};
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
     logic commit_here;
@@ -686,6 +703,12 @@ module pe_buf_mgr
     logic [CELL_BITS-1:0] head_q;
     logic [CELL_BITS-1:0] tail_q;
     logic [TAIL_BITS-1:0] fields_q;
+    logic                 tail_pick;
+
+    // A commit in the same cycle counts before the pick
+    assign tail_pick = pick_here & (commit_here ? ~ready_q : (count_q == CELL_BITS'(1)));
+
+    assign queue_tail_pick[q] = tail_pick;
 
     always_ff @(posedge count_clk) begin
       if (!rst_n) begin
@@ -730,8 +753,8 @@ module pe_buf_mgr
           queue_head_valid[q] <= 1'b1;
         end
         if (commit_here) begin
-          queue_tail_picked[q] <= pick_here & pick_is_tail;
-        end else if (pick_here & pick_is_tail) begin
+          queue_tail_picked[q] <= tail_pick;
+        end else if (tail_pick) begin
           queue_tail_picked[q] <= 1'b1;
         end
       end
@@ -758,7 +781,7 @@ module pe_buf_mgr
   logic                 single;
   logic [TAIL_BITS+1:0] last_fields;
 
-  assign single      = (slot_cells[decide_slot] == CELL_BITS'(1));
+  assign single      = slot_single[decide_slot];
   assign last_fields = {commit_yellow, commit_function, slot_bytes[decide_slot],
                         slot_beats[decide_slot], 1'b0, 1'b1};
 

@@ -85,6 +85,8 @@ module pe_policer
   logic        wbuf_fresh;
   logic [6:0]  wbuf_channel;
   logic [63:0] wbuf_state;
+  logic        result_load;
+  logic [6:0]  third_channel;
 
   // Register and sweep operation beside the frame pipeline
   logic        side_valid;
@@ -133,31 +135,42 @@ module pe_policer
   logic [63:0] memory_write_data;
 
   always_comb begin
-    memory_enable     = 1'b1;
-    memory_write      = 1'b0;
-    memory_address    = frame_channel;
-    memory_write_data = '0;
+    memory_enable  = 1'b1;
+    memory_write   = 1'b0;
+    memory_address = frame_channel;
     if (!clear_done) begin
       memory_write   = 1'b1;
       memory_address = clear_address;
     end else if (frame_valid) begin
       memory_address = frame_channel;
     end else if (drain) begin
-      memory_write      = 1'b1;
-      memory_address    = wbuf_channel;
-      memory_write_data = wbuf_state;
+      memory_write   = 1'b1;
+      memory_address = wbuf_channel;
     end else if (write_issue) begin
-      memory_write      = 1'b1;
-      memory_address    = reg_req_channel;
-      memory_write_data = reg_req_data;
+      memory_write   = 1'b1;
+      memory_address = reg_req_channel;
     end else if (side_issue) begin
       memory_address = sweep_issue ? sweep_channel : reg_req_channel;
-    end else if (sweep_write) begin
-      memory_write      = 1'b1;
-      memory_address    = side_channel;
-      memory_write_data = {now, 40'd0};
     end else begin
-      memory_enable = 1'b0;
+      memory_enable  = sweep_write;
+      memory_write   = sweep_write;
+      memory_address = side_channel;
+    end
+  end
+
+  // The sweep write reaches only the enables. Write data is selected by
+  // registers alone. A drain needs the buffer,
+  // a register write finds no buffer and no side operation, and a sweep
+  // write happens only with a side operation and no buffer.
+  always_comb begin
+    if (wbuf_valid) begin
+      memory_write_data = wbuf_state;
+    end else if (side_valid) begin
+      memory_write_data = {now, 40'd0};
+    end else if (clear_done) begin
+      memory_write_data = reg_req_data;
+    end else begin
+      memory_write_data = '0;
     end
   end
 
@@ -218,6 +231,7 @@ module pe_policer
 
   logic        data_valid;
   logic        data_kill;
+  logic        data_hit;
   logic [6:0]  data_channel;
   logic [13:0] data_length;
   logic [63:0] data_state;
@@ -233,9 +247,11 @@ module pe_policer
     if (!rst_n) begin
       data_valid <= 1'b0;
       data_kill  <= 1'b0;
+      data_hit   <= 1'b0;
     end else begin
       data_valid <= issue_valid;
       data_kill  <= killed_by_write(issue_channel);
+      data_hit   <= result_load & (third_channel == issue_channel);
     end
   end
 
@@ -259,12 +275,13 @@ module pe_policer
 
   // A result that reached the write buffer in the last edge is newer
   // than the memory data of this frame. This is the bypass between two
-  // frames four cycles apart on one channel.
+  // frames four cycles apart on one channel, and its select is compared
+  // a cycle ahead.
   logic [63:0] current_state;
   logic [23:0] elapsed_full;
   logic        first_police;
 
-  assign current_state = (wbuf_fresh & wbuf_valid & (wbuf_channel == data_channel)) ? wbuf_state : data_state;
+  assign current_state = data_hit ? wbuf_state : data_state;
   assign elapsed_full  = now - stamp_of(current_state);
   assign first_police  = frame_pbs != 8'd0;
 
@@ -273,6 +290,7 @@ module pe_policer
   logic [6:0]  first_channel;
   logic        first_enabled;
   logic [23:0] first_elapsed;
+  logic [19:0] first_elapsed_peak;
   logic [11:0] first_rate_committed;
   logic [11:0] first_rate_peak;
   logic [7:0]  first_cbs;
@@ -301,11 +319,13 @@ module pe_policer
     .gated_clk (first_clk)
   );
 
-  // A rate of zero counts as one.
+  // A rate of zero counts as one. Elapsed time has a copy for each
+  // bucket to halve the load on the multipliers.
   always_ff @(posedge first_clk) begin
     first_channel        <= data_channel;
     first_enabled        <= first_police;
     first_elapsed        <= elapsed_full;
+    first_elapsed_peak   <= elapsed_full[19:0];
     first_rate_committed <= (frame_cir == 12'd0) ? 12'd1 : frame_cir;
     first_rate_peak      <= (frame_pir == 12'd0) ? 12'd1 : frame_pir;
     first_cbs            <= frame_cbs;
@@ -400,7 +420,7 @@ module pe_policer
     second_now       <= first_now;
     second_committed <= refill_terms(first_elapsed[19:0], first_rate_committed, first_committed,
                                      first_cbs, first_need);
-    second_peak      <= refill_terms(first_elapsed[19:0], first_rate_peak, first_peak,
+    second_peak      <= refill_terms(first_elapsed_peak, first_rate_peak, first_peak,
                                      first_pbs, first_need);
   end
 
@@ -431,9 +451,12 @@ module pe_policer
     logic [33:0] capped_test;
     logic [33:0] exceed_test;
     refill              = 34'(terms.product_low) + (34'(terms.product_high) << 6);
-    empty_test          = {{13{terms.deficit_less[20]}}, terms.deficit_less} - refill;
-    capped_test         = {{13{terms.slack[20]}}, terms.slack} - refill;
-    exceed_test         = {{12{terms.over_less[21]}}, terms.over_less} - refill;
+    empty_test          = {{13{terms.deficit_less[20]}}, terms.deficit_less} - 34'(terms.product_low) -
+                          (34'(terms.product_high) << 6);
+    capped_test         = {{13{terms.slack[20]}}, terms.slack} - 34'(terms.product_low) -
+                          (34'(terms.product_high) << 6);
+    exceed_test         = {{12{terms.over_less[21]}}, terms.over_less} - 34'(terms.product_low) -
+                          (34'(terms.product_high) << 6);
     result.empty        = saturate | empty_test[33];
     result.capped       = ~result.empty & ~capped_test[33];
     result.exceed       = ~need_zero & (terms.need_over | (~saturate & ~exceed_test[33]));
@@ -457,7 +480,6 @@ module pe_policer
 
   logic        third_valid;
   logic        third_kill;
-  logic [6:0]  third_channel;
   logic        third_enabled;
   logic        third_red;
   logic        third_yellow;
@@ -552,7 +574,6 @@ module pe_policer
   // Write buffer
   // ====================================================================
 
-  logic result_load;
   logic wbuf_kill;
   logic wbuf_clk;
 

@@ -404,21 +404,12 @@ module pe_rx_ctrl
   );
 
   always_ff @(posedge frame_clk) begin
-    if (!rst_n) begin
-      frame_channel <= '0;
-      frame_length  <= '0;
-      frame_cir     <= '0;
-      frame_pir     <= '0;
-      frame_cbs     <= '0;
-      frame_pbs     <= '0;
-    end else begin
-      frame_channel <= slot_channel[decide_ptr];
-      frame_length  <= slot_length[decide_ptr];
-      frame_cir     <= slot_cir[decide_ptr];
-      frame_pir     <= slot_pir[decide_ptr];
-      frame_cbs     <= slot_cbs[decide_ptr];
-      frame_pbs     <= slot_pbs[decide_ptr];
-    end
+    frame_channel <= slot_channel[decide_ptr];
+    frame_length  <= slot_length[decide_ptr];
+    frame_cir     <= slot_cir[decide_ptr];
+    frame_pir     <= slot_pir[decide_ptr];
+    frame_cbs     <= slot_cbs[decide_ptr];
+    frame_pbs     <= slot_pbs[decide_ptr];
   end
 
   // ====================================================================

@@ -98,6 +98,15 @@ module pe_rx_dequeue
     return choice;
   endfunction
 
+  function automatic logic [STREAMS-1:0] first_one(input logic [STREAMS-1:0] requests);
+    logic [STREAMS-1:0] below;
+    below = '0;
+    for (int k = 1; k < STREAMS; k++) begin
+      below[k] = below[k-1] | requests[k-1];
+    end
+    return requests & ~below;
+  endfunction
+
   // ====================================================================
   // Crossbar inputs
   // ====================================================================
@@ -139,9 +148,26 @@ module pe_rx_dequeue
     end
   end
 
+  logic [STREAMS-1:0] link_grant;
+
   assign link_choice     = rotate_first(link_want, link_pointer);
   assign link_read_valid = |link_want;
-  assign link_read_cell  = walk_cell[link_choice];
+
+  // One-hot grant for the address path, the same choice as link_choice
+  always_comb begin
+    logic [STREAMS-1:0] after;
+    for (int k = 0; k < STREAMS; k++) begin
+      after[k] = link_want[k] & (3'(k) >= link_pointer);
+    end
+    link_grant = (after != '0) ? first_one(after) : first_one(link_want);
+  end
+
+  always_comb begin
+    link_read_cell = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      link_read_cell = link_read_cell | ({CELL_BITS{link_grant[s]}} & walk_cell[s]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -340,17 +366,12 @@ module pe_rx_dequeue
 
     logic link_granted;
 
-    assign link_granted = link_read_valid & (link_choice == 3'(s));
+    assign link_granted = link_grant[s];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         walk_active[s] <= 1'b0;
         walk_wait[s]   <= 1'b0;
-        walk_first     <= 1'b0;
-        walk_queue     <= '0;
-        walk_cell[s]   <= '0;
-        walk_function  <= '0;
-        walk_yellow    <= 1'b0;
       end else begin
         if (link_granted) begin
           walk_wait[s] <= 1'b1;
@@ -358,29 +379,37 @@ module pe_rx_dequeue
           walk_wait[s] <= 1'b0;
         end
         if (data_here) begin
-          if (walk_first) begin
-            walk_function <= word_function;
-            walk_yellow   <= word_yellow;
-          end
-          if (!word_last) begin
-            walk_cell[s] <= word_next;
-            walk_first   <= 1'b0;
-          end else if (chain) begin
-            walk_cell[s] <= word_next;
-            walk_first   <= 1'b1;
-          end else if (follow_valid && follow.known) begin
-            walk_cell[s] <= follow.head;
-            walk_first   <= 1'b1;
-            walk_queue   <= follow.channel_queue;
-          end else begin
+          if (word_last && !chain && !(follow_valid && follow.known)) begin
             walk_active[s] <= 1'b0;
           end
         end else if (start_idle) begin
           walk_active[s] <= 1'b1;
-          walk_cell[s]   <= picks[0].head;
-          walk_first     <= 1'b1;
-          walk_queue     <= picks[0].channel_queue;
         end
+      end
+    end
+
+    // Walk data, valid while walk_active
+    always_ff @(posedge clk) begin
+      if (data_here) begin
+        if (walk_first) begin
+          walk_function <= word_function;
+          walk_yellow   <= word_yellow;
+        end
+        if (!word_last) begin
+          walk_cell[s] <= word_next;
+          walk_first   <= 1'b0;
+        end else if (chain) begin
+          walk_cell[s] <= word_next;
+          walk_first   <= 1'b1;
+        end else if (follow_valid && follow.known) begin
+          walk_cell[s] <= follow.head;
+          walk_first   <= 1'b1;
+          walk_queue   <= follow.channel_queue;
+        end
+      end else if (start_idle) begin
+        walk_cell[s] <= picks[0].head;
+        walk_first   <= 1'b1;
+        walk_queue   <= picks[0].channel_queue;
       end
     end
 
@@ -403,7 +432,10 @@ module pe_rx_dequeue
     assign walked.yellow        = walk_first ? word_yellow : walk_yellow;
     assign walked.channel       = walk_queue[QUEUE_BITS-1:1];
 
-    assign cell_pop   = issue_here & issue_beat.cell_done;
+    logic head_done;
+
+    assign head_done  = (beat == desc_head[s].beats);
+    assign cell_pop   = issue_here & head_done;
     assign cells_kept = desc_count[s] - 2'(cell_pop);
 
     always_ff @(posedge clk) begin
@@ -453,7 +485,7 @@ module pe_rx_dequeue
       if (!rst_n) begin
         beat <= '0;
       end else if (issue_here) begin
-        beat <= issue_beat.cell_done ? 2'd0 : beat + 2'd1;
+        beat <= head_done ? 2'd0 : beat + 2'd1;
       end
     end
 
@@ -484,13 +516,20 @@ module pe_rx_dequeue
     assign release_now    = decline | (accept & ~stream_request[s]) | finish;
     assign has_credit[s]  = (credits != '0);
 
+    // Both sums are formed before the issue choice, which selects late
+    logic [CREDIT_BITS-1:0] credits_kept;
+    logic [CREDIT_BITS-1:0] credits_spent;
+
+    assign credits_kept  = credits + CREDIT_BITS'(credit_q[s]);
+    assign credits_spent = credits_kept - CREDIT_BITS'(1);
+
     // A tenure that another slice asks for ends after its first frame
-    assign served_next = served | (issue_here & issue_beat.frame_last);
+    assign served_next = served | (cell_pop & desc_head[s].last);
 
     always_comb begin
       frame_next = in_frame[s];
       if (issue_here) begin
-        if (issue_beat.frame_last) begin
+        if (head_done && desc_head[s].last) begin
           frame_next = 1'b0;
         end else if (desc_head[s].first && beat == 2'd0) begin
           frame_next = 1'b1;
@@ -525,7 +564,7 @@ module pe_rx_dequeue
           served    <= 1'b0;
           credits   <= CREDIT_BITS'(credit_q[s]);
         end else if (tenure[s]) begin
-          credits <= credits + CREDIT_BITS'(credit_q[s]) - CREDIT_BITS'(issue_here);
+          credits <= issue_here ? credits_spent : credits_kept;
           served  <= served_next;
           if (!frame_next && ((yield_q[s] && served_next) || !stream_request[s])) begin
             ending[s] <= 1'b1;

@@ -118,11 +118,13 @@ module pe_rx_parse
     always_ff @(posedge entry_clk) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
-        vid_q   <= '0;
       end else begin
         valid_q <= svid_write_valid;
-        vid_q   <= svid_write_vid;
       end
+    end
+
+    always_ff @(posedge entry_clk) begin
+      vid_q <= svid_write_vid;
     end
 
     assign entry_valid[i] = valid_q;

@@ -85,12 +85,9 @@ module pe_sched
 
     logic [2:0] stream_q;
 
+    // Read only while the queue holds frames
     always_ff @(posedge stream_clk) begin
-      if (!rst_n) begin
-        stream_q <= '0;
-      end else begin
-        stream_q <= commit_stream;
-      end
+      stream_q <= commit_stream;
     end
 
     assign queue_stream[q] = stream_q;

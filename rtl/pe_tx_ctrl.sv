@@ -81,7 +81,7 @@ module pe_tx_ctrl
   // (lookup) and head (output).
   index_t record_tail;
   index_t record_look;
-  index_t record_head;
+  logic [RECORDS-1:0] head_select;
   index_t record_count;
   index_t lookup_pending;
   index_t decided_count;
@@ -96,24 +96,17 @@ module pe_tx_ctrl
 
   logic [6:0]             record_channel [RECORDS];
   logic [LENGTH_BITS-1:0] record_length  [RECORDS];
-  logic [LENGTH_BITS:0]   record_tagged  [RECORDS];
   logic                   record_send    [RECORDS];
   logic                   record_dei     [RECORDS];
   logic [11:0]            record_vid     [RECORDS];
 
-  // Declared length plus the tag less one, which gives the index and
-  // byte count of the last MAC beat
-  logic [LENGTH_BITS:0] first_tagged;
-
-  assign push         = first_valid;
-  assign first_tagged = {1'b0, first_length} + (LENGTH_BITS + 1)'(3);
+  assign push = first_valid;
 
   for (genvar i = 0; i < RECORDS; i++) begin : g_record
     logic                   header_clk;
     logic                   decision_clk;
     logic [6:0]             channel_value;
     logic [LENGTH_BITS-1:0] length_value;
-    logic [LENGTH_BITS:0]   tagged_value;
     logic                   send_value;
     logic                   dei_value;
     logic [11:0]            vid_value;
@@ -137,7 +130,6 @@ module pe_tx_ctrl
     always_ff @(posedge header_clk) begin
       channel_value <= first_channel;
       length_value  <= first_length;
-      tagged_value  <= first_tagged;
     end
 
     always_ff @(posedge decision_clk) begin
@@ -148,7 +140,6 @@ module pe_tx_ctrl
 
     assign record_channel[i] = channel_value;
     assign record_length[i]  = length_value;
-    assign record_tagged[i]  = tagged_value;
     assign record_send[i]    = send_value;
     assign record_dei[i]     = dei_value;
     assign record_vid[i]     = vid_value;
@@ -158,7 +149,7 @@ module pe_tx_ctrl
     if (!rst_n) begin
       record_tail    <= '0;
       record_look    <= '0;
-      record_head    <= '0;
+      head_select    <= RECORDS'(1);
       record_count   <= '0;
       lookup_pending <= '0;
       decided_count  <= '0;
@@ -170,7 +161,7 @@ module pe_tx_ctrl
         record_look <= next_index(record_look);
       end
       if (start) begin
-        record_head <= next_index(record_head);
+        head_select <= {head_select[RECORDS-2:0], head_select[RECORDS-1]};
       end
       record_count   <= record_count + index_t'(push) - index_t'(start);
       lookup_pending <= lookup_pending + index_t'(push) - index_t'(tx_lookup_valid);
@@ -186,22 +177,38 @@ module pe_tx_ctrl
 
   // A first beat is looked up in the cycle after it arrives unless an
   // older frame still waits. Lookups are at least four cycles apart.
-  logic [1:0] lookup_wait;
-  logic       lookup_from_record;
+  logic [1:0]             lookup_wait;
+  logic                   lookup_from_record;
+  logic [6:0]             look_channel;
+  logic [LENGTH_BITS-1:0] look_length;
+  logic                   look_bypass;
 
-  assign lookup_from_record = lookup_pending != 5'd0;
-  assign tx_lookup_valid    = slice_ready & (lookup_wait == 2'd0) & (lookup_from_record | first_valid);
-  assign tx_lookup_channel  = lookup_from_record ? record_channel[record_look] : first_channel;
-  assign tx_lookup_length   = lookup_from_record ? record_length[record_look] : first_length;
+  assign tx_lookup_valid   = slice_ready & (lookup_wait == 2'd0) & (lookup_from_record | first_valid);
+  assign tx_lookup_channel = lookup_from_record ? look_channel : first_channel;
+  assign tx_lookup_length  = lookup_from_record ? look_length : first_length;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lookup_wait <= '0;
-    end else if (tx_lookup_valid) begin
-      lookup_wait <= 2'd3;
-    end else if (lookup_wait != 2'd0) begin
-      lookup_wait <= lookup_wait - 2'd1;
+      lookup_wait        <= '0;
+      lookup_from_record <= 1'b0;
+    end else begin
+      if (tx_lookup_valid) begin
+        lookup_wait <= 2'd3;
+      end else if (lookup_wait != 2'd0) begin
+        lookup_wait <= lookup_wait - 2'd1;
+      end
+      lookup_from_record <= lookup_pending + index_t'(push) != index_t'(tx_lookup_valid);
     end
+  end
+
+  // The record at the look pointer is read one cycle ahead, so that the
+  // memory addresses see a register. A lookup moves the pointer, but the
+  // next lookup is three cycles later, when the copy has caught up.
+  assign look_bypass = push & (record_tail == record_look);
+
+  always_ff @(posedge clk) begin
+    look_channel <= look_bypass ? first_channel : record_channel[record_look];
+    look_length  <= look_bypass ? first_length : record_length[record_look];
   end
 
   // ====================================================================
@@ -413,24 +420,40 @@ module pe_tx_ctrl
   state_t      state;
   state_t      state_next;
   logic [10:0] beat_index;
-  logic [10:0] last_index;
+  logic [10:0] last_before;
   logic [3:0]  last_count;
   logic        last_beat;
   logic        extra_pending;
   logic [1:0]  extra_count;
 
   // The frame at the head is decided in the record, or in this cycle
+  logic                   head_record_send;
+  logic                   head_record_dei;
+  logic [11:0]            head_record_vid;
   logic                   head_live;
   logic                   head_decided;
   logic                   head_send;
-  logic [LENGTH_BITS:0]   head_length_tag;
+  logic [LENGTH_BITS-1:0] head_length;
 
   assign head_live       = decide & (decided_count == 5'd0);
   assign head_decided    = (decided_count != 5'd0) | head_live;
-  assign head_send       = (decided_count != 5'd0) ? record_send[record_head] : decide_send;
-  assign tag_dei         = (decided_count != 5'd0) ? record_dei[record_head] : decide_dei;
-  assign tag_vid         = (decided_count != 5'd0) ? record_vid[record_head] : decide_vid;
-  assign head_length_tag = record_tagged[record_head];
+  assign head_send       = (decided_count != 5'd0) ? head_record_send : decide_send;
+  assign tag_dei         = (decided_count != 5'd0) ? head_record_dei : decide_dei;
+  assign tag_vid         = (decided_count != 5'd0) ? head_record_vid : decide_vid;
+
+  // Head record, read through a one-hot select
+  always_comb begin
+    head_record_send = 1'b0;
+    head_record_dei  = 1'b0;
+    head_record_vid  = '0;
+    head_length      = '0;
+    for (int i = 0; i < RECORDS; i++) begin
+      head_record_send |= record_send[i] & head_select[i];
+      head_record_dei  |= record_dei[i] & head_select[i];
+      head_record_vid  |= record_vid[i] & {12{head_select[i]}};
+      head_length      |= record_length[i] & {LENGTH_BITS{head_select[i]}};
+    end
+  end
 
   assign start = (state == IDLE) & head_valid & head_decided & beat_space;
 
@@ -547,7 +570,8 @@ module pe_tx_ctrl
 
   // Beat 0 is never the cut beat, because a sent frame has at least 14
   // declared bytes and so at least two MAC beats. The flag for the cut
-  // beat is registered one beat ahead.
+  // beat is registered one beat ahead. Beat 1 is the cut beat for 13 to
+  // 28 declared bytes, which is decoded from the length itself.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= IDLE;
@@ -559,10 +583,10 @@ module pe_tx_ctrl
       extra_pending <= extra_next;
       if (frame_load) begin
         beat_index <= 11'd1;
-        last_beat  <= head_length_tag[LENGTH_BITS:4] == 11'd1;
+        last_beat  <= (head_length >= LENGTH_BITS'(13)) & (head_length <= LENGTH_BITS'(28));
       end else if (beat_load) begin
         beat_index <= beat_index + 11'd1;
-        last_beat  <= beat_index + 11'd1 == last_index;
+        last_beat  <= beat_index == last_before;
       end
     end
   end
@@ -578,9 +602,10 @@ module pe_tx_ctrl
     .gated_clk (frame_clk)
   );
 
+  // Index of the beat before the cut beat, for a frame that is sent
   always_ff @(posedge frame_clk) begin
-    last_index <= head_length_tag[LENGTH_BITS:4];
-    last_count <= head_length_tag[3:0];
+    last_before <= 11'((head_length - LENGTH_BITS'(13)) >> 4);
+    last_count  <= head_length[3:0] + 4'd3;
   end
 
   pe_clock_gate u_gate_extra (

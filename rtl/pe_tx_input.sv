@@ -53,7 +53,7 @@ module pe_tx_input
   logic                         input_valid;
   logic                         input_first;
   logic [DATA_BITS-1:0]         input_data;
-  logic [KEEP_BITS-1:0]         input_keep;
+  logic [3:0]                   input_count;
   logic                         input_last;
   logic [XBAR_TX_USER_BITS-1:0] input_user;
   logic                         in_frame;
@@ -72,31 +72,30 @@ module pe_tx_input
     end
   end
 
+  // Byte count less one of a last beat, decoded before the register.
+  // Kept bytes are contiguous from byte 0, so the count comes from the
+  // edges of the keep field.
+  logic [KEEP_BITS-1:0] keep;
+  logic [3:0]           keep_count;
+
+  assign keep          = xbar_tx_tkeep;
+  assign keep_count[3] = keep[8];
+  assign keep_count[2] = (keep[4] & ~keep[8]) | keep[12];
+  assign keep_count[1] = (keep[2] & ~keep[4]) | (keep[6] & ~keep[8]) | (keep[10] & ~keep[12]) | keep[14];
+  assign keep_count[0] = (keep[1] & ~keep[2]) | (keep[3] & ~keep[4]) | (keep[5] & ~keep[6]) |
+                         (keep[7] & ~keep[8]) | (keep[9] & ~keep[10]) | (keep[11] & ~keep[12]) |
+                         (keep[13] & ~keep[14]) | keep[15];
+
   always_ff @(posedge clk) begin
-    input_data <= xbar_tx_tdata;
-    input_keep <= xbar_tx_tkeep;
-    input_last <= xbar_tx_tlast;
-    input_user <= xbar_tx_tuser;
+    input_data  <= xbar_tx_tdata;
+    input_count <= xbar_tx_tlast ? keep_count : 4'd15;
+    input_last  <= xbar_tx_tlast;
+    input_user  <= xbar_tx_tuser;
   end
 
   assign first_valid   = input_valid & input_first;
   assign first_channel = input_user[20:14];
   assign first_length  = input_user[13:0];
-
-  // Byte count less one of a last beat. Kept bytes are contiguous from
-  // byte 0, so the count is decoded from the edges of the keep field.
-  logic [3:0] input_count;
-  logic [3:0] keep_count;
-
-  assign keep_count[3] = input_keep[8];
-  assign keep_count[2] = (input_keep[4] & ~input_keep[8]) | input_keep[12];
-  assign keep_count[1] = (input_keep[2] & ~input_keep[4]) | (input_keep[6] & ~input_keep[8]) |
-                         (input_keep[10] & ~input_keep[12]) | input_keep[14];
-  assign keep_count[0] = (input_keep[1] & ~input_keep[2]) | (input_keep[3] & ~input_keep[4]) |
-                         (input_keep[5] & ~input_keep[6]) | (input_keep[7] & ~input_keep[8]) |
-                         (input_keep[9] & ~input_keep[10]) | (input_keep[11] & ~input_keep[12]) |
-                         (input_keep[13] & ~input_keep[14]) | input_keep[15];
-  assign input_count   = input_last ? keep_count : 4'd15;
 
   entry_t input_entry;
 
@@ -106,9 +105,9 @@ module pe_tx_input
   // Ring and head register
   // ====================================================================
 
-  logic [4:0] write_pointer;
-  logic [4:0] read_pointer;
-  logic [4:0] ring_count;
+  logic [RING_DEPTH-1:0] write_select;
+  logic [RING_DEPTH-1:0] read_select;
+  logic [4:0]            ring_count;
   logic       ring_empty;
   logic       ring_single;
   logic       head_free;
@@ -122,23 +121,21 @@ module pe_tx_input
   assign head_from_input = head_free & ring_empty & input_valid;
   assign ring_write      = input_valid & ~head_from_input;
 
-  function automatic logic [4:0] next_pointer(input logic [4:0] pointer);
-    return (pointer == 5'(RING_DEPTH - 1)) ? 5'd0 : pointer + 5'd1;
-  endfunction
-
+  // Pointers are one-hot, so that the entry gates and the read select
+  // need no decoder.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      ring_count    <= '0;
-      ring_empty    <= 1'b1;
+      write_select <= RING_DEPTH'(1);
+      read_select  <= RING_DEPTH'(1);
+      ring_count   <= '0;
+      ring_empty   <= 1'b1;
     end else begin
       ring_empty <= ~ring_write & (ring_empty | (ring_single & head_from_ring));
       if (ring_write) begin
-        write_pointer <= next_pointer(write_pointer);
+        write_select <= {write_select[RING_DEPTH-2:0], write_select[RING_DEPTH-1]};
       end
       if (head_from_ring) begin
-        read_pointer <= next_pointer(read_pointer);
+        read_select <= {read_select[RING_DEPTH-2:0], read_select[RING_DEPTH-1]};
       end
       ring_count <= ring_count + 5'(ring_write) - 5'(head_from_ring);
     end
@@ -154,7 +151,7 @@ module pe_tx_input
     pe_clock_gate u_gate (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (ring_write & (write_pointer == 5'(i))),
+      .enable    (ring_write & write_select[i]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -167,7 +164,15 @@ module pe_tx_input
   end
 
   entry_t head_entry;
+  entry_t ring_head;
   logic   head_clk;
+
+  always_comb begin
+    ring_head = '0;
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      ring_head |= ring[i] & {ENTRY_BITS{read_select[i]}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,7 +191,7 @@ module pe_tx_input
   );
 
   always_ff @(posedge head_clk) begin
-    head_entry <= head_from_ring ? ring[read_pointer] : input_entry;
+    head_entry <= head_from_ring ? ring_head : input_entry;
   end
 
   assign head_data  = head_entry[DATA_BITS-1:0];
