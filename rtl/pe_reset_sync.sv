@@ -3,7 +3,9 @@
 // ----------------------------------------------------------------------
 
 module pe_reset_sync #(
-  parameter int COPIES = 1
+  parameter int                    COPIES    = 1,
+  parameter int                    BRANCHES  = 0,
+  parameter logic [COPIES-1:0][7:0] BRANCH_OF = '0
 ) (
   input  logic              clk,
   input  logic              test_mode,
@@ -32,8 +34,28 @@ module pe_reset_sync #(
     root_n <= selected_n;
   end
 
-  always_ff @(posedge clk) begin
-    reset_n <= {COPIES{root_n}};
+  // A wide distribution takes one more stage, a register for each part
+  // of the row, which feeds the copies that its part holds.
+  if (BRANCHES == 0) begin : g_direct
+
+    always_ff @(posedge clk) begin
+      reset_n <= {COPIES{root_n}};
+    end
+
+  end else begin : g_branched
+
+    logic [BRANCHES-1:0] branch_n;
+
+    always_ff @(posedge clk) begin
+      branch_n <= {BRANCHES{root_n}};
+    end
+
+    for (genvar k = 0; k < COPIES; k++) begin : g_copy
+      always_ff @(posedge clk) begin
+        reset_n[k] <= branch_n[BRANCH_OF[k]];
+      end
+    end
+
   end
 
 endmodule

@@ -265,11 +265,33 @@ module pe_top
   localparam int RESET_BRIDGE      = RESET_CFG + 1;
   localparam int CORE_RESET_COPIES = RESET_BRIDGE + 1;
 
+  // Quarter of the row that holds each copy, counted from the west end.
+  // The configuration bus and the bridge are at the west end.
+  localparam int RESET_BRANCHES = 4;
+  localparam logic [CORE_RESET_COPIES-1:0][7:0] RESET_BRANCH_OF = {
+    // Bridge
+    8'd0,
+    // Configuration bus
+    8'd0,
+    // Receive columns
+    8'd3, 8'd3, 8'd2, 8'd2, 8'd1, 8'd1, 8'd0, 8'd0,
+    // Receive streams
+    8'd3, 8'd3, 8'd2, 8'd2, 8'd1, 8'd1, 8'd0, 8'd0,
+    // Transmit columns
+    8'd3, 8'd3, 8'd2, 8'd2, 8'd1, 8'd1, 8'd0, 8'd0,
+    // Transmit streams
+    8'd3, 8'd3, 8'd2, 8'd2, 8'd1, 8'd1, 8'd0, 8'd0,
+    // Slices
+    8'd3, 8'd3, 8'd2, 8'd2, 8'd1, 8'd1, 8'd0, 8'd0
+  };
+
   logic [CORE_RESET_COPIES-1:0] core_rst_n;
   logic                         mgmt_side_rst_n;
 
   pe_reset_sync #(
-    .COPIES (CORE_RESET_COPIES)
+    .COPIES    (CORE_RESET_COPIES),
+    .BRANCHES  (RESET_BRANCHES),
+    .BRANCH_OF (RESET_BRANCH_OF)
   ) u_reset_core (
     .clk         (clk),
     .test_mode   (test_mode),

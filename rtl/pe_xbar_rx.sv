@@ -41,13 +41,12 @@ module pe_xbar_rx
   localparam int HALF_STREAMS = STREAMS / 2;
   localparam int HALF_PORTS   = PORTS / 2;
 
-  // Credit round trip: credit register, back mid-span, column back
-  // register, slice input register, four slice edges to its output
+  // Credit round trip: credit register, back mid-span, back copy, column
+  // back register, slice input register, four slice edges to its output
   // register, column register, two mid-spans, FIFO write, and one edge
   // each for the read into the output register and the next credit.
   localparam int SLICE_CREDIT_EDGES = 4;
-  localparam int FIFO_DEPTH   = 9 + SLICE_CREDIT_EDGES;
-  localparam int INDEX_BITS   = $clog2(FIFO_DEPTH);
+  localparam int FIFO_DEPTH   = 10 + SLICE_CREDIT_EDGES;
   localparam int LEVEL_BITS   = $clog2(FIFO_DEPTH + 1);
 
   // ----------------------------------------------------------------------
@@ -81,6 +80,12 @@ module pe_xbar_rx
     logic [HALF_PORTS-1:0] credit;
   } back_half_t;
 
+  typedef struct packed {
+    logic [PORTS-1:0] grant;
+    logic [PORTS-1:0] yield_;
+    logic [PORTS-1:0] credit;
+  } back_full_t;
+
   function automatic logic [COUNT_BITS-1:0] keep_to_count(input logic [KEEP_BITS-1:0] keep);
     logic [COUNT_BITS-1:0] count;
     count[3] = keep[8];
@@ -99,21 +104,37 @@ module pe_xbar_rx
     return keep;
   endfunction
 
-  function automatic logic [PORTS-1:0] round_robin_pick(
-    input logic [PORTS-1:0]         request,
-    input logic [PORT_BITS-1:0]     start
+  // First request at or after the start, where from[k] is set for every
+  // k at or above the start
+  function automatic logic [PORTS-1:0] pick_first(
+    input logic [PORTS-1:0] request,
+    input logic [PORTS-1:0] from
   );
     logic [PORTS-1:0] pick;
-    logic [PORT_BITS-1:0] index;
-    pick = '0;
-    for (int k = PORTS - 1; k >= 0; k--) begin
-      index = start + PORT_BITS'(k);
-      if (request[index]) begin
-        pick        = '0;
-        pick[index] = 1'b1;
+    logic [PORTS-1:0] ahead;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < PORTS; k++) begin
+        if (k < p) begin
+          ahead[k] = from[k] | ~from[p];
+        end else if (k > p) begin
+          ahead[k] = from[k] & ~from[p];
+        end else begin
+          ahead[k] = 1'b0;
+        end
       end
+      pick[p] = request[p] & ~(|(request & ahead));
     end
     return pick;
+  endfunction
+
+  // Start mask after a tenure: every column above the tenant
+  function automatic logic [PORTS-1:0] after_tenant(input logic [PORTS-1:0] tenant);
+    logic [PORTS-1:0] from;
+    from[0] = 1'b0;
+    for (int k = 1; k < PORTS; k++) begin
+      from[k] = from[k-1] | tenant[k-1];
+    end
+    return from;
   endfunction
 
   // ----------------------------------------------------------------------
@@ -126,7 +147,8 @@ module pe_xbar_rx
   half_control_t east_control [PORTS];
   bus_beat_t     east_beat    [PORTS];
 
-  // Back mid-span, one half for each half of the columns
+  // Back mid-span, then one copy for each half of the columns
+  back_full_t    back_midspan [STREAMS];
   back_half_t    back_west    [STREAMS];
   back_half_t    back_east    [STREAMS];
 
@@ -180,34 +202,33 @@ module pe_xbar_rx
       column_beat.user  <= slice_tuser[p];
     end
 
-    // Mid-span 1
+    // Mid-span 1. The beat register has no enable, as its source only
+    // changes with a beat, and the copies' gates take their enables from
+    // registers of this level.
     logic [STREAMS-1:0] midspan1_beat_valid;
+    logic               midspan1_west;
+    logic               midspan1_east;
     logic [STREAMS-1:0] midspan1_request;
     logic [STREAMS-1:0] midspan1_release;
     bus_beat_t          midspan1_beat;
-    logic               midspan1_clk;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         midspan1_beat_valid <= '0;
+        midspan1_west       <= 1'b0;
+        midspan1_east       <= 1'b0;
         midspan1_request    <= '0;
         midspan1_release    <= '0;
       end else begin
         midspan1_beat_valid <= column_beat_valid;
+        midspan1_west       <= |column_beat_valid[HALF_STREAMS-1:0];
+        midspan1_east       <= |column_beat_valid[STREAMS-1:HALF_STREAMS];
         midspan1_request    <= column_request;
         midspan1_release    <= column_release;
       end
     end
 
-    pe_clock_gate u_gate_midspan1 (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .enable    (|column_beat_valid),
-      .scan_en   (scan_en),
-      .gated_clk (midspan1_clk)
-    );
-
-    always_ff @(posedge midspan1_clk) begin
+    always_ff @(posedge clk) begin
       midspan1_beat <= column_beat;
     end
 
@@ -234,7 +255,7 @@ module pe_xbar_rx
     pe_clock_gate u_gate_west (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (|midspan1_beat_valid[HALF_STREAMS-1:0]),
+      .enable    (midspan1_west),
       .scan_en   (scan_en),
       .gated_clk (west_clk)
     );
@@ -242,7 +263,7 @@ module pe_xbar_rx
     pe_clock_gate u_gate_east (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (|midspan1_beat_valid[STREAMS-1:HALF_STREAMS]),
+      .enable    (midspan1_east),
       .scan_en   (scan_en),
       .gated_clk (east_clk)
     );
@@ -312,30 +333,65 @@ module pe_xbar_rx
     end
 
     // Tenure arbiter
+    localparam int               FIRST_INDEX = s % PORTS;
+    localparam logic [PORTS-1:0] FIRST_START = (FIRST_INDEX == 0) ? '0 : ~((PORTS'(1) << FIRST_INDEX) - PORTS'(1));
+
     logic                  tenure;
     logic [PORT_BITS-1:0]  tenant;
-    logic [PORT_BITS-1:0]  next_index;
-    logic [LEVEL_BITS-1:0] outstanding;
-    logic [LEVEL_BITS-1:0] level;
-    logic [PORTS-1:0]      grant_pick;
     logic [PORTS-1:0]      tenant_select;
+    logic [PORTS-1:0]      tenant_data;
+    logic [PORTS-1:1]      start_above;
+    logic [PORTS-1:0]      start_from;
+    logic [PORTS-1:0]      start_after;
+    logic [LEVEL_BITS-1:0] level;
+    logic [LEVEL_BITS-1:0] level_next;
+    logic [LEVEL_BITS-1:0] promised;
+    logic [LEVEL_BITS-1:0] promised_next;
+    logic [PORTS-1:0]      grant_pick;
     logic                  write_beat;
     logic                  release_now;
+    logic                  credit_room;
     logic                  issue_credit;
     logic                  read_beat;
     logic [PORTS-1:0]      yield_next;
 
-    assign grant_pick  = round_robin_pick(request_seen, next_index);
-    assign write_beat  = tenure & beat_seen[tenant];
-    assign release_now = tenure & release_seen[tenant];
+    // The tenant is held one-hot and is zero outside a tenure, so the
+    // write side selects with registered bits alone. A second copy steers
+    // the beat multiplexer, which loads it 150 times over.
+    assign start_from  = {start_above, 1'b0};
+    assign start_after = after_tenant(tenant_select);
+    assign grant_pick  = pick_first(request_seen, start_from);
+    assign write_beat  = |(beat_seen & tenant_select);
+    assign release_now = |(release_seen & tenant_select);
 
-    // Credits go out while a slot is neither full nor promised.
-    assign issue_credit = tenure & ~release_now
-                        & ((LEVEL_BITS+1)'(level) + (LEVEL_BITS+1)'(outstanding) < (LEVEL_BITS+1)'(FIFO_DEPTH));
+    // Credits go out while a slot is neither full nor promised. The
+    // promised count is the FIFO level plus the credits not yet used, and
+    // both counts step by one at most, so the late write, read and release
+    // only pick among values formed from the registers.
+    assign credit_room  = promised < LEVEL_BITS'(FIFO_DEPTH);
+    assign issue_credit = tenure & ~release_now & credit_room;
 
     always_comb begin
-      tenant_select = '0;
-      tenant_select[tenant] = 1'b1;
+      if (write_beat == read_beat) begin
+        level_next = level;
+      end else if (write_beat) begin
+        level_next = level + 1'b1;
+      end else begin
+        level_next = level - 1'b1;
+      end
+      // Credits not used at release are taken back.
+      if (release_now) begin
+        promised_next = level_next;
+      end else if (issue_credit == read_beat) begin
+        promised_next = promised;
+      end else if (issue_credit) begin
+        promised_next = promised + 1'b1;
+      end else begin
+        promised_next = promised - 1'b1;
+      end
+    end
+
+    always_comb begin
       for (int p = 0; p < PORTS; p++) begin
         yield_next[p] = |(request_seen & ~(PORTS'(1) << p));
       end
@@ -347,21 +403,25 @@ module pe_xbar_rx
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        tenure      <= 1'b0;
-        tenant      <= '0;
-        next_index  <= PORT_BITS'(s % PORTS);
-        outstanding <= '0;
-        grant_out   <= '0;
-        credit_out  <= '0;
-        yield_out   <= '0;
+        tenure        <= 1'b0;
+        tenant        <= '0;
+        tenant_select <= '0;
+        tenant_data   <= '0;
+        start_above   <= FIRST_START[PORTS-1:1];
+        promised      <= '0;
+        grant_out     <= '0;
+        credit_out    <= '0;
+        yield_out     <= '0;
       end else begin
         grant_out  <= '0;
-        credit_out <= issue_credit ? tenant_select : '0;
+        credit_out <= tenant_select & {PORTS{~release_now & credit_room}};
         yield_out  <= yield_next;
         if (!tenure) begin
           if (|request_seen) begin
-            tenure    <= 1'b1;
-            grant_out <= grant_pick;
+            tenure        <= 1'b1;
+            grant_out     <= grant_pick;
+            tenant_select <= grant_pick;
+            tenant_data   <= grant_pick;
             for (int p = 0; p < PORTS; p++) begin
               if (grant_pick[p]) begin
                 tenant <= PORT_BITS'(p);
@@ -369,44 +429,50 @@ module pe_xbar_rx
             end
           end
         end else if (release_now) begin
-          tenure     <= 1'b0;
-          next_index <= PORT_BITS'((int'(tenant) + 1) % PORTS);
+          tenure        <= 1'b0;
+          tenant_select <= '0;
+          tenant_data   <= '0;
+          start_above   <= start_after[PORTS-1:1];
         end
-
-        // Credits not used at release are taken back.
-        if (release_now) begin
-          outstanding <= '0;
-        end else begin
-          outstanding <= outstanding + LEVEL_BITS'(issue_credit) - LEVEL_BITS'(write_beat);
-        end
+        promised   <= promised_next;
       end
     end
 
     // Back mid-span
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        back_west[s] <= '0;
-        back_east[s] <= '0;
+        back_midspan[s] <= '0;
+        back_west[s]    <= '0;
+        back_east[s]    <= '0;
       end else begin
-        back_west[s] <= '{grant:  grant_out[HALF_PORTS-1:0],
-                          yield_: yield_out[HALF_PORTS-1:0],
-                          credit: credit_out[HALF_PORTS-1:0]};
-        back_east[s] <= '{grant:  grant_out[PORTS-1:HALF_PORTS],
-                          yield_: yield_out[PORTS-1:HALF_PORTS],
-                          credit: credit_out[PORTS-1:HALF_PORTS]};
+        back_midspan[s] <= '{grant: grant_out, yield_: yield_out, credit: credit_out};
+        back_west[s]    <= '{grant:  back_midspan[s].grant[HALF_PORTS-1:0],
+                             yield_: back_midspan[s].yield_[HALF_PORTS-1:0],
+                             credit: back_midspan[s].credit[HALF_PORTS-1:0]};
+        back_east[s]    <= '{grant:  back_midspan[s].grant[PORTS-1:HALF_PORTS],
+                             yield_: back_midspan[s].yield_[PORTS-1:HALF_PORTS],
+                             credit: back_midspan[s].credit[PORTS-1:HALF_PORTS]};
       end
     end
 
-    // Stream output FIFO
-    logic [INDEX_BITS-1:0] write_index;
-    logic [INDEX_BITS-1:0] read_index;
+    // Stream output FIFO, with one-hot write and read slots
+    logic [FIFO_DEPTH-1:0] write_slot;
+    logic [FIFO_DEPTH-1:0] read_slot;
     fifo_beat_t            beat_in;
     fifo_beat_t            entry [FIFO_DEPTH];
+    bus_beat_t             tenant_beat;
 
-    assign beat_in.data  = arrival_beat[tenant].data;
-    assign beat_in.count = arrival_beat[tenant].count;
-    assign beat_in.last  = arrival_beat[tenant].last;
-    assign beat_in.user  = arrival_beat[tenant].user;
+    always_comb begin
+      tenant_beat = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        tenant_beat = tenant_beat | (arrival_beat[p] & {$bits(bus_beat_t){tenant_data[p]}});
+      end
+    end
+
+    assign beat_in.data  = tenant_beat.data;
+    assign beat_in.count = tenant_beat.count;
+    assign beat_in.last  = tenant_beat.last;
+    assign beat_in.user  = tenant_beat.user;
     assign beat_in.port  = tenant;
 
     for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
@@ -416,7 +482,7 @@ module pe_xbar_rx
       pe_clock_gate u_gate (
         .clk       (clk),
         .rst_n     (rst_n),
-        .enable    (write_beat && write_index == INDEX_BITS'(e)),
+        .enable    (write_beat & write_slot[e]),
         .scan_en   (scan_en),
         .gated_clk (gated_clk)
       );
@@ -428,28 +494,44 @@ module pe_xbar_rx
       assign entry[e] = stored;
     end
 
-    // Host output register
-    logic       output_valid;
-    fifo_beat_t output_beat;
-    logic       output_clk;
+    // Host output register. host_tready only steers the load of this
+    // register and the read pointer, whose next values are ready early.
+    logic                         output_valid;
+    logic [DATA_BITS-1:0]         output_data;
+    logic [KEEP_BITS-1:0]         output_keep;
+    logic                         output_last;
+    logic [XBAR_RX_USER_BITS-1:0] output_user;
+    logic [PORT_BITS-1:0]         output_port;
+    fifo_beat_t                   head_beat;
+    logic                         output_clk;
+    logic                         fifo_filled;
 
-    assign read_beat = (level != '0) & (~output_valid | host_tready[s]);
+    assign read_beat   = fifo_filled & (~output_valid | host_tready[s]);
+
+    always_comb begin
+      head_beat = '0;
+      for (int e = 0; e < FIFO_DEPTH; e++) begin
+        head_beat = head_beat | (entry[e] & {$bits(fifo_beat_t){read_slot[e]}});
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_index  <= '0;
-        read_index   <= '0;
+        write_slot   <= FIFO_DEPTH'(1);
+        read_slot    <= FIFO_DEPTH'(1);
         level        <= '0;
+        fifo_filled  <= 1'b0;
         output_valid <= 1'b0;
       end else begin
         if (write_beat) begin
-          write_index <= (write_index == INDEX_BITS'(FIFO_DEPTH - 1)) ? '0 : write_index + 1'b1;
+          write_slot <= {write_slot[FIFO_DEPTH-2:0], write_slot[FIFO_DEPTH-1]};
         end
         if (read_beat) begin
-          read_index <= (read_index == INDEX_BITS'(FIFO_DEPTH - 1)) ? '0 : read_index + 1'b1;
+          read_slot <= {read_slot[FIFO_DEPTH-2:0], read_slot[FIFO_DEPTH-1]};
         end
-        level        <= level + LEVEL_BITS'(write_beat) - LEVEL_BITS'(read_beat);
-        output_valid <= read_beat | (output_valid & ~host_tready[s]);
+        level        <= level_next;
+        fifo_filled  <= level_next != '0;
+        output_valid <= fifo_filled | (output_valid & ~host_tready[s]);
       end
     end
 
@@ -461,17 +543,23 @@ module pe_xbar_rx
       .gated_clk (output_clk)
     );
 
+    // Byte enables are expanded before the register, as the host pins
+    // leave no time after it.
     always_ff @(posedge output_clk) begin
-      output_beat <= entry[read_index];
+      output_data <= head_beat.data;
+      output_keep <= count_to_keep(head_beat.count);
+      output_last <= head_beat.last;
+      output_user <= head_beat.user;
+      output_port <= head_beat.port;
     end
 
     // Host tuser is {yellow, channel, port, function}.
-    assign host_tdata[s]  = output_beat.data;
-    assign host_tkeep[s]  = count_to_keep(output_beat.count);
-    assign host_tlast[s]  = output_beat.last;
-    assign host_tuser[s]  = {output_beat.user[XBAR_RX_USER_BITS-1 -: CHANNEL_BITS + 1],
-                             output_beat.port,
-                             output_beat.user[FUNCTION_BITS-1:0]};
+    assign host_tdata[s]  = output_data;
+    assign host_tkeep[s]  = output_keep;
+    assign host_tlast[s]  = output_last;
+    assign host_tuser[s]  = {output_user[XBAR_RX_USER_BITS-1 -: CHANNEL_BITS + 1],
+                             output_port,
+                             output_user[FUNCTION_BITS-1:0]};
     assign host_tvalid[s] = output_valid;
 
   end

@@ -43,8 +43,9 @@ module pe_xbar_tx
   localparam int FIFO_DEPTH   = 8;
   localparam int INDEX_BITS   = $clog2(FIFO_DEPTH);
 
-  // A first beat launched at edge L is decided at the column at L+2 and
-  // its result is registered at the stream at L+4.
+  // A first beat launched at edge L is decided by its column's arbiter at
+  // L+2, and the result returns through the copies and the back register
+  // to the stream at L+4.
   localparam int RESULT_DELAY = 5;
 
   // ----------------------------------------------------------------------
@@ -66,7 +67,6 @@ module pe_xbar_tx
     logic [COUNT_BITS-1:0]        count;
     logic                         last;
     logic [XBAR_TX_USER_BITS-1:0] user;
-    logic                         first;
     logic                         resend;
   } bus_beat_t;
 
@@ -88,46 +88,72 @@ module pe_xbar_tx
     return keep;
   endfunction
 
-  function automatic logic [STREAMS-1:0] round_robin_pick(
-    input logic [STREAMS-1:0]         request,
-    input logic [$clog2(STREAMS)-1:0] start
+  // First request at or after the start, where from[k] is set for every
+  // k at or above the start. Each request is compared with the requests
+  // ahead of it, so the pick is a flat AND-OR of registered masks.
+  function automatic logic [STREAMS-1:0] pick_first(
+    input logic [STREAMS-1:0] request,
+    input logic [STREAMS-1:0] from
   );
     logic [STREAMS-1:0] pick;
-    logic [$clog2(STREAMS)-1:0] index;
-    pick = '0;
-    for (int k = STREAMS - 1; k >= 0; k--) begin
-      index = start + $clog2(STREAMS)'(k);
-      if (request[index]) begin
-        pick        = '0;
-        pick[index] = 1'b1;
+    logic [STREAMS-1:0] ahead;
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int k = 0; k < STREAMS; k++) begin
+        if (k < s) begin
+          ahead[k] = from[k] | ~from[s];
+        end else if (k > s) begin
+          ahead[k] = from[k] & ~from[s];
+        end else begin
+          ahead[k] = 1'b0;
+        end
       end
+      pick[s] = request[s] & ~(|(request & ahead));
     end
     return pick;
+  endfunction
+
+  // Start mask after a grant: every stream above the granted one
+  function automatic logic [STREAMS-1:0] after_grant(input logic [STREAMS-1:0] grant);
+    logic [STREAMS-1:0] from;
+    from[0] = 1'b0;
+    for (int k = 1; k < STREAMS; k++) begin
+      from[k] = from[k-1] | grant[k-1];
+    end
+    return from;
   endfunction
 
   // ----------------------------------------------------------------------
   // Buses between the stream and column groups
   // ----------------------------------------------------------------------
 
-  // Mid-span 2, one copy for each half of the columns
-  logic      [HALF_PORTS-1:0] west_dest    [STREAMS];
-  bus_beat_t                  west_beat    [STREAMS];
-  logic      [HALF_PORTS-1:0] east_dest    [STREAMS];
-  bus_beat_t                  east_beat    [STREAMS];
+  // Mid-span 2, one copy for each half of the columns. The destination
+  // is held apart for first and later beats, {later, first}, so that the
+  // arbiters read their requests straight from registers.
+  logic      [2*HALF_PORTS-1:0] west_dest  [STREAMS];
+  bus_beat_t                    west_beat  [STREAMS];
+  logic      [2*HALF_PORTS-1:0] east_dest  [STREAMS];
+  bus_beat_t                    east_beat  [STREAMS];
 
-  // Column results and stop, back to the streams
-  logic [STREAMS-1:0] column_result_valid   [PORTS];
-  logic [STREAMS-1:0] column_result_granted [PORTS];
+  // Arbiter decisions, beside the copies
+  logic [STREAMS-1:0] column_grant [PORTS];
+  logic [STREAMS-1:0] column_load  [PORTS];
+  logic               column_take  [PORTS];
+  logic               column_any   [PORTS];
+
+  // Stop of each column
   logic [PORTS-1:0]   column_stop;
 
-  // Core ready toward the streams
+  // Core ready toward the streams, from the west end along the row
+  logic ready_west;
   logic ready_midspan;
 
   always_ff @(posedge clk) begin
     if (!column_rst_n[0]) begin
+      ready_west    <= 1'b0;
       ready_midspan <= 1'b0;
     end else begin
-      ready_midspan <= core_ready;
+      ready_west    <= core_ready;
+      ready_midspan <= ready_west;
     end
   end
 
@@ -141,43 +167,50 @@ module pe_xbar_tx
 
     assign rst_n = stream_rst_n[s];
 
-    // Results and stop from the columns
-    logic               back_result_valid;
-    logic               back_result_granted;
-    logic [PORTS-1:0]   back_stop;
-    logic               result_valid;
-    logic               result_granted;
-    logic [PORTS-1:0]   stop_seen;
-    logic               ready_seen;
-    logic               any_result_valid;
-    logic               any_result_granted;
+    // Results and stop from the columns, gathered by half at the copies
+    logic [HALF_PORTS-1:0] west_grants;
+    logic [HALF_PORTS-1:0] east_grants;
+    logic                  west_granted;
+    logic                  east_granted;
+    logic [HALF_PORTS-1:0] west_stop;
+    logic [HALF_PORTS-1:0] east_stop;
+    logic                  back_result_granted;
+    logic [PORTS-1:0]      back_stop;
+    logic                  back_ready;
+    logic                  result_granted;
+    logic [PORTS-1:0]      stop_seen;
+    logic                  ready_seen;
 
     always_comb begin
-      any_result_valid   = 1'b0;
-      any_result_granted = 1'b0;
-      for (int p = 0; p < PORTS; p++) begin
-        any_result_valid   = any_result_valid   | column_result_valid[p][s];
-        any_result_granted = any_result_granted | column_result_granted[p][s];
+      for (int p = 0; p < HALF_PORTS; p++) begin
+        west_grants[p] = column_grant[p][s];
+        east_grants[p] = column_grant[p + HALF_PORTS][s];
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        back_result_valid   <= 1'b0;
+        west_granted        <= 1'b0;
+        east_granted        <= 1'b0;
+        west_stop           <= '1;
+        east_stop           <= '1;
         back_result_granted <= 1'b0;
         back_stop           <= '1;
-        result_valid        <= 1'b0;
+        back_ready          <= 1'b0;
         result_granted      <= 1'b0;
         stop_seen           <= '1;
         ready_seen          <= 1'b0;
       end else begin
-        back_result_valid   <= any_result_valid;
-        back_result_granted <= any_result_granted;
-        back_stop           <= column_stop;
-        result_valid        <= back_result_valid;
+        west_granted        <= |west_grants;
+        east_granted        <= |east_grants;
+        west_stop           <= column_stop[HALF_PORTS-1:0];
+        east_stop           <= column_stop[PORTS-1:HALF_PORTS];
+        back_result_granted <= west_granted | east_granted;
+        back_stop           <= {east_stop, west_stop};
+        back_ready          <= ready_midspan;
         result_granted      <= back_result_granted;
         stop_seen           <= back_stop;
-        ready_seen          <= ready_midspan;
+        ready_seen          <= back_ready;
       end
     end
 
@@ -201,11 +234,17 @@ module pe_xbar_tx
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        in_frame   <= 1'b0;
-        frame_port <= '0;
+        in_frame <= 1'b0;
       end else if (accept) begin
-        in_frame   <= ~host_tlast[s];
-        frame_port <= beat_in.port;
+        in_frame <= ~host_tlast[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        frame_port <= '0;
+      end else if (accept && !in_frame) begin
+        frame_port <= host_port;
       end
     end
 
@@ -245,10 +284,10 @@ module pe_xbar_tx
     logic [INDEX_BITS:0] oldest_start;
 
     // A missing result counts as a loss, so the frame is sent again.
-    assign reject = pending_valid[RESULT_DELAY-1] & ~(result_valid & result_granted);
+    assign reject = pending_valid[RESULT_DELAY-1] & ~result_granted;
 
     always_comb begin
-      unresolved   = pending_valid[RESULT_DELAY-1] & ~(result_valid & result_granted);
+      unresolved   = reject;
       oldest_valid = 1'b0;
       oldest_start = '0;
       for (int k = 0; k < RESULT_DELAY; k++) begin
@@ -337,31 +376,30 @@ module pe_xbar_tx
       end
     end
 
-    // Mid-span 1
+    // Mid-span 1. The beat register has no enable: launch arrives late
+    // and far from here, and the beat only changes with the FIFO head.
+    // The copies' gates take their enables from registers of this level.
     logic       midspan1_valid;
+    logic       midspan1_west;
+    logic       midspan1_east;
     logic       midspan1_resend;
     fifo_beat_t midspan1_beat;
-    logic       midspan1_clk;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         midspan1_valid  <= 1'b0;
+        midspan1_west   <= 1'b0;
+        midspan1_east   <= 1'b0;
         midspan1_resend <= 1'b0;
       end else begin
         midspan1_valid  <= launch;
+        midspan1_west   <= launch & (send_beat.port < PORT_BITS'(HALF_PORTS));
+        midspan1_east   <= launch & (send_beat.port >= PORT_BITS'(HALF_PORTS));
         midspan1_resend <= resend_pending & send_beat.first;
       end
     end
 
-    pe_clock_gate u_gate_midspan1 (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .enable    (launch),
-      .scan_en   (scan_en),
-      .gated_clk (midspan1_clk)
-    );
-
-    always_ff @(posedge midspan1_clk) begin
+    always_ff @(posedge clk) begin
       midspan1_beat <= send_beat;
     end
 
@@ -377,7 +415,6 @@ module pe_xbar_tx
     assign midspan2_beat.count  = midspan1_beat.count;
     assign midspan2_beat.last   = midspan1_beat.last;
     assign midspan2_beat.user   = midspan1_beat.user;
-    assign midspan2_beat.first  = midspan1_beat.first;
     assign midspan2_beat.resend = midspan1_resend;
 
     always_comb begin
@@ -390,15 +427,17 @@ module pe_xbar_tx
         west_dest[s] <= '0;
         east_dest[s] <= '0;
       end else begin
-        west_dest[s] <= midspan2_dest[HALF_PORTS-1:0];
-        east_dest[s] <= midspan2_dest[PORTS-1:HALF_PORTS];
+        west_dest[s] <= {midspan2_dest[HALF_PORTS-1:0] & {HALF_PORTS{~midspan1_beat.first}},
+                         midspan2_dest[HALF_PORTS-1:0] & {HALF_PORTS{midspan1_beat.first}}};
+        east_dest[s] <= {midspan2_dest[PORTS-1:HALF_PORTS] & {HALF_PORTS{~midspan1_beat.first}},
+                         midspan2_dest[PORTS-1:HALF_PORTS] & {HALF_PORTS{midspan1_beat.first}}};
       end
     end
 
     pe_clock_gate u_gate_west (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (|midspan2_dest[HALF_PORTS-1:0]),
+      .enable    (midspan1_west),
       .scan_en   (scan_en),
       .gated_clk (west_clk)
     );
@@ -406,7 +445,7 @@ module pe_xbar_tx
     pe_clock_gate u_gate_east (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (|midspan2_dest[PORTS-1:HALF_PORTS]),
+      .enable    (midspan1_east),
       .scan_en   (scan_en),
       .gated_clk (east_clk)
     );
@@ -425,6 +464,119 @@ module pe_xbar_tx
   end
 
   // ----------------------------------------------------------------------
+  // Column arbiters
+  // ----------------------------------------------------------------------
+
+  // Each arbiter sits with the copies of its column's half, so that its
+  // requests and its results stay local there and only the select goes
+  // out to the column register.
+  for (genvar p = 0; p < PORTS; p++) begin : g_arbiter
+
+    logic rst_n;
+
+    assign rst_n = column_rst_n[p];
+
+    // Arrivals at the copies
+    logic [STREAMS-1:0] request;
+    logic [STREAMS-1:0] arrival_later;
+    logic [STREAMS-1:0] arrival_resend;
+    logic [STREAMS-1:0] arrival_last;
+
+    for (genvar s = 0; s < STREAMS; s++) begin : g_arrival
+      if (p < HALF_PORTS) begin : g_west
+        assign request[s]        = west_dest[s][p];
+        assign arrival_later[s]  = west_dest[s][HALF_PORTS + p];
+        assign arrival_resend[s] = west_beat[s].resend;
+        assign arrival_last[s]   = west_beat[s].last;
+      end else begin : g_east
+        assign request[s]        = east_dest[s][p - HALF_PORTS];
+        assign arrival_later[s]  = east_dest[s][p];
+        assign arrival_resend[s] = east_beat[s].resend;
+        assign arrival_last[s]   = east_beat[s].last;
+      end
+    end
+
+    // Arbiter state
+    logic               busy;
+    logic [STREAMS-1:0] holder;
+    logic [STREAMS-1:0] refused;
+    logic [STREAMS-1:1] start_above;
+    logic               round_robin_free;
+    logic [STREAMS-1:0] turn_free;
+
+    logic [STREAMS-1:0] start_from;
+    logic [STREAMS-1:0] continuation;
+    logic [STREAMS-1:0] alone;
+    logic [STREAMS-1:0] grant;
+    logic [STREAMS-1:0] load;
+    logic               busy_next;
+    logic [STREAMS-1:0] holder_next;
+    logic [STREAMS-1:0] refused_next;
+    logic [STREAMS-1:0] start_from_next;
+    logic [STREAMS-1:0] turn_next;
+
+    assign start_from   = {start_above, 1'b0};
+    assign continuation = arrival_later & holder;
+
+    always_comb begin
+      for (int s = 0; s < STREAMS; s++) begin
+        alone[s] = ~(|(request & ~(STREAMS'(1) << s)));
+      end
+    end
+
+    // A free column takes a first beat that arrives alone. First beats
+    // that arrive together are all refused, and a stream whose frame was
+    // refused here has the column reserved in round-robin turn, where
+    // only its marked resend can win. So no stream starves behind
+    // back-to-back frames, a refused frame is never overtaken by a later
+    // frame of its own stream, and the column register loads through
+    // selects that need no arbitration: a beat loaded there without a
+    // grant is not marked valid.
+    assign grant = (request & alone & {STREAMS{round_robin_free}})
+                 | (request & arrival_resend & turn_free);
+    assign load  = continuation | (request & ({STREAMS{round_robin_free}} | turn_free));
+
+    always_comb begin
+      busy_next       = busy;
+      start_from_next = start_from;
+      if (|grant) begin
+        busy_next       = ~(|(grant & arrival_last));
+        start_from_next = after_grant(grant);
+      end else if (|(continuation & arrival_last)) begin
+        busy_next = 1'b0;
+      end
+    end
+
+    assign holder_next  = !busy_next ? '0 : (|grant) ? grant : holder;
+    assign refused_next = (refused & ~request) | (request & ~grant);
+    assign turn_next    = pick_first(refused_next, start_from_next);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        busy             <= 1'b0;
+        holder           <= '0;
+        refused          <= '0;
+        start_above      <= '0;
+        round_robin_free <= 1'b1;
+        turn_free        <= '0;
+      end else begin
+        busy             <= busy_next;
+        holder           <= holder_next;
+        refused          <= refused_next;
+        start_above      <= start_from_next[STREAMS-1:1];
+        round_robin_free <= ~busy_next & ~(|refused_next);
+        turn_free        <= busy_next ? '0 : turn_next;
+      end
+    end
+
+    assign column_grant[p] = grant;
+    assign column_load[p]  = load;
+    assign column_take[p]  = |(grant | continuation);
+    assign column_any[p]   = |(request | arrival_later);
+
+  end
+
+  // ----------------------------------------------------------------------
   // Slice columns
   // ----------------------------------------------------------------------
 
@@ -434,108 +586,19 @@ module pe_xbar_tx
 
     assign rst_n = column_rst_n[p];
 
-    // Arrivals from the streams
-    bus_beat_t          arrival_beat [STREAMS];
-    logic [STREAMS-1:0] arrival;
-    logic [STREAMS-1:0] arrival_first;
-    logic [STREAMS-1:0] arrival_resend;
-    logic [STREAMS-1:0] arrival_last;
-
-    for (genvar s = 0; s < STREAMS; s++) begin : g_arrival
-      if (p < HALF_PORTS) begin : g_west
-        assign arrival[s]      = west_dest[s][p];
-        assign arrival_beat[s] = west_beat[s];
-      end else begin : g_east
-        assign arrival[s]      = east_dest[s][p - HALF_PORTS];
-        assign arrival_beat[s] = east_beat[s];
-      end
-      assign arrival_first[s]  = arrival_beat[s].first;
-      assign arrival_resend[s] = arrival_beat[s].resend;
-      assign arrival_last[s]   = arrival_beat[s].last;
-    end
-
-    // Arbiter
-    logic                       busy;
-    logic [STREAMS-1:0]         owner;
-    logic [STREAMS-1:0]         refused;
-    logic [STREAMS-1:0]         turn;
-    logic [$clog2(STREAMS)-1:0] next_index;
-    logic [STREAMS-1:0]         request;
-    logic [STREAMS-1:0]         continuation;
-    logic [STREAMS-1:0]         grant;
-    logic [STREAMS-1:0]         selected;
-    logic [STREAMS-1:0]         refused_next;
-    logic [$clog2(STREAMS)-1:0] next_index_next;
-    logic                       busy_next;
-
-    assign request      = arrival & arrival_first;
-    assign continuation = arrival & ~arrival_first & owner & {STREAMS{busy}};
-
-    // A stream whose frame was refused here has the column reserved in
-    // round-robin turn and only its marked resend can win, so no stream
-    // starves behind back-to-back frames and a refused frame is never
-    // overtaken by a later frame of its own stream.
-    always_comb begin
-      if (busy) begin
-        grant = '0;
-      end else if (|refused) begin
-        grant = request & arrival_resend & turn;
-      end else begin
-        grant = round_robin_pick(request, next_index);
-      end
-    end
-
-    assign selected = grant | continuation;
-
-    always_comb begin
-      busy_next       = busy;
-      next_index_next = next_index;
-      if (|grant) begin
-        busy_next = ~(|(grant & arrival_last));
-        for (int s = 0; s < STREAMS; s++) begin
-          if (grant[s]) begin
-            next_index_next = $clog2(STREAMS)'((s + 1) % STREAMS);
-          end
-        end
-      end else if (|(continuation & arrival_last)) begin
-        busy_next = 1'b0;
-      end
-    end
-
-    assign refused_next = (refused & ~request) | (request & ~grant);
-
+    // Stop from the slice
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        busy       <= 1'b0;
-        owner      <= '0;
-        refused    <= '0;
-        turn       <= '0;
-        next_index <= '0;
+        column_stop[p] <= 1'b1;
       end else begin
-        busy       <= busy_next;
-        refused    <= refused_next;
-        turn       <= round_robin_pick(refused_next, next_index_next);
-        next_index <= next_index_next;
-        if (|grant) begin
-          owner <= grant;
-        end
+        column_stop[p] <= slice_stop[p];
       end
     end
 
-    // Results and stop
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        column_result_valid[p]   <= '0;
-        column_result_granted[p] <= '0;
-        column_stop[p]           <= 1'b1;
-      end else begin
-        column_result_valid[p]   <= request;
-        column_result_granted[p] <= grant;
-        column_stop[p]           <= slice_stop[p];
-      end
-    end
-
-    // Column register
+    // Column register, loaded through an AND-OR of the copies. Its gate
+    // opens for any beat bound here, taken or not.
+    bus_beat_t                    arrival_beat [STREAMS];
+    logic [STREAMS-1:0]           selected;
     bus_beat_t                    column_mux;
     logic                         column_valid;
     logic                         column_clk;
@@ -544,12 +607,20 @@ module pe_xbar_tx
     logic                         column_last;
     logic [XBAR_TX_USER_BITS-1:0] column_user;
 
+    for (genvar s = 0; s < STREAMS; s++) begin : g_arrival
+      if (p < HALF_PORTS) begin : g_west
+        assign arrival_beat[s] = west_beat[s];
+      end else begin : g_east
+        assign arrival_beat[s] = east_beat[s];
+      end
+    end
+
+    assign selected = column_load[p];
+
     always_comb begin
       column_mux = '0;
       for (int s = 0; s < STREAMS; s++) begin
-        if (selected[s]) begin
-          column_mux = column_mux | arrival_beat[s];
-        end
+        column_mux = column_mux | (arrival_beat[s] & {$bits(bus_beat_t){selected[s]}});
       end
     end
 
@@ -557,14 +628,14 @@ module pe_xbar_tx
       if (!rst_n) begin
         column_valid <= 1'b0;
       end else begin
-        column_valid <= |selected;
+        column_valid <= column_take[p];
       end
     end
 
     pe_clock_gate u_gate_column (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (|selected),
+      .enable    (column_any[p]),
       .scan_en   (scan_en),
       .gated_clk (column_clk)
     );

@@ -82,11 +82,28 @@ w("""
   localparam int RESET_BRIDGE      = RESET_CFG + 1;
   localparam int CORE_RESET_COPIES = RESET_BRIDGE + 1;
 
+  // Quarter of the row that holds each copy, counted from the west end.
+  // The configuration bus and the bridge are at the west end.
+  localparam int RESET_BRANCHES = 4;
+  localparam logic [CORE_RESET_COPIES-1:0][7:0] RESET_BRANCH_OF = {
+""")
+groups = [('bridge', [0]), ('configuration bus', [0]),
+          ('receive columns', [p // 2 for p in P]), ('receive streams', [s // 2 for s in P]),
+          ('transmit columns', [p // 2 for p in P]), ('transmit streams', [s // 2 for s in P]),
+          ('slices', [p // 2 for p in P])]
+for index, (name, quarters) in enumerate(groups):
+    values = ', '.join(f"8'd{q}" for q in reversed(quarters))
+    comma = ',' if index < len(groups) - 1 else ''
+    w(f"    // {name.capitalize()}\n    {values}{comma}\n")
+w("""  };
+
   logic [CORE_RESET_COPIES-1:0] core_rst_n;
   logic                         mgmt_side_rst_n;
 
   pe_reset_sync #(
-    .COPIES (CORE_RESET_COPIES)
+    .COPIES    (CORE_RESET_COPIES),
+    .BRANCHES  (RESET_BRANCHES),
+    .BRANCH_OF (RESET_BRANCH_OF)
   ) u_reset_core (
     .clk         (clk),
     .test_mode   (test_mode),
