@@ -115,7 +115,12 @@ declared length in bytes (the frame as sent by the host, without S-tag), the
 MAC port and the channel index. Any stream may send to any port and
 channel. Frames of one stream to one port leave that port in the order in
 which the stream sent them, once each. Frames of different streams to one
-port are served in round-robin order at frame boundaries. Frames are never
+port are served in round-robin order at frame boundaries. A frame that
+reaches a free port alone is taken at once. Frames that reach it in the
+same cycle, or while it is busy, are refused and resent, and the port then
+serves the refused streams in round-robin turn, so each such meeting costs
+the port one resend of about six cycles. A stream sends a frame to another
+port only once every earlier frame of the stream has been taken. Frames are never
 interleaved at a MAC port.
 
 The slice of the port reads the channel's table entry and transmit policer
