@@ -461,7 +461,10 @@ this table.
 The eight slices stand in one row along the south edge, each over its own
 MAC pins, slice 0 at the west end. The outline is 1,842.912 um wide (two
 end margins of 21.168 um, eight slices of 216 um and seven channels of
-10.368 um) and about 460 um tall, which is four to one.
+10.368 um) and 498.96 um tall, so its width is 3.7 times its height. The
+height was first planned at about 460 um for a 162 um slice. At the first
+placement the slice needed 181.44 um, and the keep-out of section 9.2 must
+stay clear of slice 5, so the top grew to the next height on its grid.
 
 Slice origins and their pitch lie on a 0.432 um grid. It is the least
 common multiple of the M3 pitch (0.036 um), the M5 pitch (0.048 um) and
@@ -484,8 +487,9 @@ Slice x (um)     Slice x (um)     Slice x (um)     Slice x (um)
 
 The chip's monitor (40 x 40 um) and its 5 um halo form a 50 x 50 um
 keep-out, centered at x = 2W/3 and y = H/2 - 25, so that its top edge is
-at mid-height. It spans about x 1,204 to 1,254 um and y 180 to 230 um,
-above slice 5 and 7.2 um clear of the slice row. It is a hard placement
+at mid-height. It spans about x 1,204 to 1,254 um and y 199.5 to 249.5 um,
+above slice 5 and about 7 um clear of the slice row, whose top edge is at
+192.24 um. It is a hard placement
 blockage and a routing blockage on M1 to M7. In slice 5's own coordinates
 it covers x 50.6 to 100.6 um. The north-going wires of slice 5 that leave
 under it detour round it inside the column-to-slice stage, at most about
@@ -501,10 +505,10 @@ are set by the floorplan script.
 Band                       y (um)           Contents
 ========================== ================ ==========================================
 South edge                 0 to 10.8        MAC pins in port order, each under its slice
-Slice row                  10.8 to 172.8    The eight slices
-Slice field                172.8 to 240     North-going slice wires, monitor keep-out
-Crossbar band              240 to 400       Horizontal buses, mid-span and column registers
-North band                 400 to 460       Host pin registers, stream FIFOs and arbiters
+Slice row                  10.8 to 192.2    The eight slices
+Slice field                192.2 to 252     North-going slice wires, monitor keep-out
+Crossbar band              252 to 450       Horizontal buses, mid-span and column registers
+North band                 450 to 499       Host pin registers, stream FIFOs and arbiters
 ========================== ================ ==========================================
 
 Each slice has 456 signal pins on its north edge, 375 for the crossbar and
@@ -527,16 +531,20 @@ Host pins leave the north edge in stream order, within its middle 1,000 um
 10 Slice floorplan
 ==================
 
-The slice outline is 216 x 162 um (34,992 um2). It contains the 18 macros
-(14,827 um2) and about 6,700 um2 of cells, which is 36,000 cells at an
-average of 0.19 um2. Macros and cells together fill 61.5% of the outline,
-which meets the utilization of 62% at RTL freeze.
+The slice outline was planned at 216 x 162 um (34,992 um2), for the 18
+macros (14,827 um2) and about 6,700 um2 of cells, which is 36,000 cells at
+an average of 0.19 um2, or 61.5% of the outline. At the first placement
+at 24 channels the cells took 11,543 um2, which would fill 77% of that
+core. The outline is therefore 216 x 181.44 um, the tallest that the top's
+keep-out allows, and the slice fills 68.8% of its core (run
+place-slice-24), against the 62% planned for RTL freeze.
 
 The eight buffer banks form a row across the middle as four back-to-back
 pairs. The macros have their pins on M4 along one side, so each pair holds
 one R0 and one mirrored bank, and the pin channels lie between the pairs.
 The row is 133.8 um wide and 84 um tall, which leaves 82 um of the width
-for the channels and the ends of the row, and 39 um above and below it.
+for the channels and the ends of the row, and about 48 um above and below
+it.
 The receive write side is south of the row, next to the MAC pins, and the
 dequeue side is north of it, next to the crossbar pins. The table,
 policer, counter and link memories sit near their control logic with their
