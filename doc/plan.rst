@@ -523,8 +523,9 @@ and the root of the configuration bus are at the west end.
 --------
 
 MAC pins leave the south edge in port order, each port under its slice.
-Host pins leave the north edge in stream order, within its middle 1,000 um
-(section 7.2). The register port, ``rst_n``, ``mgmt_clk`` and
+Host pins leave the north edge in stream order. Stream s takes the s-th
+eighth of the north edge over the slice row, transmit pins first, with
+fields in the order of the interface specification and bits upward. The register port, ``rst_n``, ``mgmt_clk`` and
 ``mgmt_rst_n`` are on the west edge, and the test pins on the east edge.
 ``clk`` enters at the middle of the north edge.
 
