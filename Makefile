@@ -1,0 +1,204 @@
+# ----------------------------------------------------------------------
+# Makefile  Implementation flow of the port extender
+# ----------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DEFAULT_GOAL := place
+
+LEVELS       := pe_slice pe_top
+BUILD        ?= build
+THREADS      ?= 4
+
+# ----------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+export PLATFORM_DIR
+
+# RVT first, since the first threshold named gives flops and clock buffers
+VT_TAGS      := RVT LVT SLVT
+VT_LEF_TAGS  := R L SL
+
+# $(call corner_libs,SS|FF|TT)
+corner_libs = $(foreach vt,$(VT_TAGS),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+
+LIBS_SS      := $(call corner_libs,SS)
+LIBS_FF      := $(call corner_libs,FF)
+LIBS_TT      := $(call corner_libs,TT)
+KIT_LEFS     := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+                $(foreach vt,$(VT_LEF_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Macros, with a typical view only
+MACROS       := fakeram_256x128 fakeram7_256x32 fakeram7_128x64
+MACRO_LIBS   := $(MACROS:%=$(LIB_DIR)/%.lib)
+MACRO_LEFS   := $(MACROS:%=$(LEF_DIR)/%.lef)
+
+# Cells barred from synthesis: the kit's congested small cells, scan flops
+# (put in after the floorplan), and flops and latches without a scan twin
+NO_SCAN_TWIN   := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* $(NO_SCAN_TWIN)
+
+# Cells barred from layout; the hold buffers HB* stay free
+DONT_USE_LAYOUT := *x1p*_ASAP7* *xp33_ASAP7* $(NO_SCAN_TWIN)
+
+# ----------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------
+
+TOP_pe_slice      := pe_slice
+DESIGN_pe_slice   := designs/pe_slice.json
+SDC_FUNC_pe_slice := constraints/pe_slice.func.sdc
+
+TOP_pe_top        := pe_top
+DESIGN_pe_top     := design.json
+SDC_FUNC_pe_top   := constraints/pe_top.func.sdc
+
+# The top holds the slice as a hardened block
+BLACKBOX_pe_top         := pe_slice
+SLICE_VIEWS             := $(BUILD)/pe_slice/pe_slice.lef \
+                           $(BUILD)/pe_slice/pe_slice_SS.lib \
+                           $(BUILD)/pe_slice/pe_slice_FF.lib \
+                           $(BUILD)/pe_slice/pe_slice_TT.lib
+EXTRA_LEFS_pe_top       := $(BUILD)/pe_slice/pe_slice.lef
+EXTRA_LIBS_pe_top_SS    := $(BUILD)/pe_slice/pe_slice_SS.lib
+EXTRA_LIBS_pe_top_FF    := $(BUILD)/pe_slice/pe_slice_FF.lib
+EXTRA_LIBS_pe_top_TT    := $(BUILD)/pe_slice/pe_slice_TT.lib
+
+# Sources as the design description lists them; RTL_FILES_LEVEL overrides
+design_key   = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_$(1)) $(2) 2>/dev/null)
+rtl_files    = $(or $(RTL_FILES_$(1)),$(call design_key,$(1),files))
+rtl_includes = $(or $(RTL_INCLUDES_$(1)),$(call design_key,$(1),inc))
+sdc_files    = $(wildcard constraints/$(1).*.sdc)
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+# A stage runs again only when the content of its inputs or its command
+# changes: the stamp holds the sha1 of both.
+# $(call stage,LEVEL,NAME,INPUTS,OUTPUTS,COMMAND)
+define stage
+$(shell mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports)$(file >$(BUILD)/$(1)/$(2).cmd,$(5))
+	@stamp=$(BUILD)/$(1)/$(2).sha1; \
+	sum=$$(cat $(3) $(BUILD)/$(1)/$(2).cmd | sha1sum | cut -c1-40) || exit 1; \
+	if [ "$$(cat $$stamp 2>/dev/null)" = "$$sum" ] && ls $(4) > /dev/null 2>&1; then \
+	  echo "$(1) $(2): up to date"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "$(1) $(2): running"; \
+	  start=$$(date +%s); \
+	  ( $(5) ) || exit 1; \
+	  echo $$sum > $$stamp; \
+	  echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+LAYOUT_COMMON = tools/stage.tcl tools/tools.mk flow/$(1)/settings.tcl $(call sdc_files,$(1))
+
+.PHONY: place $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-pdn $(level)-place)
+
+place: $(foreach level,$(LEVELS),$(level)-place)
+
+$(foreach level,$(LEVELS),$(level)-synth):%-synth:
+	$(call stage,$*,1_synth,$(call rtl_files,$*) tools/synth.tcl tools/tools.mk $(call sdc_files,$*),$(BUILD)/$*/1_synth.v,$(call synth_cmd,$*))
+
+$(foreach level,$(LEVELS),$(level)-floorplan):%-floorplan: %-synth
+	$(call stage,$*,2_floorplan,$(BUILD)/$*/1_synth.v flow/$*/floorplan.tcl flow/scan_swap.tcl $(call LAYOUT_COMMON,$*) $(EXTRA_LEFS_$*),$(BUILD)/$*/2_floorplan.odb,$(call layout_cmd,$*,2_floorplan,$(BUILD)/$*/1_synth.v,$(BUILD)/$*/2_floorplan.odb,flow/$*/floorplan.tcl flow/scan_swap.tcl))
+
+$(foreach level,$(LEVELS),$(level)-pdn):%-pdn: %-floorplan
+	$(call stage,$*,3_pdn,$(BUILD)/$*/2_floorplan.odb flow/$*/pdn.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/3_pdn.odb,$(call layout_cmd,$*,3_pdn,$(BUILD)/$*/2_floorplan.odb,$(BUILD)/$*/3_pdn.odb,flow/$*/pdn.tcl))
+
+$(foreach level,$(LEVELS),$(level)-place):%-place: %-pdn
+	$(call stage,$*,4_place,$(BUILD)/$*/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/4_place.odb $(BUILD)/$*/4_place.def,$(call layout_cmd,$*,4_place,$(BUILD)/$*/3_pdn.odb,$(BUILD)/$*/4_place.odb,flow/place.tcl))
+
+# The top's layout reads the slice's views
+pe_top-floorplan: pe_slice-views
+
+# Slice views from its latest database, one session a corner
+SLICE_LATEST := $(BUILD)/pe_slice/4_place.odb
+.PHONY: pe_slice-views
+pe_slice-views: pe_slice-place
+	$(call stage,pe_slice,views_SS,$(SLICE_LATEST) flow/pe_slice/views.tcl $(call LAYOUT_COMMON,pe_slice),$(BUILD)/pe_slice/pe_slice.lef $(BUILD)/pe_slice/pe_slice_SS.lib,FLOW_SDC_WITHOUT_DRIVERS=1 $(call layout_cmd,pe_slice,views_SS,$(SLICE_LATEST),$(BUILD)/pe_slice/pe_slice_SS.lib,flow/pe_slice/views.tcl,SS))
+	$(call stage,pe_slice,views_FF,$(SLICE_LATEST) flow/pe_slice/views.tcl $(call LAYOUT_COMMON,pe_slice),$(BUILD)/pe_slice/pe_slice_FF.lib,FLOW_SDC_WITHOUT_DRIVERS=1 $(call layout_cmd,pe_slice,views_FF,$(SLICE_LATEST),$(BUILD)/pe_slice/pe_slice_FF.lib,flow/pe_slice/views.tcl,FF))
+	$(call stage,pe_slice,views_TT,$(SLICE_LATEST) flow/pe_slice/views.tcl $(call LAYOUT_COMMON,pe_slice),$(BUILD)/pe_slice/pe_slice_TT.lib,FLOW_SDC_WITHOUT_DRIVERS=1 $(call layout_cmd,pe_slice,views_TT,$(SLICE_LATEST),$(BUILD)/pe_slice/pe_slice_TT.lib,flow/pe_slice/views.tcl,TT))
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+.PHONY: $(foreach level,$(LEVELS),$(level)-inputs $(level)-early $(level)-check-floorplan)
+
+# Lock, design description and testbench
+$(foreach level,$(LEVELS),$(level)-inputs):%-inputs:
+	signoff run signoff/$*.toml --only lock,design,bench
+
+# Constraints and taps on the placed layout
+$(foreach level,$(LEVELS),$(level)-early):%-early:
+	signoff run signoff/$*.toml --early $(BUILD)/$*/4_place.def
+
+# Floorplan and scan targets on the placed layout
+$(foreach level,$(LEVELS),$(level)-check-floorplan):%-check-floorplan:
+	@mkdir -p $(BUILD)/$*/reports
+	FLOW_LEVEL=$* FLOW_TOP=$(TOP_$*) \
+	FLOW_DEF=$(BUILD)/$*/4_place.def \
+	FLOW_SETTINGS=flow/$*/settings.tcl \
+	FLOW_LEFS="$(KIT_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS_$*)" \
+	openroad -exit -no_splash scripts/check_floorplan.tcl \
+	2>&1 | tee $(BUILD)/$*/reports/check_floorplan.txt
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# Each check runs once; one that fails stops only the checks that need it.
+CI_CHECKS := $(foreach level,$(LEVELS),ci-$(level)-inputs ci-$(level)-place ci-$(level)-early ci-$(level)-check-floorplan)
+CI_STATUS := $(BUILD)/ci_status.txt
+
+.PHONY: ci ci-checks $(CI_CHECKS)
+
+ci:
+	@mkdir -p $(BUILD)
+	@rm -f $(CI_STATUS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k ci-checks; \
+	passed=$$(grep -c ' passed$$' $(CI_STATUS) 2>/dev/null); \
+	failed=$$(( $(words $(CI_CHECKS)) - passed )); \
+	echo; cat $(CI_STATUS) 2>/dev/null; \
+	for check in $(CI_CHECKS); do \
+	  grep -q "^$$check " $(CI_STATUS) 2>/dev/null || echo "$$check not run"; \
+	done; \
+	echo "ci time: $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-checks: $(CI_CHECKS)
+
+ci-pe_top-place: ci-pe_slice-place
+$(foreach level,$(LEVELS),$(eval ci-$(level)-early ci-$(level)-check-floorplan: ci-$(level)-place))
+
+$(CI_CHECKS):ci-%:
+	@if $(MAKE) --no-print-directory $*; then \
+	  echo "$@ passed" >> $(CI_STATUS); \
+	else \
+	  echo "$@ failed" >> $(CI_STATUS); exit 1; \
+	fi
+
+# ----------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------
+
+.PHONY: versions
+versions:
+	@$(tool_versions)

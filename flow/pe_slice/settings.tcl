@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------
+# settings.tcl  Slice layout settings by stage
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Outline
+# The width is 500 steps of 0.432 um, the common grid of the M3 and M5
+# pitches and the site, and leaves a 10.368 um channel at the top's slice
+# pitch of 226.368 um. The height is set by the top: the monitor keep-out
+# sits above slice 5 with its bottom edge 50 um under the top's mid-height,
+# and a top of 498.96 um (a width 3.7 times its height) leaves room for a
+# slice 181.44 um tall (84 steps of 2.16 um) with 7 um to spare. At 24
+# channels its 9,318 um2 of logic, 1,357 um2 more for the scan flops and
+# 14,827 um2 of memories fill about 66% of that core, against 62% planned.
+set die_width            216.000
+set die_height           181.440
+set core_margin            1.080
+set site_name            asap7sc7p5t
+set site_width             0.054
+set row_height             0.270
+
+# Macro grid
+# Macros sit on 2.16 um in y, the common multiple of the row height and
+# the M4 pitch, so that their left-edge M4 pins lie on M4 tracks.
+set macro_step_x           0.054
+set macro_step_y           2.160
+
+# Cell buffer row
+# A bank edge carries 138 inputs with about five hold buffers each
+# (50 um2 of BUFx2) and 266 port flops (97 um2 of SDFHx1), which fill
+# 2.9 um of its 84 um at 60% density. With the 1.08 um halo a pin edge
+# takes 4 um, two facing edges 8 um, and 4 um more carry the write bus
+# north and south on M3, so a channel between pairs is 12.096 um (224
+# sites).
+set bank_master          fakeram_256x128
+set bank_channel          12.096
+set macro_halo             1.080
+
+# Memories near the control logic
+# Patterns on instance names find each group; the order within a group
+# is the order of its names.
+set link_master          fakeram7_256x32
+set entry_master         fakeram7_128x64
+set table_patterns       {*chan_table*}
+set tx_policer_patterns  {*tx_polic* *polic*tx*}
+set rx_policer_patterns  {*rx_polic* *polic*rx*}
+set tx_counter_patterns  {*tx_count* *count*tx*}
+set rx_counter_patterns  {*rx_count* *count*rx*}
+set entry_gap              2.160
+
+# Pins
+# North and south pins need a vertical layer, and M6 is horizontal in this
+# kit, so they stand on M5. One pin every 0.432 um (nine M5 tracks) keeps
+# every pin on the top's M5 tracks at any slice origin on the 0.432 um
+# grid.
+set pin_layer            M5
+set pin_track_offset       0.012
+set pin_pitch              0.432
+set pin_length             0.432
+
+# Pin order, west to east, each bus from bit 0
+# The configuration bus is westmost, towards the top's bus root, and clk
+# stands near the middle of the north edge.
+set north_pin_order {
+  cfg_req_valid cfg_req_we cfg_req_addr cfg_req_wdata
+  cfg_rsp_valid cfg_rsp_err cfg_rsp_rdata cfg_ready
+  xbar_tx_tdata xbar_tx_tkeep xbar_tx_tlast xbar_tx_tuser xbar_tx_tvalid
+  xbar_tx_stop
+  clk rst_n scan_en test_mode scan_in scan_out
+  xbar_rx_tdata xbar_rx_tkeep xbar_rx_tlast xbar_rx_tuser xbar_rx_tdest
+  xbar_rx_tvalid xbar_rx_req xbar_rx_release xbar_rx_grant xbar_rx_yield
+  xbar_rx_credit
+}
+set south_pin_order {
+  mac_tx_tdata mac_tx_tkeep mac_tx_tlast mac_tx_tuser mac_tx_tvalid
+  mac_tx_tready
+  mac_rx_tdata mac_rx_tkeep mac_rx_tlast mac_rx_tuser mac_rx_tvalid
+  mac_rx_tready
+}
+
+# Taps
+# The sign-off tap rule is 30 um; taps every 25 um leave room at the ends
+# of short rows beside the macros.
+set tap_master           TAPCELL_ASAP7_75t_R
+set tap_distance          25.000
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+# Straps
+# Cells draw about 2 uA/um2 (1.5 W/mm2 at 0.7 V). Rails fed every 5.4 um
+# from M5 drop 0.06 mV along M1 and M2, and the M5 and M6 straps below
+# the M6 pins add less than 0.1 mV, well inside the slice's 0.3% (2.1 mV).
+set rail_width             0.018
+set strap_pitch            5.400
+set m5_strap_width         0.120
+set m5_strap_spacing       0.072
+set m5_strap_offset        0.300
+set m6_strap_width         0.288
+set m6_strap_spacing       0.096
+set m6_strap_offset        0.513
+set supply_pin_layer     M6
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+# Utilization counts cells, taps and memories over the core. The target
+# is 62% for the synthesized netlist with its scan flops; taps, port
+# buffers and the repairs of placement may add eight points.
+set place_density          0.70
+set utilization_limit     70.0
+set signal_layers        M2-M6
+set clock_layers         M4-M6
+set clock_wire_layer     M5
+set port_buffer          BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+# Chains
+set scan_chain_limit      2500
+set scan_band_height      10.800
+set sync_first_stage     {*first_stage*}

@@ -1,0 +1,284 @@
+# ----------------------------------------------------------------------
+# settings.tcl  Top layout settings by stage
+# ----------------------------------------------------------------------
+
+set build_dir            build/pe_top
+set slice_master         pe_slice
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Grid
+# Slice origins, the slice pitch and the outline lie on 0.432 um, the
+# least common multiple of the M3 pitch (0.036), the M5 pitch (0.048)
+# and the site (0.054), so every slice pin lands on a track of the top.
+set place_grid             0.432
+set site_name            asap7sc7p5t
+
+# Outline
+# The height is 231 steps of 2.16 um (the least common multiple of the
+# grid and the 0.27 um row). The monitor's bottom edge lies 50 um under
+# mid-height, and it must clear the 181.44 um slices by some 7 um, so the
+# die is 498.96 um tall, with a width 3.7 times its height. That leaves 307 um
+# above the slice row for the north-going buses, the crossbar band and the
+# host FIFOs. The width follows from the slice row below, 1,842.912 um for
+# a 216 um slice. The core is four rows inside.
+set die_height           498.960
+set core_margin            1.080
+
+# Slice row
+# Eight slices along the south edge over their MAC pins. Channels are 24
+# grid steps (10.368 um, under the 12 um limit), the row starts 25 steps
+# above the south edge, leaving 36 rows for the MAC port buffers, and 49
+# steps in from the west and east edges. Rows keep 1.08 um off a slice.
+set slice_count            8
+set slice_channel         10.368
+set slice_row_y           10.800
+set slice_row_margin      21.168
+set slice_halo             1.080
+
+# Monitor keep-out
+# The chip's 40 um process and thermal monitor with a 5 um halo, centred
+# at two thirds of the width with its top edge at mid-height. Nothing is
+# placed under it, and M1 to M7 are closed over it.
+set monitor_size          50.000
+set monitor_x_share        [expr {2.0 / 3.0}]
+set monitor_layers       {M1 M2 M3 M4 M5 M6 M7}
+
+# Gap under the monitor
+# The north pins of slice 5 under the keep-out, about 116 at 0.432 um,
+# must turn east or west in the gap below it. On M4 and M6 they need
+# 3.2 um, so the gap must be at least 6.48 um (three steps of 2.16 um)
+# with the halo and half the tracks spare. No cells are placed in it,
+# from 10.8 um west of the keep-out to 10.8 um east of it, so that its
+# tracks are left to those wires.
+set monitor_clearance      6.480
+set monitor_gap_margin    10.800
+
+# Pins
+# North and south pins stand on M5, west and east pins on M4, each on a
+# track and reaching 0.24 um into the die.
+set pin_layer_ns         M5
+set pin_layer_we         M4
+set pin_depth              0.240
+
+# Register groups
+# Each group's registers and clock gates are held in a region, found by
+# patterns on instance names: %1$d stands for the slice, stream or hop,
+# %2$s for its eight bits in an array flattened from eight by eight.
+
+# Columns and streams
+# The column registers and arbiters of slice p sit over it in a band
+# 2.16 um above the monitor, where the crossbar's horizontal buses run;
+# a column holds about 400 registers and gates (150 um2, 3% of its
+# band). The FIFOs and arbiters of stream s sit under its pins along the
+# north edge; a stream holds about 3,500 (1,290 um2, 13% of its band).
+set column_band_gap        2.160
+set column_band_height    21.600
+set stream_band_height    43.200
+set column_patterns {
+  {^u_xbar_tx\.g_column\[%1$d\]\.}
+  {^u_xbar_tx\.column_stop\[%1$d\]}
+  {^u_xbar_rx\.g_column\[%1$d\]\.(column_|u_gate_column\.)}
+  {^u_xbar_rx\.slice_(grant|yield|credit)\[(%2$s)\]\$}
+}
+set stream_patterns {
+  {^u_xbar_tx\.g_stream\[%1$d\]\.(?!midspan1_|west_|east_|back_|u_gate_west\.|u_gate_east\.)}
+  {^u_xbar_rx\.g_stream\[%1$d\]\.}
+}
+
+# Mid-spans
+# A first mid-span holds about 160 registers (60 um2) in a region of
+# 21.6 x 7.56 um, four sub-rows a level. The copies of one half share a
+# block 108 um wide, where eight buses of 151 to 156 bits enter and each
+# leaves for four destinations; at 65 um its wires overfilled the block.
+# The arbiters of the half's columns and the result and stop registers
+# of every stream sit in the same block. The first transmit hop also
+# carries the FIFO's 8:1 read multiplexer, about 100 ps, which counts as
+# 250 um of buffered wire at 0.4 ps/um.
+set midspan_width         21.600
+set midspan_row_height     7.560
+set sub_rows               4
+set copies_width         108.000
+set fifo_read_allowance  250.000
+set tx_first_patterns {
+  {^u_xbar_tx\.g_stream\[%1$d\]\.midspan1_}
+}
+set tx_west_patterns {
+  {^u_xbar_tx\.g_stream\[%1$d\]\.(west_|u_gate_west\.)}
+  {^u_xbar_tx\.west_dest\[%1$d\]}
+}
+set tx_east_patterns {
+  {^u_xbar_tx\.g_stream\[%1$d\]\.(east_|u_gate_east\.)}
+  {^u_xbar_tx\.east_dest\[%1$d\]}
+}
+set tx_arbiter_patterns {
+  {^u_xbar_tx\.g_arbiter\[%1$d\]\.}
+}
+set rx_first_patterns {
+  {^u_xbar_rx\.g_column\[%1$d\]\.midspan1_}
+}
+set rx_west_patterns {
+  {^u_xbar_rx\.g_column\[%1$d\]\.(west_|u_gate_west\.)}
+  {^u_xbar_rx\.west_control\[%1$d\]}
+}
+set rx_east_patterns {
+  {^u_xbar_rx\.g_column\[%1$d\]\.(east_|u_gate_east\.)}
+  {^u_xbar_rx\.east_control\[%1$d\]}
+}
+
+# Return registers
+# Sixteen sub-rows of 2.16 um, which with the four mid-span levels fill
+# 155.5 um of the 157.5 um between the bands. The first eight take each
+# stream's transmit returns (result, stop and core ready), free to sit
+# anywhere from the die centre to the x of the stream's receive first
+# mid-span, where the hops to the stream and to the far copies are
+# equal. The next eight take each stream's receive returns: its mid-span
+# of 24 registers at that same x, and its copies at the two half centres.
+set back_row_height        2.160
+set tx_back_patterns {
+  {^u_xbar_tx\.g_stream\[%1$d\]\.back_}
+}
+set rx_back_patterns {
+  {^u_xbar_rx\.back_midspan\[%1$d\]}
+}
+set rx_west_back_patterns {
+  {^u_xbar_rx\.back_west\[%1$d\]}
+}
+set rx_east_back_patterns {
+  {^u_xbar_rx\.back_east\[%1$d\]}
+}
+
+# Core ready and core reset
+# Core ready runs from the bridge through a register by the west copies,
+# one at the die centre and one in each stream's returns. The core
+# reset's synchronizer and root sit at the die centre, and its four
+# branches at the middle of each quarter of the slice row. Both sit in a
+# row of 7.56 um beside the top edge of the keep-out, at mid-height.
+set ready_west_patterns {
+  {^u_xbar_tx\.ready_west}
+}
+set centre_patterns {
+  {^u_xbar_tx\.ready_midspan}
+  {^u_reset_core\.(u_sync|root_n)}
+}
+set reset_branches         4
+set reset_branch_patterns {
+  {^u_reset_core\.g_branched\.branch_n\[%1$d\]}
+}
+
+# Register bridge and configuration bus
+# The bridge, about 220 registers, takes the west end beside the
+# register pins. The bus hops, about 90 registers each, start at slices
+# 0, 3 and 6 and serve the slices up to the next; each sits over the
+# configuration pins of its first slice, just above the slice row.
+set bridge_width          60.480
+set bridge_patterns {
+  {^u_reg_bridge\.}
+  {^u_reset_mgmt\.}
+  {^u_cfg_bus\.core_ready}
+}
+set cfg_hop_slices       {0 3 6}
+set cfg_hop_patterns {
+  {^u_cfg_bus\.g_hop\[%1$d\]\.}
+  {^u_cfg_bus\.request_select\[%1$d\]}
+}
+
+# Taps
+# The sign-off rule is 30 um; 25 um leaves room at the ends of the short
+# rows in the slice channels.
+set tap_cell             TAPCELL_ASAP7_75t_R
+set tap_distance          25.000
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set power_net            VDD
+set ground_net           VSS
+set supply_voltage         0.700
+
+# Rails and cell straps of the top's own rows, as in the slice
+set rail_width             0.018
+set m5_width               0.120
+set m5_spacing             0.072
+set m5_pitch               5.400
+set m5_offset              0.300
+set m6_width               0.288
+set m6_spacing             0.096
+set m6_pitch               5.400
+set m6_offset              0.513
+
+# Upper mesh
+# M7 lands on the slices' M6 supply pins every 10.8 um and feeds the
+# cell straps elsewhere. M8 and M9 carry power alone, in 1.6 um straps
+# with both nets in every 5.4 um (59% of the layer): M9 over the whole
+# die, M8 over the slice row and at half that density above it. With
+# 90 mW in each slice (0.72 W) and the bumps below, the drop read 0.83%
+# on VDD and 0.71% on VSS, against the top's 1.7%.
+set m7_width               0.544
+set m7_pitch              10.800
+set m7_offset              2.700
+set m8_width               1.600
+set m8_row_pitch           5.400
+set m8_pitch              10.800
+set m8_offset              1.350
+set m9_width               1.600
+set m9_pitch               5.400
+set m9_offset              1.350
+
+# Via cut pitches that keep the V6 and V8 spacing rules
+set v6_cut_pitch           0.078
+set v8_cut_pitch           0.114
+
+# Bumps
+# Both supplies alternate on a square array of 54 um, so bumps of one net
+# stand 76 um apart on the diagonal. A 16 um pad covers three M9 straps of
+# its net, each fed at three points along the pad.
+set bump_pitch            54.000
+set bump_pad              16.000
+set bump_points            3
+
+# M8 and M9 have no resistance in the platform; these are the
+# extraction rules' values (kilohm per um at the least width).
+set m8_resistance          8.4e-3
+set m9_resistance          8.9e-3
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+# The top's cells fill about 5% of the free core, so the density bound
+# only keeps each group from packing into one spot.
+set place_density          0.60
+set signal_layers        M2-M7
+set clock_layers         M4-M7
+set clock_wire_layer     M5
+set port_buffer          BUFx4_ASAP7_75t_R
+
+# Estimates
+# The long nets between the groups run on M4 to M7, which the router
+# takes for their low resistance, so signal wires are estimated on M4
+# and M5, the more resistive pair of the four. Short nets in the groups
+# lie lower, but their resistance counts for little.
+set signal_wire_layers   {M4 M5}
+
+# Repeaters
+# Most SLVT cells of a repair are repeaters on long wires, where wire
+# delay prevails, so buffers and inverters are held to RVT and LVT and
+# the SLVT share is left to logic on late paths (at most 28% of cells).
+set repeater_dont_use    {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
+
+# Setup margin
+# The clock tree to come has some 150 ps of unshared insertion across
+# the die, which the 5% derate on both sides turns into about 15 ps.
+set setup_margin          15
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_chain_limit      2500
+set scan_band_height      10.800
+set sync_first_stage     {*first_stage*}

@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------
+# pe_top.toml  Sign-off configuration of the top level
+# ----------------------------------------------------------------------
+
+include  = "signoff/pe_top.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/pe_top/1_synth.v"
+def   = "build/pe_top/6_final.def"
+gds   = "build/pe_top/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Memories and the hardened slice
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "pe_slice"
+lef  = "build/pe_slice/pe_slice.lef"
+gds  = "build/pe_slice/6_final.gds"
+lib  = { slow = "build/pe_slice/pe_slice_SS.lib", typical = "build/pe_slice/pe_slice_TT.lib", fast = "build/pe_slice/pe_slice_FF.lib" }
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pe_top.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------
+
+# Clocks, resets and scan
+[[timing.port]]
+name   = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "mgmt_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "*rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "scan_in*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name    = "scan_out*"
+load_ff = 10
+
+[[timing.port]]
+name    = "mac*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name    = "host*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 15
+
+[[timing.port]]
+name    = "reg_*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Scan shift
+# The specification's port budgets are for the functional mode; in scan
+# shift every port keeps at least the MAC side's 250 ps outside.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps in scan flops after the floorplan and stitches the chains after global placement"
