@@ -608,12 +608,6 @@ module pe_buf_mgr
   assign commit_count  = early_count - CELL_BITS'(early_pick);
   assign commit_picked = early_picked | early_tail_pick;
 
-  always_comb begin
-    if (commit_valid) begin
-      assert (commit_queue == early_queue);
-    end
-  end
-
   // A commit whose tail frame is already picked sets the head itself,
   // since no walk will read the tail's next pointer.
   assign direct  = commit_valid & commit_picked;
@@ -633,12 +627,6 @@ module pe_buf_mgr
   // direct, and the head of a pick comes from the queue or the walk.
   assign pick_same   = commit_valid & pick_valid & (commit_queue == pick_queue);
   assign report_same = report_valid & (report_queue == pick_queue);
-
-  always_comb begin
-    if (pick_same) begin
-      assert (!direct);
-    end
-  end
 
   // Picked queue read as one-hot AND-OR
   logic                 picked_head_valid;

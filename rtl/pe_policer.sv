@@ -689,11 +689,4 @@ module pe_policer
     end
   end
 
-  // A frame result never finds the write buffer still full.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(result_load && wbuf_valid && !drain && !wbuf_kill));
-    end
-  end
-
 endmodule

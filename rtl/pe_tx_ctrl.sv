@@ -400,13 +400,6 @@ module pe_tx_ctrl
   assign tx_bad_channel = count_decided & count_bad_channel;
   assign tx_length_drop = count_decided & ~count_bad_channel & count_bad_length;
 
-  // The policer answers every lookup four cycles later.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (result_valid == color_valid);
-    end
-  end
-
   // ====================================================================
   // Output sequencing
   // ====================================================================

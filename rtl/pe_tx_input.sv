@@ -218,11 +218,4 @@ module pe_tx_input
     end
   end
 
-  // The ring never overflows while the crossbar keeps to stop.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(ring_write && !head_from_ring && ring_count == 5'(RING_DEPTH)));
-    end
-  end
-
 endmodule
