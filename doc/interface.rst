@@ -406,7 +406,7 @@ Port                 Dir   Width  Function
 ``xbar_rx_req``      out   8      A complete frame waits for stream s
 ``xbar_rx_release``  out   8      Tenure of stream s ends, one cycle
 ``xbar_rx_grant``    in    8      Tenure of stream s begins, one cycle
-``xbar_rx_yield``    in    8      Another slice requests stream s
+``xbar_rx_yield``    in    8      Another slice requests stream s (5.3)
 ``xbar_rx_credit``   in    8      One beat of credit for stream s, one cycle
 ``cfg_req_valid``    in    1      Configuration request, one cycle
 ``cfg_req_we``       in    1      Write when 1
@@ -444,6 +444,11 @@ slice at a time (a tenure) and one beat of credit at a time.
   one for each ``xbar_rx_credit[s]`` pulse received. Beats of different
   streams may interleave on the slice's output, one beat a cycle in all,
   but each stream receives whole frames.
+- The arbiter raises ``xbar_rx_yield[s]`` at a slice while another slice
+  requests stream s. At the slice that holds the tenure it rises only once
+  the tenure has received 16 credits. About twelve cycles pass between a
+  release and the next slice's first beat at the stream, so a tenure then
+  carries several short frames before it passes on.
 - The slice ends the tenure with a one-cycle ``xbar_rx_release[s]``, in
   the cycle of the last beat that it sends or later. It ends it after the
   frame in progress when ``xbar_rx_yield[s]`` is high, and at once when it

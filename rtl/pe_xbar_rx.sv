@@ -49,6 +49,12 @@ module pe_xbar_rx
   localparam int FIFO_DEPTH   = 10 + SLICE_CREDIT_EDGES;
   localparam int LEVEL_BITS   = $clog2(FIFO_DEPTH + 1);
 
+  // Credits a tenant receives before it is asked to yield. A tenure costs
+  // about twelve idle cycles at the stream between release and the next
+  // slice's first beat, so it must carry several short frames.
+  localparam int SHARE_CREDITS = 16;
+  localparam int SHARE_BITS    = $clog2(SHARE_CREDITS + 1);
+
   // ----------------------------------------------------------------------
   // Beat formats
   // ----------------------------------------------------------------------
@@ -354,6 +360,8 @@ module pe_xbar_rx
     logic                  issue_credit;
     logic                  read_beat;
     logic [PORTS-1:0]      yield_next;
+    logic [SHARE_BITS-1:0] share_left;
+    logic                  share_spent;
 
     // The tenant is held one-hot and is zero outside a tenure, so the
     // write side selects with registered bits alone. A second copy steers
@@ -391,9 +399,11 @@ module pe_xbar_rx
       end
     end
 
+    // The tenant sees yield only once its share is spent. Other slices
+    // see it whenever another column requests, for the decline at a grant.
     always_comb begin
       for (int p = 0; p < PORTS; p++) begin
-        yield_next[p] = |(request_seen & ~(PORTS'(1) << p));
+        yield_next[p] = |(request_seen & ~(PORTS'(1) << p)) & (~tenant_select[p] | share_spent);
       end
     end
 
@@ -409,6 +419,8 @@ module pe_xbar_rx
         tenant_data   <= '0;
         start_above   <= FIRST_START[PORTS-1:1];
         promised      <= '0;
+        share_left    <= '0;
+        share_spent   <= 1'b0;
         grant_out     <= '0;
         credit_out    <= '0;
         yield_out     <= '0;
@@ -422,6 +434,8 @@ module pe_xbar_rx
             grant_out     <= grant_pick;
             tenant_select <= grant_pick;
             tenant_data   <= grant_pick;
+            share_left    <= SHARE_BITS'(SHARE_CREDITS);
+            share_spent   <= 1'b0;
             for (int p = 0; p < PORTS; p++) begin
               if (grant_pick[p]) begin
                 tenant <= PORT_BITS'(p);
@@ -433,6 +447,9 @@ module pe_xbar_rx
           tenant_select <= '0;
           tenant_data   <= '0;
           start_above   <= start_after[PORTS-1:1];
+        end else if (issue_credit && !share_spent) begin
+          share_left    <= share_left - 1'b1;
+          share_spent   <= (share_left == SHARE_BITS'(1));
         end
         promised   <= promised_next;
       end
