@@ -296,7 +296,9 @@ module pe_slice_tb;
           given[s]++;
         end
         grant_now[s] = 0;
-      end else if (xbar_rx_req[s] === 1'b1 && !grant_hold[s]) begin
+      end else if (xbar_rx_req[s] === 1'b1 && !grant_hold[s] && rst_n && cfg_ready === 1'b1) begin
+        // The top's arbiters are reset with the slice, so no grant goes to
+        // a slice that is still in reset or clearing.
         xbar_rx_grant[s]   = 1'b1;
         tenure[s]          = 1;
         grant_now[s]       = 1;
