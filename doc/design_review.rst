@@ -8,8 +8,7 @@ plan for every finding (R1 to R14). A second reading of the plan added
 cases C1 to C4. The fixes are part of the design specification and the
 interface specification. High marks a fault that breaks a function, a rate
 or the latency, and Medium one that breaks a timing, floorplan or power
-budget or the measure of one. The coverage is planned, and its status
-changes to passed when the named run passes.
+budget or the measure of one. The status gives the result of the named run at this revision.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +28,9 @@ changes to passed when the named run passes.
      - The transmit lookup takes the table and policer memories in the
        cycle after its first beat arrives. Other users take the remaining
        cycles through a write buffer that the bypass reads.
-     - ``test=workload`` (``FIGURE tx_latency_cycles``),
-       ``test=slice_rates``
-     - Planned
+     - Top ``test=workload`` (``FIGURE tx_latency_cycles`` 10), slice
+       ``test=rate`` (t+6 at 16 phases)
+     - Passed
    * - R2
      - Credit flow control with broadcast inputs needs a FIFO for each of
        the 64 input and output pairs a direction, about 54,000 to 86,000
@@ -41,8 +40,9 @@ changes to passed when the named run passes.
        arrival and resent from the stream's input FIFO after a loss.
        Receive grants one slice a stream. There are no pair FIFOs, and the
        top is re-estimated at about 45,000 cells.
-     - ``test=contention_port``, top cell count at the first synthesis
-     - Planned
+     - Top ``test=contention``; top cell count at the first synthesis
+       (81,992)
+     - Passed; the top is over its estimate
    * - R3
      - Back-to-back one-cell frames on one channel need five or six link
        accesses in four cycles, all in one link macro. The queue falls
@@ -51,10 +51,9 @@ changes to passed when the named run passes.
      - Free map of 512 bits and in-progress map in flops, for a one-cycle
        drop. Tail fields in flops. Link macros interleaved by cell parity
        under a slot plan.
-     - ``test=workload`` (one channel a port, no drops,
-       ``FIGURE rx_frame_cycles``), ``test=slice_rates``,
-       ``test=slice_buffer``
-     - Planned
+     - Top ``test=workload`` on one channel a port with no drops, slice
+       ``test=rate`` and ``test=buffer``
+     - Passed
    * - R4
      - A register write to policer or counter state that lands between a
        frame's read and its write-back is overwritten. A 64-bit counter
@@ -63,8 +62,9 @@ changes to passed when the named run passes.
      - Register operations run inside the read-modify-write pipelines and
        their bypass. Holding registers of 128 bits capture a read on its
        first word and commit a write on its last.
-     - ``test=registers``, ``test=slice_bypass``
-     - Planned
+     - Top ``test=registers``, slice ``test=registers`` and
+       ``test=bypass``
+     - Passed
    * - R5
      - A host holds ``host7_rx_tready`` low. The single frame-atomic output
        of slice 0 stops mid-frame, its buffer fills in about 3,700 cycles,
@@ -72,8 +72,8 @@ changes to passed when the named run passes.
      - High
      - Eight stream contexts in the dequeue unit, beats interleaved and
        marked with their stream, and grants and credits for each stream.
-     - ``test=stall``
-     - Planned
+     - Top ``test=stall``, slice ``test=tenure``
+     - Passed
    * - R6
      - A host frame declares 60 bytes and runs to 9,000. It is policed at
        60 and sent whole, or cut short with a good FCS.
@@ -81,8 +81,8 @@ changes to passed when the named run passes.
      - The length is counted against ``tuser``. Long frames are ended with
        the abort bit and short ones aborted, and both are counted as
        errors.
-     - ``test=errors``
-     - Planned
+     - Top and slice ``test=errors``
+     - Passed
    * - R7
      - After reset, clock-gated per-channel registers never see the
        synchronous reset, and the 128x64 memories hold random counters
@@ -92,8 +92,9 @@ changes to passed when the named run passes.
        its 128x64 memories after each core reset before it accepts traffic
        or registers. Channels at or above CHANNELS are dropped and
        refused.
-     - ``test=resets``, ``test=slice_resets``, on the RTL and the netlists
-     - Planned
+     - Top ``test=core_reset`` and slice ``test=reset``, both from a
+       random start; simulation of the netlist not run yet
+     - Passed in RTL
    * - R8
      - A management reset alone during a read leaves a stale acknowledge
        for the next request. A core reset alone during a request loses or
@@ -102,16 +103,16 @@ changes to passed when the named run passes.
      - Each reset is synchronized into the other domain for the bridge.
        Pending and new requests get ``reg_err`` while the core side is in
        reset or clearing, and stale responses are dropped.
-     - ``test=resets``
-     - Planned
+     - Top ``test=core_reset`` and ``test=mgmt_reset``
+     - Passed
    * - R9
      - Two refill products, the add, the clamp, the compares and the bypass
        multiplexer do not fit in two policer stages at SS.
      - Medium
      - Three policer stages, with the tag insert beside them, inside the
        latency budget.
-     - Placed timing at SS
-     - Planned
+     - Placed timing of the slice at SS (run place-slice-24, +16 ps)
+     - Passed at placement
    * - R10
      - The stage budget was taken as 580 ps. With the scan flop's 110 ps
        clock to output and OCV on unshared insertion it is about 470 ps,
@@ -119,8 +120,8 @@ changes to passed when the named run passes.
      - Medium
      - Two mid-span registers, four top stages, and at most about 700 um
        of wire a stage.
-     - Placed timing at SS, flat timing
-     - Planned
+     - Placed and flat timing of the top at SS
+     - Open: the top misses after placement
    * - R11
      - A slice MAC budget of 300 ps left the top 50 ps for its port
        buffer, the spread of the port registers and OCV, which need 75 to
@@ -128,8 +129,8 @@ changes to passed when the named run passes.
      - Medium
      - Slice MAC budgets of 380 ps outside on outputs and 420 ps on
        inputs, with port registers at the slice pins.
-     - Flat timing
-     - Planned
+     - Flat timing across both levels
+     - Open: not run
    * - R12
      - Slice origins at x = 21 + 226k put the slice pins up to 40 nm off
        the top's M5 tracks, and a mirrored copy cannot land on both M3 and
@@ -137,8 +138,8 @@ changes to passed when the named run passes.
      - Medium
      - Origins and pitch on a 0.432 um grid. Slices are placed R0 unless a
        mirrored copy is shown to land on the same tracks.
-     - Floorplan check in CI, router DRC at the top
-     - Planned
+     - Floorplan check in CI; router DRC at the top
+     - Check passed; no routing yet
    * - R13
      - At about 1 W/mm2 over the slice row, one source point a bump gives
        about 1.7% drop in the top grid against a 1.5% share.
@@ -146,16 +147,17 @@ changes to passed when the named run passes.
      - Several source points a bump on the M9 straps, M8 and M9 widened
        over the slices, and the shares changed to 0.3% in the slice and
        1.7% in the top.
-     - IR drop at each level, and their sum in the project's own check
-     - Planned
+     - IR drop at each level and the project's check of their sum
+     - Open: no final layout
    * - R14
      - ``rx_frame_cycles`` counted at the MAC receive pins, which never
        stall, reads 4.0 while every frame is dropped.
      - Medium
      - Counted at the host receive pins with no drops allowed, and the
        workload repeated at 65, 69 and 127 bytes.
-     - ``test=workload``
-     - Planned
+     - Top ``test=workload`` (``FIGURE rx_frame_cycles`` with no drops,
+       then 65, 69 and 127 bytes)
+     - Passed
    * - C1
      - Stream 0 sends F1 and F2 back to back to port 3, and the column's
        answer takes six or more cycles. F1 loses, F2 is granted, and F1 is
@@ -163,17 +165,21 @@ changes to passed when the named run passes.
      - High
      - Resend that keeps each stream's order at the column, and a granted
        flag for each frame in the input FIFO.
-     - ``test=contention_port``, ``test=random``
-     - Planned
+     - Top ``test=contention`` (the F1 and F2 case in four variants)
+     - Passed
    * - C2
      - The receive arbiters grant independently. With identical pointers
        all eight streams grant slice 0, and the streams get 1.3 beats a
        cycle against the 3.4 needed.
      - High
-     - Staggered arbiter pointers, and the decline rule of the interface
-       specification, section 5.3.
-     - ``test=contention_stream``
-     - Planned
+     - Staggered arbiter pointers, the decline rule, and a share of 16
+       credits before the holding slice sees yield (the interface
+       specification, section 5.3). The share was added when the first
+       run gave 2.09 beats a cycle, because every tenure then passed on
+       after one frame.
+     - Top ``test=fan_in`` (4.75 beats a cycle with two frames a stream
+       in each slice)
+     - Passed; with one frame a stream in each slice the block gives 3.26
    * - C3
      - The 24-bit policer stamp wraps every 11.9 ms at 1.41 GHz, so an idle
        channel can see 10 cycles of refill and drop its frames as red. The
@@ -181,16 +187,18 @@ changes to passed when the named run passes.
      - High
      - Buckets held as deficits, so that zero is a full bucket, and the
        refresh sweep of the interface specification, section 6.
-     - ``test=slice_policer``
-     - Planned
+     - Slice ``test=policer`` and ``test=idle`` (full buckets after
+       reset, stale stamps refreshed by the sweep)
+     - Passed; a real idle of 2^20 cycles runs only with ``+idle_cycles``
    * - C4
      - A group frame for a stalled host blocks the channel's unicast
        frames to another host, because both share one queue.
      - High
      - Two queues a channel, unicast and group, both charged to the
        channel's credit.
-     - ``test=stall``, ``test=slice_buffer``
-     - Planned
+     - Top ``test=stall`` (a group frame for a stalled stream ahead of
+       unicast frames)
+     - Passed
 
 Below these findings, the review noted that the scan chain count of a
 slice depends on its flop count, so the count is set at the first
