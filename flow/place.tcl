@@ -5,10 +5,16 @@
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Options that a level's settings may add
-foreach name {signal_wire_layers repeater_dont_use setup_margin} {
+# Settings that only some levels give
+foreach {name default} {
+  signal_wire_layers  {}
+  repeater_dont_use   {}
+  repair_options      {}
+  setup_margin        {}
+  spread_registers    {}
+} {
   if {![info exists $name]} {
-    set $name {}
+    set $name $default
   }
 }
 if {$signal_wire_layers ne {}} {
@@ -16,6 +22,9 @@ if {$signal_wire_layers ne {}} {
 }
 if {$repeater_dont_use ne {}} {
   set_dont_use $repeater_dont_use
+}
+if {$repair_options ne {}} {
+  set_opt_config {*}$repair_options
 }
 
 # Global placement
@@ -37,6 +46,81 @@ if {$groups eq {}} {
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
   }
+}
+
+# Registers that fan out across the die
+# Each such register, with the buffers and inverters behind it, moves to
+# the point where its farthest load pin is nearest, and off any block
+# there.
+proc far_loads {net} {
+  set loads {}
+  set transit {}
+  set nets [list $net]
+  while {$nets ne {}} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend transit $inst
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return [list $loads $transit]
+}
+
+set micron [$block getDbUnitsPerMicron]
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks [$inst getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {$spread_registers eq {} || ![regexp $spread_registers $name]} {
+    continue
+  }
+  set sums {}
+  set differences {}
+  set moved [list $inst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lassign [far_loads [$iterm getNet]] loads transit
+      lappend moved {*}$transit
+      foreach load $loads {
+        set box [$load getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend sums [expr {$x + $y}]
+        lappend differences [expr {$x - $y}]
+      }
+    }
+  }
+  if {$sums eq {}} {
+    continue
+  }
+  set sum        [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2}]
+  set difference [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2}]
+  set x [expr {($sum + $difference) / 2}]
+  set y [expr {($sum - $difference) / 2}]
+  foreach box $blocks {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $micron : [$box yMax] + $micron}]
+    }
+  }
+  foreach cell $moved {
+    $cell setLocation $x $y
+  }
+  puts [format "Spread register %s at %.1f %.1f" $name [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
 }
 
 # Scan chains by location
@@ -73,9 +157,11 @@ report_checks -path_delay min -group_path_count 5 > $flow_reports/4_place_hold.t
 report_cell_usage -verbose -file $flow_reports/4_place_cells.json > $flow_reports/4_place_cells.txt
 
 set core  [$block getCoreArea]
-set micron [expr {double([$block getDbUnitsPerMicron])}]
+set micron [expr {double($micron)}]
 set cell_area 0.0
 set macro_area 0.0
+set logic_cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / $micron / $micron}]
@@ -83,6 +169,12 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
+  }
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+    incr logic_cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt_cells
+    }
   }
 }
 set core_area [expr {[$core dx] * [$core dy] / $micron / $micron}]
@@ -95,4 +187,5 @@ puts $summary [format "%-24s %12.1f %%" utilization [expr {100 * ($cell_area + $
 puts $summary [format "%-24s %12.1f ps" setup_wns [worst_slack -max]]
 puts $summary [format "%-24s %12.1f ps" setup_tns [total_negative_slack -max]]
 puts $summary [format "%-24s %12.1f ps" hold_wns [worst_slack -min]]
+puts $summary [format "%-24s %12.1f %%" slvt_share [expr {100.0 * $slvt_cells / $logic_cells}]]
 close $summary

@@ -273,12 +273,16 @@ puts "MAC pins placed under their slice pins: $mac_pins"
 
 # Host streams: stream s in the s-th eighth of the north edge over the
 # slice row, transmit then receive, with the clock in the middle gap.
-set stream_fields {tdata tkeep tlast tuser tvalid tready}
+# The handshake pins of both directions meet in the middle of the span,
+# next to the stream's control registers, and the data spread out west
+# and east of them.
+set tx_fields     {tdata tkeep tuser tlast tvalid tready}
+set rx_fields     {tready tvalid tlast tuser tkeep tdata}
 set stream_span   [expr {($die_width - 2 * $slice_row_margin) / $slice_count}]
 set stream_margin $slice_channel
 for {set stream 0} {$stream < $slice_count} {incr stream} {
-  set names [concat [ordered_ports host${stream}_tx_ $stream_fields] \
-                    [ordered_ports host${stream}_rx_ $stream_fields]]
+  set names [concat [ordered_ports host${stream}_tx_ $tx_fields] \
+                    [ordered_ports host${stream}_rx_ $rx_fields]]
   set from [expr {$slice_row_margin + $stream * $stream_span + $stream_margin / 2.0}]
   set to   [expr {$from + $stream_span - $stream_margin}]
   spread_pins $names north $from $to

@@ -270,10 +270,20 @@ set signal_wire_layers   {M4 M5}
 # the SLVT share is left to logic on late paths (at most 28% of cells).
 set repeater_dont_use    {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
 
-# Setup margin
-# The clock tree to come has some 150 ps of unshared insertion across
-# the die, which the 5% derate on both sides turns into about 15 ps.
+# Repairs
+# Cells take under 3% of the core, so area is cheap: a point of period
+# is priced at 20% of area, and ends that can close are closed even
+# while the worst cannot. The clock tree to come has some 150 ps of
+# unshared insertion across the die, which the 5% derate on both sides
+# turns into about 15 ps of setup margin.
+set repair_options       {-area_per_period 20 -close_reachable 1}
 set setup_margin          15
+
+# Reset copies
+# A copy of the core reset serves registers in several regions (a
+# stream's own, its mid-span and return rows, and both copies blocks),
+# so it is placed where its farthest load is nearest.
+set spread_registers     {^u_reset_core\.reset_n\[}
 
 # ----------------------------------------------------------------------
 # Scan
