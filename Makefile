@@ -196,6 +196,26 @@ $(CI_CHECKS):ci-%:
 	fi
 
 # ----------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------
+
+# The top's picture in the README, drawn from its latest placed layout.
+# Standard cells are drawn only at 0.2 um a pixel or finer, so the picture
+# is drawn large and then reduced.
+PICTURE_LEFS := $(KIT_LEFS) $(MACRO_LEFS) $(BUILD)/pe_slice/pe_slice.lef
+
+.PHONY: pictures
+pictures:
+	@mkdir -p $(BUILD)/pictures
+	PICTURE_LEFS="$(PICTURE_LEFS)" \
+	PICTURE_DEF=$(BUILD)/pe_top/4_place.def \
+	PICTURE_RESOLUTION=0.18 \
+	PICTURE_PNG=$(abspath $(BUILD))/pictures/pe_top.png \
+	QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/pictures/pe_top.log 2>&1
+	convert $(BUILD)/pictures/pe_top.png -resize 1200x -colors 32 doc/layout_top.png
+
+# ----------------------------------------------------------------------
 # Tools
 # ----------------------------------------------------------------------
 

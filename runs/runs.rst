@@ -6,7 +6,8 @@ Every run that decided something is listed below, oldest first, with a
 record of its own where it changed the design or the flow. Timing is at
 SS (0.63 V, 100 C) with 5% OCV and 21 ps of setup uncertainty, after
 placement and before the clock tree, so clocks are ideal. Overflow and
-DRC counts come from routing, which no run has reached yet.
+DRC counts come from routing, which no run has reached yet; overflow
+marked GR is the estimate of global routing after placement.
 
 ================ ========== =========== ========= ========== ======== ========== ===== ========== ===========
 Run              Level      Stage       WNS (ps)  TNS (ns)   Hold     Overflow   DRC   Util (%)   Cells
@@ -16,6 +17,7 @@ place-slice-80   pe_slice   placement   -226.7    -424.5     +25.6    n/a       
 place-top-1      pe_top     placement   -599.6    -2,338     +22.7    n/a        n/a   36.6       80,780
 place-slice-24   pe_slice   placement   +16.0     0.0        +26.1    n/a        n/a   68.8       71,135
 place-top-2      pe_top     placement   -547.4    -973.5     +28.4    n/a        n/a   37.0       182,851
+place-top-3      pe_top     placement   -233      -257       +25      0 (GR)     n/a   37.2       196,650
 ================ ========== =========== ========= ========== ======== ========== ===== ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -29,3 +31,4 @@ The records are:
 - synth-first: the first synthesis of a slice, and the choice of CHANNELS.
 - place-top-1: the first placement of the top, and the RTL fixes it led to.
 - place-slice-24: the slice at 24 channels, and its outline.
+- place-top-3: the top's placement regions and repair, and what is left.
