@@ -109,11 +109,10 @@ set supply_pin_layer     M6
 # Placement
 # ----------------------------------------------------------------------
 
-# Utilization counts cells, taps and memories over the core. The target
-# is 62% for the synthesized netlist with its scan flops; taps, port
-# buffers and the repairs of placement may add eight points.
+# Utilization counts cells, taps and memories over the core, and the
+# specification's target is 62%. The placer packs to 70% where it must.
 set place_density          0.70
-set utilization_limit     70.0
+set utilization_limit     62.0
 set signal_layers        M2-M6
 set clock_layers         M4-M6
 set clock_wire_layer     M5
