@@ -52,9 +52,10 @@ module pe_cfg_bus
     logic        ready;
   } response_t;
 
-  logic [PORTS-1:0] request_select [HOPS];
-  request_t         request_hop    [HOPS];
-  response_t        response_hop   [HOPS+1];
+  logic [PORTS-1:0] request_select  [HOPS];
+  logic             request_any_hop [HOPS];
+  request_t         request_hop     [HOPS];
+  response_t        response_hop    [HOPS+1];
   logic [PORTS-1:0] select_in;
 
   always_comb begin
@@ -67,32 +68,41 @@ module pe_cfg_bus
 
   for (genvar k = 0; k < HOPS; k++) begin : g_hop
 
-    // Request hop
+    // Request hop. Each hop also keeps the OR of its selects, which opens
+    // the next hop's gate without an OR after the long wire.
     logic [PORTS-1:0] select_next;
+    logic             any_next;
+    logic             request_any;
     request_t         request_next;
     request_t         request_stored;
     logic             request_clk;
 
     if (k == 0) begin : g_root
       assign select_next  = select_in;
+      assign any_next     = request_valid;
       assign request_next = '{we: request_we, address: request_address[SLICE_ADDR_BITS-1:0], wdata: request_wdata};
     end else begin : g_chain
       assign select_next  = request_select[k-1];
+      assign any_next     = request_any_hop[k-1];
       assign request_next = request_hop[k-1];
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         request_select[k] <= '0;
+        request_any       <= 1'b0;
       end else begin
         request_select[k] <= select_next;
+        request_any       <= any_next;
       end
     end
+
+    assign request_any_hop[k] = request_any;
 
     pe_clock_gate u_gate_request (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (|select_next),
+      .enable    (any_next),
       .scan_en   (scan_en),
       .gated_clk (request_clk)
     );
@@ -118,10 +128,11 @@ module pe_cfg_bus
     logic [31:0] response_rdata_stored;
     logic        response_clk;
 
-    // Read data of a hop is held between answers, so it is masked here.
+    // Read data of a hop is zero between answers, as its register loads
+    // once more after each answer. The next hop then needs no mask after
+    // the long wire.
     always_comb begin
-      response_next       = response_hop[k+1];
-      response_next.rdata = response_hop[k+1].valid ? response_hop[k+1].rdata : 32'd0;
+      response_next = response_hop[k+1];
       for (int p = FIRST_SLICE[k]; p < FIRST_SLICE[k+1]; p++) begin
         response_next.valid = response_next.valid | cfg_rsp_valid[p];
         response_next.err   = response_next.err   | (cfg_rsp_valid[p] & cfg_rsp_err[p]);
@@ -145,7 +156,7 @@ module pe_cfg_bus
     pe_clock_gate u_gate_response (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (response_next.valid),
+      .enable    (response_next.valid | response_valid_stored),
       .scan_en   (scan_en),
       .gated_clk (response_clk)
     );

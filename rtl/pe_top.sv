@@ -256,14 +256,21 @@ module pe_top
   // ----------------------------------------------------------------------
 
   // Core reset copies, one for each slice and each group of the top
-  localparam int RESET_SLICE       = 0;
-  localparam int RESET_TX_STREAM   = RESET_SLICE + PORTS;
-  localparam int RESET_TX_COLUMN   = RESET_TX_STREAM + STREAMS;
-  localparam int RESET_RX_STREAM   = RESET_TX_COLUMN + PORTS;
-  localparam int RESET_RX_COLUMN   = RESET_RX_STREAM + STREAMS;
-  localparam int RESET_CFG         = RESET_RX_COLUMN + PORTS;
-  localparam int RESET_BRIDGE      = RESET_CFG + 1;
-  localparam int CORE_RESET_COPIES = RESET_BRIDGE + 1;
+  localparam int RESET_SLICE        = 0;
+  localparam int RESET_TX_STREAM    = RESET_SLICE + PORTS;
+  localparam int RESET_TX_COLUMN    = RESET_TX_STREAM + STREAMS;
+  localparam int RESET_RX_STREAM    = RESET_TX_COLUMN + PORTS;
+  localparam int RESET_RX_COLUMN    = RESET_RX_STREAM + STREAMS;
+  localparam int RESET_TX_MIDSPAN   = RESET_RX_COLUMN + PORTS;
+  localparam int RESET_TX_BACK      = RESET_TX_MIDSPAN + STREAMS;
+  localparam int RESET_TX_HALF      = RESET_TX_BACK + STREAMS;
+  localparam int RESET_RX_MIDSPAN   = RESET_TX_HALF + 2;
+  localparam int RESET_RX_BACK      = RESET_RX_MIDSPAN + PORTS;
+  localparam int RESET_RX_HALF      = RESET_RX_BACK + STREAMS;
+  localparam int RESET_RX_BACK_HALF = RESET_RX_HALF + 2;
+  localparam int RESET_CFG          = RESET_RX_BACK_HALF + 2;
+  localparam int RESET_BRIDGE       = RESET_CFG + 1;
+  localparam int CORE_RESET_COPIES  = RESET_BRIDGE + 1;
 
   // Quarter of the row that holds each copy, counted from the west end.
   // The configuration bus and the bridge are at the west end.
@@ -273,6 +280,20 @@ module pe_top
     8'd0,
     // Configuration bus
     8'd0,
+    // Receive return copies
+    8'd2, 8'd1,
+    // Receive copies blocks
+    8'd2, 8'd1,
+    // Receive return rows
+    8'd3, 8'd3, 8'd2, 8'd2, 8'd1, 8'd1, 8'd0, 8'd0,
+    // Receive first mid-spans
+    8'd3, 8'd3, 8'd2, 8'd2, 8'd1, 8'd1, 8'd0, 8'd0,
+    // Transmit copies blocks
+    8'd2, 8'd1,
+    // Transmit return rows
+    8'd3, 8'd3, 8'd2, 8'd2, 8'd1, 8'd1, 8'd0, 8'd0,
+    // Transmit first mid-spans
+    8'd3, 8'd3, 8'd2, 8'd2, 8'd1, 8'd1, 8'd0, 8'd0,
     // Receive columns
     8'd3, 8'd3, 8'd2, 8'd2, 8'd1, 8'd1, 8'd0, 8'd0,
     // Receive streams
@@ -464,47 +485,54 @@ module pe_top
   logic core_ready;
 
   pe_xbar_tx u_xbar_tx (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .stream_rst_n (core_rst_n[RESET_TX_STREAM +: STREAMS]),
-    .column_rst_n (core_rst_n[RESET_TX_COLUMN +: PORTS]),
-    .core_ready   (core_ready),
-    .host_tdata   (host_tx_tdata),
-    .host_tkeep   (host_tx_tkeep),
-    .host_tlast   (host_tx_tlast),
-    .host_tuser   (host_tx_tuser),
-    .host_tvalid  (host_tx_tvalid),
-    .host_tready  (host_tx_tready),
-    .slice_tdata  (xbar_tx_tdata),
-    .slice_tkeep  (xbar_tx_tkeep),
-    .slice_tlast  (xbar_tx_tlast),
-    .slice_tuser  (xbar_tx_tuser),
-    .slice_tvalid (xbar_tx_tvalid),
-    .slice_stop   (xbar_tx_stop)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .stream_rst_n  (core_rst_n[RESET_TX_STREAM +: STREAMS]),
+    .midspan_rst_n (core_rst_n[RESET_TX_MIDSPAN +: STREAMS]),
+    .back_rst_n    (core_rst_n[RESET_TX_BACK +: STREAMS]),
+    .half_rst_n    (core_rst_n[RESET_TX_HALF +: 2]),
+    .column_rst_n  (core_rst_n[RESET_TX_COLUMN +: PORTS]),
+    .core_ready    (core_ready),
+    .host_tdata    (host_tx_tdata),
+    .host_tkeep    (host_tx_tkeep),
+    .host_tlast    (host_tx_tlast),
+    .host_tuser    (host_tx_tuser),
+    .host_tvalid   (host_tx_tvalid),
+    .host_tready   (host_tx_tready),
+    .slice_tdata   (xbar_tx_tdata),
+    .slice_tkeep   (xbar_tx_tkeep),
+    .slice_tlast   (xbar_tx_tlast),
+    .slice_tuser   (xbar_tx_tuser),
+    .slice_tvalid  (xbar_tx_tvalid),
+    .slice_stop    (xbar_tx_stop)
   );
 
   pe_xbar_rx u_xbar_rx (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .stream_rst_n  (core_rst_n[RESET_RX_STREAM +: STREAMS]),
-    .column_rst_n  (core_rst_n[RESET_RX_COLUMN +: PORTS]),
-    .slice_tdata   (xbar_rx_tdata),
-    .slice_tkeep   (xbar_rx_tkeep),
-    .slice_tlast   (xbar_rx_tlast),
-    .slice_tuser   (xbar_rx_tuser),
-    .slice_tdest   (xbar_rx_tdest),
-    .slice_tvalid  (xbar_rx_tvalid),
-    .slice_request (xbar_rx_req),
-    .slice_release (xbar_rx_release),
-    .slice_grant   (xbar_rx_grant),
-    .slice_yield   (xbar_rx_yield),
-    .slice_credit  (xbar_rx_credit),
-    .host_tdata    (host_rx_tdata),
-    .host_tkeep    (host_rx_tkeep),
-    .host_tlast    (host_rx_tlast),
-    .host_tuser    (host_rx_tuser),
-    .host_tvalid   (host_rx_tvalid),
-    .host_tready   (host_rx_tready)
+    .clk             (clk),
+    .scan_en         (scan_en),
+    .stream_rst_n    (core_rst_n[RESET_RX_STREAM +: STREAMS]),
+    .back_rst_n      (core_rst_n[RESET_RX_BACK +: STREAMS]),
+    .back_half_rst_n (core_rst_n[RESET_RX_BACK_HALF +: 2]),
+    .column_rst_n    (core_rst_n[RESET_RX_COLUMN +: PORTS]),
+    .midspan_rst_n   (core_rst_n[RESET_RX_MIDSPAN +: PORTS]),
+    .half_rst_n      (core_rst_n[RESET_RX_HALF +: 2]),
+    .slice_tdata     (xbar_rx_tdata),
+    .slice_tkeep     (xbar_rx_tkeep),
+    .slice_tlast     (xbar_rx_tlast),
+    .slice_tuser     (xbar_rx_tuser),
+    .slice_tdest     (xbar_rx_tdest),
+    .slice_tvalid    (xbar_rx_tvalid),
+    .slice_request   (xbar_rx_req),
+    .slice_release   (xbar_rx_release),
+    .slice_grant     (xbar_rx_grant),
+    .slice_yield     (xbar_rx_yield),
+    .slice_credit    (xbar_rx_credit),
+    .host_tdata      (host_rx_tdata),
+    .host_tkeep      (host_rx_tkeep),
+    .host_tlast      (host_rx_tlast),
+    .host_tuser      (host_rx_tuser),
+    .host_tvalid     (host_rx_tvalid),
+    .host_tready     (host_rx_tready)
   );
 
   // ----------------------------------------------------------------------

@@ -8,7 +8,11 @@ module pe_xbar_rx
   input  logic                                        clk,
   input  logic                                        scan_en,
   input  logic [STREAMS-1:0]                          stream_rst_n,
+  input  logic [STREAMS-1:0]                          back_rst_n,
+  input  logic [1:0]                                  back_half_rst_n,
   input  logic [PORTS-1:0]                            column_rst_n,
+  input  logic [PORTS-1:0]                            midspan_rst_n,
+  input  logic [1:0]                                  half_rst_n,
 
   // Slice columns
   input  logic [PORTS-1:0][DATA_BITS-1:0]             slice_tdata,
@@ -47,7 +51,6 @@ module pe_xbar_rx
   // each for the read into the output register and the next credit.
   localparam int SLICE_CREDIT_EDGES = 4;
   localparam int FIFO_DEPTH   = 10 + SLICE_CREDIT_EDGES;
-  localparam int LEVEL_BITS   = $clog2(FIFO_DEPTH + 1);
 
   // Credits a tenant receives before it is asked to yield. A tenure costs
   // about twelve idle cycles at the stream between release and the next
@@ -164,9 +167,17 @@ module pe_xbar_rx
 
   for (genvar p = 0; p < PORTS; p++) begin : g_column
 
+    // Reset copies of the column band, its mid-span 1 and the west and
+    // east copies blocks
     logic rst_n;
+    logic midspan_reset_n;
+    logic west_reset_n;
+    logic east_reset_n;
 
-    assign rst_n = column_rst_n[p];
+    assign rst_n           = column_rst_n[p];
+    assign midspan_reset_n = midspan_rst_n[p];
+    assign west_reset_n    = half_rst_n[0];
+    assign east_reset_n    = half_rst_n[1];
 
     // Column register
     logic [STREAMS-1:0] column_beat_valid;
@@ -219,7 +230,7 @@ module pe_xbar_rx
     bus_beat_t          midspan1_beat;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!midspan_reset_n) begin
         midspan1_beat_valid <= '0;
         midspan1_west       <= 1'b0;
         midspan1_east       <= 1'b0;
@@ -245,13 +256,19 @@ module pe_xbar_rx
     bus_beat_t east_stored;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!west_reset_n) begin
         west_control[p] <= '0;
-        east_control[p] <= '0;
       end else begin
         west_control[p] <= '{beat:     midspan1_beat_valid[HALF_STREAMS-1:0],
                              request:  midspan1_request[HALF_STREAMS-1:0],
                              release_: midspan1_release[HALF_STREAMS-1:0]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!east_reset_n) begin
+        east_control[p] <= '0;
+      end else begin
         east_control[p] <= '{beat:     midspan1_beat_valid[STREAMS-1:HALF_STREAMS],
                              request:  midspan1_request[STREAMS-1:HALF_STREAMS],
                              release_: midspan1_release[STREAMS-1:HALF_STREAMS]};
@@ -260,7 +277,7 @@ module pe_xbar_rx
 
     pe_clock_gate u_gate_west (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (west_reset_n),
       .enable    (midspan1_west),
       .scan_en   (scan_en),
       .gated_clk (west_clk)
@@ -268,7 +285,7 @@ module pe_xbar_rx
 
     pe_clock_gate u_gate_east (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (east_reset_n),
       .enable    (midspan1_east),
       .scan_en   (scan_en),
       .gated_clk (east_clk)
@@ -349,10 +366,10 @@ module pe_xbar_rx
     logic [PORTS-1:1]      start_above;
     logic [PORTS-1:0]      start_from;
     logic [PORTS-1:0]      start_after;
-    logic [LEVEL_BITS-1:0] level;
-    logic [LEVEL_BITS-1:0] level_next;
-    logic [LEVEL_BITS-1:0] promised;
-    logic [LEVEL_BITS-1:0] promised_next;
+    logic [FIFO_DEPTH-1:0] level;
+    logic [FIFO_DEPTH-1:0] level_next;
+    logic [FIFO_DEPTH-1:0] promised;
+    logic [FIFO_DEPTH-1:0] promised_next;
     logic [PORTS-1:0]      grant_pick;
     logic                  write_beat;
     logic                  release_now;
@@ -373,31 +390,45 @@ module pe_xbar_rx
     assign release_now = |(release_seen & tenant_select);
 
     // Credits go out while a slot is neither full nor promised. The
-    // promised count is the FIFO level plus the credits not yet used, and
-    // both counts step by one at most, so the late write, read and release
-    // only pick among values formed from the registers.
-    assign credit_room  = promised < LEVEL_BITS'(FIFO_DEPTH);
+    // promised count is the FIFO level plus the credits not yet used. Both
+    // counts are thermometer codes that step by one at most, so the late
+    // write, read and release only pick each bit from its neighbours.
+    logic level_up;
+    logic level_down;
+    logic promised_up;
+    logic promised_down;
+
+    assign credit_room  = ~promised[FIFO_DEPTH-1];
     assign issue_credit = tenure & ~release_now & credit_room;
 
-    always_comb begin
-      if (write_beat == read_beat) begin
-        level_next = level;
-      end else if (write_beat) begin
-        level_next = level + 1'b1;
-      end else begin
-        level_next = level - 1'b1;
-      end
-      // Credits not used at release are taken back.
-      if (release_now) begin
-        promised_next = level_next;
-      end else if (issue_credit == read_beat) begin
-        promised_next = promised;
-      end else if (issue_credit) begin
-        promised_next = promised + 1'b1;
-      end else begin
-        promised_next = promised - 1'b1;
-      end
-    end
+    assign level_up      = write_beat & ~read_beat;
+    assign level_down    = read_beat & ~write_beat;
+    assign promised_up   = tenure & credit_room & ~read_beat;
+    assign promised_down = read_beat & ~(tenure & credit_room);
+
+    logic [FIFO_DEPTH-1:0] level_above;
+    logic [FIFO_DEPTH-1:0] level_below;
+    logic [FIFO_DEPTH-1:0] promised_above;
+    logic [FIFO_DEPTH-1:0] promised_below;
+    logic                  level_hold;
+    logic                  promised_hold;
+
+    assign level_above    = {level[FIFO_DEPTH-2:0], 1'b1};
+    assign level_below    = {1'b0, level[FIFO_DEPTH-1:1]};
+    assign promised_above = {promised[FIFO_DEPTH-2:0], 1'b1};
+    assign promised_below = {1'b0, promised[FIFO_DEPTH-1:1]};
+    assign level_hold     = ~level_up & ~level_down;
+    assign promised_hold  = ~promised_up & ~promised_down;
+
+    assign level_next    = (level_above & {FIFO_DEPTH{level_up}})
+                         | (level_below & {FIFO_DEPTH{level_down}})
+                         | (level & {FIFO_DEPTH{level_hold}});
+
+    // Credits not used at release are taken back.
+    assign promised_next = (level_next & {FIFO_DEPTH{release_now}})
+                         | (promised_above & {FIFO_DEPTH{~release_now & promised_up}})
+                         | (promised_below & {FIFO_DEPTH{~release_now & promised_down}})
+                         | (promised & {FIFO_DEPTH{~release_now & promised_hold}});
 
     // The tenant sees yield only once its share is spent. Other slices
     // see it whenever another column requests, for the decline at a grant.
@@ -455,20 +486,33 @@ module pe_xbar_rx
       end
     end
 
-    // Back mid-span
+    // Back mid-span and its copies at the half centres, each on the
+    // reset copy of its own row
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!back_rst_n[s]) begin
         back_midspan[s] <= '0;
-        back_west[s]    <= '0;
-        back_east[s]    <= '0;
       end else begin
         back_midspan[s] <= '{grant: grant_out, yield_: yield_out, credit: credit_out};
-        back_west[s]    <= '{grant:  back_midspan[s].grant[HALF_PORTS-1:0],
-                             yield_: back_midspan[s].yield_[HALF_PORTS-1:0],
-                             credit: back_midspan[s].credit[HALF_PORTS-1:0]};
-        back_east[s]    <= '{grant:  back_midspan[s].grant[PORTS-1:HALF_PORTS],
-                             yield_: back_midspan[s].yield_[PORTS-1:HALF_PORTS],
-                             credit: back_midspan[s].credit[PORTS-1:HALF_PORTS]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!back_half_rst_n[0]) begin
+        back_west[s] <= '0;
+      end else begin
+        back_west[s] <= '{grant:  back_midspan[s].grant[HALF_PORTS-1:0],
+                          yield_: back_midspan[s].yield_[HALF_PORTS-1:0],
+                          credit: back_midspan[s].credit[HALF_PORTS-1:0]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!back_half_rst_n[1]) begin
+        back_east[s] <= '0;
+      end else begin
+        back_east[s] <= '{grant:  back_midspan[s].grant[PORTS-1:HALF_PORTS],
+                          yield_: back_midspan[s].yield_[PORTS-1:HALF_PORTS],
+                          credit: back_midspan[s].credit[PORTS-1:HALF_PORTS]};
       end
     end
 
@@ -523,6 +567,7 @@ module pe_xbar_rx
     logic                         output_clk;
     logic                         fifo_filled;
 
+    assign fifo_filled = level[0];
     assign read_beat   = fifo_filled & (~output_valid | host_tready[s]);
 
     always_comb begin
@@ -537,7 +582,6 @@ module pe_xbar_rx
         write_slot   <= FIFO_DEPTH'(1);
         read_slot    <= FIFO_DEPTH'(1);
         level        <= '0;
-        fifo_filled  <= 1'b0;
         output_valid <= 1'b0;
       end else begin
         if (write_beat) begin
@@ -547,7 +591,6 @@ module pe_xbar_rx
           read_slot <= {read_slot[FIFO_DEPTH-2:0], read_slot[FIFO_DEPTH-1]};
         end
         level        <= level_next;
-        fifo_filled  <= level_next != '0;
         output_valid <= fifo_filled | (output_valid & ~host_tready[s]);
       end
     end

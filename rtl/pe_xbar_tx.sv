@@ -8,6 +8,9 @@ module pe_xbar_tx
   input  logic                                        clk,
   input  logic                                        scan_en,
   input  logic [STREAMS-1:0]                          stream_rst_n,
+  input  logic [STREAMS-1:0]                          midspan_rst_n,
+  input  logic [STREAMS-1:0]                          back_rst_n,
+  input  logic [1:0]                                  half_rst_n,
   input  logic [PORTS-1:0]                            column_rst_n,
   input  logic                                        core_ready,
 
@@ -163,9 +166,19 @@ module pe_xbar_tx
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
 
+    // Reset copies of the stream band, its mid-span 1, its return row
+    // and the west and east copies blocks
     logic rst_n;
+    logic midspan_reset_n;
+    logic back_reset_n;
+    logic west_reset_n;
+    logic east_reset_n;
 
-    assign rst_n = stream_rst_n[s];
+    assign rst_n           = stream_rst_n[s];
+    assign midspan_reset_n = midspan_rst_n[s];
+    assign back_reset_n    = back_rst_n[s];
+    assign west_reset_n    = half_rst_n[0];
+    assign east_reset_n    = half_rst_n[1];
 
     // Results and stop from the columns, gathered by half at the copies
     logic [HALF_PORTS-1:0] west_grants;
@@ -178,7 +191,6 @@ module pe_xbar_tx
     logic [PORTS-1:0]      back_stop;
     logic                  back_ready;
     logic                  result_granted;
-    logic [PORTS-1:0]      stop_seen;
     logic                  ready_seen;
 
     always_comb begin
@@ -189,28 +201,44 @@ module pe_xbar_tx
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        west_granted        <= 1'b0;
-        east_granted        <= 1'b0;
-        west_stop           <= '1;
-        east_stop           <= '1;
+      if (!west_reset_n) begin
+        west_granted <= 1'b0;
+        west_stop    <= '1;
+      end else begin
+        west_granted <= |west_grants;
+        west_stop    <= column_stop[HALF_PORTS-1:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!east_reset_n) begin
+        east_granted <= 1'b0;
+        east_stop    <= '1;
+      end else begin
+        east_granted <= |east_grants;
+        east_stop    <= column_stop[PORTS-1:HALF_PORTS];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!back_reset_n) begin
         back_result_granted <= 1'b0;
         back_stop           <= '1;
         back_ready          <= 1'b0;
-        result_granted      <= 1'b0;
-        stop_seen           <= '1;
-        ready_seen          <= 1'b0;
       end else begin
-        west_granted        <= |west_grants;
-        east_granted        <= |east_grants;
-        west_stop           <= column_stop[HALF_PORTS-1:0];
-        east_stop           <= column_stop[PORTS-1:HALF_PORTS];
         back_result_granted <= west_granted | east_granted;
         back_stop           <= {east_stop, west_stop};
         back_ready          <= ready_midspan;
-        result_granted      <= back_result_granted;
-        stop_seen           <= back_stop;
-        ready_seen          <= back_ready;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        result_granted <= 1'b0;
+        ready_seen     <= 1'b0;
+      end else begin
+        result_granted <= back_result_granted;
+        ready_seen     <= back_ready;
       end
     end
 
@@ -301,20 +329,102 @@ module pe_xbar_tx
       end
     end
 
-    // Launch onto mid-span 1
-    fifo_beat_t send_beat;
-    logic       available;
-    logic       port_blocked;
-    logic       launch;
+    // Launch onto mid-span 1. Whether a beat waits, the head beat's first
+    // flag and port, and the stop of that port are held in registers, so
+    // launch is an AND of registers.
+    typedef struct packed {
+      logic                 first;
+      logic [PORT_BITS-1:0] port;
+      logic                 stop;
+    } head_t;
 
-    assign send_beat    = entry[send_pointer[INDEX_BITS-1:0]];
-    assign available    = send_pointer != write_pointer;
+    head_t head;
+    logic  available;
+    logic  port_blocked;
+    logic  launch;
 
     // A first beat to another port waits until every earlier frame has
     // won, so that a lost frame is only ever followed by frames to its
     // own port, which its column refuses until the lost frame returns.
-    assign port_blocked = send_beat.first & unresolved & (pending_port != send_beat.port);
-    assign launch       = available & ~reject & ~port_blocked & ~stop_seen[send_beat.port];
+    assign port_blocked = head.first & unresolved & (pending_port != head.port);
+    assign launch       = available & ~reject & ~port_blocked & ~head.stop;
+
+    // Head candidates for each move of the send pointer, formed before
+    // launch is known. A lost frame's start is still held in the FIFO. The
+    // host beat takes the place of the entry that it is written to, and
+    // is selected last, as it arrives late from the pins.
+    logic [INDEX_BITS:0] next_pointer;
+    logic [INDEX_BITS:0] restart_pointer;
+    fifo_beat_t          next_entry;
+    fifo_beat_t          restart_entry;
+    head_t               moved_head;
+    head_t               in_head;
+    logic                in_stop;
+    logic                head_write;
+
+    assign next_pointer    = send_pointer + 1'b1;
+    assign restart_pointer = pending_start[RESULT_DELAY-1];
+    assign next_entry      = entry[next_pointer[INDEX_BITS-1:0]];
+    assign restart_entry   = entry[restart_pointer[INDEX_BITS-1:0]];
+
+    always_comb begin
+      if (reject) begin
+        moved_head = '{first: restart_entry.first,
+                       port:  restart_entry.port,
+                       stop:  back_stop[restart_entry.port]};
+      end else if (launch) begin
+        moved_head = '{first: next_entry.first,
+                       port:  next_entry.port,
+                       stop:  back_stop[next_entry.port]};
+      end else begin
+        moved_head = '{first: head.first,
+                       port:  head.port,
+                       stop:  back_stop[head.port]};
+      end
+    end
+
+    assign in_stop    = in_frame ? back_stop[frame_port] : back_stop[host_port];
+    assign in_head    = '{first: beat_in.first, port: beat_in.port, stop: in_stop};
+    assign head_write = accept & ~reject & (write_pointer == (launch ? next_pointer : send_pointer));
+
+    always_ff @(posedge clk) begin
+      head <= head_write ? in_head : moved_head;
+    end
+
+    // A lost frame's start is always behind the write pointer.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        available <= 1'b0;
+      end else if (reject) begin
+        available <= 1'b1;
+      end else if (launch) begin
+        available <= accept | (next_pointer != write_pointer);
+      end else begin
+        available <= accept | available;
+      end
+    end
+
+    // One-hot copy of the send pointer, which reads the entry for
+    // mid-span 1 through an AND-OR
+    logic [FIFO_DEPTH-1:0] send_select;
+    fifo_beat_t            send_beat;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        send_select <= FIFO_DEPTH'(1);
+      end else if (reject) begin
+        send_select <= FIFO_DEPTH'(1) << restart_pointer[INDEX_BITS-1:0];
+      end else if (launch) begin
+        send_select <= {send_select[FIFO_DEPTH-2:0], send_select[FIFO_DEPTH-1]};
+      end
+    end
+
+    always_comb begin
+      send_beat = '0;
+      for (int e = 0; e < FIFO_DEPTH; e++) begin
+        send_beat = send_beat | (entry[e] & {$bits(fifo_beat_t){send_select[e]}});
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -323,13 +433,13 @@ module pe_xbar_tx
         pending_port   <= '0;
       end else begin
         if (reject) begin
-          send_pointer   <= pending_start[RESULT_DELAY-1];
+          send_pointer   <= restart_pointer;
           resend_pending <= 1'b1;
         end else if (launch) begin
-          send_pointer <= send_pointer + 1'b1;
-          if (send_beat.first) begin
+          send_pointer <= next_pointer;
+          if (head.first) begin
             resend_pending <= 1'b0;
-            pending_port   <= send_beat.port;
+            pending_port   <= head.port;
           end
         end
       end
@@ -341,7 +451,7 @@ module pe_xbar_tx
           pending_valid[k] <= 1'b0;
         end
       end else begin
-        pending_valid[0] <= launch & send_beat.first;
+        pending_valid[0] <= launch & head.first;
         for (int k = 1; k < RESULT_DELAY; k++) begin
           pending_valid[k] <= pending_valid[k-1];
         end
@@ -386,16 +496,16 @@ module pe_xbar_tx
     fifo_beat_t midspan1_beat;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!midspan_reset_n) begin
         midspan1_valid  <= 1'b0;
         midspan1_west   <= 1'b0;
         midspan1_east   <= 1'b0;
         midspan1_resend <= 1'b0;
       end else begin
         midspan1_valid  <= launch;
-        midspan1_west   <= launch & (send_beat.port < PORT_BITS'(HALF_PORTS));
-        midspan1_east   <= launch & (send_beat.port >= PORT_BITS'(HALF_PORTS));
-        midspan1_resend <= resend_pending & send_beat.first;
+        midspan1_west   <= launch & (head.port < PORT_BITS'(HALF_PORTS));
+        midspan1_east   <= launch & (head.port >= PORT_BITS'(HALF_PORTS));
+        midspan1_resend <= resend_pending & head.first;
       end
     end
 
@@ -423,12 +533,18 @@ module pe_xbar_tx
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!west_reset_n) begin
         west_dest[s] <= '0;
-        east_dest[s] <= '0;
       end else begin
         west_dest[s] <= {midspan2_dest[HALF_PORTS-1:0] & {HALF_PORTS{~midspan1_beat.first}},
                          midspan2_dest[HALF_PORTS-1:0] & {HALF_PORTS{midspan1_beat.first}}};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!east_reset_n) begin
+        east_dest[s] <= '0;
+      end else begin
         east_dest[s] <= {midspan2_dest[PORTS-1:HALF_PORTS] & {HALF_PORTS{~midspan1_beat.first}},
                          midspan2_dest[PORTS-1:HALF_PORTS] & {HALF_PORTS{midspan1_beat.first}}};
       end
@@ -436,7 +552,7 @@ module pe_xbar_tx
 
     pe_clock_gate u_gate_west (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (west_reset_n),
       .enable    (midspan1_west),
       .scan_en   (scan_en),
       .gated_clk (west_clk)
@@ -444,7 +560,7 @@ module pe_xbar_tx
 
     pe_clock_gate u_gate_east (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (east_reset_n),
       .enable    (midspan1_east),
       .scan_en   (scan_en),
       .gated_clk (east_clk)

@@ -73,14 +73,21 @@ w("""
   // ----------------------------------------------------------------------
 
   // Core reset copies, one for each slice and each group of the top
-  localparam int RESET_SLICE       = 0;
-  localparam int RESET_TX_STREAM   = RESET_SLICE + PORTS;
-  localparam int RESET_TX_COLUMN   = RESET_TX_STREAM + STREAMS;
-  localparam int RESET_RX_STREAM   = RESET_TX_COLUMN + PORTS;
-  localparam int RESET_RX_COLUMN   = RESET_RX_STREAM + STREAMS;
-  localparam int RESET_CFG         = RESET_RX_COLUMN + PORTS;
-  localparam int RESET_BRIDGE      = RESET_CFG + 1;
-  localparam int CORE_RESET_COPIES = RESET_BRIDGE + 1;
+  localparam int RESET_SLICE        = 0;
+  localparam int RESET_TX_STREAM    = RESET_SLICE + PORTS;
+  localparam int RESET_TX_COLUMN    = RESET_TX_STREAM + STREAMS;
+  localparam int RESET_RX_STREAM    = RESET_TX_COLUMN + PORTS;
+  localparam int RESET_RX_COLUMN    = RESET_RX_STREAM + STREAMS;
+  localparam int RESET_TX_MIDSPAN   = RESET_RX_COLUMN + PORTS;
+  localparam int RESET_TX_BACK      = RESET_TX_MIDSPAN + STREAMS;
+  localparam int RESET_TX_HALF      = RESET_TX_BACK + STREAMS;
+  localparam int RESET_RX_MIDSPAN   = RESET_TX_HALF + 2;
+  localparam int RESET_RX_BACK      = RESET_RX_MIDSPAN + PORTS;
+  localparam int RESET_RX_HALF      = RESET_RX_BACK + STREAMS;
+  localparam int RESET_RX_BACK_HALF = RESET_RX_HALF + 2;
+  localparam int RESET_CFG          = RESET_RX_BACK_HALF + 2;
+  localparam int RESET_BRIDGE       = RESET_CFG + 1;
+  localparam int CORE_RESET_COPIES  = RESET_BRIDGE + 1;
 
   // Quarter of the row that holds each copy, counted from the west end.
   // The configuration bus and the bridge are at the west end.
@@ -88,6 +95,10 @@ w("""
   localparam logic [CORE_RESET_COPIES-1:0][7:0] RESET_BRANCH_OF = {
 """)
 groups = [('bridge', [0]), ('configuration bus', [0]),
+          ('receive return copies', [1, 2]), ('receive copies blocks', [1, 2]),
+          ('receive return rows', [s // 2 for s in P]), ('receive first mid-spans', [p // 2 for p in P]),
+          ('transmit copies blocks', [1, 2]), ('transmit return rows', [s // 2 for s in P]),
+          ('transmit first mid-spans', [s // 2 for s in P]),
           ('receive columns', [p // 2 for p in P]), ('receive streams', [s // 2 for s in P]),
           ('transmit columns', [p // 2 for p in P]), ('transmit streams', [s // 2 for s in P]),
           ('slices', [p // 2 for p in P])]
@@ -190,47 +201,54 @@ w("""
   logic core_ready;
 
   pe_xbar_tx u_xbar_tx (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .stream_rst_n (core_rst_n[RESET_TX_STREAM +: STREAMS]),
-    .column_rst_n (core_rst_n[RESET_TX_COLUMN +: PORTS]),
-    .core_ready   (core_ready),
-    .host_tdata   (host_tx_tdata),
-    .host_tkeep   (host_tx_tkeep),
-    .host_tlast   (host_tx_tlast),
-    .host_tuser   (host_tx_tuser),
-    .host_tvalid  (host_tx_tvalid),
-    .host_tready  (host_tx_tready),
-    .slice_tdata  (xbar_tx_tdata),
-    .slice_tkeep  (xbar_tx_tkeep),
-    .slice_tlast  (xbar_tx_tlast),
-    .slice_tuser  (xbar_tx_tuser),
-    .slice_tvalid (xbar_tx_tvalid),
-    .slice_stop   (xbar_tx_stop)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .stream_rst_n  (core_rst_n[RESET_TX_STREAM +: STREAMS]),
+    .midspan_rst_n (core_rst_n[RESET_TX_MIDSPAN +: STREAMS]),
+    .back_rst_n    (core_rst_n[RESET_TX_BACK +: STREAMS]),
+    .half_rst_n    (core_rst_n[RESET_TX_HALF +: 2]),
+    .column_rst_n  (core_rst_n[RESET_TX_COLUMN +: PORTS]),
+    .core_ready    (core_ready),
+    .host_tdata    (host_tx_tdata),
+    .host_tkeep    (host_tx_tkeep),
+    .host_tlast    (host_tx_tlast),
+    .host_tuser    (host_tx_tuser),
+    .host_tvalid   (host_tx_tvalid),
+    .host_tready   (host_tx_tready),
+    .slice_tdata   (xbar_tx_tdata),
+    .slice_tkeep   (xbar_tx_tkeep),
+    .slice_tlast   (xbar_tx_tlast),
+    .slice_tuser   (xbar_tx_tuser),
+    .slice_tvalid  (xbar_tx_tvalid),
+    .slice_stop    (xbar_tx_stop)
   );
 
   pe_xbar_rx u_xbar_rx (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .stream_rst_n  (core_rst_n[RESET_RX_STREAM +: STREAMS]),
-    .column_rst_n  (core_rst_n[RESET_RX_COLUMN +: PORTS]),
-    .slice_tdata   (xbar_rx_tdata),
-    .slice_tkeep   (xbar_rx_tkeep),
-    .slice_tlast   (xbar_rx_tlast),
-    .slice_tuser   (xbar_rx_tuser),
-    .slice_tdest   (xbar_rx_tdest),
-    .slice_tvalid  (xbar_rx_tvalid),
-    .slice_request (xbar_rx_req),
-    .slice_release (xbar_rx_release),
-    .slice_grant   (xbar_rx_grant),
-    .slice_yield   (xbar_rx_yield),
-    .slice_credit  (xbar_rx_credit),
-    .host_tdata    (host_rx_tdata),
-    .host_tkeep    (host_rx_tkeep),
-    .host_tlast    (host_rx_tlast),
-    .host_tuser    (host_rx_tuser),
-    .host_tvalid   (host_rx_tvalid),
-    .host_tready   (host_rx_tready)
+    .clk             (clk),
+    .scan_en         (scan_en),
+    .stream_rst_n    (core_rst_n[RESET_RX_STREAM +: STREAMS]),
+    .back_rst_n      (core_rst_n[RESET_RX_BACK +: STREAMS]),
+    .back_half_rst_n (core_rst_n[RESET_RX_BACK_HALF +: 2]),
+    .column_rst_n    (core_rst_n[RESET_RX_COLUMN +: PORTS]),
+    .midspan_rst_n   (core_rst_n[RESET_RX_MIDSPAN +: PORTS]),
+    .half_rst_n      (core_rst_n[RESET_RX_HALF +: 2]),
+    .slice_tdata     (xbar_rx_tdata),
+    .slice_tkeep     (xbar_rx_tkeep),
+    .slice_tlast     (xbar_rx_tlast),
+    .slice_tuser     (xbar_rx_tuser),
+    .slice_tdest     (xbar_rx_tdest),
+    .slice_tvalid    (xbar_rx_tvalid),
+    .slice_request   (xbar_rx_req),
+    .slice_release   (xbar_rx_release),
+    .slice_grant     (xbar_rx_grant),
+    .slice_yield     (xbar_rx_yield),
+    .slice_credit    (xbar_rx_credit),
+    .host_tdata      (host_rx_tdata),
+    .host_tkeep      (host_rx_tkeep),
+    .host_tlast      (host_rx_tlast),
+    .host_tuser      (host_rx_tuser),
+    .host_tvalid     (host_rx_tvalid),
+    .host_tready     (host_rx_tready)
   );
 
   // ----------------------------------------------------------------------
