@@ -18,6 +18,7 @@ place-top-1      pe_top     placement   -599.6    -2,338     +22.7    n/a       
 place-slice-24   pe_slice   placement   +16.0     0.0        +26.1    n/a        n/a   68.8       71,135
 place-top-2      pe_top     placement   -547.4    -973.5     +28.4    n/a        n/a   37.0       182,851
 place-top-3      pe_top     placement   -233      -257       +25      0 (GR)     n/a   37.2       196,650
+place-top-4      pe_top     placement   -349.7    -176.5     +31.4    n/a        n/a   37.2       196,316
 ================ ========== =========== ========= ========== ======== ========== ===== ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -32,3 +33,4 @@ The records are:
 - place-top-1: the first placement of the top, and the RTL fixes it led to.
 - place-slice-24: the slice at 24 channels, and its outline.
 - place-top-3: the top's placement regions and repair, and what is left.
+- place-top-4: the top after the last crossbar fixes.
