@@ -140,9 +140,9 @@ pe_slice-views: pe_slice-place
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-inputs $(level)-early $(level)-check-floorplan)
 
-# Lock, design description and testbench
+# Lock, design description, testbench and mutants
 $(foreach level,$(LEVELS),$(level)-inputs):%-inputs:
-	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*.toml --only lock,design,bench,mutants
 
 # Constraints and taps on the placed layout
 $(foreach level,$(LEVELS),$(level)-early):%-early:
