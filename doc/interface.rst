@@ -137,7 +137,7 @@ Yellow                                   Sent with DEI 1
 Red                                      Dropped whole; channel's transmit drops + 1
 Channel index >= CHANNELS, or entry      Dropped whole; TX_BAD_CHANNEL + 1; not policed
 not valid
-Declared length < 14                     Dropped whole; TX_LENGTH_ERR + 1; not policed
+Declared length < 14, channel valid      Dropped whole; TX_LENGTH_ERR + 1; not policed
 Frame longer than its declared length    Sent up to its declared length (plus tag); that
                                          beat has ``tlast`` and ``tuser`` (abort) set;
                                          the rest is discarded up to ``tlast``;
@@ -172,6 +172,8 @@ Condition                                Outcome
 Frame shorter than 18 bytes, or bytes    Dropped; RX_NO_TAG + 1
 12 and 13 not 0x88A8
 VID matches no valid channel             Dropped; RX_UNKNOWN_SVID + 1
+Lookups behind (frames under 64 bytes    Dropped; RX_OVERRUN + 1
+arriving back to back)
 ``mac<p>_rx_tuser`` set on the last beat Dropped; channel's receive drops + 1;
                                          RX_MAC_ERR + 1
 Frame longer than 16,383 bytes           Dropped; channel's receive drops + 1
@@ -180,14 +182,13 @@ No free cell while the frame is written  Dropped; channel's receive drops + 1;
 Red                                      Dropped; channel's receive drops + 1
 Queued cells of the channel plus the     Dropped; channel's receive drops + 1
 frame's cells above its credit
-Lookups behind (frames under 64 bytes    Dropped; RX_OVERRUN + 1
-arriving back to back)
 Otherwise                                Queued; channel's receive frames + 1, bytes
                                          + stored length
 ======================================== ===============================================
 
 The S-tag (bytes 12 to 15) is removed, and the stored frame is 4 bytes
-shorter than the MAC frame. Its cells are 64 bytes each. A frame is policed
+shorter than the MAC frame. The cells of a dropped frame are free again within
+16 cycles after its last beat. Its cells are 64 bytes each. A frame is policed
 on its stored length (section 6), after its last beat. PCP and DEI of the
 received tag are ignored (color-blind).
 
@@ -512,7 +513,8 @@ Port                                         During core reset and clearing
 ``reg_ack``, ``reg_err``                     A request gets ``reg_err``
 ============================================ =======================================
 
-A core reset in mid-frame cuts every frame in flight. After it, every port
+Every port is quiet within 8 ``clk`` cycles after ``rst_n`` falls. A core
+reset in mid-frame cuts every frame in flight. After it, every port
 starts at a frame boundary: the MAC and the hosts must start new frames. All
 queues, counters, policer state and table entries are 0, and the top's
 SCRATCH register keeps its value.
@@ -522,7 +524,8 @@ SCRATCH register keeps its value.
 
 ``mgmt_rst_n`` is synchronized to ``mgmt_clk``. It must be held low for at
 least 8 ``mgmt_clk`` cycles. It resets the management side of the bridge and
-SCRATCH. A request outstanding when it starts gets no answer, and a
+SCRATCH. A request outstanding when it starts may still be answered
+in the first 4 ``mgmt_clk`` cycles and otherwise gets no answer, and a
 response from the core side still in flight is dropped. The first request
 after ``mgmt_rst_n`` rises gets its own answer. Traffic is not affected.
 
