@@ -172,14 +172,16 @@ package pe_model_pkg;
 
   function automatic bytes_t insert_tag(const ref bytes_t host, input int keep, input bit [11:0] vid, input bit dei);
     bytes_t data;
-    for (int i = 0; i < keep; i++) begin
+    for (int i = 0; i <= keep; i++) begin
       if (i == 12) begin
         data.push_back(8'h88);
         data.push_back(8'hA8);
         data.push_back({3'b000, dei, vid[11:8]});
         data.push_back(vid[7:0]);
       end
-      data.push_back(host[i]);
+      if (i < keep) begin
+        data.push_back(host[i]);
+      end
     end
     return data;
   endfunction

@@ -1524,6 +1524,57 @@ module pe_slice_tb;
     board.forget();
     check_counters();
     board.clear_allowances();
+
+    // Dropped frames return every cell. Before each half of the buffer is
+    // filled, a frame of the longest size, dropped for its MAC error,
+    // takes all the cells of that half, and the last frame fills the
+    // buffer.
+    entry = make_entry(1406, 6, 6, 6, 6, 511);
+    write_entry(6, entry);
+    entry = make_entry(1407, 7, 7, 7, 7, 511);
+    write_entry(7, entry);
+    for (int s = 0; s < STREAMS; s++) grant_hold[s] = 1;
+    board.start_exact_buffer();
+    for (int half = 0; half < 2; half++) begin
+      void'(send_rx(MAX_RX_FRAME, 1406, 0, 1));
+      while (drivers_busy()) @(posedge clk);
+      cycles(40);
+      for (int i = 0; i < CELLS / 64; i++) begin
+        void'(send_rx(32 * CELL_BYTES + TAG_BYTES, 1406 + half, 0, 0));
+      end
+    end
+    while (drivers_busy()) @(posedge clk);
+    cycles(50);
+    check_status(0);
+    for (int s = 0; s < STREAMS; s++) grant_hold[s] = 0;
+    drain();
+    board.check_rx();
+    board.forget();
+    check_counters();
+    check_status(CELLS);
+
+    // Credit returns as frames leave: on every channel, twice, the frames
+    // that fill its credit are queued and the next one is dropped
+    for (int c = 0; c < CHANNELS; c++) begin
+      entry = make_entry(2100 + c, c % STREAMS, c, (c + 3) % STREAMS, 100 + c, 3);
+      write_entry(c, entry);
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int s = 0; s < STREAMS; s++) grant_hold[s] = 1;
+        board.start_exact_buffer();
+        for (int i = 0; i < 4; i++) begin
+          void'(send_rx(64, 2100 + c, i % 2, 0));
+        end
+        while (drivers_busy()) @(posedge clk);
+        cycles(30);
+        for (int s = 0; s < STREAMS; s++) grant_hold[s] = 0;
+        drain(40);
+        board.check_rx();
+        board.forget();
+      end
+    end
+    board.clear_allowances();
+    check_counters();
+    check_status(CELLS);
   endtask
 
   // ====================================================================
@@ -1798,6 +1849,8 @@ module pe_slice_tb;
     void'(send_tx(0, 14, 14));
     void'(send_tx(0, 16383, 16383));
     void'(send_tx(0, 77, 76));
+    void'(send_tx(0, 12, 60));
+    void'(send_tx(0, 16, 30));
 
     void'(send_rx(17, 1900, 0, 0));
     void'(send_rx(12, 1900, 0, 0));
