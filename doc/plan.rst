@@ -675,7 +675,9 @@ port.
 
 The top-level testbench is self-checking. It is written from the interface
 specification and compares every port against a reference model. A slice
-testbench drives one slice at its pins. The runs are listed below.
+testbench drives one slice at its pins, with a stand-in for the crossbar
+and the configuration bus, and checks what the top's runs reach only
+lightly. The runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -687,62 +689,60 @@ testbench drives one slice at its pins. The runs are listed below.
    * - ``test=workload``
      - Top
      - Sustained back-to-back traffic on every port in both directions,
-       first on one channel a port and then spread over all channels,
-       with stream s owning the channels of port s so that nothing
-       contends. Frames are 64 bytes at the MAC pins (60 from the host on
-       transmit), then 65, 69 and 127 bytes. It fails on any dropped frame
-       and on any port below one beat a cycle, prints the figures of
-       section 15.2 and gives the activity for power.
+       first on one channel a port and then spread over four channels a
+       port, with stream s owning the channels of port s. Frames are 64
+       bytes at the MAC pins (60 from the host on transmit), then 65, 69
+       and 127 bytes. It fails on any dropped frame and on any port below
+       one beat a cycle, and prints the figures of section 15.2.
    * - ``test=random``
      - Top
-     - Random traffic and register operations against the reference model
-   * - ``test=contention_port``
+     - Random traffic with errors mixed in on all ports and streams,
+       against the model, with policer state and counters read back
+   * - ``test=contention``
      - Top
-     - All eight streams sending to one port, with frame order and
-       duplicates checked a stream
-   * - ``test=contention_stream``
+     - All eight streams sending to one port, with order and duplicates
+       checked for each stream, and the resend case of review finding C1
+   * - ``test=fan_in``
      - Top
-     - All eight slices holding frames for every stream, with the spread
-       of grants over the slices
+     - All eight slices holding 64-byte frames for all eight streams; at
+       least 3.4 beats a cycle with no drop
    * - ``test=stall``
      - Top
-     - One stream's ``tready`` held low, and a stalled group stream, while
-       the other streams run at rate
+     - One stream stalled while the others run at rate, and a group frame
+       for a stalled stream ahead of unicast frames
    * - ``test=errors``
      - Top
      - Long, short and out-of-range frames on transmit, and every drop
        cause on receive
    * - ``test=registers``
      - Top
-     - Register writes and counter reads on a channel under back-to-back
-       traffic, holding registers, and refused requests
-   * - ``test=resets``
+     - Every register, the holding registers and refused requests, and
+       counter and policer accesses under traffic
+   * - ``test=core_reset``
      - Top
-     - Each reset alone and both together, in mid-traffic and in each
-       cycle of a clock crossing, at the minimum length, from a random
-       start state, then an access in the first cycle after reset
-   * - ``test=slice_rates``
+     - Core reset in mid-traffic and mid-transfer from a random start, a
+       sweep over a transfer, both resets at their minimum length, and an
+       access in the first cycle after each
+   * - ``test=mgmt_reset``
+     - Top
+     - Management reset at each offset of a transfer, with a request in
+       the first cycle after it
+   * - ``test=rate``, ``test=policer``, ``test=idle``, ``test=bypass``
      - Slice
-     - One frame every four cycles on one channel and on many, with the
-       lookup at every arrival phase and the link slot plan
-   * - ``test=slice_policer``
+     - The t+6 transmit latency at 16 phases and the rates, the marker's
+       exact arithmetic, full buckets after reset and after long idle,
+       and back-to-back frames on one channel
+   * - ``test=registers``, ``test=buffer``, ``test=table``
      - Slice
-     - The marker against the interface specification, section 6,
-       including the bypass, long idle periods and the stamp wrap
-   * - ``test=slice_bypass``
+     - Register operations under traffic, exact cell and credit
+       accounting with a full buffer, and table writes during lookups
+   * - ``test=tenure``, ``test=reset``, ``test=errors``, ``test=random``
      - Slice
-     - Back-to-back updates and register operations on one channel in
-       both pipelines
-   * - ``test=slice_buffer``
-     - Slice
-     - A full cell buffer, credits, both queues of a channel and release
-       of dropped frames
-   * - ``test=slice_resets``
-     - Slice
-     - Memory clearing and the reset of gated registers from a random
-       start state
+     - The tenure and decline rules, reset from a random start, every
+       error, and random traffic with two seeds
 
-The testbench runs on the RTL and on the netlists of both levels.
+The sign-off command also runs both benches on the netlists of each level.
+That has not been run yet, because no level has a final netlist.
 
 15.2 Figures
 ------------
@@ -770,7 +770,24 @@ design.
        ``mac<p>_tx``
      - At most 4.0
 
-15.3 Layout runs and own checks
+15.3 Known weaknesses
+---------------------
+
+The slice's mutants are caught 28 of 30 and 17 of 20. Of the five left,
+one only moves the moment a receive request rises, one opens a clock gate
+more often, one loads a register whose value is then unchanged, one
+changes only the order of link reads between streams after an idle cycle,
+and one needs a link state that no run reached and that appears
+unreachable. The top's mutants are caught 17 of 30 and 9 of 20, because
+most of the draw falls inside the slices, which the top's runs reach only
+lightly in their 40 seconds.
+
+With only two frames a stream in each slice, all ports to all streams
+give 3.26 beats a cycle, below the 3.4 needed. The default runs emulate a
+2^20-cycle idle with stale stamps, and a real idle runs only with
+``+idle_cycles``. Scan shift and test mode are not simulated yet.
+
+15.4 Layout runs and own checks
 -------------------------------
 
 Each level is checked with placed timing at SS, hold at SS and FF, router
