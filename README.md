@@ -22,7 +22,7 @@ The design is **not signed off**. Both levels are built at full size from
 RTL through detailed placement. No level has a clock tree, routing or GDS
 yet, so most sign-off checks cannot run and are listed in
 `signoff/pending`. The figures below come from commit c3b3269 and
-the runs named in `runs/runs.rst`.
+the runs named in `runs/runs.rst`; the mutant counts from commit 11582a2.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -45,8 +45,9 @@ range brings the slice near its estimated 36,000 cells (run synth-first).
 
 What is closed: the specification and its review table, the RTL of every
 unit at full size, the reference model and both self-checking testbenches
-(every run passes), constraints for both modes at both levels, and the
-flow through detailed placement at both levels with scan stitched. What
+(every run passes, and the slice's mutants are caught 28 of 30 and 17 of
+20), constraints for both modes at both levels, and the flow through
+detailed placement at both levels with scan stitched. What
 is open: setup at the top after placement, slice utilization, the clock
 trees, routing, GDS and every sign-off check that needs them, flat timing
 across both levels, coverage, the mutant bars at the top (17 of 30 and 9
