@@ -7,16 +7,16 @@
 # ----------------------------------------------------------------------
 
 # Outline
-# The width is 500 steps of 0.432 um, the common grid of the M3 and M5
+# The width is 561 steps of 0.432 um, the common grid of the M3 and M5
 # pitches and the site, and leaves a 10.368 um channel at the top's slice
-# pitch of 226.368 um. The height is set by the top: the monitor keep-out
-# sits above slice 5 with its bottom edge 50 um under the top's mid-height,
-# and a top of 498.96 um (a width 3.7 times its height) leaves room for a
-# slice 181.44 um tall (84 steps of 2.16 um) with 7 um to spare. At 24
-# channels its 9,318 um2 of logic, 1,357 um2 more for the scan flops and
-# 14,827 um2 of memories fill about 66% of that core, against 62% planned.
-set die_width            216.000
-set die_height           181.440
+# pitch of 252.72 um. The height is 88 steps of 2.16 um, the most that
+# keeps the top's monitor keep-out 7 um clear of slice 5 in a top 516.24
+# um tall, whose width is then 3.98 times its height. At 24 channels the
+# placed cells take about 11,540 um2 and the memories 14,827 um2. With
+# some 6% more cells for the clock tree and hold repair, that is about
+# 60% of this core, inside the 62% target.
+set die_width            242.352
+set die_height           190.080
 set core_margin            1.080
 set site_name            asap7sc7p5t
 set site_width             0.054

@@ -17,14 +17,14 @@ set place_grid             0.432
 set site_name            asap7sc7p5t
 
 # Outline
-# The height is 231 steps of 2.16 um (the least common multiple of the
+# The height is 239 steps of 2.16 um (the least common multiple of the
 # grid and the 0.27 um row). The monitor's bottom edge lies 50 um under
-# mid-height, and it must clear the 181.44 um slices by some 7 um, so the
-# die is 498.96 um tall, with a width 3.7 times its height. That leaves 307 um
-# above the slice row for the north-going buses, the crossbar band and the
-# host FIFOs. The width follows from the slice row below, 1,842.912 um for
-# a 216 um slice. The core is four rows inside.
-set die_height           498.960
+# mid-height, and it must clear the 190.08 um slices by some 7 um, so the
+# die is 516.24 um tall. That leaves 315 um above the slice row for the
+# north-going buses, the crossbar band and the host FIFOs. The width
+# follows from the slice row below, 2,053.728 um for a 242.352 um slice,
+# 3.98 times the height. The core is four rows inside.
+set die_height           516.240
 set core_margin            1.080
 
 # Slice row
