@@ -10,6 +10,7 @@ module pe_reg_bridge
   // Management side
   input  logic                     mgmt_clk,
   input  logic                     mgmt_rst_n,
+  input  logic                     mgmt_pin_n,
   input  logic                     reg_req,
   input  logic                     reg_we,
   input  logic [REG_ADDR_BITS-1:0] reg_addr,
@@ -152,25 +153,26 @@ module pe_reg_bridge
   end
 
   // Request sequencing and answer
-  logic slice_request;
-  logic mgmt_in_reset;
+  logic       slice_request;
+  logic [2:0] recent_capture;
 
+  // A request that arrives as the reset pin rises is seen before the
+  // synchronized pin, so each capture is held through the next three
+  // cycles whatever the pin. The shift register needs no reset, since it
+  // empties itself within three cycles.
   always_ff @(posedge mgmt_clk) begin
-    if (!mgmt_rst_n) begin
-      mgmt_in_reset <= 1'b1;
-    end else begin
-      mgmt_in_reset <= 1'b0;
-    end
+    recent_capture <= {recent_capture[1:0], capture};
   end
 
   assign slice_request = held_address[REG_ADDR_BITS-1];
 
   always_ff @(posedge mgmt_clk) begin
     if (!mgmt_rst_n) begin
-      // The synchronized reset ends four cycles after the pin rises, so a
-      // request captured after the first reset cycle is kept for its answer.
+      // A request captured after the pin rises is kept for its answer.
+      // Otherwise queued is cleared while the synchronized pin is low,
+      // which also clears its power-up value.
       mgmt_state    <= MGMT_IDLE;
-      queued        <= capture | (queued & mgmt_in_reset);
+      queued        <= capture | (queued & (mgmt_pin_n | (|recent_capture)));
       request_level <= 1'b0;
       reg_ack       <= 1'b0;
       reg_err       <= 1'b0;

@@ -10,6 +10,7 @@ module pe_reset_sync #(
   input  logic              clk,
   input  logic              test_mode,
   input  logic              reset_pin_n,
+  output logic              pin_synced_n,
   output logic [COPIES-1:0] reset_n
 );
 
@@ -25,7 +26,8 @@ module pe_reset_sync #(
     .data_out (synced_n)
   );
 
-  assign selected_n = test_mode ? reset_pin_n : synced_n;
+  assign selected_n   = test_mode ? reset_pin_n : synced_n;
+  assign pin_synced_n = selected_n;
 
   // Distribution pipeline
   logic root_n;

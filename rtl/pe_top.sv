@@ -308,6 +308,7 @@ module pe_top
 
   logic [CORE_RESET_COPIES-1:0] core_rst_n;
   logic                         mgmt_side_rst_n;
+  logic                         mgmt_pin_synced_n;
 
   pe_reset_sync #(
     .COPIES    (CORE_RESET_COPIES),
@@ -316,8 +317,9 @@ module pe_top
   ) u_reset_core (
     .clk         (clk),
     .test_mode   (test_mode),
-    .reset_pin_n (rst_n),
-    .reset_n     (core_rst_n)
+    .reset_pin_n  (rst_n),
+    .pin_synced_n (),
+    .reset_n      (core_rst_n)
   );
 
   pe_reset_sync #(
@@ -325,8 +327,9 @@ module pe_top
   ) u_reset_mgmt (
     .clk         (mgmt_clk),
     .test_mode   (test_mode),
-    .reset_pin_n (mgmt_rst_n),
-    .reset_n     (mgmt_side_rst_n)
+    .reset_pin_n  (mgmt_rst_n),
+    .pin_synced_n (mgmt_pin_synced_n),
+    .reset_n      (mgmt_side_rst_n)
   );
 
   // ----------------------------------------------------------------------
@@ -551,6 +554,7 @@ module pe_top
     .scan_en            (scan_en),
     .mgmt_clk           (mgmt_clk),
     .mgmt_rst_n         (mgmt_side_rst_n),
+    .mgmt_pin_n         (mgmt_pin_synced_n),
     .reg_req            (reg_req),
     .reg_we             (reg_we),
     .reg_addr           (reg_addr),
