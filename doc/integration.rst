@@ -30,9 +30,8 @@ so the top's clock balance and flat timing wait for the routed slice.
 2 Outline and keep-out
 ======================
 
-The top is 1,842.912 x 498.96 um. Its width is 3.7 times its height, which
-is the nearest that holds the 216 x 181.44 um slices under the monitor
-keep-out. The chip's monitor and its halo take 50 x 50 um centered at
+The top is 2,053.728 x 516.24 um, and its width is 3.98 times its height.
+It holds eight slices of 242.352 x 190.08 um under the monitor keep-out. The chip's monitor and its halo take 50 x 50 um centered at
 two thirds of the width, with the top edge at mid-height. Nothing of the
 design is placed there, and no wire of it runs there on M1 to M7. M8 and
 M9 carry power over it.

@@ -459,17 +459,18 @@ this table.
 -------------------------
 
 The eight slices stand in one row along the south edge, each over its own
-MAC pins, slice 0 at the west end. The outline is 1,842.912 um wide (two
-end margins of 21.168 um, eight slices of 216 um and seven channels of
-10.368 um) and 498.96 um tall, so its width is 3.7 times its height. The
-height was first planned at about 460 um for a 162 um slice. At the first
-placement the slice needed 181.44 um, and the keep-out of section 9.2 must
-stay clear of slice 5, so the top grew to the next height on its grid.
+MAC pins, slice 0 at the west end. The outline is 2,053.728 um wide (two
+end margins of 21.168 um, eight slices of 242.352 um and seven channels of
+10.368 um) and 516.24 um tall, so its width is 3.98 times its height. It
+was first planned at about 1,843 x 460 um for a 216 x 162 um slice. The
+slice grew to hold its placed cells at the utilization target (section
+10), and the keep-out of section 9.2 must stay clear of slice 5, so the
+top took the next height on its grid.
 
 Slice origins and their pitch lie on a 0.432 um grid. It is the least
 common multiple of the M3 pitch (0.036 um), the M5 pitch (0.048 um) and
 the 0.054 um site, so that every slice pin and every row lands on the
-top's tracks and sites. Slice k is placed at x = 21.168 + 226.368k and
+top's tracks and sites. Slice k is placed at x = 21.168 + 252.72k and
 y = 10.8 (40 rows of 0.27 um). The channels between slices are 10.368 um,
 within the 12 um limit. All slices are placed R0, unless the floorplan
 script shows that a mirrored copy lands on the same tracks. The origins are
@@ -478,8 +479,8 @@ listed below.
 ===== ========== ===== ========== ===== ========== ===== ==========
 Slice x (um)     Slice x (um)     Slice x (um)     Slice x (um)
 ===== ========== ===== ========== ===== ========== ===== ==========
-0     21.168     2     473.904    4     926.640    6     1,379.376
-1     247.536    3     700.272    5     1,153.008  7     1,605.744
+0     21.168     2     526.608    4     1,032.048  6     1,537.488
+1     273.888    3     779.328    5     1,284.768  7     1,790.208
 ===== ========== ===== ========== ===== ========== ===== ==========
 
 9.2 Monitor keep-out
@@ -487,11 +488,11 @@ Slice x (um)     Slice x (um)     Slice x (um)     Slice x (um)
 
 The chip's monitor (40 x 40 um) and its 5 um halo form a 50 x 50 um
 keep-out, centered at x = 2W/3 and y = H/2 - 25, so that its top edge is
-at mid-height. It spans about x 1,204 to 1,254 um and y 199.5 to 249.5 um,
-above slice 5 and about 7 um clear of the slice row, whose top edge is at
-192.24 um. It is a hard placement
+at mid-height. Widened to the 0.432 um grid, it spans x 1,343.952 to
+1,394.496 um and y 207.792 to 258.336 um, above slice 5 and 6.912 um clear
+of the slice row, whose top edge is at 200.88 um. It is a hard placement
 blockage and a routing blockage on M1 to M7. In slice 5's own coordinates
-it covers x 50.6 to 100.6 um. The north-going wires of slice 5 that leave
+it covers x 59.2 to 109.7 um. The north-going wires of slice 5 that leave
 under it detour round it inside the column-to-slice stage, at most about
 50 um longer, and keep the stage count of every other slice.
 
@@ -505,10 +506,10 @@ are set by the floorplan script.
 Band                       y (um)           Contents
 ========================== ================ ==========================================
 South edge                 0 to 10.8        MAC pins in port order, each under its slice
-Slice row                  10.8 to 192.2    The eight slices
-Slice field                192.2 to 252     North-going slice wires, monitor keep-out
-Crossbar band              252 to 450       Horizontal buses, mid-span and column registers
-North band                 450 to 499       Host pin registers, stream FIFOs and arbiters
+Slice row                  10.8 to 200.9    The eight slices
+Slice field                200.9 to 261     North-going slice wires, monitor keep-out
+Crossbar band              261 to 472       Horizontal buses, mid-span and column registers
+North band                 472 to 516       Host pin registers, stream FIFOs and arbiters
 ========================== ================ ==========================================
 
 Each slice has 456 signal pins on its north edge, 375 for the crossbar and
@@ -524,8 +525,10 @@ and the root of the configuration bus are at the west end.
 
 MAC pins leave the south edge in port order, each port under its slice.
 Host pins leave the north edge in stream order. Stream s takes the s-th
-eighth of the north edge over the slice row, transmit pins first, with
-fields in the order of the interface specification and bits upward. The register port, ``rst_n``, ``mgmt_clk`` and
+eighth of the north edge over the slice row. Its transmit fields come
+first in the order of the interface specification, and its receive fields
+follow in reverse order, so that the handshake pins of both directions
+meet in the middle of the stream. Bits run upward within each field. The register port, ``rst_n``, ``mgmt_clk`` and
 ``mgmt_rst_n`` are on the west edge, and the test pins on the east edge.
 ``clk`` enters at the middle of the north edge.
 
@@ -536,15 +539,17 @@ The slice outline was planned at 216 x 162 um (34,992 um2), for the 18
 macros (14,827 um2) and about 6,700 um2 of cells, which is 36,000 cells at
 an average of 0.19 um2, or 61.5% of the outline. At the first placement
 at 24 channels the cells took 11,543 um2, which would fill 77% of that
-core. The outline is therefore 216 x 181.44 um, the tallest that the top's
-keep-out allows, and the slice fills 68.8% of its core (run
-place-slice-24), against the 62% planned for RTL freeze.
+core, and a first outline of 216 x 181.44 um gave 68.8% (run
+place-slice-24). The outline is therefore 242.352 x 190.08 um. Its height
+is the most that the top's keep-out allows, and its width leaves room for
+about 6% more cells from the clock tree and hold repair under the 62%
+target. The placed slice fills 58.5% of its core (run place-slice-wide).
 
 The eight buffer banks form a row across the middle as four back-to-back
 pairs. The macros have their pins on M4 along one side, so each pair holds
 one R0 and one mirrored bank, and the pin channels lie between the pairs.
-The row is 133.8 um wide and 84 um tall, which leaves 82 um of the width
-for the channels and the ends of the row, and about 48 um above and below
+The row is 133.8 um wide and 84 um tall, which leaves 106 um of the width
+for the channels and the ends of the row, and about 52 um above and below
 it.
 The receive write side is south of the row, next to the MAC pins, and the
 dequeue side is north of it, next to the crossbar pins. The table,
