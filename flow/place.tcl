@@ -12,6 +12,9 @@ foreach {name default} {
   repair_options      {}
   setup_margin        {}
   spread_registers    {}
+  long_net_layers     {}
+  relaxed_periods     {}
+  repair_effort       {}
 } {
   if {![info exists $name]} {
     set $name $default
@@ -126,6 +129,43 @@ foreach inst [$block getInsts] {
 # Scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Long nets on the upper layers
+# A net whose pins span more than a threshold keeps to the layers given
+# for it, and the buffers that repairs put on it later keep them too.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::micron)}
+}
+
+if {$long_net_layers ne {}} {
+  set thresholds [lsort -real -decreasing -stride 2 -index 0 $long_net_layers]
+  set counts {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set span [net_span $net]
+    foreach {length layers} $thresholds {
+      if {$span > $length} {
+        set_net_routing -layers $layers [get_nets [$net getName]]
+        dict incr counts $layers
+        break
+      }
+    }
+  }
+  puts "Long nets by layers: $counts"
+}
+
 # Port buffers
 # Inputs under case analysis get no buffer from buffer_ports, so scan
 # enable and test mode get theirs by hand.
@@ -137,6 +177,21 @@ foreach port {scan_en test_mode} {
 # Design rules and legal placement
 estimate_parasitics -placement
 repair_design -case_ports
+if {$repair_effort ne {}} {
+  set_effort $repair_effort
+}
+
+# Repair first against longer periods of the core clock, each within
+# reach of the last, since a repair aimed far beyond reach gives up
+# early. The constraints are then read again.
+foreach period $relaxed_periods {
+  create_clock -name clk -period $period [get_ports clk]
+  repair_timing -setup
+  puts [format "Repair at %s ps: worst slack %.1f ps" $period [worst_slack -max]]
+}
+if {$relaxed_periods ne {}} {
+  read_sdc $::env(FLOW_SDC)
+}
 if {$setup_margin eq {}} {
   repair_timing -setup
 } else {

@@ -19,6 +19,8 @@ place-slice-24   pe_slice   placement   +16.0     0.0        +26.1    n/a       
 place-top-2      pe_top     placement   -547.4    -973.5     +28.4    n/a        n/a   37.0       182,851
 place-top-3      pe_top     placement   -233      -257       +25      0 (GR)     n/a   37.2       196,650
 place-top-4      pe_top     placement   -349.7    -176.5     +31.4    n/a        n/a   37.2       196,316
+place-slice-wide pe_slice   placement   +31.4     0.0        +26.2    n/a        n/a   58.5       71,642
+place-top-5      pe_top     placement   -80.2     -78.1      +28.8    n/a        n/a   37.6       211,521
 ================ ========== =========== ========= ========== ======== ========== ===== ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -34,3 +36,5 @@ The records are:
 - place-slice-24: the slice at 24 channels, and its outline.
 - place-top-3: the top's placement regions and repair, and what is left.
 - place-top-4: the top after the last crossbar fixes.
+- place-slice-wide: the slice on a wider core, and the top's new outline.
+- place-top-5: long nets on the upper layers, and repair within reach.

@@ -270,13 +270,24 @@ set signal_wire_layers   {M4 M5}
 # the SLVT share is left to logic on late paths (at most 28% of cells).
 set repeater_dont_use    {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
 
+# Long nets
+# The crossbar's hops run 500 to 900 um. On M2 and M3 such a wire costs
+# about 0.9 ps/um even when buffered, and about half of that on M6 and
+# M7, so nets that span more than 100 um keep to M4 to M7, and more than
+# 300 um to M6 and M7 (run place-top-5).
+set long_net_layers      {100 M4-M7 300 M6-M7}
+
 # Repairs
 # Cells take under 3% of the core, so area is cheap: a point of period
-# is priced at 20% of area, and ends that can close are closed even
-# while the worst cannot. The clock tree to come has some 150 ps of
-# unshared insertion across the die, which the 5% derate on both sides
-# turns into about 15 ps of setup margin.
-set repair_options       {-area_per_period 20 -close_reachable 1}
+# is priced at 20% of area, ends that can close are closed even while
+# the worst cannot, and a late register with far loads may be copied.
+# The clock tree to come has some 150 ps of unshared insertion across
+# the die, which the 5% derate on both sides turns into about 15 ps of
+# setup margin. Repair first aims at 950 and 800 ps, each within reach
+# of the last, and then at the period.
+set repair_options       {-area_per_period 20 -close_reachable 1 -copy_registers reset}
+set repair_effort        high
+set relaxed_periods      {950 800}
 set setup_margin          15
 
 # Reset copies
