@@ -81,6 +81,7 @@ rtl_includes = $(or $(RTL_INCLUDES_$(1)),$(call design_key,$(1),inc))
 sdc_files    = $(wildcard constraints/$(1).*.sdc)
 
 include tools/tools.mk
+include checks.mk
 
 # ----------------------------------------------------------------------
 # Stages

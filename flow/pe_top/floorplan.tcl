@@ -276,8 +276,8 @@ puts "MAC pins placed under their slice pins: $mac_pins"
 # The handshake pins of both directions meet in the middle of the span,
 # next to the stream's control registers, and the data spread out west
 # and east of them.
-set tx_fields     {tdata tkeep tuser tlast tvalid tready}
-set rx_fields     {tready tvalid tlast tuser tkeep tdata}
+set tx_fields     {tdata tkeep tlast tuser tvalid tready}
+set rx_fields     {tready tvalid tuser tlast tkeep tdata}
 set stream_span   [expr {($die_width - 2 * $slice_row_margin) / $slice_count}]
 set stream_margin $slice_channel
 for {set stream 0} {$stream < $slice_count} {incr stream} {
