@@ -627,6 +627,13 @@ module pe_slice_tb;
     return frame;
   endfunction
 
+  // One frame, then a gap long enough for its lookup and decision
+  task automatic send_rx_alone(int length, bit [11:0] vid);
+    void'(send_rx(length, vid, 0, 0));
+    while (drivers_busy()) @(posedge clk);
+    cycles(12);
+  endtask
+
   function automatic void stall_streams(int rate);
     for (int s = 0; s < STREAMS; s++) begin
       drain_rate[s] = rate;
@@ -1553,6 +1560,35 @@ module pe_slice_tb;
     check_counters();
     check_status(CELLS);
 
+    // Next frame of a queue picked as the walk of the one before it ends.
+    // Stream 0 is held with its walked cells and picks full on channel 8
+    // and two frames of channel 9 waiting, then granted.
+    entry = make_entry(1408, 0, 8, 0, 18, 511);
+    write_entry(8, entry);
+    entry = make_entry(1409, 0, 9, 0, 19, 511);
+    write_entry(9, entry);
+    for (int cells = 1; cells <= 4; cells++) begin
+      grant_hold[0] = 1;
+      board.start_exact_buffer();
+      for (int i = 0; i < 4; i++) begin
+        send_rx_alone(16 + TAG_BYTES, 1408);
+      end
+      send_rx_alone(CELL_BYTES * (cells - 1) + 16 + TAG_BYTES, 1408);
+      send_rx_alone(16 + TAG_BYTES, 1409);
+      send_rx_alone(16 + TAG_BYTES, 1409);
+      cycles(20);
+      grant_hold[0] = 0;
+      drain(40);
+      board.check_rx();
+      if (board.rx_dropped != 0 || board.host_seen[0].size() != 7) begin
+        pe_log::error($sformatf("queued behind a held stream: %0d of 7 frames delivered, %0d dropped",
+                                board.host_seen[0].size(), board.rx_dropped));
+      end
+      board.forget();
+    end
+    board.clear_allowances();
+    check_counters();
+
     // Credit returns as frames leave: on every channel, twice, the frames
     // that fill its credit are queued and the next one is dropped
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1863,6 +1899,9 @@ module pe_slice_tb;
     void'(send_rx(18, 1900, 0, 0));
     void'(send_rx(16384, 1900, 0, 0));
     void'(send_rx(16383, 1900, 1, 0));
+    void'(send_rx(16400, 1900, 0, 0));
+    // Past 32,767 bytes, where a 15-bit length would wrap
+    void'(send_rx(33000, 1900, 1, 0));
     void'(send_rx(64, 1900, 1, 1));
     void'(send_rx(65, 1900, 0, 0));
     drain();
