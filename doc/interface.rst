@@ -9,7 +9,7 @@ The port extender (``pe_top``) joins eight MAC ports to eight host streams,
 two for each of four PCIe hosts. Each port is served by one slice
 (``pe_slice``). Every host function owns one S-channel, an 802.1ad S-tag on
 one port. A channel is named by its port (0 to 7) and its index in that
-port's slice (0 to CHANNELS-1, with CHANNELS = 80). Host stream s belongs to
+port's slice (0 to CHANNELS-1, with CHANNELS = 24). Host stream s belongs to
 host s/2.
 
 Everything but the management side of the register bridge runs on the core
