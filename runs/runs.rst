@@ -21,6 +21,7 @@ place-top-3      pe_top     placement   -233      -257       +25      0 (GR)    
 place-top-4      pe_top     placement   -349.7    -176.5     +31.4    n/a        n/a   37.2       196,316
 place-slice-wide pe_slice   placement   +31.4     0.0        +26.2    n/a        n/a   58.5       71,642
 place-top-5      pe_top     placement   -80.2     -78.1      +28.8    n/a        n/a   37.6       211,521
+grt-top-1        pe_top     global rt   -241.5    -890.5     n/a      14,182 GR  n/a   n/a        n/a
 ================ ========== =========== ========= ========== ======== ========== ===== ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -38,3 +39,4 @@ The records are:
 - place-top-4: the top after the last crossbar fixes.
 - place-slice-wide: the slice on a wider core, and the top's new outline.
 - place-top-5: long nets on the upper layers, and repair within reach.
+- grt-top-1: a trial global route and repair of the top, and why its hops must shorten.
