@@ -162,7 +162,8 @@ The top contains the units below.
      - Register port on ``mgmt_clk`` to the core-clock configuration bus
    * - Configuration bus
      - ``pe_cfg_bus``
-     - Pipelined request and response path to the eight slices
+     - Pipelined request and response path to the eight slices, one
+       registered hop over each slice
    * - Reset synchronizers
      - ``pe_reset_sync``
      - One a clock, with the test-mode bypass

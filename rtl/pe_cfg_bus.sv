@@ -6,7 +6,7 @@ module pe_cfg_bus
   import pe_pkg::*;
 (
   input  logic                                  clk,
-  input  logic                                  rst_n,
+  input  logic [PORTS:0]                        rst_n,
   input  logic                                  scan_en,
 
   // Bridge side
@@ -34,10 +34,9 @@ module pe_cfg_bus
   // Hops along the slice row
   // ----------------------------------------------------------------------
 
-  // Hop k serves the slices from FIRST_SLICE[k] up to the next hop, so no
-  // hop drives a wire much longer than three slice pitches.
-  localparam int HOPS = 3;
-  localparam int FIRST_SLICE [HOPS+1] = '{0, 3, 6, PORTS};
+  // Hop k serves slice k, so no hop drives a wire longer than one slice
+  // pitch. Each hop and the bridge side have a reset copy of their own.
+  localparam int HOPS = PORTS;
 
   typedef struct packed {
     logic                       we;
@@ -88,7 +87,7 @@ module pe_cfg_bus
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n[k]) begin
         request_select[k] <= '0;
         request_any       <= 1'b0;
       end else begin
@@ -101,7 +100,7 @@ module pe_cfg_bus
 
     pe_clock_gate u_gate_request (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (rst_n[k]),
       .enable    (any_next),
       .scan_en   (scan_en),
       .gated_clk (request_clk)
@@ -113,12 +112,10 @@ module pe_cfg_bus
 
     assign request_hop[k] = request_stored;
 
-    for (genvar p = FIRST_SLICE[k]; p < FIRST_SLICE[k+1]; p++) begin : g_slice
-      assign cfg_req_valid[p] = request_select[k][p];
-      assign cfg_req_we[p]    = request_hop[k].we;
-      assign cfg_req_addr[p]  = request_hop[k].address;
-      assign cfg_req_wdata[p] = request_hop[k].wdata;
-    end
+    assign cfg_req_valid[k] = request_select[k][k];
+    assign cfg_req_we[k]    = request_hop[k].we;
+    assign cfg_req_addr[k]  = request_hop[k].address;
+    assign cfg_req_wdata[k] = request_hop[k].wdata;
 
     // Response hop, merged with the slices that this hop serves
     response_t   response_next;
@@ -132,17 +129,15 @@ module pe_cfg_bus
     // once more after each answer. The next hop then needs no mask after
     // the long wire.
     always_comb begin
-      response_next = response_hop[k+1];
-      for (int p = FIRST_SLICE[k]; p < FIRST_SLICE[k+1]; p++) begin
-        response_next.valid = response_next.valid | cfg_rsp_valid[p];
-        response_next.err   = response_next.err   | (cfg_rsp_valid[p] & cfg_rsp_err[p]);
-        response_next.rdata = response_next.rdata | (cfg_rsp_valid[p] ? cfg_rsp_rdata[p] : 32'd0);
-        response_next.ready = response_next.ready & cfg_ready[p];
-      end
+      response_next       = response_hop[k+1];
+      response_next.valid = response_next.valid | cfg_rsp_valid[k];
+      response_next.err   = response_next.err   | (cfg_rsp_valid[k] & cfg_rsp_err[k]);
+      response_next.rdata = response_next.rdata | (cfg_rsp_valid[k] ? cfg_rsp_rdata[k] : 32'd0);
+      response_next.ready = response_next.ready & cfg_ready[k];
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n[k]) begin
         response_valid_stored <= 1'b0;
         response_err_stored   <= 1'b0;
         response_ready_stored <= 1'b0;
@@ -155,7 +150,7 @@ module pe_cfg_bus
 
     pe_clock_gate u_gate_response (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (rst_n[k]),
       .enable    (response_next.valid | response_valid_stored),
       .scan_en   (scan_en),
       .gated_clk (response_clk)
@@ -178,7 +173,7 @@ module pe_cfg_bus
 
   // Core ready is registered once more beside the bridge.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[HOPS]) begin
       core_ready <= 1'b0;
     end else begin
       core_ready <= response_hop[0].ready;

@@ -269,7 +269,7 @@ module pe_top
   localparam int RESET_RX_HALF      = RESET_RX_BACK + STREAMS;
   localparam int RESET_RX_BACK_HALF = RESET_RX_HALF + 2;
   localparam int RESET_CFG          = RESET_RX_BACK_HALF + 2;
-  localparam int RESET_BRIDGE       = RESET_CFG + 1;
+  localparam int RESET_BRIDGE       = RESET_CFG + PORTS + 1;
   localparam int CORE_RESET_COPIES  = RESET_BRIDGE + 1;
 
   // Quarter of the row that holds each copy, counted from the west end.
@@ -278,8 +278,8 @@ module pe_top
   localparam logic [CORE_RESET_COPIES-1:0][7:0] RESET_BRANCH_OF = {
     // Bridge
     8'd0,
-    // Configuration bus
-    8'd0,
+    // Configuration bus hops and root
+    8'd0, 8'd3, 8'd3, 8'd2, 8'd2, 8'd1, 8'd1, 8'd0, 8'd0,
     // Receive return copies
     8'd2, 8'd1,
     // Receive copies blocks
@@ -576,7 +576,7 @@ module pe_top
 
   pe_cfg_bus u_cfg_bus (
     .clk             (clk),
-    .rst_n           (core_rst_n[RESET_CFG]),
+    .rst_n           (core_rst_n[RESET_CFG +: PORTS + 1]),
     .scan_en         (scan_en),
     .request_valid   (bridge_valid),
     .request_we      (bridge_we),

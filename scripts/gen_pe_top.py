@@ -86,7 +86,7 @@ w("""
   localparam int RESET_RX_HALF      = RESET_RX_BACK + STREAMS;
   localparam int RESET_RX_BACK_HALF = RESET_RX_HALF + 2;
   localparam int RESET_CFG          = RESET_RX_BACK_HALF + 2;
-  localparam int RESET_BRIDGE       = RESET_CFG + 1;
+  localparam int RESET_BRIDGE       = RESET_CFG + PORTS + 1;
   localparam int CORE_RESET_COPIES  = RESET_BRIDGE + 1;
 
   // Quarter of the row that holds each copy, counted from the west end.
@@ -94,7 +94,7 @@ w("""
   localparam int RESET_BRANCHES = 4;
   localparam logic [CORE_RESET_COPIES-1:0][7:0] RESET_BRANCH_OF = {
 """)
-groups = [('bridge', [0]), ('configuration bus', [0]),
+groups = [('bridge', [0]), ('configuration bus hops and root', [p // 2 for p in P] + [0]),
           ('receive return copies', [1, 2]), ('receive copies blocks', [1, 2]),
           ('receive return rows', [s // 2 for s in P]), ('receive first mid-spans', [p // 2 for p in P]),
           ('transmit copies blocks', [1, 2]), ('transmit return rows', [s // 2 for s in P]),
@@ -292,7 +292,7 @@ w("""
 
   pe_cfg_bus u_cfg_bus (
     .clk             (clk),
-    .rst_n           (core_rst_n[RESET_CFG]),
+    .rst_n           (core_rst_n[RESET_CFG +: PORTS + 1]),
     .scan_en         (scan_en),
     .request_valid   (bridge_valid),
     .request_we      (bridge_we),

@@ -170,16 +170,15 @@ set reset_branch_patterns {
 
 # Register bridge and configuration bus
 # The bridge, about 220 registers, takes the west end beside the
-# register pins. The bus hops, about 90 registers each, start at slices
-# 0, 3 and 6 and serve the slices up to the next; each sits over the
-# configuration pins of its first slice, just above the slice row.
+# register pins. The bus has a hop of about 90 registers for each slice,
+# over that slice's configuration pins, just above the slice row.
 set bridge_width          60.480
 set bridge_patterns {
   {^u_reg_bridge\.}
   {^u_reset_mgmt\.}
   {^u_cfg_bus\.core_ready}
 }
-set cfg_hop_slices       {0 3 6}
+set cfg_hop_slices       {0 1 2 3 4 5 6 7}
 set cfg_hop_patterns {
   {^u_cfg_bus\.g_hop\[%1$d\]\.}
   {^u_cfg_bus\.request_select\[%1$d\]}
