@@ -302,3 +302,54 @@ set spread_registers     {^u_reset_core\.reset_n\[}
 set scan_chain_limit      2500
 set scan_band_height      10.800
 set sync_first_stage     {*first_stage*}
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Tree cells
+# Buffers of one threshold keep the tree's delay alike at every corner.
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer    BUFx16f_ASAP7_75t_L
+
+# Skew and slew, in ps
+# The slices' views carry their own insertion delay (about 330 ps at SS),
+# which the tree builder takes into the balance, so each slice's clock
+# pin is reached that much earlier than the top's registers. Across a die
+# of 2 mm the skew aim is looser than the slice's.
+set clock_max_skew            40
+set clock_max_slew            55
+
+# Ports under case analysis
+set constant_ports       {scan_en test_mode}
+set repair_slew_margin        20
+
+# Repair after the tree, in ps
+set cts_setup_margin          10
+set cts_hold_margin           10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Global route capacity
+# A fifth off every layer, as in the slice. The middle of the crossbar
+# band overflowed after repair in run grt-top-1 even so.
+set route_adjustments    {M2-M7 0.20}
+
+# Repair on global routes and on extracted wires, in ps
+set route_setup_margin         5
+set route_hold_margin          5
+set eco_setup_margin           5
+set eco_hold_margin            5
+
+# ----------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------
+
+# Fill
+set fill_cells           {
+  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
