@@ -69,6 +69,7 @@
       "+test=contention",
       "+test=fan_in",
       "+test=stall",
+      "+test=queues",
       "+test=errors",
       "+test=registers",
       "+test=core_reset +verilator+rand+reset+2",

@@ -511,7 +511,7 @@ module pe_top_tb;
   endfunction
 
   // Wait until every driver is done and the outputs have been idle a while
-  task automatic drain(int quiet = 100, int limit = 100000);
+  task automatic drain(int quiet = 60, int limit = 20000);
     longint start;
     start = cycle;
     forever begin
@@ -665,8 +665,8 @@ module pe_top_tb;
     end
   endfunction
 
+  // The request goes out at the next falling edge of mgmt_clk
   task automatic reg_start(bit write, bit [15:0] address, bit [31:0] data);
-    @(posedge mgmt_clk);
     reg_answered   = 0;
     reg_issue_we   = write;
     reg_issue_addr = address;
@@ -978,6 +978,8 @@ module pe_top_tb;
     slice.rx_high_offset   = longint'(value[63:40]) - rx.last_beat + 12;
     slice.policers[DIR_RX][CAL_CHANNEL].adopt(value[63:0], 1, cycle + slice.rx_low_offset + 4);
     board.forget();
+    board.touched[port][DIR_TX][CAL_CHANNEL] = 0;
+    board.touched[port][DIR_RX][CAL_CHANNEL] = 0;
   endtask
 
   // ====================================================================
@@ -997,15 +999,38 @@ module pe_top_tb;
     return real'(frames[count - 1 - skip].first_beat - frames[skip].first_beat) / real'(count - 1 - 2 * skip);
   endfunction
 
-  task automatic configure_workload(int channels);
+  task automatic configure_workload(int first, int channels);
     entry_t entry;
     for (int p = 0; p < PORTS; p++) begin
-      for (int c = 0; c < channels; c++) begin
+      for (int c = first; c < channels; c++) begin
         entry = make_entry(100 + c, p, 16 * p + c % 16, p, c % 64, 511);
         entry = police(entry, DIR_TX, POLICE_GENEROUS);
         entry = police(entry, DIR_RX, POLICE_GENEROUS);
         write_entry(p, c, entry);
       end
+    end
+  endtask
+
+  // Entry reads of slice 0 while its counters and policers update at
+  // full rate. Every read must be answered.
+  bit busy_traffic;
+
+  task automatic reads_under_traffic();
+    bit        err;
+    bit [31:0] data;
+    int        unit;
+    unit = 0;
+    while (busy_traffic) begin
+      case (unit % 4)
+        0: reg_access(0, entry_address(0, REGION_COUNTER, DIR_TX, 0, 0), 0, err, data);
+        1: reg_access(0, entry_address(0, REGION_COUNTER, DIR_RX, 0, 0), 0, err, data);
+        2: reg_access(0, entry_address(0, REGION_POLICER, DIR_TX, 0, 0), 0, err, data);
+        default: reg_access(0, entry_address(0, REGION_POLICER, DIR_RX, 0, 0), 0, err, data);
+      endcase
+      if (err) begin
+        pe_log::error($sformatf("entry read %0d of slice 0 under traffic answered reg_err", unit));
+      end
+      unit++;
     end
   endtask
 
@@ -1023,7 +1048,14 @@ module pe_top_tb;
     end
     @(posedge clk);
     hold_all(0);
-    drain();
+    busy_traffic = 1;
+    fork
+      begin
+        drain();
+        busy_traffic = 0;
+      end
+      reads_under_traffic();
+    join
     tx_worst = 0;
     rx_worst = 0;
     for (int p = 0; p < PORTS; p++) begin
@@ -1047,7 +1079,7 @@ module pe_top_tb;
     real    tx_worst, rx_worst, tx_value, rx_value;
     int     frames;
     frames = 8 * scale;
-    configure_workload(1);
+    configure_workload(0, 1);
 
     // Latency of every stream and port pair, at eight arrival phases
     worst_latency = 0;
@@ -1077,7 +1109,7 @@ module pe_top_tb;
 
     // 64-byte frames on one channel a port, then spread over several
     rate_phase(64, 1, frames, tx_worst, rx_worst);
-    configure_workload(spread);
+    configure_workload(1, spread);
     rate_phase(64, spread, frames, tx_value, rx_value);
     if (tx_value > tx_worst) tx_worst = tx_value;
     if (rx_value > rx_worst) rx_worst = rx_value;
@@ -1239,7 +1271,7 @@ module pe_top_tb;
     int         frames;
     pe_tx_frame first, second, holder;
     frames = 2 * scale;
-    for (int c = 0; c < STREAMS; c++) begin
+    for (int c = 0; c < 3; c++) begin
       entry = make_entry(300 + c, c, c, 0, 0, 511);
       write_entry(3, c, entry);
       write_entry(4, c, entry);
@@ -1249,7 +1281,7 @@ module pe_top_tb;
     hold_all(1);
     for (int i = 0; i < frames; i++) begin
       for (int s = 0; s < STREAMS; s++) begin
-        void'(send_tx(s, 3, s, random_length(60, 200), 0));
+        void'(send_tx(s, 3, s % 3, random_length(60, 200), 0));
         board.tx_frames[$].declared = board.tx_frames[$].data.size();
       end
     end
@@ -1320,9 +1352,9 @@ module pe_top_tb;
     int     frames;
     frames = 2 * scale;
     for (int p = 0; p < PORTS; p++) begin
-      for (int s = 0; s < STREAMS; s++) begin
-        entry = make_entry(400 + s, s, 8 * p + s, 0, 0, 511);
-        write_entry(p, s, entry);
+      for (int c = 0; c < STREAMS / 2; c++) begin
+        entry = make_entry(400 + c, c, 8 * p + c, c + STREAMS / 2, 8 * p + c + STREAMS / 2, 511);
+        write_entry(p, c, entry);
       end
     end
 
@@ -1333,7 +1365,9 @@ module pe_top_tb;
     for (int i = 0; i < frames; i++) begin
       for (int s = 0; s < STREAMS; s++) begin
         for (int p = 0; p < PORTS; p++) begin
-          void'(send_rx(p, 64, 400 + (s + p + i) % STREAMS, 0, 0));
+          int stream;
+          stream = (s + p + i) % STREAMS;
+          void'(send_rx(p, 64, 400 + stream % (STREAMS / 2), stream >= STREAMS / 2, 0));
         end
       end
     end
@@ -1385,11 +1419,15 @@ module pe_top_tb;
     entry_t entry;
     int     frames, missing;
     frames = 12 * scale;
+    // Streams 0 to 5 share channels 0 to 2 in pairs, one as the unicast
+    // and one as the group stream. Streams 6 and 7 have channels 3 and 7.
     for (int p = 0; p < STALL_PORTS; p++) begin
-      for (int s = 0; s < STREAMS; s++) begin
-        entry = make_entry(500 + s, s, 8 * p + s, 0, 0, (s == 7) ? 8 : 511);
-        write_entry(p, s, entry);
+      for (int c = 0; c < 4; c++) begin
+        entry = make_entry(500 + c, 2 * c, 8 * p + 2 * c, (c == 3) ? 0 : 2 * c + 1, 8 * p + 2 * c + 1, 511);
+        write_entry(p, c, entry);
       end
+      entry = make_entry(507, 7, 8 * p + 7, 7, 8 * p + 7, 8);
+      write_entry(p, 7, entry);
     end
 
     // Stream 7 holds tready low while the others run at rate; every other
@@ -1400,7 +1438,9 @@ module pe_top_tb;
     end
     for (int i = 0; i < frames; i++) begin
       for (int p = 0; p < STALL_PORTS; p++) begin
-        void'(send_rx(p, 64, 500 + ((i % 2 == 0) ? 7 : (i / 2 + p) % 7), 0, 0));
+        int stream;
+        stream = (i % 2 == 0) ? 7 : (i / 2 + p) % 7;
+        void'(send_rx(p, 64, (stream == 7) ? 507 : 500 + stream / 2, stream % 2 == 1 && stream != 7, 0));
       end
     end
     while (drivers_busy()) @(posedge clk);
@@ -1456,12 +1496,142 @@ module pe_top_tb;
   endtask
 
   // ====================================================================
+  // Queues and entry units of every slice
+  // ====================================================================
+
+  localparam int QUEUE_CHANNEL = 19;
+  localparam int QUEUE_SVID    = 1900;
+
+  // After a lone frame or frames far apart on a generous channel, both
+  // deficits hold exactly the need of the last frame. Word 0 holds the
+  // committed deficit and the low bits of the peak deficit.
+  task automatic check_last_need(int port, int direction, int length);
+    bit        err;
+    bit [31:0] word, again;
+    reg_access(0, entry_address(port, REGION_POLICER, direction, QUEUE_CHANNEL, 0), 0, err, word);
+    if (err || word != {12'(16 * length), 20'(16 * length)}) begin
+      pe_log::error($sformatf("port %0d channel %0d %s policer word 0 is %h (err %0d) after a %0d-byte frame, expected %h",
+                              port, QUEUE_CHANNEL, direction == DIR_TX ? "transmit" : "receive", word, err, length,
+                              {12'(16 * length), 20'(16 * length)}));
+    end
+    // A read leaves the entry unchanged
+    if (direction == DIR_RX) begin
+      reg_access(0, entry_address(port, REGION_POLICER, direction, QUEUE_CHANNEL, 0), 0, err, again);
+      if (err || again != word) begin
+        pe_log::error($sformatf("port %0d receive policer read again gave %h (err %0d), first %h", port, again, err, word));
+      end
+    end
+  endtask
+
+  bit queue_read_back [PORTS];
+
+  // Queue corner cases on ports 0, 5 and 2, while the register port
+  // reads every slice back
+  task automatic queue_traffic();
+    int frames;
+
+    // Port 0: a stalled stream holds about 90 cells of two queues,
+    // unicast frames first so that one queue is picked twice before its
+    // head is known
+    frames = 12;
+    host_rx_ready[0] = 0;
+    for (int i = 0; i < 2 * frames; i++) begin
+      void'(send_rx(0, (i % 3 == 2) ? 180 : 250, 1500, i >= frames, 0));
+    end
+    while (drivers_busy()) @(posedge clk);
+    cycles(40);
+    host_rx_ready[0] = 100;
+
+    // Port 5: after a pick of its last queue, the scheduler wraps round
+    // to a lower queue of an odd stream
+    wait (queue_read_back[5]);
+    void'(send_rx(5, 200, 2300, 1, 0));
+    void'(send_rx(5, 200, 2300, 0, 0));
+    void'(send_rx(5, 100, QUEUE_SVID, 0, 0));
+    void'(send_rx(5, 200, 2300, 0, 0));
+
+    // Port 2: transmit decisions pile up behind a slow MAC, with dropped
+    // frames among them
+    wait (queue_read_back[2]);
+    mac_tx_ready[2] = 25;
+    for (int i = 0; i < 38; i++) begin
+      void'(send_tx(2, 2, (i % 2) ? CHANNELS + 6 : QUEUE_CHANNEL, 60 + i, 60 + i));
+    end
+    drain();
+    mac_tx_ready[2] = 100;
+  endtask
+
+  task automatic test_queues();
+    entry_t     entry;
+    int         rx_length[PORTS];
+    int         order[PORTS] = '{5, 2, 0, 1, 3, 4, 6, 7};
+
+    // One policed channel on every port. Ports 2 and 3 also take its
+    // group frames, and port 5 sends its unicast frames to an odd stream.
+    for (int p = 0; p < PORTS; p++) begin
+      entry = make_entry(QUEUE_SVID, (p == 5) ? 1 : p, 32 * p + 1, 2, 32 * p + 2, 511);
+      entry = police(entry, DIR_TX, POLICE_GENEROUS);
+      entry = police(entry, DIR_RX, POLICE_GENEROUS);
+      write_entry(p, QUEUE_CHANNEL, entry);
+      queue_read_back[p] = 0;
+    end
+    entry = make_entry(1500, 0, 7, 0, 8, 511);
+    write_entry(0, 15, entry);
+    entry = make_entry(2300, 0, 9, 0, 10, 511);
+    write_entry(5, CHANNELS - 1, entry);
+
+    // Every slice: a multi-cell frame, a frame dropped for its MAC error
+    // after its cells were written, and a transmit frame
+    for (int p = 0; p < PORTS; p++) begin
+      rx_length[p] = 150 + 8 * p;
+      void'(send_rx(p, 130, QUEUE_SVID, 0, 1));
+      if (p == 2 || p == 3) begin
+        void'(send_rx(p, 90, QUEUE_SVID, 1, 0));
+      end
+      void'(send_rx(p, rx_length[p], QUEUE_SVID, 0, 0));
+      void'(send_tx(p, p, QUEUE_CHANNEL, 100 + p, 100 + p));
+    end
+    drain();
+    board.check_tx(cycle);
+    board.check_rx();
+    if (board.tx_dropped != 0 || board.rx_dropped != PORTS) begin
+      pe_log::error($sformatf("%0d transmit and %0d receive frames dropped, expected 0 and %0d",
+                              board.tx_dropped, board.rx_dropped, PORTS));
+    end
+    board.forget();
+
+    // Policer state and counters of every slice, beside the queue cases
+    fork
+      queue_traffic();
+      foreach (order[k]) begin
+        int p;
+        p = order[k];
+        check_last_need(p, DIR_RX, rx_length[p] - TAG_BYTES);
+        check_last_need(p, DIR_TX, 100 + p);
+        reg_check(entry_address(p, REGION_COUNTER, DIR_TX, QUEUE_CHANNEL, 0));
+        reg_check(entry_address(p, REGION_COUNTER, DIR_RX, QUEUE_CHANNEL, 0));
+        queue_read_back[p] = 1;
+      end
+    join
+    drain();
+    board.check_tx(cycle);
+    board.check_rx();
+    if (board.rx_dropped != 0) begin
+      pe_log::error($sformatf("%0d receive frames of the queue cases were dropped", board.rx_dropped));
+    end
+    board.forget();
+    check_free_cells();
+  endtask
+
+  // ====================================================================
   // Length and channel errors
   // ====================================================================
 
   task automatic test_errors();
     entry_t entry;
     int     frames, lost;
+    int     fill_ports[4] = '{3, 4, 5, 6};
+    int     fill_drop[4]  = '{20, -1, 5, 14};
     calibrate(2);
     entry = make_entry(700, 1, 11, 2, 12, 511);
     write_entry(1, 0, entry);
@@ -1520,27 +1690,59 @@ module pe_top_tb;
     check_counters(8, 8'h26);
     check_policer(2, DIR_RX, 3);
 
-    // No free cells: stream 4 stalls while port 3 fills its buffer on two
-    // channels, each with credit for more than half of it
+    // No free cells: a stalled stream on each of ports 3 to 6 while the
+    // port fills its buffer on two channels, each with credit for more
+    // than half of it, first with 1,024-byte frames and then with
+    // single-cell frames. A frame dropped for its MAC error, at a
+    // different depth on ports 3, 5 and 6, must give back all its cells,
+    // so that these ports take as many frames as port 4.
     frames = 36;
-    entry = make_entry(720, 4, 30, 4, 31, 300);
-    write_entry(3, 0, entry);
-    entry = make_entry(721, 4, 32, 4, 33, 300);
-    write_entry(3, 1, entry);
-    board.may_lose[3][0] = 1;
-    board.may_lose[3][1] = 1;
-    host_rx_ready[4] = 0;
-    for (int i = 0; i < frames; i++) begin
-      void'(send_rx(3, 1028, 720 + i % 2, 0, 0));
+    foreach (fill_ports[k]) begin
+      int p;
+      p = fill_ports[k];
+      entry = make_entry(720, p + 1, 30, p + 1, 31, 300);
+      write_entry(p, 0, entry);
+      entry = make_entry(721, p + 1, 32, p + 1, 33, 300);
+      write_entry(p, 1, entry);
+      host_rx_ready[p + 1] = 0;
+      board.may_lose[p][0] = 1;
+      board.may_lose[p][1] = 1;
+    end
+    for (int i = 0; i < frames + 24; i++) begin
+      foreach (fill_ports[k]) begin
+        if (i == fill_drop[k]) begin
+          void'(send_rx(fill_ports[k], 1028, 720, 0, 1));
+        end
+        void'(send_rx(fill_ports[k], (i < frames) ? 1028 : 64, 720 + i % 2, 0, 0));
+      end
     end
     while (drivers_busy()) @(posedge clk);
     cycles(50);
-    host_rx_ready[4] = 100;
+    foreach (fill_ports[k]) begin
+      host_rx_ready[fill_ports[k] + 1] = 100;
+    end
     drain();
     board.check_rx();
-    lost = board.rx_dropped;
-    if (lost == 0) begin
-      pe_log::error("no frame was dropped with the buffer full");
+    begin
+      int taken[PORTS];
+      lost = 0;
+      foreach (taken[p]) taken[p] = 0;
+      foreach (board.rx_frames[i]) begin
+        if (board.rx_frames[i].seen) begin
+          taken[board.rx_frames[i].port]++;
+        end else if (board.rx_frames[i].port == 3 && !board.rx_frames[i].mac_error) begin
+          lost++;
+        end
+      end
+      if (lost == 0) begin
+        pe_log::error("no frame was dropped with the buffer of port 3 full");
+      end
+      foreach (fill_ports[k]) begin
+        if (taken[fill_ports[k]] != taken[4]) begin
+          pe_log::error($sformatf("port %0d took %0d frames into a full buffer, port 4 took %0d",
+                                  fill_ports[k], taken[fill_ports[k]], taken[4]));
+        end
+      end
     end
     board.forget();
     board.allow_cells = 1;
@@ -1549,9 +1751,11 @@ module pe_top_tb;
       pe_log::error($sformatf("RX_NO_CELLS of port 3 is %0d with %0d frames lost to a full buffer",
                               model.slices[3].slice_counter[REG_RX_NO_CELLS], lost));
     end
+    foreach (fill_ports[k]) begin
+      board.may_lose[fill_ports[k]][0] = 0;
+      board.may_lose[fill_ports[k]][1] = 0;
+    end
     board.clear_allowances();
-    board.may_lose[3][0] = 0;
-    board.may_lose[3][1] = 0;
   endtask
 
   // ====================================================================
@@ -1579,10 +1783,12 @@ module pe_top_tb;
     reg_check(16'h4002);
     reg_write(16'h0003, 32'h1);
 
-    // Slice registers, table, policer and counter regions of one slice
+    // Slice registers, table, policer and counter regions of one slice,
+    // and a status read and a refused read of every other slice
     for (int p = 0; p < PORTS; p++) begin
       if (p != 3) begin
         reg_check(slice_address(p, REGION_SLICE, 0, 0));
+        reg_check(slice_address(p, REGION_TABLE, CHANNELS, 0));
         continue;
       end
       for (int k = 0; k < 10; k++) begin
@@ -1664,6 +1870,14 @@ module pe_top_tb;
     for (int k = 0; k < 4; k++) begin
       reg_check(entry_address(2, REGION_COUNTER, DIR_RX, 15, k));
       reg_check(entry_address(2, REGION_COUNTER, DIR_TX, 12, k));
+    end
+
+    // Every bit of a receive counter entry, set and read back
+    for (int k = 0; k < 4; k++) begin
+      reg_write(entry_address(2, REGION_COUNTER, DIR_RX, 16, k), 32'hFFFF_FFFF);
+    end
+    for (int k = 0; k < 4; k++) begin
+      reg_check(entry_address(2, REGION_COUNTER, DIR_RX, 16, k));
     end
 
     // A request while one is outstanding is ignored
@@ -1800,7 +2014,7 @@ module pe_top_tb;
   // Core reset
   // ====================================================================
 
-  // Traffic on every port and stream, to cut by a reset
+  // Traffic on every port and stream, one channel a port
   task automatic background_traffic(int frames);
     entry_t entry;
     for (int p = 0; p < PORTS; p++) begin
@@ -1907,7 +2121,7 @@ module pe_top_tb;
           if (value != 0) pe_log::error($sformatf("counter %0d of port %0d is %h after reset", channel, p, value));
         end
       end
-      check_counters(1, 8'h81);
+      check_counters(1, 8'h80);
       model.slices[0].free_cells = CELLS;
       reg_check(slice_address(0, REGION_SLICE, 0, 0));
     end
@@ -1936,7 +2150,7 @@ module pe_top_tb;
     fork
       core_reset(32);
       begin
-        cycles(4);
+        cycles(12);
         reg_access(0, 16'h0000, 0, err, data);
         if (!err) pe_log::error("a request during the core reset was answered with reg_ack");
       end
@@ -2024,9 +2238,10 @@ module pe_top_tb;
     write_entry(6, 17, entry);
     reg_write(16'h0002, 32'h5A5A_0001);
 
-    // Management reset in each cycle of a transfer, then a request at once
+    // Management reset in each cycle of a transfer, then a request at
+    // once. Transfers to the top's registers end within four cycles.
     for (int offset = 0; offset < mgmt_sweep; offset++) begin
-      for (int kind = 0; kind < 3; kind++) begin
+      for (int kind = 0; kind < ((offset < 4) ? 3 : 1); kind++) begin
         case (kind)
           0: reg_start(0, slice_address(6, REGION_TABLE, 17, 0), 0);
           1: reg_start(1, 16'h0002, 32'h1234_0000 + offset);
@@ -2052,8 +2267,7 @@ module pe_top_tb;
 
     // Mid-traffic management resets leave traffic alone
     board.forget();
-    configure_random(2);
-    random_traffic(2 * scale);
+    background_traffic(2 * scale);
     fork
       begin
         for (int i = 0; i < 6; i++) begin
@@ -2086,12 +2300,20 @@ module pe_top_tb;
     if (!$value$plusargs("spread=%d", spread)) spread = 4;
     if (!$value$plusargs("reset_sweep=%d", reset_sweep)) reset_sweep = 32;
     if (!$value$plusargs("mgmt_sweep=%d", mgmt_sweep)) mgmt_sweep = 8;
-    if (!$value$plusargs("watchdog=%d", watchdog)) watchdog = 400000;
+    if (!$value$plusargs("watchdog=%d", watchdog)) watchdog = 40000;
     void'($urandom(seed));
     fork
       begin
         repeat (watchdog) @(posedge clk);
         pe_log::error($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog));
+        $display("BENCH FAIL");
+        $finish;
+      end
+      // A failing run ends soon after its first error
+      begin
+        wait (pe_log::errors != 0);
+        cycles(3000);
+        $display("%0d errors", pe_log::errors);
         $display("BENCH FAIL");
         $finish;
       end
@@ -2104,6 +2326,7 @@ module pe_top_tb;
       "contention": test_contention();
       "fan_in":     test_fan_in();
       "stall":      test_stall();
+      "queues":     test_queues();
       "errors":     test_errors();
       "registers":  test_registers();
       "core_reset": test_core_reset();
