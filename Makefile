@@ -82,6 +82,7 @@ sdc_files    = $(wildcard constraints/$(1).*.sdc)
 
 include tools/tools.mk
 include checks.mk
+include scan.mk
 
 # ----------------------------------------------------------------------
 # Stages
