@@ -107,9 +107,9 @@ $(shell mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports)$(file >$(BUILD)/$(1)/
 	fi
 endef
 
-LAYOUT_COMMON = tools/stage.tcl tools/tools.mk flow/$(1)/settings.tcl $(call sdc_files,$(1))
+LAYOUT_COMMON = tools/stage.tcl tools/layout_options.tcl tools/tools.mk flow/$(1)/settings.tcl $(call sdc_files,$(1))
 
-.PHONY: place $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-pdn $(level)-place)
+.PHONY: place $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-pdn $(level)-place $(level)-cts $(level)-route $(level)-eco $(level)-final)
 
 place: $(foreach level,$(LEVELS),$(level)-place)
 
@@ -125,16 +125,80 @@ $(foreach level,$(LEVELS),$(level)-pdn):%-pdn: %-floorplan
 $(foreach level,$(LEVELS),$(level)-place):%-place: %-pdn
 	$(call stage,$*,4_place,$(BUILD)/$*/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/4_place.odb $(BUILD)/$*/4_place.def,$(call layout_cmd,$*,4_place,$(BUILD)/$*/3_pdn.odb,$(BUILD)/$*/4_place.odb,flow/place.tcl))
 
+# Clock tree, with hold repaired at both corners
+$(foreach level,$(LEVELS),$(level)-cts):%-cts: %-place
+	$(call stage,$*,5_cts,$(BUILD)/$*/4_place.odb flow/cts.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/5_cts.odb,$(call layout_cmd,$*,5_cts,$(BUILD)/$*/4_place.odb,$(BUILD)/$*/5_cts.odb,flow/cts.tcl flow/reports.tcl,SS FF))
+
+# Routing, with timing on extracted wires
+$(foreach level,$(LEVELS),$(level)-route):%-route: %-cts
+	$(call stage,$*,6_route,$(BUILD)/$*/5_cts.odb flow/route.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/6_route.odb $(BUILD)/$*/6_route.spef,FLOW_CLOCK_TREE_BUILT=1 $(call layout_cmd,$*,6_route,$(BUILD)/$*/5_cts.odb,$(BUILD)/$*/6_route.odb,flow/route.tcl flow/reports.tcl,SS FF))
+
+# Last timing repair on the routed layout, and the route of what it changed
+$(foreach level,$(LEVELS),$(level)-eco):%-eco: %-route
+	$(call stage,$*,6_eco,$(BUILD)/$*/6_route.odb $(BUILD)/$*/6_route.spef flow/eco.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/6_eco.odb $(BUILD)/$*/6_eco.spef,FLOW_CLOCK_TREE_BUILT=1 $(call layout_cmd,$*,6_eco,$(BUILD)/$*/6_route.odb,$(BUILD)/$*/6_eco.odb,flow/eco.tcl flow/reports.tcl,SS FF))
+
+# Fill, final checks, netlist and parasitics, then the GDS
+$(foreach level,$(LEVELS),$(level)-final):%-final: %-eco
+	$(call stage,$*,6_final,$(BUILD)/$*/6_eco.odb flow/final.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/6_final.odb $(BUILD)/$*/6_final.v $(BUILD)/$*/6_final.spef,FLOW_CLOCK_TREE_BUILT=1 $(call layout_cmd,$*,6_final,$(BUILD)/$*/6_eco.odb,$(BUILD)/$*/6_final.odb,flow/final.tcl flow/reports.tcl,SS FF))
+	$(call stage,$*,6_final_gds,$(BUILD)/$*/6_final.def scripts/merge_gds.py,$(BUILD)/$*/6_final.gds,$(call gds_cmd,$*))
+
+# The kit's cells have a layout in each threshold; the memories have
+# none and stay empty cells.
+CELL_GDS         := $(foreach vt,$(VT_LEF_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+EMPTY_CELLS      := fakeram*
+EXTRA_GDS_pe_top := $(BUILD)/pe_slice/6_final.gds
+
+# $(call gds_cmd,LEVEL)
+gds_cmd = klayout -zz -r scripts/merge_gds.py \
+  -rd def_file=$(BUILD)/$(1)/6_final.def \
+  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+  -rd lef_files="$(KIT_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS_$(1))" \
+  -rd gds_files="$(CELL_GDS) $(EXTRA_GDS_$(1))" \
+  -rd empty_cells="$(EMPTY_CELLS)" \
+  -rd top=$(TOP_$(1)) \
+  -rd output=$(BUILD)/$(1)/6_final.gds \
+  > $(BUILD)/$(1)/logs/6_final_gds.log 2>&1 \
+  || { tail -n 30 $(BUILD)/$(1)/logs/6_final_gds.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------
+
 # The top's layout reads the slice's views
 pe_top-floorplan: pe_slice-views
 
-# Slice views from its latest database, one session a corner
-SLICE_LATEST := $(BUILD)/pe_slice/4_place.odb
-.PHONY: pe_slice-views
-pe_slice-views: pe_slice-place
-	$(call stage,pe_slice,views_SS,$(SLICE_LATEST) flow/pe_slice/views.tcl $(call LAYOUT_COMMON,pe_slice),$(BUILD)/pe_slice/pe_slice.lef $(BUILD)/pe_slice/pe_slice_SS.lib,FLOW_SDC_WITHOUT_DRIVERS=1 $(call layout_cmd,pe_slice,views_SS,$(SLICE_LATEST),$(BUILD)/pe_slice/pe_slice_SS.lib,flow/pe_slice/views.tcl,SS))
-	$(call stage,pe_slice,views_FF,$(SLICE_LATEST) flow/pe_slice/views.tcl $(call LAYOUT_COMMON,pe_slice),$(BUILD)/pe_slice/pe_slice_FF.lib,FLOW_SDC_WITHOUT_DRIVERS=1 $(call layout_cmd,pe_slice,views_FF,$(SLICE_LATEST),$(BUILD)/pe_slice/pe_slice_FF.lib,flow/pe_slice/views.tcl,FF))
-	$(call stage,pe_slice,views_TT,$(SLICE_LATEST) flow/pe_slice/views.tcl $(call LAYOUT_COMMON,pe_slice),$(BUILD)/pe_slice/pe_slice_TT.lib,FLOW_SDC_WITHOUT_DRIVERS=1 $(call layout_cmd,pe_slice,views_TT,$(SLICE_LATEST),$(BUILD)/pe_slice/pe_slice_TT.lib,flow/pe_slice/views.tcl,TT))
+# Views are written one session a corner, from the final layout with its
+# extracted wires, or from the placement (SLICE_VIEWS_FROM=place) while
+# the slice is not routed. Each source has a folder of its own, and the
+# chosen one is copied beside the slice's stages.
+SLICE_VIEWS_FROM ?= final
+VIEW_INPUT_final := $(BUILD)/pe_slice/6_final.odb
+VIEW_INPUT_place := $(BUILD)/pe_slice/4_place.odb
+VIEW_FILES_final := $(BUILD)/pe_slice/6_final.odb $(BUILD)/pe_slice/6_final.spef
+VIEW_FILES_place := $(BUILD)/pe_slice/4_place.odb
+VIEW_ENV_final   := FLOW_CLOCK_TREE_BUILT=1 FLOW_SPEF=$(BUILD)/pe_slice/6_final.spef
+
+# $(call slice_view,SOURCE,CORNER)
+slice_view = $(call stage,pe_slice,views_$(1)_$(2),$(VIEW_FILES_$(1)) flow/pe_slice/views.tcl $(call LAYOUT_COMMON,pe_slice),$(BUILD)/pe_slice/views_$(1)/pe_slice_$(2).lib,FLOW_SDC_WITHOUT_DRIVERS=1 $(VIEW_ENV_$(1)) $(call layout_cmd,pe_slice,views_$(1)_$(2),$(VIEW_INPUT_$(1)),$(BUILD)/pe_slice/views_$(1)/pe_slice_$(2).lib,flow/pe_slice/views.tcl,$(2)))
+
+.PHONY: pe_slice-views pe_slice-views-final pe_slice-views-place
+pe_slice-views: pe_slice-views-$(SLICE_VIEWS_FROM)
+	cp $(BUILD)/pe_slice/views_$(SLICE_VIEWS_FROM)/pe_slice.lef $(BUILD)/pe_slice/views_$(SLICE_VIEWS_FROM)/pe_slice_*.lib $(BUILD)/pe_slice/
+
+$(foreach source,final place,pe_slice-views-$(source)):pe_slice-views-%: pe_slice-%
+	@mkdir -p $(BUILD)/pe_slice/views_$*
+	$(call slice_view,$*,SS)
+	$(call slice_view,$*,FF)
+	$(call slice_view,$*,TT)
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# The whole run of a level, which takes tens of minutes and tens of GB
+.PHONY: $(foreach level,$(LEVELS),$(level)-signoff)
+$(foreach level,$(LEVELS),$(level)-signoff):%-signoff: %-final
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*_full
 
 # ----------------------------------------------------------------------
 # Checks

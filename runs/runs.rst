@@ -22,6 +22,7 @@ place-top-4      pe_top     placement   -349.7    -176.5     +31.4    n/a       
 place-slice-wide pe_slice   placement   +31.4     0.0        +26.2    n/a        n/a   58.5       71,642
 place-top-5      pe_top     placement   -80.2     -78.1      +28.8    n/a        n/a   37.6       211,521
 grt-top-1        pe_top     global rt   -241.5    -890.5     n/a      14,182 GR  n/a   n/a        n/a
+route-slice-1    pe_slice   routed      +13.2     0.0        +6.4     60 (cut)   0     59.8       78,138
 ================ ========== =========== ========= ========== ======== ========== ===== ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -40,3 +41,5 @@ The records are:
 - place-slice-wide: the slice on a wider core, and the top's new outline.
 - place-top-5: long nets on the upper layers, and repair within reach.
 - grt-top-1: a trial global route and repair of the top, and why its hops must shorten.
+- route-slice-1: the first routed slice and its whole sign-off run, with
+  timing from sign-off's extraction (setup at SS, hold at FF).

@@ -98,6 +98,20 @@ stage  = "layout"
 reason = "the layout flow swaps in scan flops after the floorplan and stitches the chains after global placement"
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["mac_rx_tkeep[0]", "xbar_tx_tkeep[0]"]
+reason = "tkeep holds 1 to 16 contiguous ones from bit 0 (the interface specification, section 2.1), so bit 0 is always set and the slice has no need to read it"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice's resets come registered from the top, whose synchronizers test mode bypasses (the interface specification, section 7.4), so test mode has no use inside the slice"
+
+# ----------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------
 
@@ -105,4 +119,4 @@ reason = "the layout flow swaps in scan flops after the floorplan and stitches t
 name    = "turned_bank"
 build   = "tclsh tests/cases/turn_bank.tcl build/pe_slice/4_place.def"
 command = "make pe_slice-check-floorplan"
-says    = "orientation"
+says    = "FAIL macros: orientation"

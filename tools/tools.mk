@@ -18,17 +18,19 @@ synth_cmd = FLOW_TOP=$(TOP_$(1)) \
   || { tail -n 30 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
 
 # Layout stage from the previous stage's database
-# $(call layout_cmd,LEVEL,STAGE,INPUT,OUTPUT,SCRIPTS[,CORNER])
+# CORNERS is one corner or a list (SS FF); the first one leads.
+# $(call layout_cmd,LEVEL,STAGE,INPUT,OUTPUT,SCRIPTS[,CORNERS])
 layout_cmd = FLOW_LEVEL=$(1) FLOW_STAGE=$(2) \
   FLOW_TOP=$(TOP_$(1)) \
   FLOW_INPUT=$(3) FLOW_OUTPUT=$(4) \
   FLOW_SCRIPTS="$(5)" \
   FLOW_SETTINGS=flow/$(1)/settings.tcl \
-  FLOW_LIBS="$(LIBS_$(or $(6),SS)) $(MACRO_LIBS) $(EXTRA_LIBS_$(1)_$(or $(6),SS))" \
+  $(foreach corner,$(or $(6),SS),FLOW_LIBS_$(corner)="$(LIBS_$(corner)) $(MACRO_LIBS) $(EXTRA_LIBS_$(1)_$(corner))") \
   FLOW_LEFS="$(KIT_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS_$(1))" \
   FLOW_DONT_USE="$(DONT_USE_LAYOUT)" \
   FLOW_SDC=$(SDC_FUNC_$(1)) \
-  FLOW_CORNER=$(or $(6),SS) \
+  FLOW_CORNERS="$(or $(6),SS)" \
+  FLOW_CORNER=$(firstword $(or $(6),SS)) \
   FLOW_REPORTS=$(BUILD)/$(1)/reports \
   laypnr -exit -no_splash -threads $(THREADS) tools/stage.tcl \
   > $(BUILD)/$(1)/logs/$(2).log 2>&1 \

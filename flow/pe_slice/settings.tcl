@@ -126,3 +126,84 @@ set port_buffer          BUFx4_ASAP7_75t_R
 set scan_chain_limit      2500
 set scan_band_height      10.800
 set sync_first_stage     {*first_stage*}
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Tree cells
+# Buffers of one threshold keep the tree's delay alike at every corner.
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer    BUFx16f_ASAP7_75t_L
+
+# Skew and slew, in ps
+# Sign-off holds registers on port paths to 30 ps of the mean arrival and
+# clock pins to 60 ps of slew at TT. The slew aim is set at SS, which is
+# slower.
+set clock_max_skew            30
+set clock_max_slew            55
+
+# Memories clocked early
+# The memories' clock pins come off the tree builder and each is driven
+# by a buffer of its own, fed from the register tree where the memory
+# arrives early by about its hold time (ps). The feed is a tree pin
+# within the radius (um), where each um of distance costs as much as
+# 0.1 ps of arrival error, and it is chosen again for up to four rounds
+# until the error is within 5 ps.
+set early_clock_masters  {fakeram*}
+set early_clock_pin      clk
+set early_clock_lead          50
+set early_clock_buffer   BUFx8_ASAP7_75t_L
+set early_clock_delay         20
+set early_clock_radius        80
+set early_clock_cost         0.1
+set early_clock_rounds         4
+set early_clock_error          5
+
+# Ports under case analysis
+# Scan enable and test mode are constant in both modes, and their trees
+# are repaired for slew with case analysis lifted. Slews keep 20% of
+# their limit in hand for the routed wires.
+set constant_ports       {scan_en test_mode}
+set repair_slew_margin        20
+
+# Repair after the tree, in ps
+# Memory inputs need 50 ps of hold at every corner, which their typical
+# view and its doubled derate already carry. The hold margin covers the
+# difference between placement estimates and extracted wires.
+set cts_setup_margin          10
+set cts_hold_margin           10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Global route capacity
+# The kit's stock cut of a quarter left 149 gcell edges one track over
+# their cut capacity, around the receive counters' pin edges. A fifth
+# leaves some 35 such edges, all with free tracks, and detailed routing
+# ends clean in five passes.
+set route_adjustments    {M2-M6 0.20}
+
+# Repair on global routes, in ps
+set route_setup_margin         5
+set route_hold_margin          5
+
+# Repair on extracted wires, in ps
+# Hold buffers put in on estimated wires can prove needless once the
+# wires are extracted, and their setup cost shows on the port paths.
+set eco_setup_margin           5
+set eco_hold_margin            5
+
+# ----------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------
+
+# Fill
+# Each gap takes fill of its neighbours' threshold, so every threshold's
+# fill cells are listed.
+set fill_cells           {
+  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

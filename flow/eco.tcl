@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------
+# eco.tcl  Timing repair on the routed layout's extracted wires
+# ----------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Settings that only some levels give
+foreach {name default} {
+  signal_wire_layers  {}
+  repeater_dont_use   {}
+  repair_options      {}
+  eco_setup_margin    0
+  eco_hold_margin     0
+} {
+  if {![info exists $name]} {
+    set $name $default
+  }
+}
+if {$signal_wire_layers ne {}} {
+  set_wire_rc -signal -layers $signal_wire_layers
+}
+if {$repeater_dont_use ne {}} {
+  set_dont_use $repeater_dont_use
+}
+if {$repair_options ne {}} {
+  set_opt_config {*}$repair_options
+}
+layout_tool_settings
+set_propagated_clock [all_clocks]
+
+# Extracted wires of the route
+# The constraints are read again on them, as sign-off reads them.
+read_spef [file rootname $::env(FLOW_INPUT)].spef
+read_sdc $::env(FLOW_SDC)
+puts [format "routed: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# Cells before the repair, with their place, master and nets
+set block [ord::get_db_block]
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  list [$inst getLocation] [[$inst getMaster] getName] $nets
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# Only a side that misses its margin is repaired, since hold repair also
+# pads ends that meet hold narrowly, and each new cell costs a route.
+global_route -start_incremental
+if {[worst_slack -max] < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
+if {[worst_slack -min] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+}
+detailed_placement
+check_placement
+
+# Wires of every net whose cells were added, removed, moved or resized
+set touched {}
+foreach inst [$block getInsts] {
+  set name  [$inst getName]
+  set state [cell_state $inst]
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    lappend touched {*}[lindex $state 2]
+    if {[dict exists $before $name]} {
+      lappend touched {*}[lindex [dict get $before $name] 2]
+    }
+  }
+  dict unset before $name
+}
+dict for {name state} $before {
+  lappend touched {*}[lindex $state 2]
+}
+set rewired 0
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr rewired
+}
+puts "eco: wires of $rewired nets routed again"
+
+global_route -end_incremental -congestion_report_file $flow_reports/6_eco_congestion.rpt
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $flow_reports/6_eco_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+
+# Extraction drops the router's patches, so the layout is written first.
+save_stage
+
+# ----------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------
+
+set spef [file rootname $::env(FLOW_OUTPUT)].spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+read_sdc $::env(FLOW_SDC)

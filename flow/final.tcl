@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------
+# final.tcl  Fill, final checks, netlist and parasitics
+# ----------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_propagated_clock [all_clocks]
+layout_tool_settings
+
+set block [ord::get_db_block]
+
+# Fill
+# Plain fill cells only: decap cells added after routing can break the
+# spacing to wires already there.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------
+# Final checks
+# ----------------------------------------------------------------------
+
+# Supply pins without a net
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+
+# Signal nets with two pins or more and no wire
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+
+set antennas [check_antennas -report_file $flow_reports/6_final_antenna.txt]
+
+set checks [open $flow_reports/6_final_checks.txt w]
+puts $checks [format "%-28s %8d  %s" "unconnected supply pins" [llength $unconnected] [lrange $unconnected 0 9]]
+puts $checks [format "%-28s %8d  %s" "unrouted nets" [llength $unrouted] [lrange $unrouted 0 9]]
+puts $checks [format "%-28s %8d" "antenna violations" $antennas]
+close $checks
+if {$unconnected ne {} || $unrouted ne {} || $antennas > 0} {
+  error "final checks failed: see $flow_reports/6_final_checks.txt"
+}
+
+# ----------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------
+
+# Extraction drops the router's patches, so the layout is written first.
+set results [file rootname $::env(FLOW_OUTPUT)]
+save_stage
+write_verilog $results.v
+
+# Parasitics
+# The kit has one set of extraction rules, so one SPEF serves every
+# corner. The constraints are read again on the extracted wires, as
+# sign-off reads them, because the port budgets refer to the register
+# nearest the mean clock arrival.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results.spef
+read_spef $results.spef
+read_sdc $::env(FLOW_SDC)

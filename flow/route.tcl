@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------------
+# route.tcl  Global route, repair, detailed route and extraction
+# ----------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Settings that only some levels give
+foreach {name default} {
+  signal_wire_layers  {}
+  repeater_dont_use   {}
+  repair_options      {}
+  antenna_diode       {}
+  route_adjustments   {}
+  constant_ports      {}
+  repair_slew_margin  0
+  route_setup_margin  0
+  route_hold_margin   0
+} {
+  if {![info exists $name]} {
+    set $name $default
+  }
+}
+if {$signal_wire_layers ne {}} {
+  set_wire_rc -signal -layers $signal_wire_layers
+}
+if {$repeater_dont_use ne {}} {
+  set_dont_use $repeater_dont_use
+}
+if {$repair_options ne {}} {
+  set_opt_config {*}$repair_options
+}
+layout_tool_settings
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $flow_reports/6_route_congestion.rpt
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 > $flow_reports/6_route_global_setup.txt
+report_checks -path_delay min -group_path_count 5 > $flow_reports/6_route_global_hold.txt
+puts [format "global route: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# Repair on global routes
+# Trees of ports under case analysis are repaired with it lifted, as
+# after the clock tree.
+global_route -start_incremental
+if {$constant_ports ne {}} {
+  unset_case_analysis [get_ports $constant_ports]
+}
+repair_design -case_ports -slew_margin $repair_slew_margin
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $flow_reports/6_route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+puts [format "global route repaired: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# Antennas
+# A kit without antenna rules or a diode cell has nothing to repair.
+if {$antenna_diode ne {}} {
+  repair_antennas $antenna_diode
+  check_placement
+}
+check_antennas -report_file $flow_reports/6_route_antenna_global.txt
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $flow_reports/6_route_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+check_antennas -report_file $flow_reports/6_route_antenna.txt
+
+# Extraction drops the router's patches, so the layout is written first.
+save_stage
+
+# ----------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------
+
+# The constraints are read again on the extracted wires, as sign-off
+# reads them, because the port budgets refer to the register nearest the
+# mean clock arrival.
+set spef [file rootname $::env(FLOW_OUTPUT)].spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+read_sdc $::env(FLOW_SDC)
