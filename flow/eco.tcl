@@ -27,6 +27,7 @@ if {$repair_options ne {}} {
   set_opt_config {*}$repair_options
 }
 layout_tool_settings
+source [file join [file dirname [info script]] long_nets.tcl]
 set_propagated_clock [all_clocks]
 
 # Extracted wires of the route
