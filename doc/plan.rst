@@ -716,14 +716,21 @@ lightly. The runs are listed below.
      - Top
      - One stream stalled while the others run at rate, and a group frame
        for a stalled stream ahead of unicast frames
+   * - ``test=queues``
+     - Top
+     - Multi-cell, dropped and refused frames on every port behind a
+       stalled stream and a slow MAC, with each slice's policer words,
+       counters and free cells read back exactly
    * - ``test=errors``
      - Top
-     - Long, short and out-of-range frames on transmit, and every drop
-       cause on receive
+     - Long, short and out-of-range frames on transmit, every drop cause
+       on receive, and full buffers taking the same number of frames
+       with and without a dropped frame
    * - ``test=registers``
      - Top
-     - Every register, the holding registers and refused requests, and
-       counter and policer accesses under traffic
+     - Every register, the holding registers and refused requests, a
+       counter entry written all ones, and counter and policer accesses
+       under traffic
    * - ``test=core_reset``
      - Top
      - Core reset in mid-traffic and mid-transfer from a random start, a
@@ -748,7 +755,8 @@ lightly. The runs are listed below.
        error, and random traffic with two seeds
 
 The sign-off command also runs both benches on the netlists of each level.
-That has not been run yet, because no level has a final netlist.
+The slice's passed on its synthesized and routed netlists in run
+route-slice-1. The top's have not run on a final netlist yet.
 
 15.2 Figures
 ------------
@@ -784,14 +792,23 @@ one only moves the moment a receive request rises, one opens a clock gate
 more often, one loads a register whose value is then unchanged, one
 changes only the order of link reads between streams after an idle cycle,
 and one needs a link state that no run reached and that appears
-unreachable. The top's mutants are caught 17 of 30 and 9 of 20, because
-most of the draw falls inside the slices, which the top's runs reach only
-lightly in their 40 seconds.
+unreachable. The top's mutants are caught 28 of 30 and 17 of 20. Of its
+five left, one masks read data that is already zero, one needs scan
+enable at 1, one writes a cell pointer that is always overwritten or
+never read, one adds only idle reads to a buffer bank, and one changes a
+flag only when no link word is walked.
+
+Coverage of the RTL is 100% of lines and 99.65% of branches in the slice
+bench, and 99.8% of lines and 98.9% of branches in the top bench. The
+branches left need runs longer than the time budget (the policer's sweep
+wrap after 393,216 cycles), a request that crosses the end of a core
+reset, or test mode.
 
 With only two frames a stream in each slice, all ports to all streams
 give 3.26 beats a cycle, below the 3.4 needed. The default runs emulate a
 2^20-cycle idle with stale stamps, and a real idle runs only with
-``+idle_cycles``. Scan shift and test mode are not simulated yet.
+``+idle_cycles``. Test mode is not simulated in the benches. Scan shift
+is simulated on the netlists only, by the own check of section 15.4.
 
 15.4 Layout runs and own checks
 -------------------------------
@@ -803,7 +820,34 @@ the placed design to the utilization, the keep-out, the pin sides, the
 macro orientation, the scan chains and the routing layers of this
 document.
 
-The project's own checks cover what the sign-off command does not measure.
-They are a scan shift simulation through every chain, a short four-state
-simulation in which no control output is unknown after reset, the flat
-timing run, and the sum of the two levels' IR drop against 2%.
+The project's own checks cover what the sign-off command does not measure,
+and each was seen to fail on a bad input made by a script under
+tests/cases. They are listed below. The flat timing run across both
+levels is not written yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - What it holds
+   * - Scan shift
+     - A stream shifted through every chain of each level's latest
+       netlist returns after exactly the chain's length, inverted for an
+       odd length (the top with the slice's netlist in each instance)
+   * - Four-state run
+     - No control output of either level's RTL or synthesized netlist is
+       unknown in the 400 cycles after its resets at minimum length
+   * - Equivalence
+     - Each level's latest netlist equals its RTL, the top with the
+       slices as black boxes
+   * - Layout
+     - SLVT share at most 28% at each level, slice utilization at most
+       62%, channels between slices at most 12 um, nothing placed or
+       routed on M1 to M7 in the monitor keep-out
+   * - Pins
+     - The pin tables for the MAC and host teams (doc/pins) equal a fresh
+       export, and follow the pin rules of section 9.4
+   * - IR sum
+     - The worst static drop of both levels together at most 2% on each
+       rail, from the sign-off reports
