@@ -6,8 +6,8 @@ The slice was taken from placement through the clock tree, routing, a
 repair on extracted wires, fill and the GDS merge, and the whole
 sign-off command was run on the result. Setup and hold are met at every
 corner in both modes, the router leaves no violation, and LVS and DRC
-pass. The run stays open on static IR drop, three unread inputs and the
-RTL proof, which ran out of memory.
+pass. The run stays open on static IR drop and the run record, and the
+RTL proof, which passes alone, ran out of memory in both whole runs.
 
 1 Flow
 ======
@@ -70,10 +70,12 @@ try.
 3 Sign-off
 ==========
 
-The whole run ended in SIGNOFF FAIL. Fourteen checks failed only because
-their pending rows no longer fail, and those rows are now removed. The
-faults check failed on its own case, as described below. The figures
-from sign-off's own extraction are listed below.
+The first whole run ended in SIGNOFF FAIL. Fourteen checks failed only
+because their pending rows no longer fail, and those rows were removed.
+The faults check failed on its own case, as described below. The second
+whole run, on the same layout, passed 26 checks, left IR drop and the
+record open, and failed the RTL proof, which was killed for memory. The
+figures from sign-off's own extraction are listed below.
 
 ============================= ==============
 Figure                        Value
@@ -90,7 +92,7 @@ Router violations             0
 DRC violations                0
 ============================= ==============
 
-Four items failed on their own. Static IR drop is 0.758% on VDD and
+Four items failed on their own in the first run. Static IR drop is 0.758% on VDD and
 0.536% on VSS against the slice's 0.3%. Of the 120.5 mW, the memories
 take 97.0 mW: 71 mW from their Liberty clock energy, counted every cycle
 at 1.41 GHz, and the 26 mW of the specification's macro budget added on
@@ -98,10 +100,10 @@ top. The power grid and the macro budget need a decision before the grid
 is changed. The structure check found ``mac_rx_tkeep[0]``,
 ``xbar_tx_tkeep[0]`` and ``test_mode`` unread, which the interface
 specification and the slice RTL intend, and they are now listed with
-their reasons. The RTL proof was killed for memory while other jobs
-shared the machine. Run alone it passed in 19 minutes, with 139 of
-58,014 compare points resting on 20,000 random cycles. ``runs/signoff.csv``
-does not exist yet.
+their reasons. The RTL proof was killed for memory in both whole runs
+(its reader exited with -9) while other jobs shared the machine. Run
+alone it passed in 19 minutes, with 139 of 58,014 compare points resting
+on 20,000 random cycles. ``runs/signoff.csv`` does not exist yet.
 
 The fault case of the floorplan check looked for the word
 ``orientation``, which the passing check prints too. It now looks for
@@ -110,6 +112,7 @@ the failing line of the macro check, and the faults check passes.
 4 Not checked
 =============
 
-The top was not run on these views. The RTL proof of the final netlist
-is still missing. Hold margins at FF stay thin (5 to 6 ps), and no flat
-timing with the top was run.
+The top was not run on these views, and no flat timing with the top
+was run. The RTL proof has passed only in a run of its own. Hold slack
+at FF is thin (6.4 ps at sign-off). The SDC sets no clock slew limit, so
+the flow has no check of its own on clock slew beyond sign-off's.
