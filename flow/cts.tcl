@@ -12,6 +12,7 @@ foreach {name default} {
   repair_options       {}
   clock_tree_nets      {}
   early_clock_masters  {}
+  early_clock_pin      clk
   constant_ports       {}
   repair_slew_margin   0
   cts_setup_margin     0
@@ -158,8 +159,8 @@ proc feed_buffer {iterm net} {
   $input connect $net
 }
 
-set search_radius [expr {$early_clock_radius * $micron}]
 if {$early_pins ne {}} {
+  set search_radius [expr {$early_clock_radius * $micron}]
   set target [expr {[mean_register_arrival] - $early_clock_lead}]
   set candidates [tree_pins]
   set master [[ord::get_db] findMaster $early_clock_buffer]

@@ -73,3 +73,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results.spef
 read_spef $results.spef
 read_sdc $::env(FLOW_SDC)
+
+# Constraints on the final layout
+# Unconstrained ends, unclocked registers and loops, for the routing gate
+set_propagated_clock [all_clocks]
+check_setup -verbose > $flow_reports/6_final_check_setup.txt

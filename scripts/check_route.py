@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# check_route.py  Routing gate of a level's final layout
+# ----------------------------------------------------------------------
+"""Fails on what the final layout of a level must not have, unless
+signoff/pending lists the level's item: router violations (routing),
+negative setup or hold slack (slack), and always on unconnected supply
+pins, unrouted nets, antenna violations, unconstrained ends and
+constraints that match nothing."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def figures(path):
+    values = {}
+    for line in Path(path).read_text().splitlines():
+        parts = line.split()
+        if len(parts) >= 2:
+            try:
+                values[parts[0]] = float(parts[1])
+            except ValueError:
+                pass
+    return values
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level")
+    parser.add_argument("--reports", required=True)
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    level = args.level
+    reports = Path(args.reports)
+    passed = 0
+    failed = 0
+
+    def judge(name, faults, pending_item=None):
+        nonlocal passed, failed
+        listed = pending_item is not None and f"{level}:{pending_item}" in pending
+        if not faults:
+            print(f"PASS route/{level}/{name}")
+            passed += 1
+        elif listed:
+            print(f"OPEN route/{level}/{name}: {'; '.join(faults)} (listed as {level}:{pending_item})")
+            passed += 1
+        else:
+            print(f"FAIL route/{level}/{name}: {'; '.join(faults)}")
+            failed += 1
+
+    pending = set()
+    for line in Path(args.pending).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            pending.add(line.split()[0])
+
+    needed = {
+        "summary": reports / "6_final_summary.txt",
+        "route": reports / "6_route_summary.txt",
+        "checks": reports / "6_final_checks.txt",
+        "setup": reports / "6_final_check_setup.txt",
+        "log": Path(args.log),
+    }
+    missing = [str(path) for path in needed.values() if not path.is_file()]
+    if missing:
+        print(f"FAIL route/{level}: missing {', '.join(missing)}")
+        sys.exit(1)
+
+    route = figures(needed["route"])
+    if "router_violations" not in route:
+        print(f"FAIL route/{level}: no router_violations in {needed['route']}")
+        sys.exit(1)
+    count = int(route["router_violations"])
+    judge("drc", [f"{count} router violations"] if count else [], "routing")
+
+    summary = figures(needed["summary"])
+    slack_faults = []
+    for name in ("setup_wns_SS", "setup_wns_FF", "hold_wns_SS", "hold_wns_FF"):
+        if name not in summary:
+            print(f"FAIL route/{level}: no {name} in {needed['summary']}")
+            sys.exit(1)
+        if summary[name] < 0:
+            slack_faults.append(f"{name} {summary[name]:+.1f} ps")
+    judge("slack", slack_faults, "slack")
+
+    check_faults = []
+    for line in needed["checks"].read_text().splitlines():
+        match = re.match(r"(unconnected supply pins|unrouted nets|antenna violations)\s+(\d+)", line)
+        if match and int(match.group(2)) > 0:
+            check_faults.append(f"{match.group(2)} {match.group(1)}")
+    if len([l for l in needed["checks"].read_text().splitlines() if l.strip()]) < 3:
+        check_faults.append(f"{needed['checks']} is incomplete")
+    judge("connections", check_faults)
+
+    setup_text = needed["setup"].read_text()
+    setup_faults = [line.strip() for line in setup_text.splitlines()
+                    if re.search(r"unconstrained|unclocked|no clock|loop", line, re.I)][:5]
+    judge("constrained", setup_faults)
+
+    log_faults = [line.strip() for line in needed["log"].read_text().splitlines()
+                  if re.search(r"STA-\d+\].*(not found|does nothing|there is no clock)", line)][:5]
+    judge("constraints_match", log_faults)
+
+    print(f"check_route {level}: {passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
