@@ -198,7 +198,39 @@ $(foreach source,final place,pe_slice-views-$(source)):pe_slice-views-%: pe_slic
 # The whole run of a level, which takes tens of minutes and tens of GB
 .PHONY: $(foreach level,$(LEVELS),$(level)-signoff)
 $(foreach level,$(LEVELS),$(level)-signoff):%-signoff: %-final
-	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*_full
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
+
+# Hand-off views of each level: GDS, netlist, SPEF and the SDC of each
+# mode, and the slice's LEF and Liberty of each corner
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: pe_top-final pe_slice-views
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef \
+	    $(BUILD)/$$level/6_final.def $(HANDOFF)/$$level/ || exit 1; \
+	  cp constraints/$$level.*.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cp $(BUILD)/pe_slice/pe_slice.lef $(BUILD)/pe_slice/pe_slice_SS.lib $(BUILD)/pe_slice/pe_slice_FF.lib \
+	  $(BUILD)/pe_slice/pe_slice_TT.lib $(HANDOFF)/pe_slice/
+	@ls -l $(HANDOFF)/*
+
+# Everything from a clean checkout: both levels to GDS, a whole sign-off
+# run of each, one at a time, the own checks, the scan and equivalence
+# checks and the hand-off views. Every part runs, and any that fails
+# fails the target.
+SIGNOFF_PARTS := pe_slice-signoff pe_top-signoff own-checks scan-checks handoff
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+	  echo "== $$part"; \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"
 
 # ----------------------------------------------------------------------
 # Checks
@@ -246,8 +278,25 @@ $(foreach level,$(LEVELS),$(level)-check-floorplan):%-check-floorplan:
 # ----------------------------------------------------------------------
 
 # Each check runs once; one that fails stops only the checks that need it.
-CI_CHECKS := $(foreach level,$(LEVELS),ci-$(level)-inputs ci-$(level)-place ci-$(level)-early ci-$(level)-check-floorplan)
-CI_STATUS := $(BUILD)/ci_status.txt
+# The flow runs through the final layout at both levels, and the checks of
+# a layout wait for it. The sign-off inputs run beside the flow.
+CI_FLOW_CHECKS := $(foreach level,$(LEVELS),ci-$(level)-final ci-$(level)-route-gate \
+                    ci-$(level)-early ci-$(level)-check-floorplan ci-$(level)-equiv)
+CI_OWN_CHECKS  := $(foreach level,$(LEVELS),ci-$(level)-xcheck-rtl ci-$(level)-xcheck-netlist \
+                    ci-$(level)-check-layout) ci-check-pins
+CI_CASES       := ci-route-gate-case ci-equiv-case
+CI_CHECKS      := $(foreach level,$(LEVELS),ci-$(level)-inputs) $(CI_FLOW_CHECKS) $(CI_OWN_CHECKS) $(CI_CASES)
+CI_STATUS      := $(BUILD)/ci_status.txt
+CI_JOBS        ?= 2
+
+# Checks that are known to fail, each with its reason, are listed in
+# .ci/open. Such a check is reported as open and does not fail CI, and
+# one that passes while it is listed fails CI until its line is removed.
+CI_OPEN := .ci/open
+
+# The equivalence proof of the slice does not decide within an hour, so
+# CI gives it a quarter of that.
+CI_ARGS_pe_slice-equiv := EQUIV_BUDGET_S=900
 
 .PHONY: ci ci-checks $(CI_CHECKS)
 
@@ -255,24 +304,38 @@ ci:
 	@mkdir -p $(BUILD)
 	@rm -f $(CI_STATUS)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k ci-checks; \
-	passed=$$(grep -c ' passed$$' $(CI_STATUS) 2>/dev/null); \
-	failed=$$(( $(words $(CI_CHECKS)) - passed )); \
-	echo; cat $(CI_STATUS) 2>/dev/null; \
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-checks; \
+	passed=0; failed=0; open=0; \
+	echo; \
 	for check in $(CI_CHECKS); do \
-	  grep -q "^$$check " $(CI_STATUS) 2>/dev/null || echo "$$check not run"; \
+	  result=$$(sed -n "s/^$$check //p" $(CI_STATUS) 2>/dev/null | tail -n 1); \
+	  listed=$$(grep -v '^#' $(CI_OPEN) 2>/dev/null | awk -v c=$$check '$$1 == c' | head -n 1); \
+	  if [ "$$result" = passed ] && [ -z "$$listed" ]; then \
+	    echo "$$check passed"; passed=$$((passed + 1)); \
+	  elif [ "$$result" = passed ]; then \
+	    echo "$$check failed: it passes but $(CI_OPEN) lists it"; failed=$$((failed + 1)); \
+	  elif [ "$$result" = failed ] && [ -n "$$listed" ]; then \
+	    echo "$$check open: $$(echo "$$listed" | cut -d' ' -f2- | sed 's/^ *//')"; open=$$((open + 1)); \
+	  elif [ "$$result" = failed ]; then \
+	    echo "$$check failed"; failed=$$((failed + 1)); \
+	  else \
+	    echo "$$check failed: not run"; failed=$$((failed + 1)); \
+	  fi; \
 	done; \
 	echo "ci time: $$(( $$(date +%s) - start )) s"; \
+	echo "open: $$open, listed in $(CI_OPEN)"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 ci-checks: $(CI_CHECKS)
 
-ci-pe_top-place: ci-pe_slice-place
-$(foreach level,$(LEVELS),$(eval ci-$(level)-early ci-$(level)-check-floorplan: ci-$(level)-place))
+ci-pe_top-final: ci-pe_slice-final
+$(foreach level,$(LEVELS),$(eval ci-$(level)-route-gate ci-$(level)-early ci-$(level)-check-floorplan \
+  ci-$(level)-equiv ci-$(level)-xcheck-netlist ci-$(level)-check-layout: ci-$(level)-final))
+ci-check-pins ci-equiv-case: ci-pe_top-final
 
 $(CI_CHECKS):ci-%:
-	@if $(MAKE) --no-print-directory $*; then \
+	@if $(MAKE) --no-print-directory $* $(CI_ARGS_$*); then \
 	  echo "$@ passed" >> $(CI_STATUS); \
 	else \
 	  echo "$@ failed" >> $(CI_STATUS); exit 1; \
