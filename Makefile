@@ -83,6 +83,7 @@ sdc_files    = $(wildcard constraints/$(1).*.sdc)
 include tools/tools.mk
 include checks.mk
 include scan.mk
+include tools/flat.mk
 
 # ----------------------------------------------------------------------
 # Stages
@@ -200,6 +201,19 @@ $(foreach source,final place,pe_slice-views-$(source)):pe_slice-views-%: pe_slic
 $(foreach level,$(LEVELS),$(level)-signoff):%-signoff: %-final
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
 
+# Flat timing of the top with every slice's netlist and parasitics, in
+# both modes at SS and FF, one session each
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+
+.PHONY: flat-timing
+flat-timing: pe_top-final
+	@mkdir -p $(BUILD)/flat
+	@for run in $(FLAT_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  $(call flat_cmd,$$mode,$$corner,$(BUILD)/flat/$$run.txt) || exit 1; \
+	  tail -n 1 $(BUILD)/flat/$${run}.log; \
+	done
+
 # Hand-off views of each level: GDS, netlist, SPEF and the SDC of each
 # mode, and the slice's LEF and Liberty of each corner
 HANDOFF := $(BUILD)/handoff
@@ -220,7 +234,7 @@ handoff: pe_top-final pe_slice-views
 # run of each, one at a time, the own checks, the scan and equivalence
 # checks and the hand-off views. Every part runs, and any that fails
 # fails the target.
-SIGNOFF_PARTS := pe_slice-signoff pe_top-signoff own-checks scan-checks handoff
+SIGNOFF_PARTS := pe_slice-signoff pe_top-signoff flat-timing own-checks scan-checks handoff
 
 .PHONY: signoff
 signoff:
