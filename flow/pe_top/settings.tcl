@@ -271,10 +271,12 @@ set repeater_dont_use    {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
 
 # Long nets
 # The crossbar's hops run 500 to 900 um. On M2 and M3 such a wire costs
-# about 0.9 ps/um even when buffered, and about half of that on M6 and
-# M7, so nets that span more than 100 um keep to M4 to M7, and more than
-# 300 um to M6 and M7 (run place-top-5).
-set long_net_layers      {100 M4-M7 300 M6-M7}
+# about 0.9 ps/um even when buffered, and about half of that on M4 to M7,
+# so nets that span more than 100 um keep to M4 to M7 (run place-top-5).
+# Holding those over 300 um to M6 and M7 as well gained 90 ps at
+# placement, but left M6 as the only horizontal layer for them, and the
+# router ended with 299,000 shorts on M6 (run route-top-1).
+set long_net_layers      {100 M4-M7}
 
 # Repairs
 # Cells take under 3% of the core, so area is cheap: a point of period
