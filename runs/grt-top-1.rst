@@ -1,6 +1,6 @@
-==================================================
+====================================================
 Run grt-top-1: the top after global route and repair
-==================================================
+====================================================
 
 The placed top of run place-top-5 was routed globally in a trial session
 (M2 to M7, 20% off every layer, the long-net layer ranges applied again

@@ -24,7 +24,7 @@ place-top-5      pe_top     placement   -80.2     -78.1      +28.8    n/a       
 grt-top-1        pe_top     global rt   -241.5    -890.5     n/a      14,182 GR  n/a   n/a        n/a
 route-slice-1    pe_slice   routed      +13.2     0.0        +6.4     60 (cut)   0     59.8       78,138
 ir-slice-1       pe_slice   routed      -14.6     -0.015     +21.7    n/a        0     60.3       82,886
-route-top-1      pe_top     detail rt   -317.8 GR -2,241     -0.1     2,054 GR   715,694 n/a     233,307
+route-top-1      pe_top     detail rt   -317.8 GR -2,241     -0.1     2,054 GR   715,6 4 n/a      33,307
 ================ ========== =========== ========= ========== ======== ========== ===== ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
