@@ -9,23 +9,23 @@ placement and before the clock tree, so clocks are ideal. Overflow and
 DRC counts come from routing, which no run has reached yet; overflow
 marked GR is the estimate of global routing after placement.
 
-================ ========== =========== ========= ========== ======== ========== ===== ========== ===========
-Run              Level      Stage       WNS (ps)  TNS (ns)   Hold     Overflow   DRC   Util (%)   Cells
-================ ========== =========== ========= ========== ======== ========== ===== ========== ===========
-synth-first      pe_slice   synthesis   -84 est.  n/a        n/a      n/a        n/a   69 est.    58,064
-place-slice-80   pe_slice   placement   -226.7    -424.5     +25.6    n/a        n/a   67.8       95,644
-place-top-1      pe_top     placement   -599.6    -2,338     +22.7    n/a        n/a   36.6       80,780
-place-slice-24   pe_slice   placement   +16.0     0.0        +26.1    n/a        n/a   68.8       71,135
-place-top-2      pe_top     placement   -547.4    -973.5     +28.4    n/a        n/a   37.0       182,851
-place-top-3      pe_top     placement   -233      -257       +25      0 (GR)     n/a   37.2       196,650
-place-top-4      pe_top     placement   -349.7    -176.5     +31.4    n/a        n/a   37.2       196,316
-place-slice-wide pe_slice   placement   +31.4     0.0        +26.2    n/a        n/a   58.5       71,642
-place-top-5      pe_top     placement   -80.2     -78.1      +28.8    n/a        n/a   37.6       211,521
-grt-top-1        pe_top     global rt   -241.5    -890.5     n/a      14,182 GR  n/a   n/a        n/a
-route-slice-1    pe_slice   routed      +13.2     0.0        +6.4     60 (cut)   0     59.8       78,138
-ir-slice-1       pe_slice   routed      -14.6     -0.015     +21.7    n/a        0     60.3       82,886
-route-top-1      pe_top     detail rt   -317.8 GR -2,241     -0.1     2,054 GR   715,6 4 n/a      33,307
-================ ========== =========== ========= ========== ======== ========== ===== ========== ===========
+================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
+Run              Level      Stage       WNS (ps)  TNS (ns)   Hold     Overflow   DRC     Util (%)   Cells
+================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
+synth-first      pe_slice   synthesis   -84 est.  n/a        n/a      n/a        n/a     69 est.    58,064
+place-slice-80   pe_slice   placement   -226.7    -424.5     +25.6    n/a        n/a     67.8       95,644
+place-top-1      pe_top     placement   -599.6    -2,338     +22.7    n/a        n/a     36.6       80,780
+place-slice-24   pe_slice   placement   +16.0     0.0        +26.1    n/a        n/a     68.8       71,135
+place-top-2      pe_top     placement   -547.4    -973.5     +28.4    n/a        n/a     37.0       182,851
+place-top-3      pe_top     placement   -233      -257       +25      0 (GR)     n/a     37.2       196,650
+place-top-4      pe_top     placement   -349.7    -176.5     +31.4    n/a        n/a     37.2       196,316
+place-slice-wide pe_slice   placement   +31.4     0.0        +26.2    n/a        n/a     58.5       71,642
+place-top-5      pe_top     placement   -80.2     -78.1      +28.8    n/a        n/a     37.6       211,521
+grt-top-1        pe_top     global rt   -241.5    -890.5     n/a      14,182 GR  n/a     n/a        n/a
+route-slice-1    pe_slice   routed      +13.2     0.0        +6.4     60 (cut)   0       59.8       78,138
+ir-slice-1       pe_slice   routed      -14.6     -0.015     +21.7    n/a        0       60.3       82,886
+route-top-1      pe_top     detail rt   -317.8 GR -2,241     -0.1     2,054 GR   715,694 n/a        233,307
+================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
 (taps, buffers and macros included) for a placement run. place-slice-80
