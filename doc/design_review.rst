@@ -121,7 +121,9 @@ budget or the measure of one. The status gives the result of the named run at th
      - Two mid-span registers, four top stages, and at most about 700 um
        of wire a stage.
      - Placed and flat timing of the top at SS
-     - Open: the top misses after placement
+     - Open: placed WNS -39.8 ps, but after global route hops over about
+       450 um miss by up to 240 ps (run grt-top-1); one more register a
+       bus is needed
    * - R11
      - A slice MAC budget of 300 ps left the top 50 ps for its port
        buffer, the spread of the port registers and OCV, which need 75 to
@@ -139,7 +141,8 @@ budget or the measure of one. The status gives the result of the named run at th
      - Origins and pitch on a 0.432 um grid. Slices are placed R0 unless a
        mirrored copy is shown to land on the same tracks.
      - Floorplan check in CI; router DRC at the top
-     - Check passed; no routing yet
+     - Check passed; the slice routes clean (run route-slice-1), the top
+       does not close yet (run route-top-1)
    * - R13
      - At about 1 W/mm2 over the slice row, one source point a bump gives
        about 1.7% drop in the top grid against a 1.5% share.
@@ -148,7 +151,8 @@ budget or the measure of one. The status gives the result of the named run at th
        over the slices, and the shares changed to 0.3% in the slice and
        1.7% in the top.
      - IR drop at each level and the project's check of their sum
-     - Open: no final layout
+     - Open: the slice reads 0.758% (run route-slice-1); the top has no
+       final layout
    * - R14
      - ``rx_frame_cycles`` counted at the MAC receive pins, which never
        stall, reads 4.0 while every frame is dropped.
