@@ -16,17 +16,21 @@ where an M5 strap crosses them.
 The M5 and M6 straps were put at a pitch of 2.7 um in place of 5.4 um,
 in a separate build of the same commit, and the slice was taken again to
 its final layout, with sign-off's power and drop checks alone. The table
-below compares the two.
+below compares the trials.
 
 ================ ============ ============ ========== ========== =========
 Run              Drop VDD     Drop VSS     WNS SS     Router     Util (%)
 ================ ============ ============ ========== ========== =========
 route-slice-1    0.758%       0.536%       +9.7 ps    0          59.8
 Straps at 2.7 um 0.411%       0.372%       -14.6 ps   0          60.3
+M5 0.216 um wide 0.629%       0.520%       +10.8 ps   n/a        n/a
 ================ ============ ============ ========== ========== =========
 
-The worst drop moved to the clock tree's first buffers in the middle of
-the slice (2.87 mV at 102.5 x 96.9 um). The denser grid took tracks from
+A second trial kept the pitch and widened the M5 straps from 0.12 to
+0.216 um, which gives each rail crossing two cuts, and read 0.629% and
+0.520%, with its worst points at the memories' clock buffers. With the
+denser straps the worst drop moved to the clock tree's first buffers in
+the middle of the slice (2.87 mV at 102.5 x 96.9 um). The denser grid took tracks from
 the signals, and one path then missed setup by 14.6 ps, so the change was
 not taken into the flow.
 
