@@ -108,7 +108,7 @@ $(shell mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports)$(file >$(BUILD)/$(1)/
 	fi
 endef
 
-LAYOUT_COMMON = tools/stage.tcl tools/layout_options.tcl tools/tools.mk flow/long_nets.tcl flow/$(1)/settings.tcl $(call sdc_files,$(1))
+LAYOUT_COMMON = tools/stage.tcl tools/layout_options.tcl tools/tools.mk flow/long_nets.tcl flow/parasitics.tcl flow/$(1)/settings.tcl $(call sdc_files,$(1))
 
 .PHONY: place $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-pdn $(level)-place $(level)-cts $(level)-route $(level)-eco $(level)-final)
 

@@ -69,8 +69,8 @@ write_verilog $results.v
 # sign-off reads them, because the port budgets refer to the register
 # nearest the mean clock arrival.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results.spef
+source [file join [file dirname [info script]] parasitics.tcl]
+extract_or_estimate $results.spef
 read_spef $results.spef
 read_sdc $::env(FLOW_SDC)
 

@@ -95,7 +95,7 @@ save_stage
 # mean clock arrival.
 set spef [file rootname $::env(FLOW_OUTPUT)].spef
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
+source [file join [file dirname [info script]] parasitics.tcl]
+extract_or_estimate $spef
 read_spef $spef
 read_sdc $::env(FLOW_SDC)
