@@ -50,8 +50,11 @@ puts $checks [format "%-28s %8d  %s" "unconnected supply pins" [llength $unconne
 puts $checks [format "%-28s %8d  %s" "unrouted nets" [llength $unrouted] [lrange $unrouted 0 9]]
 puts $checks [format "%-28s %8d" "antenna violations" $antennas]
 close $checks
+# A layout that fails these is still finished and written, so that its
+# reports and sign-off run show every miss. The routing gate
+# (scripts/check_route.py) fails on each of them.
 if {$unconnected ne {} || $unrouted ne {} || $antennas > 0} {
-  error "final checks failed: see $flow_reports/6_final_checks.txt"
+  puts "FINAL CHECKS FAILED: see $flow_reports/6_final_checks.txt"
 }
 
 # ----------------------------------------------------------------------
