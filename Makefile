@@ -373,7 +373,7 @@ pictures:
 	PICTURE_PNG=$(abspath $(BUILD))/pictures/pe_top.png \
 	QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/pictures/pe_top.log 2>&1
-	convert $(BUILD)/pictures/pe_top.png -resize 1200x -colors 32 doc/layout_top.png
+	convert $$(ls $(BUILD)/pictures/pe_top_*.png | sort -V) +append -resize 1200x -colors 32 doc/layout_top.png
 
 # ----------------------------------------------------------------------
 # Tools
