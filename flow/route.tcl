@@ -79,8 +79,12 @@ check_antennas -report_file $flow_reports/6_route_antenna_global.txt
 # ----------------------------------------------------------------------
 
 lassign [split $signal_layers -] bottom_layer top_layer
+set route_options {}
+if {[info exists route_end_iteration]} {
+  lappend route_options -droute_end_iter $route_end_iteration
+}
 detailed_route -output_drc $flow_reports/6_route_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}$route_options
 check_antennas -report_file $flow_reports/6_route_antenna.txt
 
 # Extraction drops the router's patches, so the layout is written first.

@@ -339,6 +339,12 @@ set cts_hold_margin           10
 # band overflowed after repair in run grt-top-1 even so.
 set route_adjustments    {M2-M7 0.20}
 
+# Detailed route
+# The top does not close yet: the router leaves over 400,000 violations
+# in the crossbar band after ten passes (run route-top-2). It stops after
+# three rounds, so that the layout still reaches its reports.
+set route_end_iteration        3
+
 # Repair on global routes and on extracted wires, in ps
 set route_setup_margin         5
 set route_hold_margin          5

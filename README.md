@@ -12,46 +12,64 @@ hardened slice `pe_slice` (18 SRAM macros each) stand under the top level
 
 ![Placed top level](doc/layout_top.png)
 
-The picture shows the placed top (run place-top-4): the eight slices along
-the south edge, the monitor keep-out above slice 5, and the crossbar's
-register groups in bands above them.
+The picture shows the placed top (run place-top-4, on the earlier
+outline): the eight slices along the south edge, the monitor keep-out
+above slice 5, and the crossbar's register groups in bands above them.
 
 ## Status
 
-The design is **not signed off**. Both levels are built at full size from
-RTL through detailed placement. No level has a clock tree, routing or GDS
-yet, so most sign-off checks cannot run and are listed in
-`signoff/pending`. The figures below come from commit c3b3269 and
-the runs named in `runs/runs.rst`; the mutant counts from commit 11582a2.
+The design is **not signed off**. The slice is routed to GDS and its
+whole sign-off run passes everything but static IR drop, the record of
+runs and the RTL proof, which ran out of memory in the whole run and
+passes alone (run route-slice-1). The top is placed, given a clock tree
+and routed for a first pass, but its crossbar does not meet 709 ps after
+global routing and its detailed route does not close (runs grt-top-1
+and route-top-1). RTL freeze is not declared, because the crossbar needs
+one more register on every bus first. The figures below come from
+commit FIGURES_COMMIT and the runs named in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +16.0 ps | place-slice-24 | Placed, ideal clocks |
-| Core clock at SS, top | 709 ps, setup slack >= 0 | -349.7 ps (TNS -176 ns) | place-top-4 | Open |
-| Hold at SS and FF | >= 0 with 8 ps uncertainty | slice +26.1 ps, top +31.4 ps at SS with ideal clocks; FF not run | place-slice-24, place-top-4 | Open |
+| Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +13.2 ps (sign-off's extraction) | route-slice-1 | Met |
+| Hold at FF, slice | >= 0 with 8 ps uncertainty | +6.4 ps | route-slice-1 | Met |
+| Core clock at SS, top, placed | WNS within 5% (-35 ps) | -51.5 ps, TNS -0.85 ns | route-top-2 | Open |
+| Core clock at SS, top, routed | setup slack >= 0 | TOP_ROUTED | route-top-2 | Open |
 | Transmit latency, host pins to MAC pins | <= 12 cycles | 10 cycles | bench workload | Met in RTL simulation |
 | 64-byte frames, receive, at host pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
 | 64-byte frames, transmit, at MAC pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
 | All ports to all streams | >= 3.4 beats a cycle | 4.75 | bench fan_in | Met in RTL simulation |
-| Slice utilization | 62% at RTL freeze | 68.8% | place-slice-24 | Open |
-| Channel between slices | <= 12 um | 10.368 um | floorplan check | Met |
-| SLVT share | <= 28% at each level | slice 9.6%, top 3.4% | place-slice-24, place-top-4 | Met at placement |
-| Static IR drop | <= 2% a rail (0.3% slice, 1.7% top) | not measured on a final layout | none | Open |
-| Scan chains | <= 2,500 flops a chain | slice 10 chains of 1,862; top 19 chains of about 2,210 and one of 128 | place-slice-24, place-top-3 | Met at placement |
+| Slice utilization | 62% at RTL freeze | 59.8% after routing | route-slice-1 | Met |
+| Channel between slices | <= 12 um | 10.368 um | layout check | Met |
+| Outline | about four times as wide as tall | 2,053.728 x 516.24 um (3.98) | floorplan | Met |
+| SLVT share | <= 28% at each level | slice 10.1%, top TOP_SLVT | route-slice-1, route-top-2 | Met |
+| Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice 0.758% VDD, 0.536% VSS; top not run | route-slice-1 | Open |
+| Router violations | none | slice 0, top TOP_DRC | route-slice-1, route-top-2 | Open at the top |
+| Scan chains | <= 2,500 flops a chain | slice 10 chains of 1,862; top 100 chains of at most 2,245 | scan shift on the placed netlists | Met |
+| Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 17 | CI | Met |
+| Coverage | 90% of lines and branches | slice 100% and 99.65%, top 99.8% and 98.9% | sign-off coverage | Met |
 | Slice cells | 36,000 estimated | 59,322 at 24 channels | synth-first | Over the estimate |
 
 CHANNELS is 24, the bottom of its accepted range, because no value in
 range brings the slice near its estimated 36,000 cells (run synth-first).
+The slice outline grew to 242.352 x 190.08 um to hold its cells under the
+utilization target (run place-slice-wide).
 
 What is closed: the specification and its review table, the RTL of every
 unit at full size, the reference model and both self-checking testbenches
-(every run passes, and the slice's mutants are caught 28 of 30 and 17 of
-20), constraints for both modes at both levels, and the flow through
-detailed placement at both levels with scan stitched. What
-is open: setup at the top after placement, slice utilization, the clock
-trees, routing, GDS and every sign-off check that needs them, flat timing
-across both levels, coverage, the mutant bars at the top (17 of 30 and 9
-of 20 caught, against 26 and 14), and the hand-off views. `signoff/pending` lists each open sign-off item with its figure.
+with their mutant bars and coverage, constraints for both modes at both
+levels, the slice from RTL to a routed, filled and merged GDS with views
+for each corner, and the project's own checks: scan shift through every
+chain, four-state runs after reset, pin tables for the MAC and host
+teams, SLVT share, utilization, channels and the monitor keep-out. The
+top's netlist is proved equal to its RTL with the slices as black boxes.
+
+What is open, each with its figure in `signoff/pending` or `.ci/open`:
+the top's timing after global routing and its detailed route, which need
+one more register on each crossbar bus and its returns and a designed
+clock trunk in place of the stock tree (1,019 ps of mean latency); the
+slice's static IR drop; the slice's equivalence proof, which does not
+decide; a whole sign-off run of the top; flat timing across both levels
+on a closed top; and RTL freeze.
 
 ## Layout of the repository
 
@@ -62,10 +80,13 @@ of 20 caught, against 26 and 14), and the hand-off views. `signoff/pending` list
 | `model/`, `tb/` | Reference model and the top and slice testbenches |
 | `constraints/` | SDC of each level, by mode (`func`, `shift`) |
 | `flow/` | Layout scripts by stage, and each level's settings |
-| `tools/` | Tool include, synthesis script and stage driver, with the tool versions (see `tools/README.rst`) |
+| `tools/` | Tool includes, synthesis script and stage driver, with the tool versions and the tool of each step (see `tools/README.rst`) |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
-| `scripts/` | Floorplan check and the top-level generator |
+| `scripts/` | Own checks, routing gate, flat timing, pin export, GDS merge and the top-level generator |
+| `tests/` | Four-state benches and the bad inputs that each own check must fail on |
+| `doc/pins/` | Pin tables for the MAC and host teams, written by `scripts/export_pins.tcl` |
 | `doc/` | Specification, interface, design review and integration notes |
+| `checks.mk`, `scan.mk` | Make targets of the own checks, scan shift and equivalence |
 | `runs/` | Run table and run records |
 
 ## Building and testing
@@ -74,14 +95,20 @@ The flow needs the installed tools named in `tools/README.rst`, the ASAP7
 platform of the installed flow scripts, and the sign-off command
 `signoff`, which judges the design and is needed for the tests.
 
-    make place      # both levels from RTL to detailed placement
-    make ci         # the test command
+    make place THREADS=8       # both levels from RTL to detailed placement
+    make pe_top-final THREADS=8  # both levels to their final layout and GDS
+    make signoff THREADS=8     # whole sign-off runs, flat timing, own checks, hand-off views
+    make ci THREADS=8          # the test command
 
-`make ci` runs, at both levels, the sign-off inputs and mutants
+`make ci THREADS=8` runs, at both levels, the sign-off inputs and mutants
 (`signoff run --only lock,design,bench,mutants`), the flow at full size
-through placement, the early sign-off on the placed DEF and the floorplan
-check. It ends with a
-line `N passed, N failed`. Build results go to `build/`, which may be a
-link to a cache folder.
+through the final layout and GDS, the routing gate, the early sign-off
+and floorplan check on the placed DEF, the equivalence proof, the
+four-state runs, the layout and pin checks, and the bad-input cases of
+the routing gate and the proof. A check listed in `.ci/open` with its
+reason is reported as open. It ends with a line `N passed, N failed`.
+The layout runs are pinned at eight threads, because a run repeats
+exactly only at the same thread count. Build results go to `build/`,
+which may be a link to a cache folder.
 
 Only SIGNOFF PASS from `signoff` at both levels signs the design off.
