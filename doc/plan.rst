@@ -341,8 +341,16 @@ center, which drives one copy of the second mid-span register in each half
 of the die, and each copy drives the column registers of its four slices.
 With the host pins in the middle 1,000 um of the north edge, the three hops
 are at most about 560, 460 and 390 um, vertical runs included. The receive
-buses run the same tree in the other direction. Placed timing at SS
-confirms the hop lengths.
+buses run the same tree in the other direction.
+
+On the final outline the column centers span 1,769 um, and buffered wire
+after global routing costs about 1 ps/um in the crowded crossbar band
+(runs grt-top-1 and route-top-2), against 0.35 to 0.45 ps/um planned.
+Hops over about 450 um then miss at 709 ps, so the tree above does not
+close. One more register on every bus and on its stop, result and credit
+returns is planned before RTL freeze. It costs the transmit input FIFO
+two beats and the receive output FIFO two entries, and raises transmit
+latency from 10 to 11 cycles.
 
 7.3 Transmit latency
 --------------------

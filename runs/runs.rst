@@ -25,6 +25,7 @@ grt-top-1        pe_top     global rt   -241.5    -890.5     n/a      14,182 GR 
 route-slice-1    pe_slice   routed      +13.2     0.0        +6.4     60 (cut)   0       59.8       78,138
 ir-slice-1       pe_slice   routed      -14.6     -0.015     +21.7    n/a        0       60.3       82,886
 route-top-1      pe_top     detail rt   -317.8 GR -2,241     -0.1     2,054 GR   715,694 n/a        233,307
+route-top-2      pe_top     detail rt   -484.4 GR n/a        +0.8 GR  n/a        438,454 n/a        n/a
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -47,3 +48,4 @@ The records are:
   timing from sign-off's extraction (setup at SS, hold at FF).
 - ir-slice-1: a trial of a denser slice grid against static drop.
 - route-top-1: the top's first clock tree and route, which did not close.
+- route-top-2: the top with long nets on M4 to M7, stopped in detailed routing.
