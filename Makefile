@@ -293,13 +293,15 @@ $(foreach level,$(LEVELS),$(level)-check-floorplan):%-check-floorplan:
 
 # Each check runs once; one that fails stops only the checks that need it.
 # The flow runs through the final layout at both levels, and the checks of
-# a layout wait for it. The sign-off inputs run beside the flow.
+# a layout wait for it. The flow starts first, since the top's layout
+# takes longest, and the sign-off inputs run beside it.
 CI_FLOW_CHECKS := $(foreach level,$(LEVELS),ci-$(level)-final ci-$(level)-route-gate \
                     ci-$(level)-early ci-$(level)-check-floorplan ci-$(level)-equiv)
 CI_OWN_CHECKS  := $(foreach level,$(LEVELS),ci-$(level)-xcheck-rtl ci-$(level)-xcheck-netlist \
                     ci-$(level)-check-layout) ci-check-pins
 CI_CASES       := ci-route-gate-case ci-equiv-case
-CI_CHECKS      := $(foreach level,$(LEVELS),ci-$(level)-inputs) $(CI_FLOW_CHECKS) $(CI_OWN_CHECKS) $(CI_CASES)
+CI_CHECKS      := ci-pe_slice-final ci-pe_top-inputs ci-pe_top-final ci-pe_slice-inputs \
+                  $(filter-out ci-pe_slice-final ci-pe_top-final,$(CI_FLOW_CHECKS)) $(CI_OWN_CHECKS) $(CI_CASES)
 CI_STATUS      := $(BUILD)/ci_status.txt
 CI_JOBS        ?= 2
 

@@ -98,8 +98,12 @@ puts "eco: wires of $rewired nets routed again"
 global_route -end_incremental -congestion_report_file $flow_reports/6_eco_congestion.rpt
 
 lassign [split $signal_layers -] bottom_layer top_layer
+set route_options {}
+if {[info exists route_end_iteration]} {
+  lappend route_options -droute_end_iter $route_end_iteration
+}
 detailed_route -output_drc $flow_reports/6_eco_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}$route_options
 
 # Extraction drops the router's patches, so the layout is written first.
 save_stage
