@@ -14,24 +14,30 @@ and the state of each at this revision.
 ================================ ================ ===================================
 View                             Level            State
 ================================ ================ ===================================
-Placed database and DEF          Both             Built by ``make place``
-Abstract (LEF)                   Slice            Built from the placed slice
-Timing views (Liberty SS/TT/FF)  Slice            Built from the placed slice, one
-                                                  session a corner, without drivers
-Netlist                          Both             Synthesized netlist only
+Final database, DEF and GDS      Both             Built by ``make pe_top-final``; the
+                                                  top's route does not close yet
+Abstract (LEF)                   Slice            Built from the final slice
+Timing views (Liberty SS/TT/FF)  Slice            Built from the final slice and its
+                                                  SPEF, one session a corner, without
+                                                  drivers
+Netlist and SPEF                 Both             Final netlist; the top's SPEF is
+                                                  estimated from its global routes
+                                                  while extraction refuses its shorts
 SDC by mode                      Both             Committed in the constraints folder
-Routed database, GDS, SPEF       Both             Not built yet: the flow ends at
-                                                  detailed placement
+Pin tables                       Top              Committed in doc/pins, checked
+                                                  against the latest layout
 ================================ ================ ===================================
 
-The slice views written before the clock tree carry no insertion delay,
-so the top's clock balance and flat timing wait for the routed slice.
+``make handoff`` copies these views of both levels into one folder of the
+build. The slice's views carry the insertion delay of its routed clock
+tree (about 330 ps at SS), which the top's tree takes into its balance.
 
 2 Outline and keep-out
 ======================
 
 The top is 2,053.728 x 516.24 um, and its width is 3.98 times its height.
-It holds eight slices of 242.352 x 190.08 um under the monitor keep-out. The chip's monitor and its halo take 50 x 50 um centered at
+It holds eight slices of 242.352 x 190.08 um under the monitor keep-out.
+The chip's monitor and its halo take 50 x 50 um centered at
 two thirds of the width, with the top edge at mid-height. Nothing of the
 design is placed there, and no wire of it runs there on M1 to M7. M8 and
 M9 carry power over it.
@@ -51,8 +57,10 @@ and stops if a slice pin misses the top's M5 tracks.
 
 The budgets outside each level are those of the design specification,
 section 14. The slice's crossbar and configuration budgets are still the
-first ones (420 ps on inputs and 380 ps on outputs), and flat timing
-across both levels has not been run yet, so they are not yet confirmed.
+first ones (420 ps on inputs and 380 ps on outputs). The flat timing
+script (``make flat-timing``) times the top with each slice's netlist and
+parasitics, but it has not been run on a closed top, so the budgets are
+not yet confirmed.
 
 5 Power
 =======
