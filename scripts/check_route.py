@@ -69,6 +69,10 @@ def main():
         print(f"FAIL route/{level}: missing {', '.join(missing)}")
         sys.exit(1)
 
+    # The repair stage routes again, so its count is the final one.
+    eco = reports / "6_eco_summary.txt"
+    if eco.is_file():
+        needed["route"] = eco
     route = figures(needed["route"])
     if "router_violations" not in route:
         print(f"FAIL route/{level}: no router_violations in {needed['route']}")
@@ -95,10 +99,28 @@ def main():
         check_faults.append(f"{needed['checks']} is incomplete")
     judge("connections", check_faults)
 
-    setup_text = needed["setup"].read_text()
-    setup_faults = [line.strip() for line in setup_text.splitlines()
-                    if re.search(r"unconstrained|unclocked|no clock|loop", line, re.I)][:5]
-    judge("constrained", setup_faults)
+    # An input that the level never reads is an endpoint without a
+    # constraint. Those that the sign-off configuration allows as unread
+    # inputs, with their reason, are left out; any other name fails.
+    allowed = set()
+    config = Path(f"signoff/{level}.toml")
+    if config.is_file():
+        import tomllib
+        for entry in tomllib.loads(config.read_text()).get("allow", []):
+            if entry.get("what") == "unread_input":
+                allowed.update(entry.get("names", []))
+    setup_faults = []
+    listed = []
+    for line in needed["setup"].read_text().splitlines():
+        if re.search(r"unconstrained|unclocked|no clock|loop", line, re.I):
+            setup_faults.append(line.strip())
+        elif line.startswith("  ") and line.strip():
+            listed.append(line.strip())
+    if setup_faults and listed and all(name in allowed for name in listed) \
+            and all("unconstrained endpoint" in fault for fault in setup_faults):
+        print(f"note route/{level}/constrained: {len(listed)} unread inputs allowed by signoff/{level}.toml")
+        setup_faults = []
+    judge("constrained", setup_faults[:5])
 
     log_faults = [line.strip() for line in needed["log"].read_text().splitlines()
                   if re.search(r"STA-\d+\].*(not found|does nothing|there is no clock)", line)][:5]

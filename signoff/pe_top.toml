@@ -103,3 +103,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# ----------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["host0_tx_tkeep[0]", "host1_tx_tkeep[0]", "host2_tx_tkeep[0]", "host3_tx_tkeep[0]",
+          "host4_tx_tkeep[0]", "host5_tx_tkeep[0]", "host6_tx_tkeep[0]", "host7_tx_tkeep[0]"]
+reason = "tkeep holds 1 to 16 contiguous ones from bit 0 (the interface specification, section 2.1), so bit 0 is always set and the top has no need to read it"
