@@ -12,9 +12,9 @@ hardened slice `pe_slice` (18 SRAM macros each) stand under the top level
 
 ![Placed top level](doc/layout_top.png)
 
-The picture shows the placed top (run place-top-4, on the earlier
-outline): the eight slices along the south edge, the monitor keep-out
-above slice 5, and the crossbar's register groups in bands above them.
+The picture shows the placed top (run route-top-2): the eight slices
+along the south edge, and the crossbar's register groups in bands above
+them.
 
 ## Status
 
@@ -24,16 +24,17 @@ runs and the RTL proof, which ran out of memory in the whole run and
 passes alone (run route-slice-1). The top is placed, given a clock tree
 and routed for a first pass, but its crossbar does not meet 709 ps after
 global routing and its detailed route does not close (runs grt-top-1
-and route-top-1). RTL freeze is not declared, because the crossbar needs
+and route-top-1 to route-top-3). RTL freeze is not declared, because the crossbar needs
 one more register on every bus first. The figures below come from
-commit FIGURES_COMMIT and the runs named in `runs/runs.rst`.
+commit 2188308 and the runs named in `runs/runs.rst`; the top's routed
+figures rest on parasitics estimated from its global routes.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +13.2 ps (sign-off's extraction) | route-slice-1 | Met |
 | Hold at FF, slice | >= 0 with 8 ps uncertainty | +6.4 ps | route-slice-1 | Met |
-| Core clock at SS, top, placed | WNS within 5% (-35 ps) | -51.5 ps, TNS -0.85 ns | route-top-2 | Open |
-| Core clock at SS, top, routed | setup slack >= 0 | TOP_ROUTED | route-top-2 | Open |
+| Core clock at SS, top, placed | WNS within 5% (-35 ps) | -51.5 ps, TNS -0.85 ns | route-top-3 | Open |
+| Core clock at SS, top, final layout | setup slack >= 0 | -254.5 ps, TNS -1,388 ns | route-top-3 | Open |
 | Transmit latency, host pins to MAC pins | <= 12 cycles | 10 cycles | bench workload | Met in RTL simulation |
 | 64-byte frames, receive, at host pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
 | 64-byte frames, transmit, at MAC pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
@@ -41,9 +42,9 @@ commit FIGURES_COMMIT and the runs named in `runs/runs.rst`.
 | Slice utilization | 62% at RTL freeze | 59.8% after routing | route-slice-1 | Met |
 | Channel between slices | <= 12 um | 10.368 um | layout check | Met |
 | Outline | about four times as wide as tall | 2,053.728 x 516.24 um (3.98) | floorplan | Met |
-| SLVT share | <= 28% at each level | slice 10.1%, top TOP_SLVT | route-slice-1, route-top-2 | Met |
+| SLVT share | <= 28% at each level | slice 10.1%, top 8.9% | route-slice-1, route-top-3 | Met |
 | Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice 0.758% VDD, 0.536% VSS; top not run | route-slice-1 | Open |
-| Router violations | none | slice 0, top TOP_DRC | route-slice-1, route-top-2 | Open at the top |
+| Router violations | none | slice 0, top 214,198 | route-slice-1, route-top-3 | Open at the top |
 | Scan chains | <= 2,500 flops a chain | slice 10 chains of 1,862; top 100 chains of at most 2,245 | scan shift on the placed netlists | Met |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 17 | CI | Met |
 | Coverage | 90% of lines and branches | slice 100% and 99.65%, top 99.8% and 98.9% | sign-off coverage | Met |
@@ -66,7 +67,7 @@ top's netlist is proved equal to its RTL with the slices as black boxes.
 What is open, each with its figure in `signoff/pending` or `.ci/open`:
 the top's timing after global routing and its detailed route, which need
 one more register on each crossbar bus and its returns and a designed
-clock trunk in place of the stock tree (1,019 ps of mean latency); the
+clock trunk in place of the stock tree (924 ps of mean latency); the
 slice's static IR drop; the slice's equivalence proof, which does not
 decide; a whole sign-off run of the top; flat timing across both levels
 on a closed top; and RTL freeze.
