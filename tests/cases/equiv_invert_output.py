@@ -18,8 +18,8 @@ def main():
     text = args.netlist.read_text()
 
     # The buffer whose Y pin drives the port becomes an inverter of the
-    # same threshold voltage.
-    buffer = re.compile(r"^(\s*)BUF\w*?_ASAP7_75t_(R|L|SL)(\s+[^\s(]+\s*\([^;]*?\.Y\(" + re.escape(args.port) + r"\))", re.M | re.S)
+    # same threshold voltage. Repair may have sized it into a hold buffer.
+    buffer = re.compile(r"^(\s*)(?:BUF|HB)\w*?_ASAP7_75t_(R|L|SL)(\s+[^\s(]+\s*\([^;]*?\.Y\(" + re.escape(args.port) + r"\))", re.M | re.S)
     match = buffer.search(text)
     if not match:
         sys.exit(f"equiv case: no buffer drives {args.port} in {args.netlist}")
