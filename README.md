@@ -112,4 +112,10 @@ The layout runs are pinned at eight threads, because a run repeats
 exactly only at the same thread count. Build results go to `build/`,
 which may be a link to a cache folder.
 
+A clean clone of commit 2188308 ran `.ci/run` in 5,664 s: 18 checks
+passed, the slice's equivalence proof stayed open as listed, and two
+failed, the top's routing gate on its unread tkeep bits and the bad-input
+case of the equivalence check on a hold buffer at a port. Both were
+mended in the next commits and passed when run again on that build.
+
 Only SIGNOFF PASS from `signoff` at both levels signs the design off.
