@@ -8,17 +8,19 @@ set die    [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $micron}]
 
 # Buffer centred on a point in um, driven by a net
+# Its output net takes the buffer's name with _out, since a netlist
+# reader refuses a net and a cell of the same name.
 proc trunk_buffer {input x y name} {
   set master [[ord::get_db] findMaster $::trunk_master]
   set inst   [odb::dbInst_create $::block $master $name]
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_out]
   $output setSigType CLOCK
   $inst setLocation [expr {round($x * $::micron - [$master getWidth] / 2.0)}] \
     [expr {round($y * $::micron - [$master getHeight] / 2.0)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
-  lappend ::trunk_nets $name
+  lappend ::trunk_nets ${name}_out
   return $output
 }
 
@@ -240,7 +242,7 @@ estimate_parasitics -placement
 
 # Only the nets listed get a tree, so the list holds the groups and
 # every gated net below them.
-set tree_nets [lmap group [dict keys $groups] { $block findNet $group }]
+set tree_nets [lmap group [dict keys $groups] { $block findNet ${group}_out }]
 set walk $tree_nets
 while {$walk ne {}} {
   set walk [lassign $walk net]
@@ -360,7 +362,7 @@ set tree_cells [concat $clock_buffers $clock_root_buffer]
 set delay_count 0
 set units {}
 dict for {group clock} $groups {
-  set net [$block findNet $group]
+  set net [$block findNet ${group}_out]
   if {[string match *_registers $group]} {
     dict set units $group [list $clock [[$block findInst $group] findITerm A] \
                              [sample [register_pins $net]]]
