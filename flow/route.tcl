@@ -16,6 +16,8 @@ foreach {name default} {
   repair_slew_margin  0
   route_setup_margin  0
   route_hold_margin   0
+  route_hold_repair   1
+  route_after_repair  incremental
 } {
   if {![info exists $name]} {
     set $name $default
@@ -33,6 +35,18 @@ if {$repair_options ne {}} {
 layout_tool_settings
 source [file join [file dirname [info script]] long_nets.tcl]
 set_propagated_clock [all_clocks]
+
+# Clock trunk layers
+if {[info exists clock_trunk_layers]} {
+  set trunk_names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp $clock_trunk_nets [$net getName]]} {
+      lappend trunk_names [$net getName]
+    }
+  }
+  set_net_routing -layers $clock_trunk_layers [get_nets $trunk_names]
+  puts "Clock trunk nets on $clock_trunk_layers: [llength $trunk_names]"
+}
 
 # ----------------------------------------------------------------------
 # Global route
@@ -59,10 +73,17 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
+if {$route_hold_repair} {
+  repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
+}
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $flow_reports/6_route_congestion_repaired.rpt
+if {$route_after_repair eq "full"} {
+  global_route -end_incremental
+  global_route -congestion_report_file $flow_reports/6_route_congestion_repaired.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $flow_reports/6_route_congestion_repaired.rpt
+}
 estimate_parasitics -global_routing
 puts [format "global route repaired: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 

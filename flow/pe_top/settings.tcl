@@ -356,13 +356,22 @@ set clock_top_trunk_y        387.0
 set clock_top_splits         {505.44 252.72 126.36 63.18}
 set clock_tap_offsets        {-95.0 95.0}
 
+# Trunk wires
+# The trunk's runs keep to M6 and M7, the least resistive signal pair.
+# Routed globally on M4 to M7 they put the slice pins 150 to 235 ps
+# later than the placement estimate, and on M6 and M7 100 to 200 ps
+# (run route-top-8). The levelling buffers and the tap groups stay low.
+set clock_trunk_nets     {^clock_trunk_(root|slice_|top_|feed_|tap_[0-9]+_[0-9]+_out)}
+set clock_trunk_layers   M6-M7
+
 # Levelling
-# The slice views carry about 335 ps of insertion delay at SS
-# (max_clock_tree_path in pe_slice_SS.lib), so each slice pin must lead
-# the register mean by that much. Every gate below a tap, and the other
-# registers of each tap, are brought up to the latest of them by delay
-# buffers, each first taken at 25 ps, on a sample of 20 registers.
-set clock_slice_insertion    335
+# The slice's registers have a mean clock latency of 288.5 ps at SS in
+# its final layout (pe_slice 6_final_clock.txt), so each slice pin must
+# lead the top's register mean by that much. Every gate below a tap, and
+# the other registers of each tap, are brought up to the latest of them
+# by delay buffers, each first taken at 25 ps, on a sample of 20
+# registers.
+set clock_slice_insertion    290
 set clock_trunk_delay_buffer BUFx4_ASAP7_75t_L
 set clock_level_step          25
 set clock_level_samples       20
@@ -396,6 +405,14 @@ set route_adjustments    {M2-M3 0.20 M4 0.35 M5 0.20 M6 0.35 M7 0.20}
 set route_end_iteration       10
 
 # Repair on global routes and on extracted wires, in ps
+# Hold is repaired after the tree and on extracted wires, not on the
+# global routes, whose slice pins lie 100 to 200 ps late. Repaired there,
+# each MAC input took six hold buffers and then missed setup by up to
+# 350 ps once routed (run route-top-7). After the repair the global route
+# starts afresh: its incremental pass left 34,276 tracks of overflow
+# where a new one left 635 (run route-top-8).
+set route_hold_repair          0
+set route_after_repair      full
 set route_setup_margin         5
 set route_hold_margin          5
 set eco_setup_margin           5
