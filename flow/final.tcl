@@ -9,8 +9,42 @@ layout_tool_settings
 set block [ord::get_db_block]
 
 # Fill
-# Plain fill cells only: decap cells added after routing can break the
-# spacing to wires already there.
+# Plain fill cells only next to cells: decap cells added after routing
+# can break the spacing to wires already there. A level with decap cells
+# puts them first where no cell lies within the margin, under placement
+# blockages along every row of cells, which are taken off again.
+if {[info exists decap_cells]} {
+  set margin [expr {round($decap_margin * [$block getDbUnitsPerMicron])}]
+  set row_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend row_boxes "[$box yMin] [$box yMax]" \
+      [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+  }
+  set keep_away {}
+  dict for {rows spans} $row_boxes {
+    lassign $rows y1 y2
+    set open {}
+    foreach span [lsort -integer -index 0 $spans] {
+      if {$open ne {} && [lindex $span 0] <= [lindex $open 1]} {
+        lset open 1 [expr {max([lindex $open 1], [lindex $span 1])}]
+        continue
+      }
+      if {$open ne {}} {
+        lappend keep_away [odb::dbBlockage_create $block [lindex $open 0] $y1 [lindex $open 1] $y2]
+      }
+      set open $span
+    }
+    lappend keep_away [odb::dbBlockage_create $block [lindex $open 0] $y1 [lindex $open 1] $y2]
+  }
+  filler_placement [concat $decap_cells $fill_cells]
+  foreach blockage $keep_away {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 filler_placement $fill_cells
 global_connect
 check_placement

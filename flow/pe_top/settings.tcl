@@ -423,6 +423,19 @@ set eco_hold_margin            5
 # ----------------------------------------------------------------------
 
 # Fill
+# The core is 94% empty, and plain fill made 22.1 million instances, a
+# DEF of 2.5 GB whose sign-off sessions took 31 to 36 GB each (run
+# signoff-top-1). Decap cells of up to 22 sites fill the open field, at
+# least a micron from any cell, which left 3.8 million instances and a
+# DEF of 0.9 GB on the same layout.
+set decap_margin           1.0
+set decap_cells          {
+  DECAPx10_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_SL
+  DECAPx6_ASAP7_75t_R  DECAPx6_ASAP7_75t_L  DECAPx6_ASAP7_75t_SL
+  DECAPx4_ASAP7_75t_R  DECAPx4_ASAP7_75t_L  DECAPx4_ASAP7_75t_SL
+  DECAPx2_ASAP7_75t_R  DECAPx2_ASAP7_75t_L  DECAPx2_ASAP7_75t_SL
+  DECAPx1_ASAP7_75t_R  DECAPx1_ASAP7_75t_L  DECAPx1_ASAP7_75t_SL
+}
 set fill_cells           {
   FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
