@@ -12,6 +12,7 @@ foreach {name default} {
   repair_options      {}
   eco_setup_margin    0
   eco_hold_margin     0
+  eco_hold_repair     1
 } {
   if {![info exists $name]} {
     set $name $default
@@ -78,7 +79,7 @@ if {$route_violations > 0} {
   if {[worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
-  if {[worst_slack -min] < $eco_hold_margin} {
+  if {$eco_hold_repair && [worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
   }
   detailed_placement

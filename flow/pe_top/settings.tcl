@@ -418,6 +418,15 @@ set route_hold_margin          5
 set eco_setup_margin           5
 set eco_hold_margin            5
 
+# Hold on the routed layout
+# The routed top misses hold at 6,441 ends, most of them the host inputs'
+# FIFO entries, which also hold the worst setup. Repaired there, hold
+# took 22,669 buffers, and the new wires left the router at 41,550
+# violations two rounds later (run route-top-8). Hold is repaired after
+# the tree only, so the route stays clean, and the misses stand open
+# until those ends are mended.
+set eco_hold_repair            0
+
 # ----------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------
