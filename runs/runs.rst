@@ -4,10 +4,12 @@ Run table
 
 Every run that decided something is listed below, oldest first, with a
 record of its own where it changed the design or the flow. Timing is at
-SS (0.63 V, 100 C) with 5% OCV and 21 ps of setup uncertainty, after
-placement and before the clock tree, so clocks are ideal. Overflow and
-DRC counts come from routing, which no run has reached yet; overflow
-marked GR is the estimate of global routing after placement.
+SS (0.63 V, 100 C) with 5% OCV and 21 ps of setup uncertainty, at the
+stage named: with ideal clocks after placement, on estimated parasitics
+where marked GR or est., and on extracted wires for routed and final
+layouts. Hold is at SS unless marked FF. Overflow marked GR is the global
+route's tracks over its adjusted capacity, and DRC is the router's count
+of violations.
 
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 Run              Level      Stage       WNS (ps)  TNS (ns)   Hold     Overflow   DRC     Util (%)   Cells
@@ -36,6 +38,10 @@ cts-top-1        pe_top     clock tree  -118.5    -135.7     +1.3     n/a       
 route-top-6      pe_top     detail rt   -322.1 GR n/a        -4.7 GR  85,352 GR  457,647 n/a        n/a
 route-top-7      pe_top     detail rt   -349.5 GR -799       -1.1 FF  33,732 GR  33,787  38.8       287,132
 signoff-slice-1  pe_slice   sign-off    +5.3      0.0        +10.0    n/a        0       60.1       59,304
+signoff-top-1    pe_top     sign-off    n/a       n/a        n/a      n/a        n/a     n/a        n/a
+route-top-8      pe_top     final       -194.6    -295.8     -44.4 FF 2,047 GR   0       38.4       271,984
+flat-top-2       both       flat        -189.2    n/a        -35.5 FF n/a        n/a     n/a        n/a
+signoff-top-2    pe_top     sign-off    n/a       n/a        n/a      n/a        n/a     n/a        n/a
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -75,3 +81,11 @@ The records are:
 - route-top-7: the top as CI builds it, with trunk, launch registers
   and wide rows for the copies and launch registers.
 - signoff-slice-1: the slice's whole sign-off run, SIGNOFF PASS.
+- signoff-top-1: a first whole sign-off run of the top, stopped after its
+  layout sessions ran out of memory; the trunk's net names and the fill.
+- route-top-8: the top's first clean detailed route, with its timing on
+  extracted wires.
+- flat-top-2: the routed top timed with the slices' netlists, against the
+  slice pin budgets.
+- signoff-top-2: a whole sign-off run of the routed top, lost to the
+  machine's memory guard after its netlist checks had passed.
