@@ -60,42 +60,47 @@ The budgets outside each level are those of the design specification,
 section 14. The slice's crossbar and configuration budgets are still the
 first ones (420 ps on inputs and 380 ps on outputs). The flat timing
 script (``make flat-timing``) times the top with each slice's netlist and
-parasitics. Its first run (run flat-top-1) was made on a top whose route
-does not close, with the stock clock tree and estimated parasitics, so
-the budgets are not yet confirmed. The table below gives each slice pin
-group's budget and its worst flat slack over the eight copies in that
-run, setup at SS and hold at FF, in ps.
+parasitics. Its second run (run flat-top-2) was made on the routed top of
+run route-top-8, with extracted parasitics at both levels. The table
+below gives each slice pin group's budget and its worst flat slack over
+the eight copies, setup at SS and hold at FF, in ps.
 
 ================== ============ ============ ============
 Pin group          Budget       Setup SS     Hold FF
 ================== ============ ============ ============
-xbar_tx_tdata      420 in       +15.6        +98.5
-xbar_tx_tkeep      420 in       +208.2       +65.8
-xbar_tx_tuser      420 in       +116.0       +122.6
-xbar_tx_tvalid     420 in       +149.6       +110.7
-xbar_tx_stop       380 out      -15.0        +112.9
-xbar_rx_tdata      380 out      +98.7        +37.4
-xbar_rx_tkeep      380 out      -27.0        +43.0
-xbar_rx_tuser      380 out      +160.1       +42.0
-xbar_rx_req        380 out      +24.1        +36.6
-xbar_rx_release    380 out      +36.4        +35.1
-xbar_rx_grant      420 in       +153.3       +63.6
-xbar_rx_credit     420 in       +142.1       +66.5
-cfg_req_wdata      420 in       +190.1       +44.8
-cfg_rsp_valid      380 out      -83.2        +48.7
-cfg_rsp_rdata      380 out      -93.0        +45.2
-mac_tx_tdata       380 out      -66.6        +46.5
-mac_tx_tready      420 in       +13.3        +17.7
-mac_rx_tdata       420 in       +8.9         +14.0
-mac_rx_tvalid      420 in       -3.5         +2.1
-mac_rx_tready      380 out      -32.4        +43.8
+xbar_tx_tdata      420 in       -55.1        +23.6
+xbar_tx_tkeep      420 in       +129.9       +12.1
+xbar_tx_tuser      420 in       +60.1        +58.2
+xbar_tx_tvalid     420 in       +146.9       +75.3
+xbar_tx_stop       380 out      +169.9       +96.9
+xbar_rx_tdata      380 out      +164.2       +27.9
+xbar_rx_tkeep      380 out      +149.4       +34.2
+xbar_rx_tuser      380 out      +136.7       +23.7
+xbar_rx_req        380 out      +167.7       +29.2
+xbar_rx_release    380 out      +151.3       +28.1
+xbar_rx_grant      420 in       +108.5       +32.2
+xbar_rx_credit     420 in       +134.2       +28.8
+cfg_req_wdata      420 in       +103.0       +0.7
+cfg_rsp_valid      380 out      +132.3       +9.0
+cfg_rsp_rdata      380 out      +261.4       +7.8
+mac_tx_tdata       380 out      +69.8        +16.7
+mac_tx_tready      420 in       +59.9        -9.5
+mac_rx_tdata       420 in       +51.8        -11.8
+mac_rx_tvalid      420 in       +41.0        -26.2
+mac_rx_tready      380 out      +108.9       +31.3
 ================== ============ ============ ============
 
-The MAC pins' misses come from the stock tree, which clocks the slices
-about 90 ps after the top's mean arrival, so that the top's hold repair
-pads the MAC transmit ports (run flat-top-1). The crossbar and
-configuration misses lie on paths that also cross the crowded crossbar
-band. No budget is changed on this evidence.
+Every group but one meets setup. The transmit data into slice 5 miss by
+55.1 ps from a column register of the top, which is clocked about 120 ps
+after the slice's input register, on a path that carries about 300 ps of
+the top's hold and slew buffers. The MAC inputs miss hold
+by up to 26.2 ps because the top's repair on the routed layout leaves
+hold out, and its slice pins lead the register mean by 251 to 270 ps
+rather than the slice's 288.5 ps, so the slice registers are clocked
+about 25 ps late against the budget's reference. Both misses lie in the
+top, so no budget is changed. The worst flat slack of the whole design,
+-189.2 ps setup at SS and -35.5 ps hold at FF, is the top's own host
+ports, as in run route-top-8.
 
 5 Power
 =======

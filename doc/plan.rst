@@ -621,13 +621,19 @@ of their clock. ``mgmt_clk`` keeps a small tree of its own at the west
 end, split and levelled the same way.
 
 A slice register is clocked level with the top's registers when its
-slice pin leads the top's register mean by the slice's insertion delay.
-The slice's SS view gives 329 to 365 ps over the input slew range, and
-335 ps is used. With the branch points the slice branch costs about
-0.39 ps/um, and the slice pins are reached in about 490 ps at SS, so the
-top's register mean cannot be earlier than about 825 ps. The register branch takes the remainder in
-delay buffers at its head, where every top register shares it, so it
-costs no OCV between top registers.
+slice pin leads the top's register mean by the slice's own mean register
+latency, 288.5 ps at SS in the slice's final layout, and 290 ps is used.
+With the branch points the slice branch costs about 0.39 ps/um, and the
+slice pins are reached in about 500 ps at SS, so the top's register mean
+cannot be earlier than about 790 ps. Whichever branch is early takes the
+difference in delay buffers at its head, where all its sinks share it,
+so it costs no OCV between them.
+
+The trunk's runs are routed on M6 and M7 at double width and spacing.
+The tree is levelled on placement estimates. The extracted wires of the
+routed top put the slice pins 66 to 85 ps later than those, and global
+routes 100 to 200 ps later, so hold is not repaired on global routes
+(run route-top-8).
 
 11.2 Insertion delay and skew
 -----------------------------

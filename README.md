@@ -12,26 +12,29 @@ hardened slice `pe_slice` (18 SRAM macros each) stand under the top level
 
 ![Placed top level](doc/layout_top.png)
 
-The picture shows the placed top of commit 123ea43 (run route-top-7):
-the eight slices along the south edge, and the crossbar's register groups
-in bands above them, with the launch rows under the stream band.
+The picture shows the placed top of commit edac8c2 (run route-top-8,
+whose placement run route-top-7 shares): the eight slices along the
+south edge, and the crossbar's register groups in bands above them, with
+the launch rows under the stream band.
 
 ## Status
 
 The design is **not signed off** as a whole, but the slice is: its whole
 sign-off run of commit 04329a2 ends in SIGNOFF PASS, with its figures
 recorded in `runs/signoff.csv` (28 checks passed, the rest not
-applicable). Its static drop is within 0.3% after run ir-slice-2. An
-earlier whole run of commit 123ea43 failed only the fault check, whose
-copy of the project lacked the placed DEF once the build passed 3 GB;
-the fault entry now names it. The top is placed within its target,
-has its own clock trunk, and is routed, but its route does not close and
-its crossbar misses 709 ps after routing (runs route-top-4 to
-route-top-7). RTL freeze is not declared, because the receive crossbar's
-hops may still need a register, for which the top's cell ceiling
-(90,000 synthesized cells, now 86,239) leaves little room. The figures
-below come from commit 123ea43 and the runs named in `runs/runs.rst`; the
-top's routed figures rest on parasitics estimated from its global routes.
+applicable). The slice's layout built by commit edac8c2 is the same, byte
+for byte. The top is now routed clean to GDS: the router ends with no
+violation, the layout is extracted, and its final DEF holds 4.0 million
+instances, most of them decap and fill cells (run route-top-8). It
+misses timing at its host ports: setup by 194.6 ps at SS and hold by
+44.4 ps at FF, on extracted wires, where the FIFO entries behind the host
+inputs lose their window to the clock's derate and to hold buffers. No
+whole sign-off run of the top has ended: the first stopped when its
+layout sessions ran out of memory (run signoff-top-1), and the second,
+on the smaller layout, lost its own process to the machine's memory
+guard at 35 GB (run signoff-top-2). RTL freeze is not declared, because
+the host ports may need an input register. The figures below come from
+commit edac8c2 and the runs named in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -39,7 +42,8 @@ top's routed figures rest on parasitics estimated from its global routes.
 | Hold at FF, slice | >= 0 with 8 ps uncertainty | +10.0 ps | whole run of 04329a2 | Met |
 | Core clock at SS, slice, placed | WNS within 5% (-35 ps) | +34.9 ps | ir-slice-2 | Met |
 | Core clock at SS, top, placed | WNS within 5% (-35 ps) | +14.2 ps, TNS 0 | route-top-7 | Met |
-| Core clock at SS, top, final layout | setup slack >= 0 | -349.5 ps, TNS -799 ns (estimated parasitics) | route-top-7 | Open |
+| Core clock at SS, top, final layout | setup slack >= 0 | -194.6 ps, TNS -295.8 ns (extracted wires) | route-top-8 | Open |
+| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -44.4 ps, TNS -30.2 ns (extracted wires) | route-top-8 | Open |
 | Transmit latency, host pins to MAC pins | <= 12 cycles | 11 cycles | bench workload | Met in RTL simulation |
 | 64-byte frames, receive, at host pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
 | 64-byte frames, transmit, at MAC pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
@@ -47,10 +51,10 @@ top's routed figures rest on parasitics estimated from its global routes.
 | Slice utilization | 62% at RTL freeze | 60.1% after routing | ir-slice-2 | Met |
 | Channel between slices | <= 12 um | 10.368 um | layout check | Met |
 | Outline | about four times as wide as tall | 2,053.728 x 516.24 um (3.98) | floorplan | Met |
-| SLVT share | <= 28% at each level | slice 10.2%, top 8.9% | ir-slice-2, route-top-7 | Met |
-| Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice 0.157% VDD, 0.206% VSS; top not run | ir-slice-2 | Open at the top |
-| Router violations | none | slice 0, top 33,787 | ir-slice-2, route-top-7 | Open at the top |
-| Scan chains | <= 2,500 flops a chain | slice 10 chains of 1,862; top 100 chains of at most 2,245 | scan shift on the final netlists | Met |
+| SLVT share | <= 28% at each level | slice 10.2%, top 8.3% | ir-slice-2, route-top-8 | Met |
+| Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice 0.157% VDD, 0.206% VSS; top not measured | ir-slice-2, signoff-top-2 | Open at the top |
+| Router violations | none | slice 0, top 0 | ir-slice-2, route-top-8 | Met |
+| Scan chains | <= 2,500 flops a chain | slice 10 chains of 1,862; top 100 chains of at most 2,245 | scan shift on the final netlists of 123ea43 | Met |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 17 | CI | Met |
 | Coverage | 90% of lines and branches | slice 100% and 99.65%, top 99.8% and 98.9% | sign-off coverage | Met |
 | Top cells | at most 90,000 synthesized (1.5 x 60,000) | 86,239 | place-top-6 | Met |
@@ -66,24 +70,31 @@ unit at full size, the reference model and both self-checking testbenches
 with their mutant bars and coverage, constraints for both modes at both
 levels, the slice from RTL to a routed, filled and merged GDS with views
 for each corner and its static drop, the placed timing of both levels,
-and the project's own checks: scan shift through every chain of the
-final netlists, four-state runs after reset, pin tables for the MAC and
-host teams, SLVT share, utilization, channels and the monitor keep-out.
-The top's final netlist is proved equal to its RTL with the slices as
-black boxes, and the slice's final netlist equal to its RTL.
+the top's detailed route with no router violation, and the project's own
+checks: scan shift through every chain of the final netlists, four-state
+runs after reset, pin tables for the MAC and host teams, SLVT share,
+utilization, channels and the monitor keep-out. The top's final netlist
+is proved equal to its RTL with the slices as black boxes, and the
+slice's final netlist equal to its RTL. In the top's second whole
+sign-off run, its size, design, bench, structure, antenna, equivalence
+and RTL checks passed before the run was lost (run signoff-top-2).
 
 What is open, each with its figure in `signoff/pending`: the top's
-detailed route (33,787 router violations after ten rounds, gathered at
-the launch rows) and its timing after routing; a whole sign-off run of
-the top; flat timing across
-both levels on a closed top (the first run, flat-top-1, was made on the
-unclosed top of route-top-3); and RTL freeze. Weaknesses known and not
-mended: the slice's equivalence proof takes an x of the RTL as any value,
-so a read past the end of one of its 33 short tables is assumed never to
-happen rather than proved; the survivors of the mutant runs are not
-proved equivalent, since the prover ran out of memory; the top's clock
-trunk is levelled at SS, and on routed wires its slice pins lead the
-register mean by 185 to 268 ps rather than 335 ps (run cts-top-1).
+timing at its host ports after routing (setup -194.6 ps at SS, hold
+-44.4 ps at FF); a whole sign-off run of the top that ends, which the
+machine's 47 GB have not held; the transmit data into slice 5 (-55.1 ps
+setup) and the MAC inputs (-26.2 ps hold), the only slice pin groups
+that miss in flat timing on the routed top, both for causes in the top
+(run flat-top-2); the scan shift run on the final netlists of this
+commit; and RTL freeze. Weaknesses known and not mended: the
+slice's equivalence proof takes an x of the RTL as any value, so a read
+past the end of one of its 33 short tables is assumed never to happen
+rather than proved; the survivors of the mutant runs are not proved
+equivalent, since the prover ran out of memory; the top's clock trunk is
+levelled at SS on placement estimates, and on extracted wires its slice
+pins lead the register mean by 251 to 270 ps rather than 290 ps (run
+route-top-8); the top's hold is not repaired on the routed layout,
+because the hold buffers that it needed made the route fail again.
 
 ## Layout of the repository
 
@@ -125,10 +136,9 @@ The layout runs are pinned at eight threads, because a run repeats
 exactly only at the same thread count. Build results go to `build/`,
 which may be a link to a cache folder.
 
-A clean clone of commit 123ea43 (with an empty HOME) ran `.ci/run` in
-6,529 s: all 21 checks passed and none was listed open. The commits after
-it change documents, the pending list and the slice's fault entry in
-`signoff/pe_slice.toml`, which now names the placed DEF that the fault's
-copy of the project needs.
+A clean clone of commit edac8c2 (with an empty HOME) ran `.ci/run` in
+5,788 s: all 21 checks passed and none was listed open. Its top final
+DEF equals that of runs route-top-8 and flat-top-2 byte for byte. The
+commits after it change documents, run records and the pending list.
 
 Only SIGNOFF PASS from `signoff` at both levels signs the design off; the slice has it, the top does not.
