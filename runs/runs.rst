@@ -42,6 +42,7 @@ signoff-top-1    pe_top     sign-off    n/a       n/a        n/a      n/a       
 route-top-8      pe_top     final       -194.6    -295.8     -44.4 FF 2,047 GR   0       38.4       271,984
 flat-top-2       both       flat        -189.2    n/a        -35.5 FF n/a        n/a     n/a        n/a
 signoff-top-2    pe_top     sign-off    n/a       n/a        n/a      n/a        n/a     n/a        n/a
+signoff-top-3    pe_top     sign-off    n/a       n/a        n/a      n/a        n/a     n/a        n/a
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -89,3 +90,5 @@ The records are:
   slice pin budgets.
 - signoff-top-2: a whole sign-off run of the routed top, lost to the
   machine's memory guard after its netlist checks had passed.
+- signoff-top-3: the same run alone with one core, lost to the memory
+  guard after 88 minutes, with coverage passed as well.

@@ -30,10 +30,16 @@ misses timing at its host ports: setup by 194.6 ps at SS and hold by
 44.4 ps at FF, on extracted wires, where the FIFO entries behind the host
 inputs lose their window to the clock's derate and to hold buffers. No
 whole sign-off run of the top has ended: the first stopped when its
-layout sessions ran out of memory (run signoff-top-1), and the second,
-on the smaller layout, lost its own process to the machine's memory
-guard at 35 GB (run signoff-top-2). RTL freeze is not declared, because
-the host ports may need an input register. The figures below come from
+layout sessions ran out of memory (run signoff-top-1), and the second and
+third, on the smaller layout, lost their own process to the machine's
+memory guard at 35 GB, the third alone with one core beside a mutant
+proof of 36 GB (runs signoff-top-2 and signoff-top-3). Between them the
+top passed size, design, bench, coverage, structure, equivalence and RTL.
+The checks that no run reached stand open in `signoff/pending` with
+reasons that start with `tool:`, because the command cannot run whole on
+this design here; each names the flow's own figure that stands in, and
+DRC, LVS, crossings, power and IR have none. RTL freeze is not declared,
+because the host ports may need an input register. The figures below come from
 commit edac8c2 and the runs named in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
@@ -52,9 +58,9 @@ commit edac8c2 and the runs named in `runs/runs.rst`.
 | Channel between slices | <= 12 um | 10.368 um | layout check | Met |
 | Outline | about four times as wide as tall | 2,053.728 x 516.24 um (3.98) | floorplan | Met |
 | SLVT share | <= 28% at each level | slice 10.2%, top 8.3% | ir-slice-2, route-top-8 | Met |
-| Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice 0.157% VDD, 0.206% VSS; top not measured | ir-slice-2, signoff-top-2 | Open at the top |
+| Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice 0.157% VDD, 0.206% VSS; top not measured | ir-slice-2, signoff-top-3 | Open at the top |
 | Router violations | none | slice 0, top 0 | ir-slice-2, route-top-8 | Met |
-| Scan chains | <= 2,500 flops a chain | slice 10 chains of 1,862; top 100 chains of at most 2,245 | scan shift on the final netlists of 123ea43 | Met |
+| Scan chains | <= 2,500 flops a chain | slice 10 chains of 1,862; top 100 chains of at most 2,318 | scan shift on the final netlists of edac8c2 | Met |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 17 | CI | Met |
 | Coverage | 90% of lines and branches | slice 100% and 99.65%, top 99.8% and 98.9% | sign-off coverage | Met |
 | Top cells | at most 90,000 synthesized (1.5 x 60,000) | 86,239 | place-top-6 | Met |
@@ -75,9 +81,10 @@ checks: scan shift through every chain of the final netlists, four-state
 runs after reset, pin tables for the MAC and host teams, SLVT share,
 utilization, channels and the monitor keep-out. The top's final netlist
 is proved equal to its RTL with the slices as black boxes, and the
-slice's final netlist equal to its RTL. In the top's second whole
-sign-off run, its size, design, bench, structure, antenna, equivalence
-and RTL checks passed before the run was lost (run signoff-top-2).
+slice's final netlist equal to its RTL. In the top's second and third
+whole sign-off runs, its size, design, bench, coverage, structure,
+equivalence and RTL checks passed before the runs were lost (runs
+signoff-top-2 and signoff-top-3).
 
 What is open, each with its figure in `signoff/pending`: the top's
 timing at its host ports after routing (setup -194.6 ps at SS, hold
@@ -85,8 +92,7 @@ timing at its host ports after routing (setup -194.6 ps at SS, hold
 machine's 47 GB have not held; the transmit data into slice 5 (-55.1 ps
 setup) and the MAC inputs (-26.2 ps hold), the only slice pin groups
 that miss in flat timing on the routed top, both for causes in the top
-(run flat-top-2); the scan shift run on the final netlists of this
-commit; and RTL freeze. Weaknesses known and not mended: the
+(run flat-top-2); and RTL freeze. Weaknesses known and not mended: the
 slice's equivalence proof takes an x of the RTL as any value, so a read
 past the end of one of its 33 short tables is assumed never to happen
 rather than proved; the survivors of the mutant runs are not proved
