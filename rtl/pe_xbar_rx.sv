@@ -595,10 +595,16 @@ module pe_xbar_rx
       end
     end
 
+    // The gate opens on a filled FIFO, and host_tready selects the load
+    // inside it, so that the pin reaches registers only and no clock gate.
+    logic output_load;
+
+    assign output_load = ~output_valid | host_tready[s];
+
     pe_clock_gate u_gate_output (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (read_beat),
+      .enable    (fifo_filled),
       .scan_en   (scan_en),
       .gated_clk (output_clk)
     );
@@ -606,11 +612,13 @@ module pe_xbar_rx
     // Byte enables are expanded before the register, as the host pins
     // leave no time after it.
     always_ff @(posedge output_clk) begin
-      output_data <= head_beat.data;
-      output_keep <= count_to_keep(head_beat.count);
-      output_last <= head_beat.last;
-      output_user <= head_beat.user;
-      output_port <= head_beat.port;
+      if (output_load) begin
+        output_data <= head_beat.data;
+        output_keep <= count_to_keep(head_beat.count);
+        output_last <= head_beat.last;
+        output_user <= head_beat.user;
+        output_port <= head_beat.port;
+      end
     end
 
     // Host tuser is {yellow, channel, port, function}.

@@ -285,6 +285,10 @@ module pe_xbar_tx
     logic [INDEX_BITS:0] head_pointer;
     fifo_beat_t          entry [FIFO_DEPTH];
 
+    // The entry under the write pointer is free while tready is high, so
+    // its gate opens on tready alone and the pins reach no clock gate. A
+    // gate sits well ahead of its registers in the clock tree, which left
+    // an enable from the pins no time in the cycle.
     for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
       logic       gated_clk;
       fifo_beat_t stored;
@@ -292,7 +296,7 @@ module pe_xbar_tx
       pe_clock_gate u_gate (
         .clk       (clk),
         .rst_n     (rst_n),
-        .enable    (accept && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(e)),
+        .enable    (tready && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(e)),
         .scan_en   (scan_en),
         .gated_clk (gated_clk)
       );
