@@ -367,11 +367,13 @@ set clock_trunk_layers   M6-M7
 # Levelling
 # The slice's registers have a mean clock latency of 288.5 ps at SS in
 # its final layout (pe_slice 6_final_clock.txt), so each slice pin must
-# lead the top's register mean by that much. Every gate below a tap, and
-# the other registers of each tap, are brought up to the latest of them
-# by delay buffers, each first taken at 25 ps, on a sample of 20
-# registers.
-set clock_slice_insertion    290
+# lead the top's register mean by that much on extracted wires. Levelled
+# to 290 ps on placement estimates, the slice pins led by 251 to 270 ps
+# once routed and extracted (run route-top-8), so the trunk aims 30 ps
+# further. Every gate below a tap, and the other registers of each tap,
+# are brought up to the latest of them by delay buffers, each first
+# taken at 25 ps, on a sample of 20 registers.
+set clock_slice_insertion    320
 set clock_trunk_delay_buffer BUFx4_ASAP7_75t_L
 set clock_level_step          25
 set clock_level_samples       20
