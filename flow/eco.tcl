@@ -13,6 +13,9 @@ foreach {name default} {
   eco_setup_margin    0
   eco_hold_margin     0
   eco_hold_repair     1
+  eco_afresh_nets     0
+  eco_route_calls     1
+  route_adjustments   {}
 } {
   if {![info exists $name]} {
     set $name $default
@@ -82,6 +85,9 @@ if {$route_violations > 0} {
   if {$eco_hold_repair && [worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
   }
+  if {[info exists eco_port_hold_ports]} {
+    source [file join [file dirname [info script]] port_hold.tcl]
+  }
   detailed_placement
   check_placement
 
@@ -101,8 +107,17 @@ if {$route_violations > 0} {
   dict for {name state} $before {
     lappend touched {*}[lindex $state 2]
   }
+  set touched [lsort -unique $touched]
+
+  # A repair that touches more nets than the level allows is routed
+  # afresh, every wire with it, since the router converges far more
+  # slowly round old wires than from a clean start.
+  if {$eco_afresh_nets > 0 && [llength $touched] > $eco_afresh_nets} {
+    set touched [lmap net [$block getNets] { $net getName }]
+    global_route -end_incremental
+  }
   set rewired 0
-  foreach name [lsort -unique $touched] {
+  foreach name $touched {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
@@ -112,7 +127,21 @@ if {$route_violations > 0} {
   }
   puts "eco: wires of $rewired nets routed again"
 
-  global_route -end_incremental -congestion_report_file $flow_reports/6_eco_congestion.rpt
+  if {$eco_afresh_nets > 0 && $rewired > $eco_afresh_nets} {
+    foreach {layers adjustment} $route_adjustments {
+      set_global_routing_layer_adjustment $layers $adjustment
+    }
+    if {[info exists clock_trunk_layers]} {
+      set trunk_names [lmap net [$block getNets] {
+        if {![regexp $clock_trunk_nets [$net getName]]} continue
+        $net getName
+      }]
+      set_net_routing -layers $clock_trunk_layers [get_nets $trunk_names]
+    }
+    global_route -congestion_report_file $flow_reports/6_eco_congestion.rpt
+  } else {
+    global_route -end_incremental -congestion_report_file $flow_reports/6_eco_congestion.rpt
+  }
 
   lassign [split $signal_layers -] bottom_layer top_layer
   set route_options {}
@@ -121,6 +150,20 @@ if {$route_violations > 0} {
   }
   detailed_route -output_drc $eco_drc \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}$route_options
+
+  # A route that ends its rounds with violations goes on from its own
+  # wires, at most eco_route_calls times in all.
+  for {set call 1} {$call < $eco_route_calls} {incr call} {
+    set file [open $eco_drc]
+    set left [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    if {$left == 0} {
+      break
+    }
+    puts "eco: $left router violations left, routing on"
+    detailed_route -output_drc $eco_drc \
+      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}$route_options
+  }
 }
 
 # Extraction drops the router's patches, so the layout is written first.

@@ -16,6 +16,7 @@ foreach {name default} {
   repair_slew_margin  0
   route_setup_margin  0
   route_hold_margin   0
+  route_setup_repair  1
   route_hold_repair   1
   route_after_repair  incremental
 } {
@@ -72,7 +73,9 @@ repair_design -case_ports -slew_margin $repair_slew_margin
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin
+if {$route_setup_repair} {
+  repair_timing -setup -setup_margin $route_setup_margin
+}
 if {$route_hold_repair} {
   repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
 }

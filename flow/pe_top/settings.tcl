@@ -402,11 +402,18 @@ set route_adjustments    {M2-M3 0.20 M4 0.35 M5 0.20 M6 0.35 M7 0.20}
 # With the launch registers and a fifth off M4 and M6, the router's count
 # went from 1,180,686 to 811,728 in four rounds (run route-top-4); with
 # 35% off them it went from 213,008 to 3,635 in three (run route-top-5).
-# It stops after ten rounds, so that a layout that does not close still
-# reaches its reports.
-set route_end_iteration       10
+# It stops after fifteen rounds, so that a layout that does not close
+# still reaches its reports. After ten rounds one short was left, and
+# extraction refuses a layout with a short (run route-top-9).
+set route_end_iteration       15
 
 # Repair on global routes and on extracted wires, in ps
+# Timing is not repaired on global routes at the top, only their slew
+# and load. Their estimate read -346 ps where the tree's placement
+# estimate had read -77.5 ps, only at the host ports. Repaired there,
+# setup took 24,469 buffers and 164,707 resizes, 65,956 of them down,
+# and 4,083 ends that had met then missed (run route-top-9). Setup is
+# repaired on the extracted wires instead.
 # Hold is repaired after the tree and on extracted wires, not on the
 # global routes, whose slice pins lie 100 to 200 ps late. Repaired there,
 # each MAC input took six hold buffers and then missed setup by up to
@@ -414,6 +421,7 @@ set route_end_iteration       10
 # starts afresh: its incremental pass left 34,276 tracks of overflow
 # where a new one left 635 (run route-top-8).
 set route_hold_repair          0
+set route_setup_repair         0
 set route_after_repair      full
 set route_setup_margin         5
 set route_hold_margin          5
@@ -428,6 +436,34 @@ set eco_hold_margin            5
 # the tree only, so the route stays clean, and the misses stand open
 # until those ends are mended.
 set eco_hold_repair            0
+
+# Route after the repair on extracted wires
+# The repair there added 27,328 buffers and resized 39,742 cells, and the
+# router, given the 70,064 nets that these touched round the old wires,
+# went from 314,642 violations to 105,179 in five rounds. Past 5,000
+# touched nets every wire is routed afresh, as in the route stage. That
+# route went from 99,670 violations to 7 in fifteen rounds, so the router
+# is called again from its own wires while any are left, three calls in
+# all (run route-top-10).
+set eco_afresh_nets         5000
+set eco_route_calls            3
+
+# Hold at the host inputs
+# A host input's window is narrow: hold at FF wants about 90 ps behind
+# the pin, against 140 ps of setup at SS, and a delay cell costs 2.6
+# times its FF delay at SS (HB1xp67 12 ps at FF for 32 ps at SS). The
+# repair after the tree padded each input and each of its loads, and
+# left setup and hold both missed on some inputs. On extracted wires that
+# padding is taken out, and delay cells go between each pin and its input
+# buffer, HB1xp67 for a miss up to 15 ps and HB3xp67 beyond, at most
+# eight, as long as the worse of the two sides improves.
+set eco_port_hold_ports      {host*}
+set eco_input_buffer_names   input*
+set eco_hold_buffer_names    hold*
+set eco_hold_buffer_masters  {HB* BUF*}
+set eco_port_hold_cells      {HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+set eco_port_hold_small       15
+set eco_port_hold_steps        8
 
 # ----------------------------------------------------------------------
 # Finishing
