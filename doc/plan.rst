@@ -622,12 +622,25 @@ end, split and levelled the same way.
 
 A slice register is clocked level with the top's registers when its
 slice pin leads the top's register mean by the slice's own mean register
-latency, 288.5 ps at SS in the slice's final layout, and 290 ps is used.
+latency, 288.5 ps at SS in the slice's final layout. Levelled to 290 ps
+on placement estimates, the slice pins led by only 251 to 270 ps on the
+routed top's extracted wires (run route-top-8), so the tree is levelled
+to 320 ps on the estimates.
 With the branch points the slice branch costs about 0.39 ps/um, and the
 slice pins are reached in about 500 ps at SS, so the top's register mean
 cannot be earlier than about 790 ps. Whichever branch is early takes the
 difference in delay buffers at its head, where all its sinks share it,
 so it costs no OCV between them.
+
+A clock gate stands 150 to 200 ps ahead of its registers in this tree,
+so no host input reaches a clock gate. The entry gates of a stream's
+input FIFO open on the registered ``tready`` and the write pointer, since
+the entry under the pointer is free while ``tready`` is high. The gate of
+a stream's host output register opens while its output FIFO holds a
+beat, and ``host<s>_rx_tready`` selects the load inside it. With
+``tvalid`` and ``tready`` in those enables, the routed top had under
+50 ps of the cycle left for them after the 340 ps host budget (run
+route-top-8).
 
 The trunk's runs are routed on M6 and M7 at double width and spacing.
 The tree is levelled on placement estimates. The extracted wires of the

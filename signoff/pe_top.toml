@@ -95,6 +95,20 @@ input_ns  = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 
 # ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# The workload's activity is taken over its rate phases on four
+# channels (64-, 65-, 69- and 127-byte frames on every port both ways),
+# from 4,700 to 5,300 ns, the busiest part of the run. Most of the rest
+# is register writes. Over the whole run the sign-off process grew from 8
+# to 32 GB while the workload ran on the final netlist (run
+# signoff-top-3).
+[power]
+from_ns = 4700
+to_ns   = 5300
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
