@@ -60,47 +60,48 @@ The budgets outside each level are those of the design specification,
 section 14. The slice's crossbar and configuration budgets are still the
 first ones (420 ps on inputs and 380 ps on outputs). The flat timing
 script (``make flat-timing``) times the top with each slice's netlist and
-parasitics. Its second run (run flat-top-2) was made on the routed top of
-run route-top-8, with extracted parasitics at both levels. The table
+parasitics. Its third run (run flat-top-3) was made on the final top of
+run route-top-10, with extracted parasitics at both levels. The table
 below gives each slice pin group's budget and its worst flat slack over
 the eight copies, setup at SS and hold at FF, in ps.
 
 ================== ============ ============ ============
 Pin group          Budget       Setup SS     Hold FF
 ================== ============ ============ ============
-xbar_tx_tdata      420 in       -55.1        +23.6
-xbar_tx_tkeep      420 in       +129.9       +12.1
-xbar_tx_tuser      420 in       +60.1        +58.2
-xbar_tx_tvalid     420 in       +146.9       +75.3
-xbar_tx_stop       380 out      +169.9       +96.9
-xbar_rx_tdata      380 out      +164.2       +27.9
-xbar_rx_tkeep      380 out      +149.4       +34.2
-xbar_rx_tuser      380 out      +136.7       +23.7
-xbar_rx_req        380 out      +167.7       +29.2
-xbar_rx_release    380 out      +151.3       +28.1
-xbar_rx_grant      420 in       +108.5       +32.2
-xbar_rx_credit     420 in       +134.2       +28.8
-cfg_req_wdata      420 in       +103.0       +0.7
-cfg_rsp_valid      380 out      +132.3       +9.0
-cfg_rsp_rdata      380 out      +261.4       +7.8
-mac_tx_tdata       380 out      +69.8        +16.7
-mac_tx_tready      420 in       +59.9        -9.5
-mac_rx_tdata       420 in       +51.8        -11.8
-mac_rx_tvalid      420 in       +41.0        -26.2
-mac_rx_tready      380 out      +108.9       +31.3
+xbar_tx_tdata      420 in       +87.8        +25.1
+xbar_tx_tkeep      420 in       +128.1       +10.8
+xbar_tx_tuser      420 in       +105.5       +49.5
+xbar_tx_tvalid     420 in       +133.6       +63.3
+xbar_tx_stop       380 out      +140.0       +112.9
+xbar_rx_tdata      380 out      +75.7        +48.7
+xbar_rx_tkeep      380 out      +59.6        +55.4
+xbar_rx_tuser      380 out      +20.7        +57.8
+xbar_rx_req        380 out      +40.3        +50.0
+xbar_rx_release    380 out      +12.4        +53.5
+xbar_rx_grant      420 in       +61.3        +15.5
+xbar_rx_credit     420 in       +89.8        +13.1
+cfg_req_wdata      420 in       +154.8       -11.5
+cfg_rsp_valid      380 out      +46.6        +70.3
+cfg_rsp_rdata      380 out      +190.8       +58.0
+mac_tx_tdata       380 out      +9.8         +34.3
+mac_tx_tready      420 in       -21.6        +8.9
+mac_rx_tdata       420 in       +1.5         +5.3
+mac_rx_tvalid      420 in       -50.4        +7.2
+mac_rx_tready      380 out      +16.2        +61.1
 ================== ============ ============ ============
 
-Every group but one meets setup. The transmit data into slice 5 miss by
-55.1 ps from a column register of the top, which is clocked about 120 ps
-after the slice's input register, on a path that carries about 300 ps of
-the top's hold and slew buffers. The MAC inputs miss hold
-by up to 26.2 ps because the top's repair on the routed layout leaves
-hold out, and its slice pins lead the register mean by 251 to 270 ps
-rather than the slice's 288.5 ps, so the slice registers are clocked
-about 25 ps late against the budget's reference. Both misses lie in the
-top, so no budget is changed. The worst flat slack of the whole design,
--189.2 ps setup at SS and -35.5 ps hold at FF, is the top's own host
-ports, as in run route-top-8.
+Every crossbar and configuration group meets setup, and the transmit
+data that missed in run flat-top-2 now meet it by 87.8 ps. Three MAC
+inputs miss setup at SS (mac_rx_tvalid by 50.4 ps, mac_rx_tlast by
+43.5 ps, mac_tx_tready by 21.6 ps), and the configuration request's
+data miss hold at FF by 11.5 ps. The MAC misses come from hold cells
+that the top's repairs put on those inputs against the slice's timing
+view, ahead of the slice's own: mac5_rx_tvalid carries 139 ps of them at
+SS (run flat-top-3). These
+misses lie in the top, so no budget is changed. The worst flat slack of
+the whole design, -198.4 ps setup at SS and -29.8 ps hold at FF, is the
+top's own: the transmit mid-span hop and the host inputs, as in run
+route-top-10.
 
 5 Power
 =======

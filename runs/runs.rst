@@ -43,6 +43,9 @@ route-top-8      pe_top     final       -194.6    -295.8     -44.4 FF 2,047 GR  
 flat-top-2       both       flat        -189.2    n/a        -35.5 FF n/a        n/a     n/a        n/a
 signoff-top-2    pe_top     sign-off    n/a       n/a        n/a      n/a        n/a     n/a        n/a
 signoff-top-3    pe_top     sign-off    n/a       n/a        n/a      n/a        n/a     n/a        n/a
+route-top-9      pe_top     detail rt   -647.0 GR -1,240 GR  -54.7 FF n/a        1       38.4       276,297
+route-top-10     pe_top     final       -198.4    -162.1     -43.1 FF 312 GR     0       38.5       284,458
+flat-top-3       both       flat        -198.4    n/a        -29.8 FF n/a        n/a     n/a        n/a
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -92,3 +95,9 @@ The records are:
   machine's memory guard after its netlist checks had passed.
 - signoff-top-3: the same run alone with one core, lost to the memory
   guard after 88 minutes, with coverage passed as well.
+- route-top-9: no host input on a clock gate, and the repair on global
+  routes that made things worse; one short left, so not extracted.
+- route-top-10: setup and the host inputs' hold repaired on extracted
+  wires, and the ECO routed afresh; the layout that the README describes.
+- flat-top-3: the top of run route-top-10 timed with the slices'
+  netlists and parasitics.

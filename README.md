@@ -12,10 +12,9 @@ hardened slice `pe_slice` (18 SRAM macros each) stand under the top level
 
 ![Placed top level](doc/layout_top.png)
 
-The picture shows the placed top of commit edac8c2 (run route-top-8,
-whose placement run route-top-7 shares): the eight slices along the
-south edge, and the crossbar's register groups in bands above them, with
-the launch rows under the stream band.
+The picture shows the placed top of commit 7fb2f87 (run route-top-10):
+the eight slices along the south edge, and the crossbar's register
+groups in bands above them, with the launch rows under the stream band.
 
 ## Status
 
@@ -47,9 +46,9 @@ commit edac8c2 and the runs named in `runs/runs.rst`.
 | Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +5.3 ps (sign-off's extraction) | whole run of 04329a2 | Met |
 | Hold at FF, slice | >= 0 with 8 ps uncertainty | +10.0 ps | whole run of 04329a2 | Met |
 | Core clock at SS, slice, placed | WNS within 5% (-35 ps) | +34.9 ps | ir-slice-2 | Met |
-| Core clock at SS, top, placed | WNS within 5% (-35 ps) | +14.2 ps, TNS 0 | route-top-7 | Met |
-| Core clock at SS, top, final layout | setup slack >= 0 | -194.6 ps, TNS -295.8 ns (extracted wires) | route-top-8 | Open |
-| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -44.4 ps, TNS -30.2 ns (extracted wires) | route-top-8 | Open |
+| Core clock at SS, top, placed | WNS within 5% (-35 ps) | +13.0 ps, TNS 0 | route-top-10 | Met |
+| Core clock at SS, top, final layout | setup slack >= 0 | -198.4 ps, TNS -162.1 ns (extracted wires) | route-top-10 | Open |
+| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -43.1 ps, TNS -12.8 ns (extracted wires); -37.5 ps at SS | route-top-10 | Open |
 | Transmit latency, host pins to MAC pins | <= 12 cycles | 11 cycles | bench workload | Met in RTL simulation |
 | 64-byte frames, receive, at host pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
 | 64-byte frames, transmit, at MAC pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
@@ -57,13 +56,13 @@ commit edac8c2 and the runs named in `runs/runs.rst`.
 | Slice utilization | 62% at RTL freeze | 60.1% after routing | ir-slice-2 | Met |
 | Channel between slices | <= 12 um | 10.368 um | layout check | Met |
 | Outline | about four times as wide as tall | 2,053.728 x 516.24 um (3.98) | floorplan | Met |
-| SLVT share | <= 28% at each level | slice 10.2%, top 8.3% | ir-slice-2, route-top-8 | Met |
+| SLVT share | <= 28% at each level | slice 10.2%, top 6.6% | ir-slice-2, route-top-10 | Met |
 | Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice 0.157% VDD, 0.206% VSS; top not measured | ir-slice-2, signoff-top-3 | Open at the top |
-| Router violations | none | slice 0, top 0 | ir-slice-2, route-top-8 | Met |
-| Scan chains | <= 2,500 flops a chain | slice 10 chains of 1,862; top 100 chains of at most 2,318 | scan shift on the final netlists of edac8c2 | Met |
+| Router violations | none | slice 0, top 0 | ir-slice-2, route-top-10 | Met |
+| Scan chains | <= 2,500 flops a chain | slice 10 chains of 1,862; top 100 chains of at most 2,318 | scan shift on the final netlists of 7fb2f87 | Met |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 17 | CI | Met |
 | Coverage | 90% of lines and branches | slice 100% and 99.65%, top 99.8% and 98.9% | sign-off coverage | Met |
-| Top cells | at most 90,000 synthesized (1.5 x 60,000) | 86,239 | place-top-6 | Met |
+| Top cells | at most 90,000 synthesized (1.5 x 60,000) | 87,501 | route-top-10 | Met |
 | Slice cells | 36,000 estimated | 59,322 at 24 channels | synth-first | Over the estimate |
 
 CHANNELS is 24, the bottom of its accepted range, because no value in
