@@ -46,6 +46,7 @@ signoff-top-3    pe_top     sign-off    n/a       n/a        n/a      n/a       
 route-top-9      pe_top     detail rt   -647.0 GR -1,240 GR  -54.7 FF n/a        1       38.4       276,297
 route-top-10     pe_top     final       -198.4    -162.1     -43.1 FF 312 GR     0       38.5       284,458
 flat-top-3       both       flat        -198.4    n/a        -29.8 FF n/a        n/a     n/a        n/a
+signoff-top-4    pe_top     sign-off    -175.0    -155.6     -59.8 FF n/a        n/a     n/a        n/a
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -101,3 +102,5 @@ The records are:
   wires, and the ECO routed afresh; the layout that the README describes.
 - flat-top-3: the top of run route-top-10 timed with the slices'
   netlists and parasitics.
+- signoff-top-4: the top's sign-off checks run group by group on the
+  layout of run route-top-10, with the timing group's verdicts.

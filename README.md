@@ -21,25 +21,29 @@ groups in bands above them, with the launch rows under the stream band.
 The design is **not signed off** as a whole, but the slice is: its whole
 sign-off run of commit 04329a2 ends in SIGNOFF PASS, with its figures
 recorded in `runs/signoff.csv` (28 checks passed, the rest not
-applicable). The slice's layout built by commit edac8c2 is the same, byte
-for byte. The top is now routed clean to GDS: the router ends with no
-violation, the layout is extracted, and its final DEF holds 4.0 million
-instances, most of them decap and fill cells (run route-top-8). It
-misses timing at its host ports: setup by 194.6 ps at SS and hold by
-44.4 ps at FF, on extracted wires, where the FIFO entries behind the host
-inputs lose their window to the clock's derate and to hold buffers. No
-whole sign-off run of the top has ended: the first stopped when its
-layout sessions ran out of memory (run signoff-top-1), and the second and
-third, on the smaller layout, lost their own process to the machine's
-memory guard at 35 GB, the third alone with one core beside a mutant
-proof of 36 GB (runs signoff-top-2 and signoff-top-3). Between them the
-top passed size, design, bench, coverage, structure, equivalence and RTL.
-The checks that no run reached stand open in `signoff/pending` with
-reasons that start with `tool:`, because the command cannot run whole on
-this design here; each names the flow's own figure that stands in, and
-DRC, LVS, crossings, power and IR have none. RTL freeze is not declared,
-because the host ports may need an input register. The figures below come from
-commit edac8c2 and the runs named in `runs/runs.rst`.
+applicable). The slice's final DEF built now is the same, byte for byte.
+The top is routed clean to GDS with extracted parasitics (run
+route-top-10). No host input reaches a clock gate any longer, timing is
+repaired on the extracted wires rather than on global routes, and each
+host input's hold is balanced against its setup by delay cells ahead of
+its input buffer. The top misses setup by 198.4 ps at SS on the transmit
+crossbar's mid-span hop (TNS -162.1 ns, from -295.8 ns) and hold by
+43.1 ps at FF at the host inputs (TNS -12.8 ns, from -30.2 ns).
+Sign-off's own timing checks, run apart from the rest on that layout
+(run signoff-top-4), passed corners, parasitics, sdc, constrained and
+exceptions, and read -175.0 ps of setup at SS and -59.8 ps of hold at FF,
+the latter at the MAC receive inputs against the slice's timing view;
+its electrical check found 9 pins up to 13.7 ps over the 320 ps slew
+limit. No whole sign-off run of the top has ended: the runs' own process
+grows to 24 to 35 GB on the layout checks, beside mutant proofs of 36 to
+41 GB, which the machine's 47 GB do not hold (runs signoff-top-1 to
+signoff-top-4). The checks that no run has reached stand open in
+`signoff/pending` with reasons that start with `tool:`, each naming the
+flow's own figure that stands in; DRC, LVS, crossings, power and IR have
+none. RTL freeze is not declared, because the transmit mid-span hop may
+need a third register, which would take transmit latency to its limit of
+12 cycles. The figures below come from commit 7fb2f87 and the runs named
+in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -83,23 +87,30 @@ is proved equal to its RTL with the slices as black boxes, and the
 slice's final netlist equal to its RTL. In the top's second and third
 whole sign-off runs, its size, design, bench, coverage, structure,
 equivalence and RTL checks passed before the runs were lost (runs
-signoff-top-2 and signoff-top-3).
+signoff-top-2 and signoff-top-3), and its corners, parasitics, sdc,
+constrained and exceptions checks passed in a run of the timing checks
+alone (run signoff-top-4).
 
 What is open, each with its figure in `signoff/pending`: the top's
-timing at its host ports after routing (setup -194.6 ps at SS, hold
--44.4 ps at FF); a whole sign-off run of the top that ends, which the
-machine's 47 GB have not held; the transmit data into slice 5 (-55.1 ps
-setup) and the MAC inputs (-26.2 ps hold), the only slice pin groups
-that miss in flat timing on the routed top, both for causes in the top
-(run flat-top-2); and RTL freeze. Weaknesses known and not mended: the
-slice's equivalence proof takes an x of the RTL as any value, so a read
-past the end of one of its 33 short tables is assumed never to happen
-rather than proved; the survivors of the mutant runs are not proved
-equivalent, since the prover ran out of memory; the top's clock trunk is
-levelled at SS on placement estimates, and on extracted wires its slice
-pins lead the register mean by 251 to 270 ps rather than 290 ps (run
-route-top-8); the top's hold is not repaired on the routed layout,
-because the hold buffers that it needed made the route fail again.
+timing after routing (setup -198.4 ps at SS on the transmit mid-span
+hop, hold -43.1 ps at FF at the host inputs; sign-off reads -175.0 ps
+and -59.8 ps), its slew at 9 pins, and its slice pins' lead; a whole
+sign-off run of the top that ends, which the machine's 47 GB have not
+held; three MAC inputs that miss setup by up to 50.4 ps in flat timing,
+behind hold cells that the top's repairs put on them, and the
+configuration request data that miss hold by 11.5 ps (run flat-top-3);
+and RTL freeze. Weaknesses known and not mended: the slice's
+equivalence proof takes an x of the RTL as any value, so a read past the
+end of one of its 33 short tables is assumed never to happen rather than
+proved; the survivors of the mutant runs are not proved equivalent,
+since the prover ran out of memory; the top's clock trunk is levelled
+at SS on placement estimates, and on extracted wires after the ECO its
+slice pins lead the register mean by 241.8 to 267.0 ps rather than
+288.5 ps (run route-top-10); the host inputs' hold window is narrower
+than a delay cell's spread between SS and FF on some inputs, so their
+padding balances the two misses rather than meeting both; the top's
+repair on extracted wires adds hold cells inside its setup steps, on
+the MAC inputs too, judged against the slice's timing view.
 
 ## Layout of the repository
 
@@ -141,9 +152,10 @@ The layout runs are pinned at eight threads, because a run repeats
 exactly only at the same thread count. Build results go to `build/`,
 which may be a link to a cache folder.
 
-A clean clone of commit edac8c2 (with an empty HOME) ran `.ci/run` in
-5,788 s: all 21 checks passed and none was listed open. Its top final
-DEF equals that of runs route-top-8 and flat-top-2 byte for byte. The
-commits after it change documents, run records and the pending list.
+A clean clone of commit 7fb2f87 (with an empty HOME) ran `.ci/run` in
+6,630 s: all 21 checks passed and none was listed open. Its top final
+DEF equals that of runs route-top-10, flat-top-3 and signoff-top-4 byte
+for byte, and so does its slice final DEF. The commits after it change
+documents, run records, the picture and the pending list.
 
 Only SIGNOFF PASS from `signoff` at both levels signs the design off; the slice has it, the top does not.
