@@ -38,10 +38,14 @@ Their worst lines:
     fail hold/func/SS: -0.046848 ns (at least 0), host2_rx_tready to u_xbar_rx.g_stream[2].output_valid$_DFF_P_/D
     fail slew/func/SS: 9 pins over; worst rebuffer791887/A 0.3337 ns (at most 0.32)
 
-The timing group took 85 minutes with two cores. The first run of DRC
-and LVS was lost after 19 minutes: its own process had grown to 24 GB
-while the CI run's layout and a timing session held 17 GB, and the
-kernel's memory guard took it.
+The timing group's clocks check had not ended after 2 hours with two
+cores, its last session 40 minutes into one corner, when the landing
+stopped it; it has no verdict. The DRC and LVS group was run twice and
+never reached the decks. Before them the run reads every wire, via, pin
+and fill shape of the layout (a table of 425 MB), and its own process
+grew on that table: the first attempt was killed at 24 GB beside the
+CI run and a timing session, and the second at 39.3 GB after 26
+minutes, with only 7 GB of other work on the machine.
 
 2 Diagnosis
 ===========
@@ -51,13 +55,14 @@ reference register of the port budgets at each corner apart, where the
 flow picks one register for both corners. Its setup miss at SS is 23 ps
 smaller than the flow's, on the same mid-span hop. Its hold at FF is led
 by the MAC receive inputs, timed against the slice's timing view, and
-the host inputs follow at SS. The sign-off process grows on the layout
-checks themselves, not only on the power workload, so the limit on a
-whole run is the layout's size.
+the host inputs follow at SS. The sign-off process grows on the layout's
+shapes, not only on the power workload, and past 39 GB on this top's
+4.1 million instances, 3.9 million of them fill, so no run that reads
+the shapes (routing, DRC, LVS, and a whole run) fits the machine's 47 GB
+with this layout.
 
 3 Next
 ======
 
-Run DRC, LVS, power and IR the same way, each alone, and record their
-verdicts; the pending rows then give their figures instead of the
-memory limit.
+Cut the fill that the shape table carries (the open field and its
+gaps), then run DRC, LVS, power and IR group by group again, each alone.

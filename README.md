@@ -34,10 +34,12 @@ Sign-off's own timing checks, run apart from the rest on that layout
 exceptions, and read -175.0 ps of setup at SS and -59.8 ps of hold at FF,
 the latter at the MAC receive inputs against the slice's timing view;
 its electrical check found 9 pins up to 13.7 ps over the 320 ps slew
-limit. No whole sign-off run of the top has ended: the runs' own process
-grows to 24 to 35 GB on the layout checks, beside mutant proofs of 36 to
-41 GB, which the machine's 47 GB do not hold (runs signoff-top-1 to
-signoff-top-4). The checks that no run has reached stand open in
+limit; its clocks check did not end in two hours. No whole sign-off run
+of the top has ended: the runs' own process grows past 39 GB on the
+layout's shapes, 3.9 million of its 4.1 million instances being fill,
+beside mutant proofs of 36 to 41 GB, which the machine's 47 GB do not
+hold; a run of DRC and LVS alone was killed at 39.3 GB before its decks
+(runs signoff-top-1 to signoff-top-4). The checks that no run has reached stand open in
 `signoff/pending` with reasons that start with `tool:`, each naming the
 flow's own figure that stands in; DRC, LVS, crossings, power and IR have
 none. RTL freeze is not declared, because the transmit mid-span hop may
