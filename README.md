@@ -21,7 +21,7 @@ groups in bands above them, with the launch rows under the stream band.
 The design is **not signed off** as a whole, but the slice is: its whole
 sign-off run of commit 04329a2 ends in SIGNOFF PASS, with its figures
 recorded in `runs/signoff.csv` (28 checks passed, the rest not
-applicable). The slice's final DEF built now is the same, byte for byte.
+applicable). The slice's final DEF built now is that run's, byte for byte.
 The top is routed clean to GDS with extracted parasitics (run
 route-top-10). No host input reaches a clock gate any longer, timing is
 repaired on the extracted wires rather than on global routes, and each
@@ -63,7 +63,7 @@ in `runs/runs.rst`.
 | Channel between slices | <= 12 um | 10.368 um | layout check | Met |
 | Outline | about four times as wide as tall | 2,053.728 x 516.24 um (3.98) | floorplan | Met |
 | SLVT share | <= 28% at each level | slice 10.2%, top 6.6% | ir-slice-2, route-top-10 | Met |
-| Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice 0.157% VDD, 0.206% VSS; top not measured | ir-slice-2, signoff-top-3 | Open at the top |
+| Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice 0.157% VDD, 0.206% VSS; top not measured | ir-slice-2, signoff-top-4 | Open at the top |
 | Router violations | none | slice 0, top 0 | ir-slice-2, route-top-10 | Met |
 | Scan chains | <= 2,500 flops a chain | slice 10 chains of 1,862; top 100 chains of at most 2,318 | scan shift on the final netlists of 7fb2f87 | Met |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 17 | CI | Met |
