@@ -79,6 +79,9 @@ if {$route_violations > 0} {
   # Only a side that misses its margin is repaired, since hold repair also
   # pads ends that meet hold narrowly, and each new cell costs a route.
   global_route -start_incremental
+  if {[info exists eco_slice_lead]} {
+    source [file join [file dirname [info script]] slice_lead.tcl]
+  }
   if {[worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }

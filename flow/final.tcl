@@ -9,43 +9,79 @@ layout_tool_settings
 set block [ord::get_db_block]
 
 # Fill
-# Plain fill cells only next to cells: decap cells added after routing
-# can break the spacing to wires already there. A level with decap cells
-# puts them first where no cell lies within the margin, under placement
-# blockages along every row of cells, which are taken off again.
-if {[info exists decap_cells]} {
-  set margin [expr {round($decap_margin * [$block getDbUnitsPerMicron])}]
-  set row_boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend row_boxes "[$box yMin] [$box yMax]" \
-      [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+# A level that sets fill_gap_limit fills only near its cells: a gap in a
+# row narrower than the limit is filled whole, and a wider one only
+# fill_edge from each cell, under placement blockages over the rest,
+# which are taken off again. The kit's rules hold at such an open end:
+# every cell is at least two sites wide, and the empty stretch left
+# (at least the limit less both edges) keeps gates apart by far more
+# than the 100 nm within which their pitch must be exact.
+if {[info exists fill_gap_limit]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {round($fill_gap_limit * $dbu)}]
+  set edge [expr {round($fill_edge * $dbu)}]
+  # Occupied spans in each row: cells, taps and macros
+  set row_spans [dict create]
+  set row_top [dict create]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+    dict set row_spans [$box yMin] {}
+    dict set row_top [$box yMin] [$box yMax]
   }
-  set keep_away {}
-  dict for {rows spans} $row_boxes {
-    lassign $rows y1 y2
-    set open {}
-    foreach span [lsort -integer -index 0 $spans] {
-      if {$open ne {} && [lindex $span 0] <= [lindex $open 1]} {
-        lset open 1 [expr {max([lindex $open 1], [lindex $span 1])}]
+  set rows [lsort -integer -index 0 $rows]
+  set row_y [lsort -integer -unique [lmap row $rows {lindex $row 0}]]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set y2 [$box yMax]
+    # The first row that ends above the instance's bottom edge
+    set index [lsearch -sorted -integer -bisect $row_y [$box yMin]]
+    if {$index < 0} {
+      set index 0
+    }
+    for {} {$index < [llength $row_y]} {incr index} {
+      set ry1 [lindex $row_y $index]
+      if {$ry1 >= $y2} {
+        break
+      }
+      if {[dict get $row_top $ry1] <= [$box yMin]} {
         continue
       }
-      if {$open ne {}} {
-        lappend keep_away [odb::dbBlockage_create $block [lindex $open 0] $y1 [lindex $open 1] $y2]
-      }
-      set open $span
+      dict lappend row_spans $ry1 [list [$box xMin] [$box xMax]]
     }
-    lappend keep_away [odb::dbBlockage_create $block [lindex $open 0] $y1 [lindex $open 1] $y2]
   }
-  filler_placement [concat $decap_cells $fill_cells]
+  set keep_away {}
+  foreach row $rows {
+    lassign $row y1 y2 x1 x2
+    set spans [lsort -integer -index 0 [dict get $row_spans $y1]]
+    # Each gap between occupied spans, the row's ends included; an end
+    # with no cell beside it needs no edge.
+    set left $x1
+    set left_edge 0
+    foreach span [concat $spans [list [list $x2 $x2]]] {
+      lassign $span s1 s2
+      if {$s1 - $left >= $limit} {
+        set right_edge [expr {$s1 < $x2 ? $edge : 0}]
+        set b1 [expr {$left + $left_edge}]
+        set b2 [expr {$s1 - $right_edge}]
+        if {$b2 > $b1} {
+          lappend keep_away [odb::dbBlockage_create $block $b1 $y1 $b2 $y2]
+        }
+      }
+      if {$s2 > $left} {
+        set left $s2
+      }
+      set left_edge $edge
+    }
+  }
+  filler_placement $fill_cells
   foreach blockage $keep_away {
     odb::dbBlockage_destroy $blockage
   }
+} else {
+  filler_placement $fill_cells
 }
-filler_placement $fill_cells
 global_connect
 check_placement
 

@@ -428,6 +428,21 @@ set route_hold_margin          5
 set eco_setup_margin           5
 set eco_hold_margin            5
 
+# Slice pins on the routed layout
+# Extracted with each via's resistance, the slice pins led the register
+# mean by only 175 to 223 ps at SS, against the slice's mean register
+# latency of 288.5 ps, though the trunk aimed at 320 ps on placement
+# estimates (run extract-top-1). Before the repair, delay buffers in
+# front of the register branch bring the mean lead up to the slice's
+# mean register latency in its final layout extracted with the vias,
+# 285.5 ps at SS (pe_slice 6_final_clock.txt).
+set eco_slice_lead         285.5
+set eco_slice_clock_pin      clk
+set eco_level_branch         clock_trunk_top_drop_1
+set eco_level_buffer         BUFx4_ASAP7_75t_L
+set eco_level_step            25
+set eco_level_tolerance       10
+
 # Hold on the routed layout
 # The routed top misses hold at 6,441 ends, most of them the host inputs'
 # FIFO entries, which also hold the worst setup. Repaired there, hold
@@ -470,19 +485,15 @@ set eco_port_hold_steps        8
 # ----------------------------------------------------------------------
 
 # Fill
-# The core is 94% empty, and plain fill made 22.1 million instances, a
-# DEF of 2.5 GB whose sign-off sessions took 31 to 36 GB each (run
-# signoff-top-1). Decap cells of up to 22 sites fill the open field, at
-# least a micron from any cell, which left 3.8 million instances and a
-# DEF of 0.9 GB on the same layout.
-set decap_margin           1.0
-set decap_cells          {
-  DECAPx10_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_SL
-  DECAPx6_ASAP7_75t_R  DECAPx6_ASAP7_75t_L  DECAPx6_ASAP7_75t_SL
-  DECAPx4_ASAP7_75t_R  DECAPx4_ASAP7_75t_L  DECAPx4_ASAP7_75t_SL
-  DECAPx2_ASAP7_75t_R  DECAPx2_ASAP7_75t_L  DECAPx2_ASAP7_75t_SL
-  DECAPx1_ASAP7_75t_R  DECAPx1_ASAP7_75t_L  DECAPx1_ASAP7_75t_SL
-}
+# The core is 94% empty. Plain fill made 22.1 million instances, a DEF
+# of 2.5 GB whose sign-off sessions took 31 to 36 GB each (run
+# signoff-top-1), and decap cells in the open field still left 4.1
+# million, whose shapes took sign-off's own process past 39 GB (run
+# signoff-top-4). The kit's rules have no density bar, so fill stands
+# only near cells: gaps under a micron are filled whole, and wider ones
+# 0.216 um (four sites) from each cell.
+set fill_gap_limit         1.0
+set fill_edge              0.216
 set fill_cells           {
   FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
