@@ -260,17 +260,19 @@ $(foreach level,$(LEVELS),$(level)-early):%-early:
 
 # Routing gate on the final layout: router violations and negative slack
 # unless listed in signoff/pending, and always supplies, unrouted nets,
-# antennas, unconstrained ends and constraints that match nothing
+# antennas, unconstrained ends, constraints that match nothing and
+# parasitics estimated rather than extracted
 .PHONY: $(foreach level,$(LEVELS),$(level)-route-gate) route-gate-case
 $(foreach level,$(LEVELS),$(level)-route-gate):%-route-gate:
 	python3 scripts/check_route.py $* --reports $(BUILD)/$*/reports --log $(BUILD)/$*/logs/6_final.log
 
 route-gate-case:
 	@if python3 scripts/check_route.py pe_slice --reports tests/cases/route_gate \
-	  --log tests/cases/route_gate/6_final.log > $(BUILD)/route_gate_case.txt; then \
+	  --log tests/cases/route_gate/6_final.log \
+	  --extract-log tests/cases/route_gate/6_final_extract.log > $(BUILD)/route_gate_case.txt; then \
 	  cat $(BUILD)/route_gate_case.txt; echo "route gate case: passed a bad layout"; exit 1; \
-	elif [ $$(grep -c '^FAIL' $(BUILD)/route_gate_case.txt) -eq 5 ]; then \
-	  echo "route gate case: failed as it must, on all five items"; \
+	elif [ $$(grep -c '^FAIL' $(BUILD)/route_gate_case.txt) -eq 6 ]; then \
+	  echo "route gate case: failed as it must, on all six items"; \
 	else \
 	  cat $(BUILD)/route_gate_case.txt; echo "route gate case: not every item failed"; exit 1; \
 	fi

@@ -15,6 +15,7 @@ foreach {name default} {
   eco_hold_repair     1
   eco_afresh_nets     0
   eco_route_calls     1
+  eco_route_violations 0
   route_adjustments   {}
 } {
   if {![info exists $name]} {
@@ -60,10 +61,10 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------
 
-# A route that the router left with violations is not repaired: on the
-# top's unclosed route the repair's new cells and wires took the count
-# from 40,823 to 214,198 (run route-top-3). Its violations then stand for
-# this stage's.
+# A route that the router left with more violations than the level
+# allows is not repaired: on the top's unclosed route the repair's new
+# cells and wires took the count from 40,823 to 214,198 (run
+# route-top-3). Its violations then stand for this stage's.
 set route_drc $flow_reports/[file rootname [file tail $::env(FLOW_INPUT)]]_drc.rpt
 set route_violations 0
 if {[file exists $route_drc]} {
@@ -72,7 +73,7 @@ if {[file exists $route_drc]} {
   close $file
 }
 set eco_drc $flow_reports/[file rootname [file tail $::env(FLOW_OUTPUT)]]_drc.rpt
-if {$route_violations > 0} {
+if {$route_violations > $eco_route_violations} {
   puts "eco: the route has $route_violations router violations, so the repair is left out"
   file copy -force $route_drc $eco_drc
 } else {

@@ -5,8 +5,8 @@
 """Fails on what the final layout of a level must not have, unless
 signoff/pending lists the level's item: router violations (routing),
 negative setup or hold slack (slack), and always on unconnected supply
-pins, unrouted nets, antenna violations, unconstrained ends and
-constraints that match nothing."""
+pins, unrouted nets, antenna violations, unconstrained ends, constraints
+that match nothing, and parasitics that the extraction did not give."""
 
 import argparse
 import re
@@ -32,6 +32,8 @@ def main():
     parser.add_argument("--reports", required=True)
     parser.add_argument("--log", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--extract-log", help="the final extraction's log; "
+                        "default 6_final_extract.log beside the reports folder")
     args = parser.parse_args()
 
     level = args.level
@@ -125,6 +127,18 @@ def main():
     log_faults = [line.strip() for line in needed["log"].read_text().splitlines()
                   if re.search(r"STA-\d+\].*(not found|does nothing|there is no clock)", line)][:5]
     judge("constraints_match", log_faults)
+
+    # The final parasitics come from the extraction, whose log ends its
+    # run with a line of its own; the stage falls back to estimates from
+    # the global routes only with a line in its log.
+    extract_log = Path(args.extract_log) if args.extract_log else reports.parent / "6_final_extract.log"
+    parasitics_faults = [line.strip() for line in needed["log"].read_text().splitlines()
+                         if "PARASITICS ESTIMATED" in line][:1]
+    if not extract_log.is_file():
+        parasitics_faults.append(f"no extraction log {extract_log}")
+    elif "EXTRACTION DONE" not in extract_log.read_text():
+        parasitics_faults.append(f"{extract_log} does not end its run")
+    judge("parasitics", parasitics_faults)
 
     print(f"check_route {level}: {passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)

@@ -463,7 +463,12 @@ set eco_hold_repair            0
 set eco_afresh_nets         5000
 set eco_route_calls            3
 
-# Hold at the host inputs
+# A route left with a few violations is repaired all the same, since the
+# repair routes every wire afresh: the route of the via-extracted flow
+# ended its fifteen rounds with 138 (run route-top-11).
+set eco_route_violations    1000
+
+# Hold at the host and MAC inputs
 # A host input's window is narrow: hold at FF wants about 90 ps behind
 # the pin, against 140 ps of setup at SS, and a delay cell costs 2.6
 # times its FF delay at SS (HB1xp67 12 ps at FF for 32 ps at SS). The
@@ -471,8 +476,12 @@ set eco_route_calls            3
 # left setup and hold both missed on some inputs. On extracted wires that
 # padding is taken out, and delay cells go between each pin and its input
 # buffer, HB1xp67 for a miss up to 15 ps and HB3xp67 beyond, at most
-# eight, as long as the worse of the two sides improves.
-set eco_port_hold_ports      {host*}
+# eight, as long as the worse of the two sides improves. The MAC inputs
+# feed the slice pins directly, and with the vias extracted they missed
+# hold at FF by up to 69.4 ps on the route (run route-top-11), since the
+# wire-bound slice trunk loses less of its delay at FF than the registers'
+# trees do; they are padded the same way.
+set eco_port_hold_ports      {host* mac*}
 set eco_input_buffer_names   input*
 set eco_hold_buffer_names    hold*
 set eco_hold_buffer_masters  {HB* BUF*}
