@@ -15,14 +15,15 @@ and the state of each at this revision.
 View                             Level            State
 ================================ ================ ===================================
 Final database, DEF and GDS      Both             Built by ``make pe_top-final``; the
-                                                  top's route does not close yet
+                                                  top is routed clean and misses
+                                                  timing
 Abstract (LEF)                   Slice            Built from the final slice
 Timing views (Liberty SS/TT/FF)  Slice            Built from the final slice and its
                                                   SPEF, one session a corner, without
                                                   drivers
-Netlist and SPEF                 Both             Final netlist; the top's SPEF is
-                                                  estimated from its global routes
-                                                  while extraction refuses its shorts
+Netlist and SPEF                 Both             Final netlist; SPEF extracted by
+                                                  OpenROAD with each via's
+                                                  resistance
 SDC by mode                      Both             Committed in the constraints folder
 Pin tables                       Top              Committed in doc/pins, checked
                                                   against the latest layout
@@ -30,8 +31,8 @@ Pin tables                       Top              Committed in doc/pins, checked
 
 ``make handoff`` copies these views of both levels into one folder of the
 build. The slice's views carry the insertion delay of its routed clock
-tree (about 330 ps at SS), by which the top's clock trunk makes the slice
-pins lead its registers.
+tree (a mean register latency of 285.5 ps at SS and 173.1 ps at FF), by
+which the top's clock trunk makes the slice pins lead its registers.
 
 2 Outline and keep-out
 ======================
@@ -60,48 +61,53 @@ The budgets outside each level are those of the design specification,
 section 14. The slice's crossbar and configuration budgets are still the
 first ones (420 ps on inputs and 380 ps on outputs). The flat timing
 script (``make flat-timing``) times the top with each slice's netlist and
-parasitics. Its third run (run flat-top-3) was made on the final top of
-run route-top-10, with extracted parasitics at both levels. The table
-below gives each slice pin group's budget and its worst flat slack over
-the eight copies, setup at SS and hold at FF, in ps.
+parasitics. Its fourth run (run flat-top-4) was made on the final top of
+run route-top-11, with both levels' parasitics extracted with each via's
+resistance. The table below gives each slice pin group's budget and its
+worst flat slack over the eight copies, setup at SS and hold at FF, in
+ps.
 
 ================== ============ ============ ============
 Pin group          Budget       Setup SS     Hold FF
 ================== ============ ============ ============
-xbar_tx_tdata      420 in       +87.8        +25.1
-xbar_tx_tkeep      420 in       +128.1       +10.8
-xbar_tx_tuser      420 in       +105.5       +49.5
-xbar_tx_tvalid     420 in       +133.6       +63.3
-xbar_tx_stop       380 out      +140.0       +112.9
-xbar_rx_tdata      380 out      +75.7        +48.7
-xbar_rx_tkeep      380 out      +59.6        +55.4
-xbar_rx_tuser      380 out      +20.7        +57.8
-xbar_rx_req        380 out      +40.3        +50.0
-xbar_rx_release    380 out      +12.4        +53.5
-xbar_rx_grant      420 in       +61.3        +15.5
-xbar_rx_credit     420 in       +89.8        +13.1
-cfg_req_wdata      420 in       +154.8       -11.5
-cfg_rsp_valid      380 out      +46.6        +70.3
-cfg_rsp_rdata      380 out      +190.8       +58.0
-mac_tx_tdata       380 out      +9.8         +34.3
-mac_tx_tready      420 in       -21.6        +8.9
-mac_rx_tdata       420 in       +1.5         +5.3
-mac_rx_tvalid      420 in       -50.4        +7.2
-mac_rx_tready      380 out      +16.2        +61.1
+xbar_tx_tdata      420 in       +45.2        +16.5
+xbar_tx_tkeep      420 in       +129.6       -1.3
+xbar_tx_tuser      420 in       +83.4        +43.0
+xbar_tx_tvalid     420 in       +125.4       +58.5
+xbar_tx_stop       380 out      +181.9       +76.8
+xbar_rx_tdata      380 out      +83.6        +48.8
+xbar_rx_tkeep      380 out      +83.0        +48.2
+xbar_rx_tuser      380 out      +67.2        +63.7
+xbar_rx_req        380 out      +91.8        +53.9
+xbar_rx_release    380 out      +65.2        +52.7
+xbar_rx_grant      420 in       +86.5        +8.4
+xbar_rx_credit     420 in       +116.5       +8.2
+cfg_req_addr       420 in       +142.2       -3.3
+cfg_req_wdata      420 in       +149.2       -10.0
+cfg_rsp_valid      380 out      +26.5        +68.6
+cfg_rsp_rdata      380 out      +197.7       +55.7
+mac_tx_tdata       380 out      -4.5         +53.1
+mac_tx_tready      420 in       +8.7         -14.9
+mac_rx_tdata       420 in       -1.3         -12.7
+mac_rx_tlast       420 in       +17.4        -23.8
+mac_rx_tvalid      420 in       +6.9         -20.9
+mac_rx_tready      380 out      +10.3        +61.7
 ================== ============ ============ ============
 
-Every crossbar and configuration group meets setup, and the transmit
-data that missed in run flat-top-2 now meet it by 87.8 ps. Three MAC
-inputs miss setup at SS (mac_rx_tvalid by 50.4 ps, mac_rx_tlast by
-43.5 ps, mac_tx_tready by 21.6 ps), and the configuration request's
-data miss hold at FF by 11.5 ps. The MAC misses come from hold cells
-that the top's repairs put on those inputs against the slice's timing
-view, ahead of the slice's own: mac5_rx_tvalid carries 139 ps of them at
-SS (run flat-top-3). These
-misses lie in the top, so no budget is changed. The worst flat slack of
-the whole design, -198.4 ps setup at SS and -29.8 ps hold at FF, is the
-top's own: the transmit mid-span hop and the host inputs, as in run
-route-top-10.
+Every crossbar and configuration group meets setup. At FF the transmit
+keep misses hold by 1.3 ps, the configuration request's data and address
+by 10.0 and 3.3 ps, and the MAC inputs by 7.0 to 23.8 ps (mac_rx_tlast the
+worst); the MAC outputs miss setup at SS by up to 4.5 ps and the MAC
+receive data by 1.3 ps. The MAC inputs took delay cells for hold in the
+top's repair, judged against the slice's FF view, and meet hold there.
+The two timings differ in the slice's model (its FF view against its
+netlist) and in the budgets' mean, which flat timing takes over the
+slices' registers too; which of the two moves these pins has not been
+found.
+These misses lie in the top's padding, so no budget is changed. The worst flat slack
+of the whole design, -174.5 ps setup at SS and -49.8 ps hold at FF, is
+the top's own: the transmit mid-span hop and the host inputs, as in run
+route-top-11.
 
 5 Power
 =======

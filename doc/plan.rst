@@ -622,10 +622,17 @@ end, split and levelled the same way.
 
 A slice register is clocked level with the top's registers when its
 slice pin leads the top's register mean by the slice's own mean register
-latency, 288.5 ps at SS in the slice's final layout. Levelled to 290 ps
+latency, 285.5 ps at SS in the slice's final layout. Levelled to 290 ps
 on placement estimates, the slice pins led by only 251 to 270 ps on the
 routed top's extracted wires (run route-top-8), so the tree is levelled
-to 320 ps on the estimates.
+to 320 ps on the estimates. Once each via's resistance was extracted,
+which the first extractions left out, the routed slice pins led by only
+229 to 260 ps (run route-top-11). The repair after routing therefore
+levels them again on the extracted wires, before it repairs timing: it
+puts LVT BUFx4 delay buffers in front of the register branch's head
+until the pins' mean lead reaches the slice's latency. On run
+route-top-11 two buffers took the mean lead from 244.0 to 302.4 ps,
+17 ps past the aim, since each added 29 ps against the 25 ps assumed.
 With the branch points the slice branch costs about 0.39 ps/um, and the
 slice pins are reached in about 500 ps at SS, so the top's register mean
 cannot be earlier than about 790 ps. Whichever branch is early takes the
@@ -643,10 +650,15 @@ beat, and ``host<s>_rx_tready`` selects the load inside it. With
 route-top-8).
 
 The trunk's runs are routed on M6 and M7 at double width and spacing.
-The tree is levelled on placement estimates. The extracted wires of the
-routed top put the slice pins 66 to 85 ps later than those, and global
-routes 100 to 200 ps later, so hold is not repaired on global routes
-(run route-top-8).
+The tree is levelled on placement estimates and again on the routed
+top's extracted wires. Global routes put the slice pins 100 to 200 ps
+later than the estimates, so hold is not repaired on global routes
+(run route-top-8). The trunk is bound by its wires and the registers'
+trees by their cells, so the slice pins' lead shrinks less from SS to
+FF than the slice's own latency does: levelled at SS, the slice
+registers are clocked after the top's at FF, and the MAC inputs, which
+run straight into the slice pins, take delay cells for hold at FF, kept
+only while the worse of their hold and setup improves.
 
 11.2 Insertion delay and skew
 -----------------------------

@@ -1,6 +1,6 @@
-=====================================================
+====================================================
 Run extract-top-1: the top's extraction against vias
-=====================================================
+====================================================
 
 The top's sign-off timing (run signoff-top-4) read hold at FF 48.8 ps
 worse than the flow on the same layout: -59.8 ps at the MAC receive

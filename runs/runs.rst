@@ -47,6 +47,11 @@ route-top-9      pe_top     detail rt   -647.0 GR -1,240 GR  -54.7 FF n/a       
 route-top-10     pe_top     final       -198.4    -162.1     -43.1 FF 312 GR     0       38.5       284,458
 flat-top-3       both       flat        -198.4    n/a        -29.8 FF n/a        n/a     n/a        n/a
 signoff-top-4    pe_top     sign-off    -175.0    -155.6     -59.8 FF n/a        n/a     n/a        n/a
+extract-top-1    pe_top     final       n/a       n/a        -59.8 FF n/a        n/a     n/a        n/a
+signoff-slice-2  pe_slice   sign-off    +4.3      0.0        +10.1    n/a        0       60.2       59,304
+route-top-11     pe_top     final       -174.5    -237.2     -62.5 FF n/a        0       38.5       284,194
+flat-top-4       both       flat        -174.5    n/a        -49.8 FF n/a        n/a     n/a        n/a
+signoff-top-5    pe_top     sign-off    n/a       n/a        n/a      n/a        n/a     n/a        n/a
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -104,3 +109,15 @@ The records are:
   netlists and parasitics.
 - signoff-top-4: the top's sign-off checks run group by group on the
   layout of run route-top-10, with the timing group's verdicts.
+- extract-top-1: the flow's extraction against sign-off's, which counts
+  each via's resistance; the layout tool's extraction counts none.
+- signoff-slice-2: the slice's whole sign-off run on extraction with the
+  vias, SIGNOFF PASS.
+- route-top-11: every extraction with the vias, the slice pins levelled
+  after routing, and the MAC inputs padded for hold; the layout that the
+  README describes.
+- flat-top-4: the top of run route-top-11 timed with the slices'
+  netlists and parasitics.
+- signoff-top-5: DRC and LVS of the top refilled near its cells only,
+  lost to memory after the DRC windows, and the timing checks of run
+  route-top-11.
