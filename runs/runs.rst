@@ -51,7 +51,7 @@ extract-top-1    pe_top     final       n/a       n/a        -59.8 FF n/a       
 signoff-slice-2  pe_slice   sign-off    +4.3      0.0        +10.1    n/a        0       60.2       59,304
 route-top-11     pe_top     final       -174.5    -237.2     -62.5 FF n/a        0       38.5       284,194
 flat-top-4       both       flat        -174.5    n/a        -49.8 FF n/a        n/a     n/a        n/a
-signoff-top-5    pe_top     sign-off    n/a       n/a        n/a      n/a        n/a     n/a        n/a
+signoff-top-5    pe_top     sign-off    -174.2    -244.0     -58.8 FF n/a        n/a     n/a        n/a
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances

@@ -12,63 +12,64 @@ hardened slice `pe_slice` (18 SRAM macros each) stand under the top level
 
 ![Placed top level](doc/layout_top.png)
 
-The picture shows the placed top of commit 7fb2f87 (run route-top-10):
+The picture shows the placed top of run route-top-11 (commit 1d4e1ab):
 the eight slices along the south edge, and the crossbar's register
 groups in bands above them, with the launch rows under the stream band.
 
 ## Status
 
 The design is **not signed off** as a whole, but the slice is: its whole
-sign-off run of commit 04329a2 ends in SIGNOFF PASS, with its figures
-recorded in `runs/signoff.csv` (28 checks passed, the rest not
-applicable). The slice's final DEF built now is that run's, byte for byte.
-The top is routed clean to GDS with extracted parasitics (run
-route-top-10). No host input reaches a clock gate any longer, timing is
-repaired on the extracted wires rather than on global routes, and each
-host input's hold is balanced against its setup by delay cells ahead of
-its input buffer. The top misses setup by 198.4 ps at SS on the transmit
-crossbar's mid-span hop (TNS -162.1 ns, from -295.8 ns) and hold by
-43.1 ps at FF at the host inputs (TNS -12.8 ns, from -30.2 ns).
-Sign-off's own timing checks, run apart from the rest on that layout
-(run signoff-top-4), passed corners, parasitics, sdc, constrained and
-exceptions, and read -175.0 ps of setup at SS and -59.8 ps of hold at FF,
-the latter at the MAC receive inputs against the slice's timing view;
-its electrical check found 9 pins up to 13.7 ps over the 320 ps slew
-limit; its clocks check did not end in two hours. No whole sign-off run
-of the top has ended: the runs' own process grows past 39 GB on the
-layout's shapes, 3.9 million of its 4.1 million instances being fill,
-beside mutant proofs of 36 to 41 GB, which the machine's 47 GB do not
-hold; a run of DRC and LVS alone was killed at 39.3 GB before its decks
-(runs signoff-top-1 to signoff-top-4). The checks that no run has reached stand open in
-`signoff/pending` with reasons that start with `tool:`, each naming the
-flow's own figure that stands in; DRC, LVS, crossings, power and IR have
-none. RTL freeze is not declared, because the transmit mid-span hop may
-need a third register, which would take transmit latency to its limit of
-12 cycles. The figures below come from commit 7fb2f87 and the runs named
-in `runs/runs.rst`.
+sign-off run of commit f31f61a ends in SIGNOFF PASS (run
+signoff-slice-2), with its figures recorded in `runs/signoff.csv` (28
+checks passed, the rest not applicable). Every extraction of the flow
+now runs in OpenROAD with each via's resistance, as sign-off's does: the
+layout tool's own extraction counted no via resistance, which had put
+the top's slice clock pins 68 ps early at FF (run extract-top-1). On the
+slice the flow's final figures now agree with sign-off's to 0.7 ps. The
+top is routed clean to GDS (run route-top-11). After routing, its slice
+pins are levelled on the extracted wires, and now lead the register mean
+by 263.3 to 288.8 ps at SS against the slice's 285.5 ps of register
+latency; its host and MAC inputs take delay cells for hold between pin
+and input buffer. The top misses setup by 174.5 ps at SS on the
+transmit crossbar's mid-span hop (TNS -237.2 ns) and hold by 62.5 ps at
+FF at the host inputs (TNS -68.9 ns). Sign-off's timing checks, run
+apart from the rest on that layout, agree: -174.2 ps of setup at SS,
+-58.8 ps of hold at FF, and the same 5 slew pins over 320 ps at SS
+(run signoff-top-5). The top's fill now stands only
+near its cells, 803,361 cells instead of 3.9 million; a run of sign-off's
+DRC and LVS alone then got past the layout's shapes and wrote its DRC
+windows, but grew to 42.2 GB a minute later and was killed (run
+signoff-top-5). No whole sign-off run of the top has ended, so the
+checks that none has reached stand open in `signoff/pending` with
+reasons that start with `tool:`, each naming the flow's own figure that
+stands in; DRC, LVS, crossings, power and IR have none. RTL freeze is
+not declared, because the transmit mid-span hop may need a third
+register, which would take transmit latency to its limit of 12 cycles.
+The figures below come from commit 1d4e1ab's flow and the runs named in
+`runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +5.3 ps (sign-off's extraction) | whole run of 04329a2 | Met |
-| Hold at FF, slice | >= 0 with 8 ps uncertainty | +10.0 ps | whole run of 04329a2 | Met |
-| Core clock at SS, slice, placed | WNS within 5% (-35 ps) | +34.9 ps | ir-slice-2 | Met |
-| Core clock at SS, top, placed | WNS within 5% (-35 ps) | +13.0 ps, TNS 0 | route-top-10 | Met |
-| Core clock at SS, top, final layout | setup slack >= 0 | -198.4 ps, TNS -162.1 ns (extracted wires) | route-top-10 | Open |
-| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -43.1 ps, TNS -12.8 ns (extracted wires); -37.5 ps at SS | route-top-10 | Open |
+| Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +4.3 ps (sign-off) | signoff-slice-2, whole run of f31f61a | Met |
+| Hold at FF, slice | >= 0 with 8 ps uncertainty | +10.1 ps (sign-off) | signoff-slice-2, whole run of f31f61a | Met |
+| Core clock at SS, slice, placed | WNS within 5% (-35 ps) | +34.9 ps | signoff-slice-2 | Met |
+| Core clock at SS, top, placed | WNS within 5% (-35 ps) | -9.2 ps, TNS -0.38 ns | route-top-11 | Met |
+| Core clock at SS, top, final layout | setup slack >= 0 | -174.5 ps, TNS -237.2 ns (extracted with vias) | route-top-11 | Open |
+| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -62.5 ps, TNS -68.9 ns (extracted with vias); -61.4 ps at SS | route-top-11 | Open |
 | Transmit latency, host pins to MAC pins | <= 12 cycles | 11 cycles | bench workload | Met in RTL simulation |
 | 64-byte frames, receive, at host pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
 | 64-byte frames, transmit, at MAC pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
 | All ports to all streams | >= 3.4 beats a cycle | 4.75 | bench fan_in | Met in RTL simulation |
-| Slice utilization | 62% at RTL freeze | 60.1% after routing | ir-slice-2 | Met |
+| Slice utilization | 62% at RTL freeze | 60.2% after routing | signoff-slice-2 | Met |
 | Channel between slices | <= 12 um | 10.368 um | layout check | Met |
 | Outline | about four times as wide as tall | 2,053.728 x 516.24 um (3.98) | floorplan | Met |
-| SLVT share | <= 28% at each level | slice 10.2%, top 6.6% | ir-slice-2, route-top-10 | Met |
-| Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice 0.157% VDD, 0.206% VSS; top not measured | ir-slice-2, signoff-top-4 | Open at the top |
-| Router violations | none | slice 0, top 0 | ir-slice-2, route-top-10 | Met |
-| Scan chains | <= 2,500 flops a chain | slice 10 chains of 1,862; top 100 chains of at most 2,318 | scan shift on the final netlists of 7fb2f87 | Met |
-| Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 17 | CI | Met |
+| SLVT share | <= 28% at each level | slice 10.1%, top 7.5% | route-top-11 | Met |
+| Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice 0.206% (worse net); top not measured | signoff-slice-2, signoff-top-5 | Open at the top |
+| Router violations | none | slice 0, top 0 | route-top-11 | Met |
+| Scan chains | <= 2,500 flops a chain | slice 10 chains of 1,862; top 100 chains of at most 2,318 | scan shift on the final netlists of 1d4e1ab | Met |
+| Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 17 | signoff-slice-2, CI | Met |
 | Coverage | 90% of lines and branches | slice 100% and 99.65%, top 99.8% and 98.9% | sign-off coverage | Met |
-| Top cells | at most 90,000 synthesized (1.5 x 60,000) | 87,501 | route-top-10 | Met |
+| Top cells | at most 90,000 synthesized (1.5 x 60,000) | 87,501 | route-top-11 | Met |
 | Slice cells | 36,000 estimated | 59,322 at 24 channels | synth-first | Over the estimate |
 
 CHANNELS is 24, the bottom of its accepted range, because no value in
@@ -80,39 +81,42 @@ What is closed: the specification and its review table, the RTL of every
 unit at full size, the reference model and both self-checking testbenches
 with their mutant bars and coverage, constraints for both modes at both
 levels, the slice from RTL to a routed, filled and merged GDS with views
-for each corner and its static drop, the placed timing of both levels,
-the top's detailed route with no router violation, and the project's own
-checks: scan shift through every chain of the final netlists, four-state
-runs after reset, pin tables for the MAC and host teams, SLVT share,
-utilization, channels and the monitor keep-out. The top's final netlist
-is proved equal to its RTL with the slices as black boxes, and the
-slice's final netlist equal to its RTL. In the top's second and third
-whole sign-off runs, its size, design, bench, coverage, structure,
-equivalence and RTL checks passed before the runs were lost (runs
-signoff-top-2 and signoff-top-3), and its corners, parasitics, sdc,
-constrained and exceptions checks passed in a run of the timing checks
-alone (run signoff-top-4).
+for each corner and its static drop, signed off by a whole run, the
+placed timing of both levels, the top's detailed route with no router
+violation, extraction with each via's resistance at both levels, and the
+project's own checks: scan shift through every chain of the final
+netlists, four-state runs after reset, pin tables for the MAC and host
+teams, SLVT share, utilization, channels and the monitor keep-out. The
+top's final netlist is proved equal to its RTL with the slices as black
+boxes, and the slice's final netlist equal to its RTL. In the top's
+second and third whole sign-off runs, its size, design, bench, coverage,
+structure, equivalence and RTL checks passed before the runs were lost
+(runs signoff-top-2 and signoff-top-3), and its corners, parasitics,
+sdc, constrained and exceptions checks passed in a run of the timing
+checks alone (run signoff-top-4).
 
 What is open, each with its figure in `signoff/pending`: the top's
-timing after routing (setup -198.4 ps at SS on the transmit mid-span
-hop, hold -43.1 ps at FF at the host inputs; sign-off reads -175.0 ps
-and -59.8 ps), its slew at 9 pins, and its slice pins' lead; a whole
-sign-off run of the top that ends, which the machine's 47 GB have not
-held; three MAC inputs that miss setup by up to 50.4 ps in flat timing,
-behind hold cells that the top's repairs put on them, and the
-configuration request data that miss hold by 11.5 ps (run flat-top-3);
-and RTL freeze. Weaknesses known and not mended: the slice's
-equivalence proof takes an x of the RTL as any value, so a read past the
-end of one of its 33 short tables is assumed never to happen rather than
-proved; the survivors of the mutant runs are not proved equivalent,
-since the prover ran out of memory; the top's clock trunk is levelled
-at SS on placement estimates, and on extracted wires after the ECO its
-slice pins lead the register mean by 241.8 to 267.0 ps rather than
-288.5 ps (run route-top-10); the host inputs' hold window is narrower
-than a delay cell's spread between SS and FF on some inputs, so their
-padding balances the two misses rather than meeting both; the top's
-repair on extracted wires adds hold cells inside its setup steps, on
-the MAC inputs too, judged against the slice's timing view.
+timing after routing (setup -174.5 ps at SS on the transmit mid-span
+hop, hold -62.5 ps at FF at the host inputs), its slew at 5 pins, and
+its slice pins' lead at FF (128.9 to 150.0 ps against the slice's
+173.1 ps); a whole sign-off run of the top that ends, which the
+machine's 47 GB have not held; in flat timing, the MAC inputs that miss
+hold at FF by up to 23.8 ps, the MAC outputs that miss setup at SS by up
+to 4.5 ps, and the configuration request's data, short of hold by
+10.0 ps (run flat-top-4); and RTL freeze. Weaknesses known and not
+mended: the slice's equivalence proof takes an x of the RTL as any
+value, so a read past the end of one of its 33 short tables is assumed
+never to happen rather than proved; the survivors of the mutant runs are
+not proved equivalent, since the prover ran out of memory; the slice
+pins are levelled at SS, and the trunk, bound by its wires, keeps more
+of its delay at FF than the registers' trees do, so the slice registers
+are clocked up to 44 ps after the top's at FF; the levelling assumed
+25 ps a delay buffer and overshot its aim by 17 ps before the repair;
+the host inputs' hold window is narrower than a delay cell's spread
+between SS and FF on inputs that also feed the FIFO enables, so their
+padding balances the two misses rather than meeting both; the MAC
+inputs' padding is judged against the slice's FF view, which flat
+timing does not confirm.
 
 ## Layout of the repository
 
@@ -154,10 +158,12 @@ The layout runs are pinned at eight threads, because a run repeats
 exactly only at the same thread count. Build results go to `build/`,
 which may be a link to a cache folder.
 
-A clean clone of commit 7fb2f87 (with an empty HOME) ran `.ci/run` in
-6,630 s: all 21 checks passed and none was listed open. Its top final
-DEF equals that of runs route-top-10, flat-top-3 and signoff-top-4 byte
-for byte, and so does its slice final DEF. The commits after it change
-documents, run records, the picture and the pending list.
+A clean clone of commit 2184546 (with an empty HOME) ran `.ci/run` in
+9,074 s: all 21 checks passed and none was listed open. Its top and
+slice final DEFs equal those of runs route-top-11, flat-top-4 and
+signoff-top-5 byte for byte. The run took 2,444 s longer than that of
+commit 7fb2f87; each of the top's three extractions in OpenROAD takes
+about 7 minutes on one thread. The commits after it change documents,
+run records and the pending list.
 
 Only SIGNOFF PASS from `signoff` at both levels signs the design off; the slice has it, the top does not.
