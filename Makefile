@@ -138,7 +138,7 @@ $(foreach level,$(LEVELS),$(level)-route):%-route: %-cts
 
 # Last timing repair on the routed layout, and the route of what it changed
 $(foreach level,$(LEVELS),$(level)-eco):%-eco: %-route
-	$(call stage,$*,6_eco,$(BUILD)/$*/6_route.odb $(BUILD)/$*/6_route.spef flow/eco.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/6_eco.odb $(BUILD)/$*/6_eco.spef,FLOW_CLOCK_TREE_BUILT=1 $(call layout_cmd,$*,6_eco,$(BUILD)/$*/6_route.odb,$(BUILD)/$*/6_eco.odb,flow/eco.tcl flow/reports.tcl,SS FF))
+	$(call stage,$*,6_eco,$(BUILD)/$*/6_route.odb $(BUILD)/$*/6_route.spef flow/eco.tcl flow/port_hold.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/6_eco.odb $(BUILD)/$*/6_eco.spef,FLOW_CLOCK_TREE_BUILT=1 $(call layout_cmd,$*,6_eco,$(BUILD)/$*/6_route.odb,$(BUILD)/$*/6_eco.odb,flow/eco.tcl flow/reports.tcl,SS FF))
 
 # Fill, final checks, netlist and parasitics, then the GDS
 $(foreach level,$(LEVELS),$(level)-final):%-final: %-eco

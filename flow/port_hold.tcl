@@ -69,6 +69,61 @@ if {$padding ne {}} {
   remove_buffers [get_cells $padding]
 }
 
+# Delay cells in each input's buffer tree
+# Hold repair also pads by sizing: it turns an input's own buffers into
+# delay cells, which the step above does not see, since they keep their
+# names. On host data inputs two such cells cost 295 ps at SS and left
+# 144 ps of hold slack unused (run route-top-11). Every delay cell in the
+# tree of buffers that carries only the input's own signal is made a
+# plain buffer again, so that the padding below, which keeps its own
+# cells from one round to the next, is the input's only one.
+proc is_buffer_master {master} {
+  foreach pattern $::eco_hold_buffer_masters {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc input_buffer_tree {port} {
+  set found {}
+  set walk [list [$::block findNet [get_full_name [get_nets -of_objects $port]]]]
+  while {$walk ne {}} {
+    set walk [lassign $walk net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_buffer_master [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend found $inst
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend walk [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+if {![info exists eco_port_restore_masters]} {
+  set eco_port_restore_masters {}
+}
+set restored 0
+foreach port $hold_inputs {
+  foreach inst [input_buffer_tree $port] {
+    if {[string match port_hold* [$inst getName]]} {
+      continue
+    }
+    foreach pattern $eco_port_restore_masters {
+      if {[string match $pattern [[$inst getMaster] getName]]} {
+        replace_cell [get_cells [$inst getName]] $eco_port_restore_buffer
+        incr restored
+        break
+      }
+    }
+  }
+}
+puts "port hold: $restored delay cells in the inputs' buffer trees made $eco_port_restore_buffer"
+
 # Delay ahead of each input buffer
 set micron [$block getDbUnitsPerMicron]
 set added 0

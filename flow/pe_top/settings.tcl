@@ -463,6 +463,34 @@ set eco_hold_repair            0
 set eco_afresh_nets         5000
 set eco_route_calls            3
 
+# Rounds of repair on extracted wires
+# The repair prices the wires that it changes by estimate. On the
+# crossbar's hops the routed wires came out longer and more coupled: the
+# stage loads of one hop were 1.1 to 2.1 times their estimate, the hop
+# took 660 ps extracted against 394 ps estimated, and a hop that the
+# repair had left near -25 ps read -174.5 ps (run route-top-11). No one
+# factor on the estimate fits: the factor that brought the receive FIFO's
+# path to its extracted slack left that hop 175 ps optimistic and put
+# the worst estimate 200 ps below the extracted one. Each later round
+# repairs again on the last round's extracted wires. Two rounds took the
+# worst setup from -174.5 to -89.7 ps; the second only resized 244 cells
+# and left a hop of seven INVx3 and INVx4 at about 86 ps a stage as the
+# worst path (run route-top-12). A third round follows for the slew
+# repair below; its setup repair was taken back by the repair itself,
+# which timed its result in full at -159.7 ps (run route-top-14).
+set eco_rounds                 3
+
+# Slew on the extracted wires
+# After two rounds 6 pins stood over the SDC's 320 ps at SS, the worst at
+# 412.4 ps, since no step after the tree repairs slew (run route-top-12).
+# The last round repairs slew first, with the tree's margin: 25 buffers
+# and 18 resized cells left no pin over, for 0.9 ps of setup (run
+# route-top-14). Repaired in the first round as well, the setup repair
+# took another course, and the router still had 2,871 violations after
+# 13 of its 15 passes, where run route-top-12's had 21 after its first
+# call (run route-top-13, stopped).
+set eco_slew_rounds            {3}
+
 # A route left with a few violations is repaired all the same, since the
 # repair routes every wire afresh: the route of the via-extracted flow
 # ended its fifteen rounds with 138 (run route-top-11).
@@ -488,6 +516,14 @@ set eco_hold_buffer_masters  {HB* BUF*}
 set eco_port_hold_cells      {HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 set eco_port_hold_small       15
 set eco_port_hold_steps        8
+
+# Hold repair also pads by sizing an input's own buffers into delay
+# cells, which keep their names: a host data input reached its FIFO
+# entries through two HB1xp67 cells, 295 ps at SS, and missed setup by
+# 164.2 ps with 143.8 ps of hold slack left at SS (run route-top-11).
+# Those cells become the port buffer again before the padding.
+set eco_port_restore_masters {HB*}
+set eco_port_restore_buffer  BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------
 # Finishing
