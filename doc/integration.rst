@@ -33,6 +33,11 @@ Pin tables                       Top              Committed in doc/pins, checked
 build. The slice's views carry the insertion delay of its routed clock
 tree (a mean register latency of 285.5 ps at SS and 173.1 ps at FF), by
 which the top's clock trunk makes the slice pins lead its registers.
+The kit's memory macros have no layout of their own: the GDS merge
+streams each from its LEF, pins and obstructions, and sign-off's DRC of
+the top flags rule M4.W.3 where the slice's memory grid lands on those
+M4 supply pins (run signoff-top-6). Whoever places the real memories
+replaces these cells.
 
 2 Outline and keep-out
 ======================
@@ -61,8 +66,8 @@ The budgets outside each level are those of the design specification,
 section 14. The slice's crossbar and configuration budgets are still the
 first ones (420 ps on inputs and 380 ps on outputs). The flat timing
 script (``make flat-timing``) times the top with each slice's netlist and
-parasitics. Its fourth run (run flat-top-4) was made on the final top of
-run route-top-11, with both levels' parasitics extracted with each via's
+parasitics. Its fifth run (run flat-top-5) was made on the final top of
+run route-top-14, with both levels' parasitics extracted with each via's
 resistance. The table below gives each slice pin group's budget and its
 worst flat slack over the eight copies, setup at SS and hold at FF, in
 ps.
@@ -70,44 +75,43 @@ ps.
 ================== ============ ============ ============
 Pin group          Budget       Setup SS     Hold FF
 ================== ============ ============ ============
-xbar_tx_tdata      420 in       +45.2        +16.5
-xbar_tx_tkeep      420 in       +129.6       -1.3
-xbar_tx_tuser      420 in       +83.4        +43.0
-xbar_tx_tvalid     420 in       +125.4       +58.5
-xbar_tx_stop       380 out      +181.9       +76.8
-xbar_rx_tdata      380 out      +83.6        +48.8
-xbar_rx_tkeep      380 out      +83.0        +48.2
-xbar_rx_tuser      380 out      +67.2        +63.7
-xbar_rx_req        380 out      +91.8        +53.9
-xbar_rx_release    380 out      +65.2        +52.7
-xbar_rx_grant      420 in       +86.5        +8.4
-xbar_rx_credit     420 in       +116.5       +8.2
-cfg_req_addr       420 in       +142.2       -3.3
-cfg_req_wdata      420 in       +149.2       -10.0
-cfg_rsp_valid      380 out      +26.5        +68.6
-cfg_rsp_rdata      380 out      +197.7       +55.7
-mac_tx_tdata       380 out      -4.5         +53.1
-mac_tx_tready      420 in       +8.7         -14.9
-mac_rx_tdata       420 in       -1.3         -12.7
-mac_rx_tlast       420 in       +17.4        -23.8
-mac_rx_tvalid      420 in       +6.9         -20.9
-mac_rx_tready      380 out      +10.3        +61.7
+xbar_tx_tdata      420 in       +55.0        +13.7
+xbar_tx_tkeep      420 in       +135.2       +4.7
+xbar_tx_tuser      420 in       +77.5        +46.2
+xbar_tx_tvalid     420 in       +147.4       +65.3
+xbar_tx_stop       380 out      +192.2       +78.0
+xbar_rx_tdata      380 out      +94.3        +48.2
+xbar_rx_tkeep      380 out      +88.0        +50.0
+xbar_rx_tuser      380 out      +62.0        +57.9
+xbar_rx_req        380 out      +74.0        +52.7
+xbar_rx_release    380 out      +60.4        +51.8
+xbar_rx_grant      420 in       +80.5        +18.1
+xbar_rx_credit     420 in       +110.3       +17.8
+cfg_req_addr       420 in       +141.2       -3.4
+cfg_req_wdata      420 in       +134.8       -9.8
+cfg_rsp_valid      380 out      +34.8        +64.1
+cfg_rsp_rdata      380 out      +195.5       +54.1
+mac_tx_tdata       380 out      -3.9         +38.8
+mac_tx_tready      420 in       +16.4        -9.2
+mac_rx_tdata       420 in       -1.0         -4.6
+mac_rx_tlast       420 in       +0.5         -18.5
+mac_rx_tvalid      420 in       -2.6         -14.7
+mac_rx_tready      380 out      -2.9         +47.1
 ================== ============ ============ ============
 
-Every crossbar and configuration group meets setup. At FF the transmit
-keep misses hold by 1.3 ps, the configuration request's data and address
-by 10.0 and 3.3 ps, and the MAC inputs by 7.0 to 23.8 ps (mac_rx_tlast the
-worst); the MAC outputs miss setup at SS by up to 4.5 ps and the MAC
-receive data by 1.3 ps. The MAC inputs took delay cells for hold in the
+Every crossbar group meets setup and hold. At FF the configuration
+request's data and address miss hold by 9.8 and 3.4 ps, and the MAC
+inputs by 0.9 to 18.5 ps (mac_rx_tlast the worst); at SS the MAC outputs
+miss setup by up to 3.9 ps, and the MAC receive data, valid and ready by
+1.0, 2.6 and 2.9 ps. The MAC inputs took delay cells for hold in the
 top's repair, judged against the slice's FF view, and meet hold there.
 The two timings differ in the slice's model (its FF view against its
 netlist) and in the budgets' mean, which flat timing takes over the
 slices' registers too; which of the two moves these pins has not been
-found.
-These misses lie in the top's padding, so no budget is changed. The worst flat slack
-of the whole design, -174.5 ps setup at SS and -49.8 ps hold at FF, is
-the top's own: the transmit mid-span hop and the host inputs, as in run
-route-top-11.
+found. These misses lie in the top's padding, so no budget is changed.
+The worst flat slack of the whole design, -90.6 ps setup at SS and
+-43.2 ps hold at FF, is the top's own: the transmit mid-span hop and the
+host inputs, as in run route-top-14.
 
 5 Power
 =======

@@ -684,6 +684,22 @@ insertion delay, so at FF the slice registers are clocked about 15 ps
 after the top's. The trunk is levelled at SS only, since one delay
 cannot match both corners.
 
+On the routed top the register mean is 923 ps at SS (run timing-top-1),
+against the 400 ps branches of the stage budget in section 7.1. Along the
+worst hop's launch clock, the root and the ECO's two levelling buffers
+take 164 ps, the register trunk to its tap 447 ps, the tree's seven
+delay buffers at the tap group 182 ps and the group's own tree 146 ps.
+With the 5% OCV on both sides, a register's early and late arrivals
+differ by about 116 ps at SS, and two registers on different taps share
+only about 210 ps of it, so a hop between taps loses about 90 ps to the
+clock. The host inputs' budgets refer to a register near the mean, whose
+arrival is derated too: for an input into a FIFO entry, setup and hold
+slack at SS add up to only about 40 ps before the path's own spread, and
+no skew can widen that sum. Less insertion is the lasting cure: the
+slice registers lie 285.5 ps below the slice pins and the slice branch
+is about 1,200 um long, so the top's registers are levelled up to about
+920 ps, where the trunk alone would reach about 610 ps.
+
 12 Power plan and IR drop
 =========================
 

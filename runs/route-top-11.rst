@@ -9,7 +9,7 @@ on the slice of run signoff-slice-2. Every extraction ran in OpenROAD
 with each via's resistance (run extract-top-1), and the repair after
 routing first levelled the slice pins on the extracted wires. The final
 layout of this run is the one that the README and the pending list
-describe. Eight threads throughout.
+described until run route-top-14. Eight threads throughout.
 
 1 Result
 ========

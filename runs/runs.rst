@@ -52,6 +52,12 @@ signoff-slice-2  pe_slice   sign-off    +4.3      0.0        +10.1    n/a       
 route-top-11     pe_top     final       -174.5    -237.2     -62.5 FF n/a        0       38.5       284,194
 flat-top-4       both       flat        -174.5    n/a        -49.8 FF n/a        n/a     n/a        n/a
 signoff-top-5    pe_top     sign-off    -174.2    -244.0     -58.8 FF n/a        n/a     n/a        n/a
+timing-top-1     pe_top     final       -174.5    -252.5     n/a      n/a        n/a     n/a        n/a
+signoff-top-6    pe_top     sign-off    n/a       n/a        n/a      n/a        n/a     n/a        n/a
+route-top-12     pe_top     final       -89.7     -191.1     -54.8 FF n/a        0       38.5       285,493
+route-top-13     pe_top     detail rt   n/a       n/a        n/a      n/a        2,871   n/a        n/a
+route-top-14     pe_top     final       -90.6     -192.3     -54.8 FF n/a        0       38.5       285,518
+flat-top-5       both       flat        -90.6     n/a        -43.2 FF n/a        n/a     n/a        n/a
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -114,10 +120,23 @@ The records are:
 - signoff-slice-2: the slice's whole sign-off run on extraction with the
   vias, SIGNOFF PASS.
 - route-top-11: every extraction with the vias, the slice pins levelled
-  after routing, and the MAC inputs padded for hold; the layout that the
-  README describes.
+  after routing, and the MAC inputs padded for hold.
 - flat-top-4: the top of run route-top-11 timed with the slices'
   netlists and parasitics.
 - signoff-top-5: DRC and LVS of the top refilled near its cells only,
   lost to memory after the DRC windows, and the timing checks of run
   route-top-11.
+- timing-top-1: run route-top-11's final layout read again for the
+  causes of its misses: the clock's OCV on 923 ps of insertion, delay
+  cells in the host inputs' own buffers, and the repair's estimates on
+  the crossbar hops.
+- signoff-top-6: the top's DRC alone, to its verdict: one rule broken,
+  inside the slices' memory macros only.
+- route-top-12: two rounds of repair on extracted wires, and the input
+  buffers' delay cells made plain buffers again before the input padding.
+- route-top-13: a slew repair ahead of every round, stopped in its first
+  route.
+- route-top-14: three rounds, with the slew repair in the last; the
+  layout that the README describes.
+- flat-top-5: the top of run route-top-14 timed with the slices'
+  netlists and parasitics.

@@ -21,32 +21,34 @@ groups in bands above them, with the launch rows under the stream band.
 The design is **not signed off** as a whole, but the slice is: its whole
 sign-off run of commit f31f61a ends in SIGNOFF PASS (run
 signoff-slice-2), with its figures recorded in `runs/signoff.csv` (28
-checks passed, the rest not applicable). Every extraction of the flow
-now runs in OpenROAD with each via's resistance, as sign-off's does: the
-layout tool's own extraction counted no via resistance, which had put
-the top's slice clock pins 68 ps early at FF (run extract-top-1). On the
-slice the flow's final figures now agree with sign-off's to 0.7 ps. The
-top is routed clean to GDS (run route-top-11). After routing, its slice
-pins are levelled on the extracted wires, and now lead the register mean
-by 263.3 to 288.8 ps at SS against the slice's 285.5 ps of register
-latency; its host and MAC inputs take delay cells for hold between pin
-and input buffer. The top misses setup by 174.5 ps at SS on the
-transmit crossbar's mid-span hop (TNS -237.2 ns) and hold by 62.5 ps at
-FF at the host inputs (TNS -68.9 ns). Sign-off's timing checks, run
-apart from the rest on that layout, agree: -174.2 ps of setup at SS,
--58.8 ps of hold at FF, and the same 5 slew pins over 320 ps at SS
-(run signoff-top-5). The top's fill now stands only
-near its cells, 803,361 cells instead of 3.9 million; a run of sign-off's
-DRC and LVS alone then got past the layout's shapes and wrote its DRC
-windows, but grew to 42.2 GB a minute later and was killed (run
-signoff-top-5). No whole sign-off run of the top has ended, so the
-checks that none has reached stand open in `signoff/pending` with
-reasons that start with `tool:`, each naming the flow's own figure that
-stands in; DRC, LVS, crossings, power and IR have none. RTL freeze is
-not declared, because the transmit mid-span hop may need a third
-register, which would take transmit latency to its limit of 12 cycles.
-The figures below come from commit 1d4e1ab's flow and the runs named in
-`runs/runs.rst`.
+checks passed, the rest not applicable). The top is routed clean to GDS
+(run route-top-14). Its repair after routing now takes three rounds,
+each on the last round's extracted wires, since the repair prices the
+wires that it changes by estimate and the crossbar's routed hops came
+out far slower (run timing-top-1); it also makes the delay cells that
+hold repair had sized into the host inputs' own buffers plain buffers
+again before it pads the inputs, and repairs slew in its last round.
+The top's worst setup went from -174.5 to -90.6 ps at SS (TNS -237.2 to
+-192.3 ns), its hold from -62.5 to -54.8 ps at FF, and no pin is over a
+slew, load or fanout limit in the flow's report. The setup misses lie on
+the transmit mid-span hops and at the host inputs; the hold misses at the
+host inputs whose paths carry logic, where the 5% OCV on the clock's
+923 ps of insertion leaves almost no window between setup and hold
+(run timing-top-1). Sign-off's DRC of the top now runs to its verdict
+alone (8,823 s, run signoff-top-6, on the layout of run route-top-11):
+one rule, M4.W.3, is broken, only inside the slices' memory macros,
+where the slice's memory grid meets the memories' supply pins as the GDS
+merge streams them from their LEF; the slice's own run takes those
+memories as black boxes. Sign-off's timing checks last read the layout
+of run route-top-11 (run signoff-top-5). No whole sign-off run of the
+top has ended, so the checks that none has reached stand open in
+`signoff/pending` with reasons that start with `tool:`, each naming the
+flow's own figure that stands in; LVS, crossings, power and IR have
+none. RTL freeze is not declared: closing the host inputs needs a
+register at the pin or less insertion, and the transmit mid-span hop may
+need a third register, which would take transmit latency to its limit
+of 12 cycles. The figures below come from commit 7cae9f6's flow and the
+runs named in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -54,8 +56,8 @@ The figures below come from commit 1d4e1ab's flow and the runs named in
 | Hold at FF, slice | >= 0 with 8 ps uncertainty | +10.1 ps (sign-off) | signoff-slice-2, whole run of f31f61a | Met |
 | Core clock at SS, slice, placed | WNS within 5% (-35 ps) | +34.9 ps | signoff-slice-2 | Met |
 | Core clock at SS, top, placed | WNS within 5% (-35 ps) | -9.2 ps, TNS -0.38 ns | route-top-11 | Met |
-| Core clock at SS, top, final layout | setup slack >= 0 | -174.5 ps, TNS -237.2 ns (extracted with vias) | route-top-11 | Open |
-| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -62.5 ps, TNS -68.9 ns (extracted with vias); -61.4 ps at SS | route-top-11 | Open |
+| Core clock at SS, top, final layout | setup slack >= 0 | -90.6 ps, TNS -192.3 ns (extracted with vias) | route-top-14 | Open |
+| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -54.8 ps, TNS -55.3 ns (extracted with vias); -52.3 ps at SS | route-top-14 | Open |
 | Transmit latency, host pins to MAC pins | <= 12 cycles | 11 cycles | bench workload | Met in RTL simulation |
 | 64-byte frames, receive, at host pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
 | 64-byte frames, transmit, at MAC pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
@@ -63,10 +65,10 @@ The figures below come from commit 1d4e1ab's flow and the runs named in
 | Slice utilization | 62% at RTL freeze | 60.2% after routing | signoff-slice-2 | Met |
 | Channel between slices | <= 12 um | 10.368 um | layout check | Met |
 | Outline | about four times as wide as tall | 2,053.728 x 516.24 um (3.98) | floorplan | Met |
-| SLVT share | <= 28% at each level | slice 10.1%, top 7.5% | route-top-11 | Met |
+| SLVT share | <= 28% at each level | slice 10.1%, top 7.5% | route-top-14 | Met |
 | Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice 0.206% (worse net); top not measured | signoff-slice-2, signoff-top-5 | Open at the top |
-| Router violations | none | slice 0, top 0 | route-top-11 | Met |
-| Scan chains | <= 2,500 flops a chain | slice 10 chains of 1,862; top 100 chains of at most 2,318 | scan shift on the final netlists of 1d4e1ab | Met |
+| Router violations | none | slice 0, top 0 | route-top-14 | Met |
+| Scan chains | <= 2,500 flops a chain | slice 10 chains of 1,862; top 100 chains of at most 2,318 | scan shift on the final netlists of route-top-14 | Met |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 17 | signoff-slice-2, CI | Met |
 | Coverage | 90% of lines and branches | slice 100% and 99.65%, top 99.8% and 98.9% | sign-off coverage | Met |
 | Top cells | at most 90,000 synthesized (1.5 x 60,000) | 87,501 | route-top-11 | Met |
@@ -96,27 +98,30 @@ sdc, constrained and exceptions checks passed in a run of the timing
 checks alone (run signoff-top-4).
 
 What is open, each with its figure in `signoff/pending`: the top's
-timing after routing (setup -174.5 ps at SS on the transmit mid-span
-hop, hold -62.5 ps at FF at the host inputs), its slew at 5 pins, and
-its slice pins' lead at FF (128.9 to 150.0 ps against the slice's
-173.1 ps); a whole sign-off run of the top that ends, which the
-machine's 47 GB have not held; in flat timing, the MAC inputs that miss
-hold at FF by up to 23.8 ps, the MAC outputs that miss setup at SS by up
-to 4.5 ps, and the configuration request's data, short of hold by
-10.0 ps (run flat-top-4); and RTL freeze. Weaknesses known and not
+timing after routing (setup -90.6 ps at SS on the transmit mid-span hop
+and at the host inputs, hold -54.8 ps at FF at the host inputs), sign-off's
+electrical check on the new layout, and the slice pins' lead at FF
+(130.1 to 154.6 ps against the slice's 173.1 ps); the top's DRC rule
+M4.W.3 inside the slices' memories; a whole sign-off run of the top that
+ends, which the machine has not held; in flat timing, the MAC inputs
+that miss hold at FF by up to 18.5 ps, the MAC pins that miss setup at
+SS by up to 3.9 ps, and the configuration request's data, short of hold
+by 9.8 ps (run flat-top-5); and RTL freeze. Weaknesses known and not
 mended: the slice's equivalence proof takes an x of the RTL as any
 value, so a read past the end of one of its 33 short tables is assumed
-never to happen rather than proved; the survivors of the mutant runs are
-not proved equivalent, since the prover ran out of memory; the slice
-pins are levelled at SS, and the trunk, bound by its wires, keeps more
-of its delay at FF than the registers' trees do, so the slice registers
-are clocked up to 44 ps after the top's at FF; the levelling assumed
-25 ps a delay buffer and overshot its aim by 17 ps before the repair;
-the host inputs' hold window is narrower than a delay cell's spread
-between SS and FF on inputs that also feed the FIFO enables, so their
-padding balances the two misses rather than meeting both; the MAC
-inputs' padding is judged against the slice's FF view, which flat
-timing does not confirm.
+never to happen rather than proved;
+the survivors of the mutant runs are not proved equivalent, since the
+prover ran out of memory; the slice pins are levelled at SS, and the
+trunk, bound by its wires, keeps more of its delay at FF than the
+registers' trees do, so the slice registers are clocked up to 43 ps
+after the top's at FF; the levelling assumed 25 ps a delay buffer and
+overshot its aim by 17 ps before the repair; the host inputs whose
+paths carry logic have a setup and hold window that the clock's OCV
+shuts, so their padding balances the two misses rather than meeting
+both; the MAC inputs' padding is judged against the slice's FF view,
+which flat timing does not confirm; the repair's own hold steps inside
+its setup repair undid its third round, and its buffering of the
+crossbar hops leaves chains of small inverters.
 
 ## Layout of the repository
 
@@ -163,7 +168,13 @@ A clean clone of commit 2184546 (with an empty HOME) ran `.ci/run` in
 slice final DEFs equal those of runs route-top-11, flat-top-4 and
 signoff-top-5 byte for byte. The run took 2,444 s longer than that of
 commit 7fb2f87; each of the top's three extractions in OpenROAD takes
-about 7 minutes on one thread. The commits after it change documents,
-run records and the pending list.
+about 7 minutes on one thread. The later commits change the repair
+after routing to three rounds (run route-top-14), which adds about 20
+minutes to the top's flow; no clean clone of them has run `.ci/run`
+here. On the build of run route-top-14 the checks that read the new
+layout were run one by one and passed: the routing gate, the
+equivalence proof, the four-state run on the final netlist, the layout
+and pin checks, the scan shift through all 100 chains, and the routing
+gate's bad-input case.
 
 Only SIGNOFF PASS from `signoff` at both levels signs the design off; the slice has it, the top does not.
