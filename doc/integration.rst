@@ -33,11 +33,12 @@ Pin tables                       Top              Committed in doc/pins, checked
 build. The slice's views carry the insertion delay of its routed clock
 tree (a mean register latency of 285.5 ps at SS and 173.1 ps at FF), by
 which the top's clock trunk makes the slice pins lead its registers.
-The kit's memory macros have no layout of their own: the GDS merge
-streams each from its LEF, pins and obstructions, and sign-off's DRC of
-the top flags rule M4.W.3 where the slice's memory grid lands on those
-M4 supply pins (run signoff-top-6). Whoever places the real memories
-replaces these cells.
+The kit's memory macros have no layout of their own, and their cells
+are empty in both GDS files. Sign-off's DRC of the top flags rule M4.W.3
+on the pads of the slice's memory-grid vias over the memories' M4
+supply pins, which the slice's own run passes (run signoff-top-6).
+Whoever places the real memories replaces these cells and checks those
+pads against the memories' own pins.
 
 2 Outline and keep-out
 ======================

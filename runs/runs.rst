@@ -58,6 +58,7 @@ route-top-12     pe_top     final       -89.7     -191.1     -54.8 FF n/a       
 route-top-13     pe_top     detail rt   n/a       n/a        n/a      n/a        2,871   n/a        n/a
 route-top-14     pe_top     final       -90.6     -192.3     -54.8 FF n/a        0       38.5       285,518
 flat-top-5       both       flat        -90.6     n/a        -43.2 FF n/a        n/a     n/a        n/a
+signoff-top-7    pe_top     sign-off    n/a       n/a        n/a      n/a        n/a     n/a        n/a
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -140,3 +141,5 @@ The records are:
   layout that the README describes.
 - flat-top-5: the top of run route-top-14 timed with the slices'
   netlists and parasitics.
+- signoff-top-7: the top's LVS alone, lost to memory twice, and the
+  timing checks on the layout of run route-top-14.

@@ -36,17 +36,17 @@ and the same cells (``gds/cells``), and the deck ran all 258 rules.
 Every one of the 6,851 markers lies inside a slice (624 to 1,329 a
 slice), and inside one of its memory macros: in each macro they repeat
 at the same x offsets, 5.4 um apart, the pitch of the M5 straps of the
-slice's memory grids, whose vias land on the memories' M4 supply pins. The GDS merge streams each
-memory from its LEF, pins and obstructions included, since the kit ships
-no layout for them. The slice's own run (signoff-slice-2) takes these
-memories as black boxes with no layout, and its DRC on 100 of its 500
-windows found no M4.W.3 marker; the top's run does not treat the same
-memories, nested in the slice's GDS, as black boxes. No marker lies in
-the top's own shapes.
+slice's memory grids. The kit's memories have no layout, and their cells
+are empty in the slice's GDS. Read in the checked window, the marker at
+(809.198, 133.92) is the M4 pad under a V4 via pair of one such strap,
+0.216 um wide and 0.096 um tall: the height of the memory's M4 supply
+pin in its LEF, which the pad covers, and four times M4's least width.
+The slice's own run takes these memories as black boxes with their LEF
+pins, and its DRC on 100 of its 500 windows found no M4.W.3 marker on
+the same pads (run signoff-slice-2); the top's run, reading the same
+slice GDS nested in its own, flags them. No marker lies in the top's
+own shapes.
 
-3 Next
-======
-
-Stream the kit's memories as empty cells, as the stock flow does, so
-that no LEF geometry stands in the GDS as drawn layout, and run the
-slice's whole sign-off and the top's DRC again on the new GDS.
+The same shapes pass at one level and fail at the other, so the item
+stays open with a reason that starts with 'tool:'. No own check stands
+in for DRC.

@@ -36,11 +36,12 @@ host inputs whose paths carry logic, where the 5% OCV on the clock's
 923 ps of insertion leaves almost no window between setup and hold
 (run timing-top-1). Sign-off's DRC of the top now runs to its verdict
 alone (8,823 s, run signoff-top-6, on the layout of run route-top-11):
-one rule, M4.W.3, is broken, only inside the slices' memory macros,
-where the slice's memory grid meets the memories' supply pins as the GDS
-merge streams them from their LEF; the slice's own run takes those
-memories as black boxes. Sign-off's timing checks last read the layout
-of run route-top-11 (run signoff-top-5). No whole sign-off run of the
+one rule, M4.W.3, is broken, only inside the slices' memory macros, on
+the pads of the slice's memory-grid vias over the memories' M4 supply
+pins; the slice's own run, which takes the memories as black boxes,
+finds none on the same pads, so the item stays open as a 'tool:' row. Sign-off's LVS of the top grew to 41.1 GB and
+was killed by the memory guard (run signoff-top-7). Sign-off's timing
+checks last read the layout of run route-top-11 (run signoff-top-5). No whole sign-off run of the
 top has ended, so the checks that none has reached stand open in
 `signoff/pending` with reasons that start with `tool:`, each naming the
 flow's own figure that stands in; LVS, crossings, power and IR have
@@ -102,7 +103,8 @@ timing after routing (setup -90.6 ps at SS on the transmit mid-span hop
 and at the host inputs, hold -54.8 ps at FF at the host inputs), sign-off's
 electrical check on the new layout, and the slice pins' lead at FF
 (130.1 to 154.6 ps against the slice's 173.1 ps); the top's DRC rule
-M4.W.3 inside the slices' memories; a whole sign-off run of the top that
+M4.W.3 inside the slices' memories, as judged at the top only; a whole
+sign-off run of the top that
 ends, which the machine has not held; in flat timing, the MAC inputs
 that miss hold at FF by up to 18.5 ps, the MAC pins that miss setup at
 SS by up to 3.9 ps, and the configuration request's data, short of hold
