@@ -58,7 +58,7 @@ route-top-12     pe_top     final       -89.7     -191.1     -54.8 FF n/a       
 route-top-13     pe_top     detail rt   n/a       n/a        n/a      n/a        2,871   n/a        n/a
 route-top-14     pe_top     final       -90.6     -192.3     -54.8 FF n/a        0       38.5       285,518
 flat-top-5       both       flat        -90.6     n/a        -43.2 FF n/a        n/a     n/a        n/a
-signoff-top-7    pe_top     sign-off    n/a       n/a        n/a      n/a        n/a     n/a        n/a
+signoff-top-7    pe_top     sign-off    -90.4     -183.1     -50.3 FF n/a        n/a     n/a        n/a
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances

@@ -20,3 +20,37 @@ in line for the kernel's memory guard. Sign-off 1.6d. The machine has
 
 The top's LVS needs more memory than the machine leaves it, so LVS stays
 open with a reason that starts with 'tool:'.
+
+2 Timing checks
+===============
+
+Layout: the final layout of run route-top-14. ``--only slack,electrical
+-j 3``, beside the LVS run above for its first 20 minutes, took 2,988 s.
+Its lines, shortened to the figures:
+
+::
+
+    FAIL  electrical   13 of 14 items passed, 2983 s
+            fail pending/*: nothing fails under the pending row pe_top:electrical: remove the row
+            slew/*: 0 pins over at every corner and mode; worst load_slew639274/A 0.2977 ns at SS (at most 0.32)
+            capacitance/*: 0 pins over; worst rebuffer898368/Y 13.23 fF at FF (at most 23.04)
+            port_buffers: 0 ports meet logic with no buffer or pad between
+    OPEN  slack        29 of 36 items passed, 2986 s
+            fail setup/func/SS: -0.090392 ns, u_xbar_tx.g_stream[7].midspan1_beat[68]$_DFF_P_/QN to
+                 u_xbar_tx.g_stream[7].west_stored[65]$_DFF_P_/D; 10069 of 91720 endpoints miss, by 183.1 ns in all
+            pass setup/func/TT: +0.029978 ns; pass setup/func/FF: +0.091385 ns
+            fail hold/func/SS: -0.048755 ns, host7_tx_tkeep[8] to u_xbar_tx.g_stream[7].g_entry[6].stored[29]$_DFF_P_/D;
+                 456 of 91662 endpoints miss, by 8.567 ns in all
+            fail hold/func/TT: -0.046194 ns, host4_tx_tvalid to u_xbar_tx.g_stream[4].write_pointer[0]$_DFF_P_/D;
+                 1060 of 91662 endpoints miss, by 12.33 ns in all
+            fail hold/func/FF: -0.050254 ns, host4_tx_tvalid to u_xbar_tx.g_stream[4].in_frame$_DFFE_PP_/D;
+                 6707 of 91662 endpoints miss, by 51.25 ns in all
+            fail hold/shift/SS, shift/TT, shift/FF: as in func
+    figures: period_ns=0.709 setup_slack_ns=-0.090392 hold_slack_ns=-0.050254
+
+The electrical check's only failing item is the pending list's row for
+it, which the layout no longer needs: every slew, load and port buffer
+item passed, so the row is taken out. Sign-off's setup at SS reads
+-90.4 ps against the flow's -90.6 ps, and its hold at FF -50.3 ps
+against the flow's -54.8 ps. Setup now meets at TT, where run
+signoff-top-5 read -29.8 ps.

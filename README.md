@@ -27,28 +27,30 @@ each on the last round's extracted wires, since the repair prices the
 wires that it changes by estimate and the crossbar's routed hops came
 out far slower (run timing-top-1); it also makes the delay cells that
 hold repair had sized into the host inputs' own buffers plain buffers
-again before it pads the inputs, and repairs slew in its last round.
-The top's worst setup went from -174.5 to -90.6 ps at SS (TNS -237.2 to
+again before it pads the inputs, and repairs slew in its last round. The
+top's worst setup went from -174.5 to -90.6 ps at SS (TNS -237.2 to
 -192.3 ns), its hold from -62.5 to -54.8 ps at FF, and no pin is over a
-slew, load or fanout limit in the flow's report. The setup misses lie on
-the transmit mid-span hops and at the host inputs; the hold misses at the
-host inputs whose paths carry logic, where the 5% OCV on the clock's
-923 ps of insertion leaves almost no window between setup and hold
-(run timing-top-1). Sign-off's DRC of the top now runs to its verdict
-alone (8,823 s, run signoff-top-6, on the layout of run route-top-11):
-one rule, M4.W.3, is broken, only inside the slices' memory macros, on
-the pads of the slice's memory-grid vias over the memories' M4 supply
-pins; the slice's own run, which takes the memories as black boxes,
-finds none on the same pads, so the item stays open as a 'tool:' row. Sign-off's LVS of the top grew to 41.1 GB and
-was killed by the memory guard (run signoff-top-7). Sign-off's timing
-checks last read the layout of run route-top-11 (run signoff-top-5). No whole sign-off run of the
-top has ended, so the checks that none has reached stand open in
+slew or load limit: sign-off's electrical check now passes on this
+layout, and its timing checks read -90.4 ps of setup at SS, met at TT
+and FF, and -50.3 ps of hold at FF (run signoff-top-7). The setup misses
+lie on the transmit mid-span hops and at the host inputs; the hold
+misses at the host inputs whose paths carry logic, where the 5% OCV on
+the clock's 923 ps of insertion leaves almost no window between setup
+and hold (run timing-top-1). Sign-off's DRC of the top now runs to its
+verdict alone (8,823 s, run signoff-top-6, on the layout of run
+route-top-11): one rule, M4.W.3, is broken, only inside the slices'
+memory macros, on the pads of the slice's memory-grid vias over the
+memories' M4 supply pins; the slice's own run, which takes the memories
+as black boxes, finds none on the same pads, so the item stays open as a
+'tool:' row. Sign-off's LVS of the top grew to 41.1 GB and was killed by
+the memory guard (run signoff-top-7). No whole sign-off run of the top
+has ended, so the checks that none has reached stand open in
 `signoff/pending` with reasons that start with `tool:`, each naming the
 flow's own figure that stands in; LVS, crossings, power and IR have
 none. RTL freeze is not declared: closing the host inputs needs a
 register at the pin or less insertion, and the transmit mid-span hop may
-need a third register, which would take transmit latency to its limit
-of 12 cycles. The figures below come from commit 7cae9f6's flow and the
+need a third register, which would take transmit latency to its limit of
+12 cycles. The figures below come from commit 7cae9f6's flow and the
 runs named in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
@@ -57,8 +59,8 @@ runs named in `runs/runs.rst`.
 | Hold at FF, slice | >= 0 with 8 ps uncertainty | +10.1 ps (sign-off) | signoff-slice-2, whole run of f31f61a | Met |
 | Core clock at SS, slice, placed | WNS within 5% (-35 ps) | +34.9 ps | signoff-slice-2 | Met |
 | Core clock at SS, top, placed | WNS within 5% (-35 ps) | -9.2 ps, TNS -0.38 ns | route-top-11 | Met |
-| Core clock at SS, top, final layout | setup slack >= 0 | -90.6 ps, TNS -192.3 ns (extracted with vias) | route-top-14 | Open |
-| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -54.8 ps, TNS -55.3 ns (extracted with vias); -52.3 ps at SS | route-top-14 | Open |
+| Core clock at SS, top, final layout | setup slack >= 0 | -90.6 ps, TNS -192.3 ns (extracted with vias); sign-off -90.4 ps | route-top-14, signoff-top-7 | Open |
+| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -54.8 ps, TNS -55.3 ns (extracted with vias); -52.3 ps at SS; sign-off -50.3 ps | route-top-14, signoff-top-7 | Open |
 | Transmit latency, host pins to MAC pins | <= 12 cycles | 11 cycles | bench workload | Met in RTL simulation |
 | 64-byte frames, receive, at host pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
 | 64-byte frames, transmit, at MAC pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
@@ -100,30 +102,28 @@ checks alone (run signoff-top-4).
 
 What is open, each with its figure in `signoff/pending`: the top's
 timing after routing (setup -90.6 ps at SS on the transmit mid-span hop
-and at the host inputs, hold -54.8 ps at FF at the host inputs), sign-off's
-electrical check on the new layout, and the slice pins' lead at FF
-(130.1 to 154.6 ps against the slice's 173.1 ps); the top's DRC rule
-M4.W.3 inside the slices' memories, as judged at the top only; a whole
-sign-off run of the top that
-ends, which the machine has not held; in flat timing, the MAC inputs
-that miss hold at FF by up to 18.5 ps, the MAC pins that miss setup at
-SS by up to 3.9 ps, and the configuration request's data, short of hold
-by 9.8 ps (run flat-top-5); and RTL freeze. Weaknesses known and not
-mended: the slice's equivalence proof takes an x of the RTL as any
-value, so a read past the end of one of its 33 short tables is assumed
-never to happen rather than proved;
+and at the host inputs, hold -54.8 ps at FF at the host inputs) and the
+slice pins' lead at FF (130.1 to 154.6 ps against the slice's 173.1 ps);
+the top's DRC rule M4.W.3 inside the slices' memories, as judged at the
+top only; a whole sign-off run of the top that ends, which the machine
+has not held; in flat timing, the MAC inputs that miss hold at FF by up
+to 18.5 ps, the MAC pins that miss setup at SS by up to 3.9 ps, and the
+configuration request's data, short of hold by 9.8 ps (run flat-top-5);
+and RTL freeze. Weaknesses known and not mended: the slice's equivalence
+proof takes an x of the RTL as any value, so a read past the end of one
+of its 33 short tables is assumed never to happen rather than proved;
 the survivors of the mutant runs are not proved equivalent, since the
 prover ran out of memory; the slice pins are levelled at SS, and the
 trunk, bound by its wires, keeps more of its delay at FF than the
 registers' trees do, so the slice registers are clocked up to 43 ps
 after the top's at FF; the levelling assumed 25 ps a delay buffer and
-overshot its aim by 17 ps before the repair; the host inputs whose
-paths carry logic have a setup and hold window that the clock's OCV
-shuts, so their padding balances the two misses rather than meeting
-both; the MAC inputs' padding is judged against the slice's FF view,
-which flat timing does not confirm; the repair's own hold steps inside
-its setup repair undid its third round, and its buffering of the
-crossbar hops leaves chains of small inverters.
+overshot its aim by 17 ps before the repair; the host inputs whose paths
+carry logic have a setup and hold window that the clock's OCV shuts, so
+their padding balances the two misses rather than meeting both; the MAC
+inputs' padding is judged against the slice's FF view, which flat timing
+does not confirm; the repair's own hold steps inside its setup repair
+undid its third round, and its buffering of the crossbar hops leaves
+chains of small inverters.
 
 ## Layout of the repository
 
