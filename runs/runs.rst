@@ -141,5 +141,6 @@ The records are:
   layout that the README describes.
 - flat-top-5: the top of run route-top-14 timed with the slices'
   netlists and parasitics.
-- signoff-top-7: the top's LVS alone, lost to memory twice, and the
-  timing checks on the layout of run route-top-14.
+- signoff-top-7: the top's LVS alone, lost to memory twice, and its
+  timing, crossings and placement checks on the layout of run
+  route-top-14.

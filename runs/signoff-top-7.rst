@@ -1,6 +1,6 @@
-=====================================================================
-Run signoff-top-7: the top's LVS alone, and the timing checks
-=====================================================================
+=======================================================================
+Run signoff-top-7: the top's LVS, timing, crossings and placement alone
+=======================================================================
 
 Sign-off's checks of the top run group by group with ``signoff run
 signoff/pe_top.toml --only GROUP -j N --out FOLDER``, each process first
@@ -54,3 +54,39 @@ item passed, so the row is taken out. Sign-off's setup at SS reads
 -90.4 ps against the flow's -90.6 ps, and its hold at FF -50.3 ps
 against the flow's -54.8 ps. Setup now meets at TT, where run
 signoff-top-5 read -29.8 ps.
+
+3 Crossings and placement
+=========================
+
+Layout: the final layout of run route-top-14.
+
+``--only crossings -j 2`` (252 s): the top's configuration listed no
+crossing, and 204 stood unlisted, among them the resets into their
+synchronisers, the register bridge between ``mgmt_clk`` and ``clk`` and
+the scan inputs. The configuration now lists them by scheme: the
+bridge's request level, core-side ready and answer state as
+synchronisers, its held request and answer as qualified, the resets in
+the functional mode, and the scan paths as ``other``. Run again (254 s):
+
+::
+
+    OPEN  crossings    4 of 6 items passed, 254 s
+            fail synchroniser/u_reg_bridge.request_level: logic ahead of
+                 u_reg_bridge.u_sync_answer.first_stage joins u_reg_bridge.core_state[0],
+                 u_reg_bridge.core_state[1] and can glitch
+            fail reset/rst_n: rst_n to u_reset_core.root_n: stage 1 of 2 (u_reset_core.root_n)
+                 must feed one flip-flop of its own clock and nothing else, and feeds
+                 u_reset_core.g_branched.branch_n[0], ...[1], ...[2] and 1 more
+            note: listed with a reason, and not verified: other/scan_in
+
+The first is a fault of the RTL: the bridge's answer level is a decode
+of the core side's state, not a register, ahead of its synchroniser. The
+second takes ``u_reset_core.root_n``, the register after the reset
+synchroniser and its test bypass, as a first stage, which feeds the
+reset's branch copies; which path makes it a first stage in the
+functional mode has not been read yet.
+
+``--only placement,macros,grid,routing,antenna -j 4``: placement passed
+(4 of 4 items, 155 s), so its pending row is taken out; antenna is not
+applicable, since the kit has no antenna rules. The other three had not
+ended when this record was written.

@@ -127,3 +127,37 @@ what   = "unread_input"
 names  = ["host0_tx_tkeep[0]", "host1_tx_tkeep[0]", "host2_tx_tkeep[0]", "host3_tx_tkeep[0]",
           "host4_tx_tkeep[0]", "host5_tx_tkeep[0]", "host6_tx_tkeep[0]", "host7_tx_tkeep[0]"]
 reason = "tkeep holds 1 to 16 contiguous ones from bit 0 (the interface specification, section 2.1), so bit 0 is always set and the top has no need to read it"
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+# The register bridge joins mgmt_clk and clk by a level handshake: the
+# request level and the core side's ready each enter a two-flop
+# synchroniser of the other clock, and the answer level, the core side's
+# answer state, enters one of mgmt_clk. The request stays held in
+# mgmt_clk while its level is high, and the answer in clk while the
+# answer level is high, so each side reads the other's held registers
+# only after its own synchroniser has seen the level.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in", "u_reg_bridge.held_we"]
+to     = ["u_slice_*.scan_in", "scan_out"]
+reason = "scan paths: the scan inputs reach the slices' chains, and the last flop of a chain reaches scan_out, only in shift mode, where scan_en moves every chain on one clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_bridge.request_level", "u_reg_bridge.core_ready_held", "u_reg_bridge.core_state"]
+reason = "the register bridge's request level, core-side ready and answer state, each into a two-flop synchroniser of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.held_we", "u_reg_bridge.held_address", "u_reg_bridge.held_wdata",
+          "u_reg_bridge.answer_err", "u_reg_bridge.answer_rdata"]
+reason = "the bridge's held request and held answer, read on the other side only after its synchroniser of the request or answer level"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "mgmt_rst_n", "u_reset_mgmt.reset_n"]
+modes  = ["func"]
+reason = "asynchronous resets, each into its own reset synchroniser"

@@ -43,15 +43,19 @@ memory macros, on the pads of the slice's memory-grid vias over the
 memories' M4 supply pins; the slice's own run, which takes the memories
 as black boxes, finds none on the same pads, so the item stays open as a
 'tool:' row. Sign-off's LVS of the top grew to 41.1 GB and was killed by
-the memory guard (run signoff-top-7). No whole sign-off run of the top
-has ended, so the checks that none has reached stand open in
-`signoff/pending` with reasons that start with `tool:`, each naming the
-flow's own figure that stands in; LVS, crossings, power and IR have
-none. RTL freeze is not declared: closing the host inputs needs a
-register at the pin or less insertion, and the transmit mid-span hop may
-need a third register, which would take transmit latency to its limit of
-12 cycles. The figures below come from commit 7cae9f6's flow and the
-runs named in `runs/runs.rst`.
+the memory guard (run signoff-top-7). Its crossings check, run for the
+first time with the crossings listed, passes 4 of 6 items: the register
+bridge's answer level reaches its synchroniser through a decode of the
+core side's state, a fault of the RTL, and the core reset's register
+after its synchroniser is taken as a first stage; its placement check
+passes. No whole sign-off run of the top has ended, so the checks that
+none has reached stand open in `signoff/pending` with reasons that start
+with `tool:`, each naming the flow's own figure that stands in; LVS,
+power and IR have none. RTL freeze is not declared: closing the host
+inputs needs a register at the pin or less insertion, and the transmit
+mid-span hop may need a third register, which would take transmit
+latency to its limit of 12 cycles. The figures below come from commit
+7cae9f6's flow and the runs named in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -98,32 +102,36 @@ second and third whole sign-off runs, its size, design, bench, coverage,
 structure, equivalence and RTL checks passed before the runs were lost
 (runs signoff-top-2 and signoff-top-3), and its corners, parasitics,
 sdc, constrained and exceptions checks passed in a run of the timing
-checks alone (run signoff-top-4).
+checks alone (run signoff-top-4), and its electrical check passed on
+the layout of run route-top-14 (run signoff-top-7).
 
 What is open, each with its figure in `signoff/pending`: the top's
 timing after routing (setup -90.6 ps at SS on the transmit mid-span hop
 and at the host inputs, hold -54.8 ps at FF at the host inputs) and the
 slice pins' lead at FF (130.1 to 154.6 ps against the slice's 173.1 ps);
 the top's DRC rule M4.W.3 inside the slices' memories, as judged at the
-top only; a whole sign-off run of the top that ends, which the machine
-has not held; in flat timing, the MAC inputs that miss hold at FF by up
-to 18.5 ps, the MAC pins that miss setup at SS by up to 3.9 ps, and the
-configuration request's data, short of hold by 9.8 ps (run flat-top-5);
-and RTL freeze. Weaknesses known and not mended: the slice's equivalence
-proof takes an x of the RTL as any value, so a read past the end of one
-of its 33 short tables is assumed never to happen rather than proved;
-the survivors of the mutant runs are not proved equivalent, since the
-prover ran out of memory; the slice pins are levelled at SS, and the
-trunk, bound by its wires, keeps more of its delay at FF than the
-registers' trees do, so the slice registers are clocked up to 43 ps
-after the top's at FF; the levelling assumed 25 ps a delay buffer and
-overshot its aim by 17 ps before the repair; the host inputs whose paths
-carry logic have a setup and hold window that the clock's OCV shuts, so
-their padding balances the two misses rather than meeting both; the MAC
-inputs' padding is judged against the slice's FF view, which flat timing
-does not confirm; the repair's own hold steps inside its setup repair
-undid its third round, and its buffering of the crossbar hops leaves
-chains of small inverters.
+top only; the top's two crossing faults, the register bridge's answer
+level decoded ahead of its synchroniser (a fault of the RTL) and the
+core reset's branch register taken as a first stage; a whole sign-off
+run of the top that ends, which the machine has not held; in flat
+timing, the MAC inputs that miss hold at FF by up to 18.5 ps, the MAC
+pins that miss setup at SS by up to 3.9 ps, and the configuration
+request's data, short of hold by 9.8 ps (run flat-top-5); and RTL
+freeze. Weaknesses known and not mended: the slice's equivalence proof
+takes an x of the RTL as any value, so a read past the end of one of its
+33 short tables is assumed never to happen rather than proved; the
+survivors of the mutant runs are not proved equivalent, since the prover
+ran out of memory; the slice pins are levelled at SS, and the trunk,
+bound by its wires, keeps more of its delay at FF than the registers'
+trees do, so the slice registers are clocked up to 43 ps after the top's
+at FF; the levelling assumed 25 ps a delay buffer and overshot its aim
+by 17 ps before the repair; the host inputs whose paths carry logic have
+a setup and hold window that the clock's OCV shuts, so their padding
+balances the two misses rather than meeting both; the MAC inputs'
+padding is judged against the slice's FF view, which flat timing does
+not confirm; the repair's own hold steps inside its setup repair undid
+its third round, and its buffering of the crossbar hops leaves chains of
+small inverters.
 
 ## Layout of the repository
 
