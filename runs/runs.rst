@@ -142,5 +142,5 @@ The records are:
 - flat-top-5: the top of run route-top-14 timed with the slices'
   netlists and parasitics.
 - signoff-top-7: the top's LVS alone, lost to memory twice, and its
-  timing, crossings and placement checks on the layout of run
+  timing, crossings, placement and grid checks on the layout of run
   route-top-14.

@@ -1,6 +1,6 @@
-=======================================================================
-Run signoff-top-7: the top's LVS, timing, crossings and placement alone
-=======================================================================
+=====================================================================
+Run signoff-top-7: the top's LVS, timing, crossings and layout checks
+=====================================================================
 
 Sign-off's checks of the top run group by group with ``signoff run
 signoff/pe_top.toml --only GROUP -j N --out FOLDER``, each process first
@@ -55,8 +55,8 @@ item passed, so the row is taken out. Sign-off's setup at SS reads
 against the flow's -54.8 ps. Setup now meets at TT, where run
 signoff-top-5 read -29.8 ps.
 
-3 Crossings and placement
-=========================
+3 Crossings, placement and grid
+==============================
 
 Layout: the final layout of run route-top-14.
 
@@ -87,6 +87,8 @@ reset's branch copies; which path makes it a first stage in the
 functional mode has not been read yet.
 
 ``--only placement,macros,grid,routing,antenna -j 4``: placement passed
-(4 of 4 items, 155 s), so its pending row is taken out; antenna is not
-applicable, since the kit has no antenna rules. The other three had not
-ended when this record was written.
+(4 of 4 items, 155 s) and grid passed (7 of 7 items, 2,076 s: every
+supply net in one piece, each net's connectivity check about 12
+minutes), so their pending rows are taken out; antenna is not
+applicable, since the kit has no antenna rules. Macros and routing had
+not ended when this record was written, 38 minutes into the run.

@@ -47,15 +47,15 @@ the memory guard (run signoff-top-7). Its crossings check, run for the
 first time with the crossings listed, passes 4 of 6 items: the register
 bridge's answer level reaches its synchroniser through a decode of the
 core side's state, a fault of the RTL, and the core reset's register
-after its synchroniser is taken as a first stage; its placement check
-passes. No whole sign-off run of the top has ended, so the checks that
-none has reached stand open in `signoff/pending` with reasons that start
-with `tool:`, each naming the flow's own figure that stands in; LVS,
-power and IR have none. RTL freeze is not declared: closing the host
-inputs needs a register at the pin or less insertion, and the transmit
-mid-span hop may need a third register, which would take transmit
-latency to its limit of 12 cycles. The figures below come from commit
-7cae9f6's flow and the runs named in `runs/runs.rst`.
+after its synchroniser is taken as a first stage; its placement and grid
+checks pass. No whole sign-off run of the top has ended, so the checks
+that none has reached stand open in `signoff/pending` with reasons that
+start with `tool:`, each naming the flow's own figure that stands in;
+LVS, power and IR have none. RTL freeze is not declared: closing the
+host inputs needs a register at the pin or less insertion, and the
+transmit mid-span hop may need a third register, which would take
+transmit latency to its limit of 12 cycles. The figures below come from
+commit 7cae9f6's flow and the runs named in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
