@@ -73,7 +73,8 @@
       "+test=errors",
       "+test=registers",
       "+test=core_reset +verilator+rand+reset+2",
-      "+test=mgmt_reset"
+      "+test=mgmt_reset",
+      "+test=throughput"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2289,6 +2289,93 @@ module pe_top_tb;
   endtask
 
   // ====================================================================
+  // Sustained throughput
+  // ====================================================================
+
+  localparam int THROUGHPUT_SVID     = 1300;
+  localparam int THROUGHPUT_CHANNELS = 8;
+
+  bit throughput_feeding;
+
+  // Two frames wait at every port, so that frames arrive back to back
+  task automatic feed_throughput();
+    while (throughput_feeding) begin
+      for (int p = 0; p < PORTS; p++) begin
+        while (mac_rx_queue[p].size() < 2) begin
+          void'(send_rx(p, 64, THROUGHPUT_SVID + $urandom_range(THROUGHPUT_CHANNELS - 1), chance(25), 0));
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic longint host_beats_total();
+    longint total;
+    total = 0;
+    foreach (host_rx_beats[s]) total += host_rx_beats[s];
+    return total;
+  endfunction
+
+  // Channel c of port p is owned by stream p + c and grouped to stream
+  // p + c + 3, so every slice holds frames for every stream. The arrivals
+  // exceed what the hosts can take, so frames are lost for lack of cells
+  // once the buffers fill, and only those losses are allowed.
+  task automatic test_throughput();
+    entry_t entry;
+    longint start, window_start, window_end, beats_start, beats_end;
+    real    rate;
+    int     warmup, window;
+    if (!$value$plusargs("warmup=%d", warmup)) warmup = 4000;
+    if (!$value$plusargs("window=%d", window)) window = 40000;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < THROUGHPUT_CHANNELS; c++) begin
+        entry = make_entry(THROUGHPUT_SVID + c, (p + c) % STREAMS, 16 * p + c,
+                           (p + c + 3) % STREAMS, 16 * p + c + 8, 511);
+        write_entry(p, c, entry);
+      end
+    end
+    drain(20);
+
+    // Back-to-back arrivals, measured after the warm-up
+    board.allow_cells  = 1;
+    throughput_feeding = 1;
+    fork
+      feed_throughput();
+    join_none
+    start = cycle;
+    cycles(warmup);
+    window_start = cycle;
+    beats_start  = host_beats_total();
+    cycles(window);
+    window_end = cycle;
+    beats_end  = host_beats_total();
+    throughput_feeding = 0;
+    rate = real'(beats_end - beats_start) / real'(window_end - window_start);
+    pe_log::info($sformatf("throughput: hosts took %.3f beats a cycle over %0d cycles after %0d of warm-up; beats of streams 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d",
+                           rate, window_end - window_start, window_start - start,
+                           host_rx_beats[0], host_rx_beats[1], host_rx_beats[2], host_rx_beats[3],
+                           host_rx_beats[4], host_rx_beats[5], host_rx_beats[6], host_rx_beats[7]));
+    $display("FIGURE sustained_beats_per_cycle %.3f", rate);
+    if (rate < 3.4) begin
+      pe_log::error($sformatf("hosts took %.3f beats a cycle with back-to-back 64-byte frames at every port, below 3.4", rate));
+    end
+
+    // Every lost frame must be a channel drop for lack of cells or credit
+    drain();
+    board.check_rx();
+    pe_log::info($sformatf("throughput: %0d frames delivered, %0d lost for lack of cells or credit", board.rx_delivered, board.rx_dropped));
+    board.forget();
+    check_counters(THROUGHPUT_CHANNELS);
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.slices[p].slice_counter[REG_RX_OVERRUN] != 0) begin
+        pe_log::error($sformatf("port %0d lost %0d back-to-back 64-byte frames to lookup overrun", p,
+                                model.slices[p].slice_counter[REG_RX_OVERRUN]));
+      end
+    end
+    board.clear_allowances();
+  endtask
+
+  // ====================================================================
   // Main
   // ====================================================================
 
@@ -2300,7 +2387,7 @@ module pe_top_tb;
     if (!$value$plusargs("spread=%d", spread)) spread = 4;
     if (!$value$plusargs("reset_sweep=%d", reset_sweep)) reset_sweep = 32;
     if (!$value$plusargs("mgmt_sweep=%d", mgmt_sweep)) mgmt_sweep = 8;
-    if (!$value$plusargs("watchdog=%d", watchdog)) watchdog = 40000;
+    if (!$value$plusargs("watchdog=%d", watchdog)) watchdog = (test_name == "throughput") ? 400000 : 40000;
     void'($urandom(seed));
     fork
       begin
@@ -2331,6 +2418,7 @@ module pe_top_tb;
       "registers":  test_registers();
       "core_reset": test_core_reset();
       "mgmt_reset": test_mgmt_reset();
+      "throughput": test_throughput();
       default:      pe_log::error($sformatf("no test named %s", test_name));
     endcase
     cycles(20);
