@@ -74,7 +74,8 @@
       "+test=registers",
       "+test=core_reset +verilator+rand+reset+2",
       "+test=mgmt_reset",
-      "+test=throughput"
+      "+test=throughput",
+      "+test=mgmt_pulse"
     ]
   },
   "spec": "doc/interface.rst",

@@ -568,6 +568,11 @@ module pe_top_tb;
   int         reg_grace;
   bit         reg_extra_request;
   bit         reg_release_reset;
+  bit         reg_start_reset;
+  bit         reg_stray_now;
+  bit         reg_stray_we;
+  bit [15:0]  reg_stray_addr;
+  bit [31:0]  reg_stray_data;
   longint     reg_reset_at;
   longint     reg_count;
   longint     reg_latency;
@@ -579,6 +584,8 @@ module pe_top_tb;
     reg_grace         = 0;
     reg_extra_request = 0;
     reg_release_reset = 0;
+    reg_start_reset   = 0;
+    reg_stray_now     = 0;
     reg_reset_at      = -1;
     reg_count         = 0;
     reg_latency       = 0;
@@ -592,6 +599,10 @@ module pe_top_tb;
         reg_release_reset = 0;
         reg_outstanding   = 0;
       end
+      if (reg_start_reset) begin
+        mgmt_rst_n      = 1'b0;
+        reg_start_reset = 0;
+      end
       if (reg_issue_now) begin
         reg_req         = 1'b1;
         reg_we          = reg_issue_we;
@@ -601,6 +612,13 @@ module pe_top_tb;
         reg_outstanding = 1;
         reg_reading     = !reg_issue_we;
         reg_issued_at   = mgmt_cycle;
+      end else if (reg_stray_now) begin
+        // A pulse that is never outstanding, so any answer to it is an error
+        reg_req       = 1'b1;
+        reg_we        = reg_stray_we;
+        reg_addr      = reg_stray_addr;
+        reg_wdata     = reg_stray_data;
+        reg_stray_now = 0;
       end else if (reg_extra_request && reg_outstanding) begin
         // A second request while one is outstanding must be ignored
         reg_req           = 1'b1;
@@ -2289,6 +2307,73 @@ module pe_top_tb;
   endtask
 
   // ====================================================================
+  // Request pulsed in a management reset
+  // ====================================================================
+
+  localparam int PULSE_RESET_LENGTH = 9;
+
+  // Falling edges take the flags set at the rising edge before them
+  function automatic void stray_request(bit write);
+    reg_stray_we   = write;
+    reg_stray_addr = write ? 16'h0002 : slice_address(3, REGION_SLICE, 0, 0);
+    reg_stray_data = 32'hA5A5_0009;
+    reg_stray_now  = 1;
+  endfunction
+
+  // Edge e counts the rising edges of mgmt_clk with mgmt_rst_n low, from
+  // 1 to the length. The pulse is sampled at edge pulse_edge, and the read
+  // of SCRATCH at read_edge + 1 edges after the rise. The reset acts once
+  // synchronized, so a pulse on its first edges may be answered in its
+  // first four cycles, as an outstanding request may.
+  task automatic pulse_in_mgmt_reset(int pulse_edge, int read_edge, bit write);
+    bit        err;
+    bit [31:0] data;
+    @(posedge mgmt_clk);
+    reg_start_reset = 1;
+    reg_grace       = MGMT_RESET_GRACE;
+    if (pulse_edge == 1) begin
+      stray_request(write);
+    end
+    for (int e = 1; e <= PULSE_RESET_LENGTH + read_edge; e++) begin
+      @(posedge mgmt_clk);
+      if (e + 1 == pulse_edge) begin
+        stray_request(write);
+      end
+      if (e == PULSE_RESET_LENGTH) begin
+        reg_release_reset = 1;
+      end
+      if (e == PULSE_RESET_LENGTH + read_edge) begin
+        reg_start(0, 16'h0002, 0);
+      end
+    end
+    reg_finish(err, data);
+    model.scratch = 0;
+    if (err || data != 0) begin
+      pe_log::error($sformatf("SCRATCH read at edge %0d after a management reset answered err %0d data %h, after a %s pulsed at edge %0d of %0d of the reset",
+                              read_edge + 1, err, data, write ? "write" : "read", pulse_edge, PULSE_RESET_LENGTH));
+    end
+
+    // The pulse must not be executed later either
+    repeat (12) @(posedge mgmt_clk);
+    reg_access(0, 16'h0002, 0, err, data);
+    if (err || data != 0) begin
+      pe_log::error($sformatf("SCRATCH read again answered err %0d data %h, after a %s pulsed at edge %0d of %0d of the management reset",
+                              err, data, write ? "write" : "read", pulse_edge, PULSE_RESET_LENGTH));
+    end
+  endtask
+
+  task automatic test_mgmt_pulse();
+    for (int read_edge = 0; read_edge < 3; read_edge++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int pulse_edge = 1; pulse_edge <= PULSE_RESET_LENGTH; pulse_edge++) begin
+          reg_write(16'h0002, 32'h5A5A_0000 + 32'(16 * read_edge + pulse_edge));
+          pulse_in_mgmt_reset(pulse_edge, read_edge, kind == 0);
+        end
+      end
+    end
+  endtask
+
+  // ====================================================================
   // Sustained throughput
   // ====================================================================
 
@@ -2418,6 +2503,7 @@ module pe_top_tb;
       "registers":  test_registers();
       "core_reset": test_core_reset();
       "mgmt_reset": test_mgmt_reset();
+      "mgmt_pulse": test_mgmt_pulse();
       "throughput": test_throughput();
       default:      pe_log::error($sformatf("no test named %s", test_name));
     endcase
