@@ -75,7 +75,8 @@
       "+test=core_reset +verilator+rand+reset+2",
       "+test=mgmt_reset",
       "+test=throughput",
-      "+test=mgmt_pulse"
+      "+test=mgmt_pulse",
+      "+test=table_move"
     ]
   },
   "spec": "doc/interface.rst",

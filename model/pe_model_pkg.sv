@@ -473,6 +473,9 @@ package pe_model_pkg;
     // Core time of register writes, where the caller knows it
     bit          access_timed;
     longint      access_time;
+    // Table before the last write, for receive frames that may have seen it
+    bit          earlier_valid;
+    entry_t      earlier      [128];
 
     // Offsets from the bench's cycles to the core time of a lookup
     bit          tx_timed;
@@ -509,6 +512,12 @@ package pe_model_pkg;
       tx_timed   = 0;
       rx_timed   = 0;
       access_timed = 0;
+      earlier_valid = 0;
+    endfunction
+
+    function void keep_earlier();
+      earlier       = entries;
+      earlier_valid = 1;
     endfunction
 
     function int match_svid(bit [11:0] vid);
@@ -550,6 +559,30 @@ package pe_model_pkg;
         return RX_TOO_LONG;
       end
       return RX_POLICED;
+    endfunction
+
+    // A frame looked up across a table write saw the earlier entry when it
+    // was delivered as that entry directs
+    function bit saw_earlier(const ref bytes_t data, input bit seen, input int stream, input bit [20:0] user);
+      bit [11:0] vid;
+      bit        group;
+      int        channel;
+      entry_t    entry;
+      if (!earlier_valid || !seen || data.size() < MIN_RX_FRAME || data[12] != 8'h88 || data[13] != 8'hA8) begin
+        return 0;
+      end
+      vid     = {data[14][3:0], data[15]};
+      group   = data[0][0];
+      channel = -1;
+      for (int c = CHANNELS - 1; c >= 0; c--) begin
+        if (earlier[c].valid && earlier[c].svid == vid) channel = c;
+      end
+      if (channel < 0) begin
+        return 0;
+      end
+      entry = earlier[channel];
+      return stream == (group ? entry.group_stream : entry.owner_stream) &&
+             user[19:0] == {7'(channel), 3'(port), group ? entry.group_function : entry.owner_function};
     endfunction
 
     function void start_policer(int direction, int channel, int length, bit known, longint low, longint high);
@@ -732,6 +765,7 @@ package pe_model_pkg;
     bit     mac_error;
     longint first_beat;
     longint last_beat;
+    bit     either_table;
     bit     seen;
     int     out_stream;
     bytes_t out;
@@ -1049,11 +1083,18 @@ package pe_model_pkg;
         pe_slice_model slice;
         int channel;
         bit group;
+        bit earlier;
+        entry_t current[128];
         frame = rx_frames[i];
         slice = model.slices[frame.port];
         if (frame.last_beat < 0) begin
           pe_log::error($sformatf("frame %0d of port %0d was never taken by the design", frame.id, frame.port));
           continue;
+        end
+        earlier = frame.either_table && slice.saw_earlier(frame.data, frame.seen, frame.out_stream, frame.out_user);
+        if (earlier) begin
+          current       = slice.entries;
+          slice.entries = slice.earlier;
         end
         case (slice.rx_kind(frame.data, frame.mac_error, channel, group))
           RX_NO_TAG: begin
@@ -1087,6 +1128,9 @@ package pe_model_pkg;
             judge_rx(frame, slice, channel, group);
           end
         endcase
+        if (earlier) begin
+          slice.entries = current;
+        end
       end
     endfunction
 

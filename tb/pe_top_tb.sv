@@ -2307,6 +2307,141 @@ module pe_top_tb;
   endtask
 
   // ====================================================================
+  // Table write that moves a channel to another stream
+  // ====================================================================
+
+  localparam int MOVE_ROUNDS = 14;
+  localparam int MOVE_FRAMES = 30;
+
+  // Frames that arrived before the write's answer may follow either entry
+  // whole, and later ones the new entry
+  task automatic check_moved(int round, int port, entry_t old_entry, entry_t new_entry,
+                             longint write_start, longint answered);
+    int last_id[STREAMS][2];
+    foreach (last_id[s, k]) last_id[s][k] = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      foreach (board.host_seen[s][i]) begin
+        pe_seen_frame seen;
+        pe_rx_frame   frame;
+        int           id;
+        bit           group, as_old, as_new;
+        bit [9:0]     old_function, new_function;
+        seen = board.host_seen[s][i];
+        id   = get_identity(seen.data);
+        if (!board.rx_by_id.exists(id)) continue;
+        frame = board.rx_by_id[id];
+        group = frame.data[0][0];
+        old_function = group ? old_entry.group_function : old_entry.owner_function;
+        new_function = group ? new_entry.group_function : new_entry.owner_function;
+        as_old = s == (group ? old_entry.group_stream : old_entry.owner_stream) && seen.user[9:0] == old_function;
+        as_new = s == (group ? new_entry.group_stream : new_entry.owner_stream) && seen.user[9:0] == new_function;
+        if (!as_old && !as_new) begin
+          pe_log::error($sformatf("round %0d: %s frame %0d of port %0d, arrived at %0d with the write answered at %0d, left on stream %0d with function %0d; the old entry gives stream %0d function %0d, the new one stream %0d function %0d",
+                                  round, group ? "group" : "unicast", id, port, frame.first_beat, answered, s, seen.user[9:0],
+                                  group ? old_entry.group_stream : old_entry.owner_stream, old_function,
+                                  group ? new_entry.group_stream : new_entry.owner_stream, new_function));
+        end else if (!as_new && frame.first_beat > answered + 2) begin
+          pe_log::error($sformatf("round %0d: frame %0d of port %0d arrived at %0d, after the write's answer at %0d, and followed the old entry",
+                                  round, id, port, frame.first_beat, answered));
+        end
+        if (id < last_id[s][group]) begin
+          pe_log::error($sformatf("round %0d: stream %0d took frame %0d after frame %0d of the same queue, which arrived later",
+                                  round, s, id, last_id[s][group]));
+        end
+        last_id[s][group] = id;
+      end
+    end
+
+    // A frame is dropped within 16 cycles of its last beat, so one queued
+    // well before the write must be delivered
+    foreach (board.rx_frames[i]) begin
+      pe_rx_frame frame;
+      frame = board.rx_frames[i];
+      frame.either_table = frame.first_beat <= answered + 2;
+      if (frame.last_beat >= 0 && frame.last_beat < write_start - 64 && !frame.seen) begin
+        bit found;
+        found = 0;
+        for (int s = 0; s < STREAMS; s++) begin
+          foreach (board.host_seen[s][k]) begin
+            if (get_identity(board.host_seen[s][k].data) == frame.id) found = 1;
+          end
+        end
+        if (!found) begin
+          pe_log::error($sformatf("round %0d: frame %0d of port %0d, queued at %0d before the table write at %0d, was never delivered",
+                                  round, frame.id, port, frame.last_beat, write_start));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_table_move();
+    for (int round = 0; round < MOVE_ROUNDS; round++) begin
+      entry_t     old_entry, new_entry;
+      bit [127:0] value;
+      int         port, channel, old_stream, new_stream, delay;
+      bit         stalled;
+      longint     launch, write_start, answered;
+      port       = round % PORTS;
+      channel    = (5 + 3 * round) % (CHANNELS - 1);
+      old_stream = (round + 2) % STREAMS;
+      new_stream = (old_stream + 1 + round % 7) % STREAMS;
+      stalled    = (round % 3 != 2);
+      // Round 0 writes 50 cycles after the frames are queued, the others
+      // at points across their arrival
+      delay      = (round == 0) ? -1 : 20 * (round - 1);
+      old_entry  = make_entry(1400 + 2 * round, old_stream, 100, old_stream, 200, 200);
+      new_entry  = make_entry((round % 2 == 1) ? 1400 + 2 * round : 1401 + 2 * round, new_stream, 300, new_stream, 400, 200);
+      write_entry(port, channel, old_entry);
+      drain(20);
+
+      // Frames under the old entry, alternately unicast and group
+      value = new_entry;
+      if (delay >= 0) begin
+        for (int k = 0; k < 3; k++) begin
+          reg_write(slice_address(port, REGION_TABLE, channel, k), value[32*k +: 32]);
+        end
+      end
+      if (stalled) begin
+        host_rx_ready[old_stream] = 0;
+      end
+      launch = cycle;
+      for (int i = 0; i < MOVE_FRAMES; i++) begin
+        void'(send_rx(port, 100, old_entry.svid, i % 2, 0));
+      end
+      if (delay < 0) begin
+        while (drivers_busy()) @(posedge clk);
+        cycles(50);
+        for (int k = 0; k < 3; k++) begin
+          reg_write(slice_address(port, REGION_TABLE, channel, k), value[32*k +: 32]);
+        end
+      end else begin
+        while (cycle < launch + delay) @(posedge clk);
+      end
+
+      // Last word of the new entry
+      model.slices[port].keep_earlier();
+      write_start = cycle;
+      reg_write(slice_address(port, REGION_TABLE, channel, 3), value[127:96]);
+      answered = cycle;
+      for (int i = 0; i < 4; i++) begin
+        void'(send_rx(port, 100, new_entry.svid, i % 2, 0));
+      end
+      while (drivers_busy()) @(posedge clk);
+      cycles(200);
+      host_rx_ready[old_stream] = 100;
+      drain();
+
+      check_moved(round, port, old_entry, new_entry, write_start, answered);
+      board.check_rx();
+      pe_log::info($sformatf("table move round %0d: port %0d channel %0d streams %0d to %0d, write %0d cycles after the frames began, %0d delivered %0d dropped",
+                             round, port, channel, old_stream, new_stream, write_start - launch, board.rx_delivered, board.rx_dropped));
+      board.forget();
+      model.slices[port].earlier_valid = 0;
+    end
+    check_counters(2);
+  endtask
+
+  // ====================================================================
   // Request pulsed in a management reset
   // ====================================================================
 
@@ -2504,6 +2639,7 @@ module pe_top_tb;
       "core_reset": test_core_reset();
       "mgmt_reset": test_mgmt_reset();
       "mgmt_pulse": test_mgmt_pulse();
+      "table_move": test_table_move();
       "throughput": test_throughput();
       default:      pe_log::error($sformatf("no test named %s", test_name));
     endcase
