@@ -76,7 +76,8 @@
       "+test=mgmt_reset",
       "+test=throughput",
       "+test=mgmt_pulse",
-      "+test=table_move"
+      "+test=table_move",
+      "+test=policer_write"
     ]
   },
   "spec": "doc/interface.rst",

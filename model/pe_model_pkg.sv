@@ -456,6 +456,40 @@ package pe_model_pkg;
     endfunction
   endclass
 
+  // Frames of one policer judged in order, with a register write of the
+  // state landing before frame place, or after them all when place is the
+  // count. Returns the index of the first frame whose color the order does
+  // not allow, the count when every color fits and the state read at the
+  // end does too, and the count + 1 when only that state does not fit.
+  function automatic int policer_order(pe_policer state, bit [7:0] cbs, bit [7:0] pbs, bit [11:0] cir, bit [11:0] pir,
+                                       const ref int lengths[$], const ref longint low[$], const ref longint high[$],
+                                       const ref color_t colors[$], input int place, input policer_t written,
+                                       input longint write_estimate, input policer_t final_value,
+                                       input longint final_estimate, input longint cycle, output int allowed);
+    pe_policer run;
+    string     text;
+    run     = new state;
+    allowed = 0;
+    foreach (lengths[k]) begin
+      if (k == place) begin
+        run.adopt(written, 1, write_estimate);
+      end
+      run.start(cbs, pbs, cir, pir, lengths[k], 1, low[k], high[k]);
+      allowed = run.possible();
+      if ((allowed & (1 << colors[k])) == 0) begin
+        return k;
+      end
+      run.finish(colors[k]);
+    end
+    if (place >= lengths.size()) begin
+      run.adopt(written, 1, write_estimate);
+    end
+    if (!run.check(final_value, 1, final_estimate, cycle, text)) begin
+      return lengths.size() + 1;
+    end
+    return lengths.size();
+  endfunction
+
   // ====================================================================
   // Slice
   // ====================================================================

@@ -2307,6 +2307,242 @@ module pe_top_tb;
   endtask
 
   // ====================================================================
+  // Policer write between frames of its channel
+  // ====================================================================
+
+  localparam int ORDER_PORT    = 1;
+  localparam int ORDER_CHANNEL = 9;
+  localparam int ORDER_SVID    = 1700;
+  localparam int ORDER_FRAMES  = 12;
+
+  int order_slack;
+
+  // Mostly four-beat frames, so that lookups come four cycles apart.
+  // Transmit lengths are those whose tag adds no beat at the MAC.
+  function automatic int order_length(int direction);
+    bit short_frame;
+    short_frame = $urandom_range(9) < 7;
+    if (direction == DIR_RX) begin
+      return short_frame ? 64 : $urandom_range(128, 65);
+    end
+    return short_frame ? $urandom_range(60, 49) : 16 * $urandom_range(7, 4) + $urandom_range(12, 1);
+  endfunction
+
+  // Frames go out back to back, but for a short gap before a few
+  task automatic order_send(int direction, const ref int lengths[$], const ref int gaps[$],
+                            ref pe_rx_frame rx[$], ref pe_tx_frame tx[$]);
+    foreach (lengths[k]) begin
+      if (gaps[k] > 0) begin
+        if (direction == DIR_RX) begin
+          while (mac_rx_frame[ORDER_PORT] != null || mac_rx_queue[ORDER_PORT].size() != 0) @(posedge clk);
+        end else begin
+          while (host_tx_frame[ORDER_PORT] != null || host_tx_queue[ORDER_PORT].size() != 0) @(posedge clk);
+        end
+        cycles(gaps[k]);
+      end
+      if (direction == DIR_RX) begin
+        rx.push_back(send_rx(ORDER_PORT, lengths[k], ORDER_SVID, 0, 0));
+      end else begin
+        tx.push_back(send_tx(ORDER_PORT, ORDER_PORT, ORDER_CHANNEL, lengths[k], lengths[k]));
+      end
+    end
+  endtask
+
+  function automatic string color_letters(const ref color_t colors[$]);
+    string text;
+    text = "";
+    foreach (colors[k]) begin
+      text = {text, (colors[k] == GREEN) ? "G" : (colors[k] == YELLOW) ? "Y" : "R"};
+    end
+    return text;
+  endfunction
+
+  // One run of frames on a nearly empty policer, with a write of the
+  // state issued delay cycles after the first frame, and one frame well
+  // after the write. The colors must be those of the frames in order with
+  // the write at one place among them.
+  task automatic policer_write_trial(int direction, int trial, int delay);
+    policer_t      opening, written, final_state;
+    bit [127:0]    value;
+    int            lengths[$], gaps[$], policed[$];
+    longint        low[$], high[$];
+    color_t        colors[$];
+    pe_rx_frame    rx[$];
+    pe_tx_frame    tx[$];
+    longint        launch, issue, answered, probe_time, lookup, estimate;
+    bit [7:0]      cbs, pbs;
+    bit [11:0]     cir, pir;
+    int            best, best_place, best_allowed;
+    bit            fits;
+    pe_policer     start_state;
+    string         name;
+    name = (direction == DIR_TX) ? "transmit" : "receive";
+
+    if (direction == DIR_TX) begin
+      cbs = model.slices[ORDER_PORT].entries[ORDER_CHANNEL].tx_cbs;
+      pbs = model.slices[ORDER_PORT].entries[ORDER_CHANNEL].tx_pbs;
+      cir = model.slices[ORDER_PORT].entries[ORDER_CHANNEL].tx_cir;
+      pir = model.slices[ORDER_PORT].entries[ORDER_CHANNEL].tx_pir;
+    end else begin
+      cbs = model.slices[ORDER_PORT].entries[ORDER_CHANNEL].rx_cbs;
+      pbs = model.slices[ORDER_PORT].entries[ORDER_CHANNEL].rx_pbs;
+      cir = model.slices[ORDER_PORT].entries[ORDER_CHANNEL].rx_cir;
+      pir = model.slices[ORDER_PORT].entries[ORDER_CHANNEL].rx_pir;
+    end
+
+    // Deficits beyond the bucket sizes, so that the buckets are about empty
+    // at the first frame, some 100 cycles after the stamp
+    opening.committed_deficit = 20'(4096 + cir * $urandom_range(140, 100));
+    opening.peak_deficit      = 20'(8192 + pir * $urandom_range(140, 100));
+    opening.stamp             = 24'(core_time(ORDER_PORT, direction));
+    write_policer(ORDER_PORT, direction, ORDER_CHANNEL, opening);
+    start_state = new();
+    start_state.adopt(opening, 1, core_time(ORDER_PORT, direction));
+
+    for (int k = 0; k < ORDER_FRAMES; k++) begin
+      lengths.push_back(order_length(direction));
+      gaps.push_back((k > 0 && $urandom_range(4) == 0) ? $urandom_range(6, 1) : 0);
+    end
+    lengths.push_back(order_length(direction));
+    gaps.push_back(0);
+    written.committed_deficit = 20'($urandom_range(4095));
+    written.peak_deficit      = 20'($urandom_range(8191));
+
+    // Word 0 waits in the holding register; word 1 is swept over the frames
+    reg_write(entry_address(ORDER_PORT, REGION_POLICER, direction, ORDER_CHANNEL, 0), {written.peak_deficit[11:0], written.committed_deficit});
+    launch = cycle + ((delay < 0) ? -delay : 0);
+    fork
+      begin
+        while (cycle < launch) @(posedge clk);
+        order_send(direction, lengths[0:ORDER_FRAMES-1], gaps[0:ORDER_FRAMES-1], rx, tx);
+      end
+      begin
+        while (cycle < launch + delay) @(posedge clk);
+        issue         = cycle;
+        written.stamp = 24'(core_time(ORDER_PORT, direction) - $urandom_range(30, 12));
+        reg_write(entry_address(ORDER_PORT, REGION_POLICER, direction, ORDER_CHANNEL, 1), written[63:32]);
+        answered = cycle;
+      end
+    join
+    while (drivers_busy()) @(posedge clk);
+    cycles(40);
+    if (direction == DIR_RX) begin
+      rx.push_back(send_rx(ORDER_PORT, lengths[ORDER_FRAMES], ORDER_SVID, 0, 0));
+    end else begin
+      tx.push_back(send_tx(ORDER_PORT, ORDER_PORT, ORDER_CHANNEL, lengths[ORDER_FRAMES], lengths[ORDER_FRAMES]));
+    end
+    drain(30);
+    read_entry(ORDER_PORT, REGION_POLICER, direction, ORDER_CHANNEL, value);
+    final_state = value[63:0];
+    estimate    = core_time(ORDER_PORT, direction);
+
+    // Colors, and the lookup times pinned by the last frame's stamp
+    for (int k = 0; k <= ORDER_FRAMES; k++) begin
+      color_t color;
+      color = RED;
+      if (direction == DIR_RX) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          foreach (board.host_seen[s][i]) begin
+            if (get_identity(board.host_seen[s][i].data) == rx[k].id) begin
+              color = board.host_seen[s][i].user[20] ? YELLOW : GREEN;
+            end
+          end
+        end
+        policed.push_back(lengths[k] - TAG_BYTES);
+      end else begin
+        foreach (board.mac_seen[ORDER_PORT][i]) begin
+          if (get_identity(board.mac_seen[ORDER_PORT][i].data) == tx[k].id) begin
+            color = board.mac_seen[ORDER_PORT][i].data[14][4] ? YELLOW : GREEN;
+          end
+        end
+        policed.push_back(lengths[k]);
+      end
+      colors.push_back(color);
+    end
+    lookup     = pe_policer::unwrap(final_state.stamp, estimate);
+    probe_time = (direction == DIR_RX) ? rx[ORDER_FRAMES].last_beat : tx[ORDER_FRAMES].accepted;
+    for (int k = 0; k <= ORDER_FRAMES; k++) begin
+      longint arrival;
+      arrival = (direction == DIR_RX) ? rx[k].last_beat : tx[k].accepted;
+      low.push_back(lookup - probe_time + arrival - ((k < ORDER_FRAMES) ? order_slack : 0));
+      high.push_back(lookup - probe_time + arrival + ((k < ORDER_FRAMES) ? order_slack : 0));
+    end
+
+    // Some place of the write among the frames must give every color
+    fits       = 0;
+    best       = -1;
+    best_place = 0;
+    for (int place = 0; place <= ORDER_FRAMES && !fits; place++) begin
+      int result, allowed;
+      result = policer_order(start_state, cbs, pbs, cir, pir, policed, low, high, colors, place, written,
+                             estimate, final_state, estimate, cycle, allowed);
+      if (result == ORDER_FRAMES + 1) begin
+        fits = 1;
+      end
+      if (result > best) begin
+        best         = result;
+        best_place   = place;
+        best_allowed = allowed;
+      end
+    end
+    if (!fits) begin
+      if (best <= ORDER_FRAMES) begin
+        pe_log::error($sformatf("%s policer write %0d (issued %0d cycles after the first frame, answered after %0d): colors %s fit no place of the write; with it before frame %0d, frame %0d (%0d bytes) was %s where the order allows %b (red, yellow, green)",
+                                name, trial, issue - launch, answered - launch, color_letters(colors), best_place, best,
+                                policed[best], color_name(colors[best]), 3'(best_allowed)));
+      end else begin
+        pe_log::error($sformatf("%s policer write %0d (issued %0d cycles after the first frame): colors %s fit the write before frame %0d, but the state read after, %h, does not",
+                                name, trial, issue - launch, color_letters(colors), best_place, final_state));
+      end
+    end
+
+    // Counters, and the state for later checks
+    for (int k = 0; k <= ORDER_FRAMES; k++) begin
+      if (colors[k] == RED) begin
+        model.slices[ORDER_PORT].count_drop(direction, ORDER_CHANNEL);
+      end else begin
+        model.slices[ORDER_PORT].count_frame(direction, ORDER_CHANNEL, (direction == DIR_RX) ? policed[k] : policed[k] + TAG_BYTES);
+      end
+    end
+    board.touched[ORDER_PORT][direction][ORDER_CHANNEL] = 1;
+    model.slices[ORDER_PORT].policers[direction][ORDER_CHANNEL].adopt(final_state, 1, estimate);
+    board.forget();
+  endtask
+
+  task automatic test_policer_write();
+    entry_t entry;
+    int     trials;
+    if (!$value$plusargs("order_trials=%d", trials)) trials = 400;
+    if (!$value$plusargs("order_slack=%d", order_slack)) order_slack = 1;
+    calibrate(ORDER_PORT);
+    for (int direction = DIR_RX; direction >= DIR_TX; direction--) begin
+      // The write's answer lands from before the first frame to after the last
+      for (int trial = 0; trial < trials; trial++) begin
+        // New rates every few runs: CBS 1, PBS 2 and rates of a few bytes a cycle
+        if (trial % 4 == 0) begin
+          entry = make_entry(ORDER_SVID, 2, 21, 2, 22, 511);
+          entry = police(entry, direction, POLICE_OFF);
+          entry = police(entry, 1 - direction, POLICE_OFF);
+          if (direction == DIR_TX) begin
+            entry.tx_cbs = 1;
+            entry.tx_pbs = 2;
+            entry.tx_cir = 12'($urandom_range(120, 40));
+            entry.tx_pir = 12'($urandom_range(200, 80));
+          end else begin
+            entry.rx_cbs = 1;
+            entry.rx_pbs = 2;
+            entry.rx_cir = 12'($urandom_range(120, 40));
+            entry.rx_pir = 12'($urandom_range(200, 80));
+          end
+          write_entry(ORDER_PORT, ORDER_CHANNEL, entry);
+        end
+        policer_write_trial(direction, trial, -20 + (trial * 70) / trials);
+      end
+    end
+    check_counters(2, 8'(1 << ORDER_PORT));
+  endtask
+
+  // ====================================================================
   // Table write that moves a channel to another stream
   // ====================================================================
 
@@ -2607,7 +2843,7 @@ module pe_top_tb;
     if (!$value$plusargs("spread=%d", spread)) spread = 4;
     if (!$value$plusargs("reset_sweep=%d", reset_sweep)) reset_sweep = 32;
     if (!$value$plusargs("mgmt_sweep=%d", mgmt_sweep)) mgmt_sweep = 8;
-    if (!$value$plusargs("watchdog=%d", watchdog)) watchdog = (test_name == "throughput") ? 400000 : 40000;
+    if (!$value$plusargs("watchdog=%d", watchdog)) watchdog = (test_name == "throughput" || test_name == "policer_write") ? 400000 : 40000;
     void'($urandom(seed));
     fork
       begin
@@ -2640,6 +2876,7 @@ module pe_top_tb;
       "mgmt_reset": test_mgmt_reset();
       "mgmt_pulse": test_mgmt_pulse();
       "table_move": test_table_move();
+      "policer_write": test_policer_write();
       "throughput": test_throughput();
       default:      pe_log::error($sformatf("no test named %s", test_name));
     endcase
