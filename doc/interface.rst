@@ -30,8 +30,11 @@ at a rising edge of ``clk`` where ``tvalid`` and ``tready`` are both high.
 Byte i of a beat is ``tdata[8i+7:8i]``, and byte 0 is the first byte of the
 beat on the wire. ``tkeep`` is all ones on every beat but the last, where it
 holds 1 to 16 contiguous ones from bit 0. Frames carry no FCS: the MAC adds
-and checks it. ``tuser`` is read on the first beat of a frame and held
-constant by the design on every beat of the frames that it sends.
+and checks it. ``host<s>_tx_tuser`` is read on the first beat of a frame,
+and ``host<s>_rx_tuser`` is held constant on every beat of a frame. On the
+MAC streams ``tuser`` counts on the last beat only. ``mac<p>_tx_tuser`` is
+the abort and is 0 on every other beat, and ``mac<p>_rx_tuser`` is the MAC
+error and is ignored on every other beat.
 
 2.2 Frames
 ----------
@@ -134,7 +137,8 @@ Condition                                Outcome
 ======================================== ===============================================
 Green                                    Sent with DEI 0
 Yellow                                   Sent with DEI 1
-Red                                      Dropped whole; channel's transmit drops + 1
+Red                                      Dropped whole, whatever its length;
+                                         channel's transmit drops + 1
 Channel index >= CHANNELS, or entry      Dropped whole; TX_BAD_CHANNEL + 1; not policed
 not valid
 Declared length < 14, channel valid      Dropped whole; TX_LENGTH_ERR + 1; not policed
@@ -143,6 +147,8 @@ Frame longer than its declared length    Sent up to its declared length (plus ta
                                          the rest is discarded up to ``tlast``;
                                          TX_LENGTH_ERR + 1
 Frame shorter than its declared length   Its last beat has ``tuser`` (abort) set;
+                                         its bytes are free, and it is at most
+                                         its declared length plus 4 bytes;
                                          TX_LENGTH_ERR + 1
 ======================================== ===============================================
 
@@ -157,6 +163,10 @@ at most 12 cycles for every stream and port. Every port can sustain one
 frame of 60 host bytes (64 at the MAC) every four cycles, and one beat a
 cycle for longer frames at the MAC side, while the MAC keeps ``tready``
 high.
+
+Transmit is cut-through, and beats go on to the MAC as they arrive. A host
+that pauses inside a frame therefore causes ``tvalid`` gaps inside that
+frame at ``mac<p>_tx``, which the MAC must accept.
 
 3.3 Receive
 -----------
@@ -188,8 +198,12 @@ Otherwise                                Queued; channel's receive frames + 1, b
 
 The S-tag (bytes 12 to 15) is removed, and the stored frame is 4 bytes
 shorter than the MAC frame. The cells of a dropped frame are free again within
-16 cycles after its last beat. Its cells are 64 bytes each. A frame is policed
-on its stored length (section 6), after its last beat. PCP and DEI of the
+16 cycles after its last beat. Its cells are 64 bytes each. A queued cell
+counts against the channel's credit until its last beat has been read from
+the buffer towards the host stream. A frame is policed on its stored length
+(section 6), after its last beat. Frames dropped by the rows above Red leave
+the receive policer unchanged. A frame dropped for credit has been policed
+and takes tokens as a queued frame of its color would. PCP and DEI of the
 received tag are ignored (color-blind).
 
 A unicast frame goes to the channel's owner function on its owner stream.
@@ -198,8 +212,10 @@ group stream. ``host<s>_rx_tuser`` gives that function, the port, the
 channel and whether the frame was yellow. Each channel keeps two queues,
 one for unicast and one for group frames, both charged to its credit, so a
 stalled group stream never holds back the channel's unicast frames. Frames
-of one queue are delivered in the order received. Order between the two
-queues is free.
+of one queue sent to one stream are delivered in the order received. A table
+write that changes a channel's stream can leave frames of one queue on the
+old and on the new stream, and the order between those two sets is free, as
+is the order between the two queues.
 
 A frame is delivered only once it is complete (store and forward). A host
 stream receives whole frames, one at a time, and a stream that holds
@@ -229,7 +245,9 @@ the top's registers. Addresses with bit 15 at 1 select slice
 ``reg_addr[14:12]`` at local address ``reg_addr[11:0]``. An address that
 the tables below do not list, a write to a read-only register, and any
 request while the core side is in reset or clearing its memories, get
-``reg_err`` and change nothing.
+``reg_err`` and change nothing. A request sampled at the fourth rising edge
+of ``mgmt_clk`` after the last ``mac<p>_rx_tready`` rises, or later, is
+served. One sampled at an earlier edge may still be refused.
 
 4.2 Top registers
 -----------------
@@ -486,6 +504,18 @@ stored length on receive) at cycle ``now``:
    Otherwise it is green and need is added to both deficits.
 4. stamp = now.
 
+``now`` advances by one at every rising edge of ``clk``. A transmit frame is
+policed with the value that ``now`` takes 7 edges after the edge at which
+``host<s>_tx`` accepts its first beat, when the frame waits neither at the
+port's arbiter nor behind earlier frames of the port. A receive frame is
+policed with the value 7 edges after the edge at which ``mac<p>_rx``
+transfers its last beat, 8 for a frame of 18 to 32 bytes, and 6 for a frame
+of 49 bytes or more whose last beat holds 1 to 4 bytes. Each policer takes
+at most one frame every four cycles, so a frame that arrives while earlier
+frames of the port wait is policed later. On receive this happens with
+frames of 48 bytes or less back to back, and ``now`` is then at most 20
+edges after the last beat.
+
 A direction whose PBS is 0 marks every frame green and leaves its state
 unchanged. Each policer also visits one of its CHANNELS channels every 16,384
 cycles in turn and, where elapsed is at least 2^20, sets both deficits to 0 and the
@@ -533,8 +563,8 @@ after ``mgmt_rst_n`` rises gets its own answer. Traffic is not affected.
 ---------------
 
 The two resets may start and end in any order. Each behaves as above, and
-the register port serves requests once both have ended and the core side
-has cleared its memories.
+the register port serves requests once ``mgmt_rst_n`` has risen and the
+core side is ready, from the edge of ``mgmt_clk`` given in section 4.1.
 
 7.4 Test mode
 -------------
