@@ -53,9 +53,9 @@ module pe_xbar_rx
   localparam int FIFO_DEPTH   = 10 + SLICE_CREDIT_EDGES;
 
   // Credits a tenant receives before it is asked to yield. A handover
-  // leaves the stream idle for about 14 cycles, and about a quarter of
-  // grants are declined. With every slice contending for every stream, a
-  // share of 16 gives 3.3 beats a cycle over all streams and 32 gives 4.2.
+  // leaves the FIFO 13 cycles without a write, and a declined grant costs
+  // 10 more. With every slice contending for every stream, a share of 16
+  // gives 3.3 beats a cycle over all streams and 32 gives 4.3.
   localparam int SHARE_CREDITS = 32;
   localparam int SHARE_BITS    = $clog2(SHARE_CREDITS + 1);
 
