@@ -5,7 +5,8 @@ Design review
 The architecture plan was reviewed before design work by reading it
 against the requirements, with a concrete failing case worked through the
 plan for every finding (R1 to R14). A second reading of the plan added
-cases C1 to C4. The fixes are part of the design specification and the
+cases C1 to C4, and a simulation of sustained traffic after design work
+added case C5. The fixes are part of the design specification and the
 interface specification. High marks a fault that breaks a function, a rate
 or the latency, and Medium one that breaks a timing, floorplan or power
 budget or the measure of one. The status gives the result of the named run at this revision.
@@ -180,12 +181,12 @@ budget or the measure of one. The status gives the result of the named run at th
      - High
      - Staggered arbiter pointers, the decline rule, and a share of 16
        credits before the holding slice sees yield (the interface
-       specification, section 5.3). The share was added when the first
-       run gave 2.09 beats a cycle, because every tenure then passed on
-       after one frame.
-     - Top ``test=fan_in`` (4.75 beats a cycle with two frames a stream
+       specification, section 5.3), raised to 32 by C5. The share was
+       added when the first run gave 2.09 beats a cycle, because every
+       tenure then passed on after one frame.
+     - Top ``test=fan_in`` (4.63 beats a cycle with four frames a stream
        in each slice)
-     - Passed; with one frame a stream in each slice the block gives 3.26
+     - Passed; with two frames a stream in each slice the block gives 3.26
    * - C3
      - The 24-bit policer stamp wraps every 11.9 ms at 1.41 GHz, so an idle
        channel can see 10 cycles of refill and drop its frames as red. The
@@ -205,6 +206,22 @@ budget or the measure of one. The status gives the result of the named run at th
      - Top ``test=stall`` (a group frame for a stalled stream ahead of
        unicast frames)
      - Passed
+   * - C5
+     - Every port receives back-to-back 64-byte frames for every stream.
+       Each handover leaves the stream's output FIFO 13 cycles without a
+       write, and a quarter of the grants are declined at 10 cycles each,
+       so a tenure with a share of 16 credits carries about 11 beats. The
+       hosts take 3.22 to 3.38 beats a cycle against the 3.4 required,
+       and at line rate the buffers fill and frames are dropped.
+     - High
+     - A share of 32 credits before the holding slice sees yield, so a
+       tenure carries about 22 beats and each beat bears half the cost of
+       a handover (design specification, section 8.3). The hosts take
+       4.25 to 4.42 beats a cycle, and line rate runs 1,000,000 cycles
+       without a drop, with at most 48 cells of a slice in use.
+     - Top ``test=throughput`` (4.31 beats a cycle) at 24 and 112
+       channels
+     - Passed in RTL
 
 Below these findings, the review noted that the scan chain count of a
 slice depends on its flop count, so the count is set at the first

@@ -155,8 +155,8 @@ The top contains the units below.
    * - Receive crossbar
      - ``pe_xbar_rx``
      - Eight slices to eight host streams. One arbiter a stream with
-       staggered start pointers, one output FIFO a stream and per-beat
-       credits.
+       staggered start pointers and a share of 32 credits a tenure, one
+       output FIFO a stream and per-beat credits.
    * - Register bridge
      - ``pe_reg_bridge``
      - Register port on ``mgmt_clk`` to the core-clock configuration bus
@@ -448,6 +448,50 @@ register, which returns through the column register and the two mid-span
 registers into the output FIFO (5 cycles). The round trip is 10 cycles, so
 each output FIFO needs at least 10 entries for a stream to run at one beat
 a cycle.
+
+A stream passes from one slice to the next at a release. The table below
+follows a handover from edge R, at which the old slice loads its release
+register and its last beat into its output register.
+
+=================================================================== =====
+Register loaded                                                     Edge
+=================================================================== =====
+Release and last beat in the arbiter's mid-span copy                R+3
+Last beat in the output FIFO, tenure ended                          R+4
+Grant to the next slice                                             R+5
+Grant in the slice's input register                                 R+9
+First credit in the slice's input register                          R+10
+First read in the slice's issue stage                               R+12
+First beat in the slice's output register                           R+14
+First beat in the output FIFO                                       R+18
+=================================================================== =====
+
+The output FIFO therefore goes 13 cycles without a write at each
+handover. A slice that declines the grant (interface specification,
+section 5.3) loads its release at R+10, and the arbiter grants the next
+slice at R+15, so each decline costs 10 cycles more with no beat.
+
+The arbiter raises yield at the tenant once the tenure has received 32
+credits, and the tenant then ends its tenure after the frame in progress.
+Yield takes five cycles to reach the tenant, and credits keep coming
+meanwhile, so a tenure of 64-byte frames carries at most about 40 beats.
+The table below gives the figures for sustained traffic from all ports to
+all streams, with every slice holding 64-byte frames for every stream.
+
+========= ================ ================ =================
+Share     Beats a grant    Grants declined  Beats a cycle
+========= ================ ================ =================
+16        10.9             23%              3.22 to 3.38
+32        21.9             27%              4.25 to 4.42
+========= ================ ================ =================
+
+Line rate on all eight ports needs 3.38 beats a cycle. With a share of 16
+the buffers fill and drop frames. With 32, one 64-byte frame every 9.475
+cycles at every port runs 1,000,000 cycles without a drop, with at most
+48 cells of a slice in use, and one frame every 8 cycles (4.0 beats a
+cycle) also runs without a drop. The larger share lengthens the wait of
+a slice for a stream that every slice requests, up to seven tenures, and
+the buffer covers it.
 
 8.4 Cost in the top
 -------------------
@@ -827,6 +871,13 @@ lightly. The runs are listed below.
      - Top
      - All eight slices holding 64-byte frames for all eight streams; at
        least 3.4 beats a cycle with no drop
+   * - ``test=throughput``
+     - Top
+     - Back-to-back 64-byte frames at every port to eight channels, owned
+       by every stream and a quarter of them group frames; at least 3.4
+       beats a cycle taken by the hosts over 40,000 cycles after 4,000 of
+       warm-up, and every lost frame a counted drop for lack of cells or
+       credit
    * - ``test=stall``
      - Top
      - One stream stalled while the others run at rate, and a group frame
@@ -919,10 +970,13 @@ branches left need runs longer than the time budget (the policer's sweep
 wrap after 393,216 cycles), a request that crosses the end of a core
 reset, or test mode.
 
-With only two frames a stream in each slice, all ports to all streams
-give 3.26 beats a cycle, below the 3.4 needed. The default runs emulate a
-2^20-cycle idle with stale stamps, and a real idle runs only with
-``+idle_cycles``. Test mode is not simulated in the benches. Scan shift
+Each receive handover leaves a stream 13 cycles without a beat, and about
+a quarter of the grants are declined (section 8.3). Sustained traffic from
+all ports to all streams gives 4.25 to 4.42 beats a cycle against the 3.4
+needed, but a burst of only two frames a stream in each slice drains at
+3.26, because each tenure then carries only 8 beats. The default runs
+emulate a 2^20-cycle idle with stale stamps, and a real idle runs only
+with ``+idle_cycles``. Test mode is not simulated in the benches. Scan shift
 is simulated on the netlists only, by the own check of section 15.4.
 
 15.4 Layout runs and own checks
