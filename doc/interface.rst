@@ -465,9 +465,9 @@ slice at a time (a tenure) and one beat of credit at a time.
   but each stream receives whole frames.
 - The arbiter raises ``xbar_rx_yield[s]`` at a slice while another slice
   requests stream s. At the slice that holds the tenure it rises only once
-  the tenure has received 16 credits. About twelve cycles pass between a
-  release and the next slice's first beat at the stream, so a tenure then
-  carries several short frames before it passes on.
+  the tenure has received 32 credits. The stream's output takes no beat
+  for 13 cycles from a release to the next slice's first beat, so a tenure
+  then carries several short frames before it passes on.
 - The slice ends the tenure with a one-cycle ``xbar_rx_release[s]``, in
   the cycle of the last beat that it sends or later. It ends it after the
   frame in progress when ``xbar_rx_yield[s]`` is high, and at once when it
