@@ -10,7 +10,6 @@ module pe_reg_bridge
   // Management side
   input  logic                     mgmt_clk,
   input  logic                     mgmt_rst_n,
-  input  logic                     mgmt_pin_n,
   input  logic                     reg_req,
   input  logic                     reg_we,
   input  logic [REG_ADDR_BITS-1:0] reg_addr,
@@ -46,6 +45,7 @@ module pe_reg_bridge
 
   logic        request_level;
   logic        answer_level;
+  logic        mgmt_up;
   logic        answer_err;
   logic [31:0] answer_rdata;
   logic        core_ready_held;
@@ -82,7 +82,7 @@ module pe_reg_bridge
     .WIDTH (1)
   ) u_sync_mgmt_reset (
     .clk      (clk),
-    .data_in  (mgmt_rst_n),
+    .data_in  (mgmt_up),
     .data_out (mgmt_up_core)
   );
 
@@ -97,31 +97,63 @@ module pe_reg_bridge
   } mgmt_state_t;
 
   mgmt_state_t                mgmt_state;
+  logic                       staged;
   logic                       queued;
   logic                       held_we;
   logic [REG_ADDR_BITS-1:0]   held_address;
   logic [31:0]                held_wdata;
   logic [31:0]                scratch;
-  logic                       capture;
+  logic                       take;
   logic                       request_clk;
 
-  // Held request, stable while request_level is high. Its gate is not
-  // forced open in reset, so that a reset never changes it under a
-  // capture on the other side.
-  assign capture = reg_req & ~queued & (mgmt_state != MGMT_WAIT);
+  // Sampled request
+  // Each request is sampled at the edge at which the reset synchronizer's
+  // first stage samples the pin, and reaches the sequencer two edges later
+  // together with that sample as mgmt_rst_n. A request sampled while the
+  // pin was low therefore meets the reset, and one sampled after the rise
+  // meets the running sequencer.
+  logic                       sample_req;
+  logic                       sample_we;
+  logic [REG_ADDR_BITS-1:0]   sample_address;
+  logic [31:0]                sample_wdata;
+  logic                       sample_clk;
+
+  always_ff @(posedge mgmt_clk) begin
+    sample_req <= reg_req;
+  end
+
+  pe_clock_gate u_gate_sample (
+    .clk       (mgmt_clk),
+    .rst_n     (1'b1),
+    .enable    (reg_req),
+    .scan_en   (scan_en),
+    .gated_clk (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sample_we      <= reg_we;
+    sample_address <= reg_addr;
+    sample_wdata   <= reg_wdata;
+  end
+
+  // Held request, stable while request_level is high. A staged request
+  // that meets the reset is dropped, so the next one may replace it at
+  // the same edge. The gate is not forced open in reset, so that a reset
+  // never changes the request under a capture on the other side.
+  assign take = sample_req & ~(staged & mgmt_rst_n) & ~queued & (mgmt_state != MGMT_WAIT);
 
   pe_clock_gate u_gate_request (
     .clk       (mgmt_clk),
     .rst_n     (1'b1),
-    .enable    (capture),
+    .enable    (take),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    held_we      <= reg_we;
-    held_address <= reg_addr;
-    held_wdata   <= reg_wdata;
+    held_we      <= sample_we;
+    held_address <= sample_address;
+    held_wdata   <= sample_wdata;
   end
 
   // Local answer of the top registers
@@ -153,41 +185,32 @@ module pe_reg_bridge
   end
 
   // Request sequencing and answer
-  logic       slice_request;
-  logic [2:0] recent_capture;
-
-  // A request that arrives as the reset pin rises is seen before the
-  // synchronized pin, so each capture is held through the next three
-  // cycles whatever the pin. The shift register needs no reset, since it
-  // empties itself within three cycles.
-  always_ff @(posedge mgmt_clk) begin
-    recent_capture <= {recent_capture[1:0], capture};
-  end
+  logic slice_request;
 
   assign slice_request = held_address[REG_ADDR_BITS-1];
 
   always_ff @(posedge mgmt_clk) begin
+    staged <= take;
     if (!mgmt_rst_n) begin
-      // A request captured after the pin rises is kept for its answer.
-      // Otherwise queued is cleared while the synchronized pin is low,
-      // which also clears its power-up value.
+      mgmt_up       <= 1'b0;
       mgmt_state    <= MGMT_IDLE;
-      queued        <= capture | (queued & (mgmt_pin_n | (|recent_capture)));
+      queued        <= 1'b0;
       request_level <= 1'b0;
       reg_ack       <= 1'b0;
       reg_err       <= 1'b0;
       reg_rdata     <= '0;
       scratch       <= '0;
     end else begin
+      mgmt_up   <= 1'b1;
       reg_ack   <= 1'b0;
       reg_err   <= 1'b0;
       reg_rdata <= '0;
-      if (capture) begin
+      if (staged) begin
         queued <= 1'b1;
       end
       case (mgmt_state)
         MGMT_IDLE: begin
-          if (queued) begin
+          if (queued || staged) begin
             queued <= 1'b0;
             if (!ready_mgmt) begin
               reg_err <= 1'b1;
@@ -230,25 +253,22 @@ module pe_reg_bridge
   // Core side
   // ----------------------------------------------------------------------
 
-  typedef enum logic [1:0] {
-    CORE_IDLE,
-    CORE_ACCESS,
-    CORE_ANSWER
-  } core_state_t;
-
-  core_state_t core_state;
-  logic        core_side_rst_n;
-  logic        cfg_busy;
-  logic        issue;
-  logic        refuse;
-  logic        answer_clk;
+  // The answer level is a state register of its own, since it enters
+  // the synchronizer of mgmt_clk directly.
+  logic core_access;
+  logic core_idle;
+  logic core_side_rst_n;
+  logic cfg_busy;
+  logic issue;
+  logic refuse;
+  logic answer_clk;
 
   // A management reset alone also clears this side, and the answer of
   // the access in flight is dropped when it arrives.
   assign core_side_rst_n = rst_n & mgmt_up_core;
-  assign issue           = core_side_rst_n & (core_state == CORE_IDLE) & request_core & ~cfg_busy & core_ready;
-  assign refuse          = core_side_rst_n & (core_state == CORE_IDLE) & request_core & ~cfg_busy & ~core_ready;
-  assign answer_level    = (core_state == CORE_ANSWER);
+  assign core_idle       = ~core_access & ~answer_level;
+  assign issue           = core_side_rst_n & core_idle & request_core & ~cfg_busy & core_ready;
+  assign refuse          = core_side_rst_n & core_idle & request_core & ~cfg_busy & ~core_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -266,29 +286,21 @@ module pe_reg_bridge
 
   always_ff @(posedge clk) begin
     if (!core_side_rst_n) begin
-      core_state <= CORE_IDLE;
-      cfg_valid  <= 1'b0;
+      core_access  <= 1'b0;
+      answer_level <= 1'b0;
+      cfg_valid    <= 1'b0;
     end else begin
       cfg_valid <= issue;
-      case (core_state)
-        CORE_IDLE: begin
-          if (issue) begin
-            core_state <= CORE_ACCESS;
-          end else if (refuse) begin
-            core_state <= CORE_ANSWER;
-          end
-        end
-        CORE_ACCESS: begin
-          if (cfg_response_valid) begin
-            core_state <= CORE_ANSWER;
-          end
-        end
-        default: begin
-          if (!request_core) begin
-            core_state <= CORE_IDLE;
-          end
-        end
-      endcase
+      if (issue) begin
+        core_access <= 1'b1;
+      end else if (refuse) begin
+        answer_level <= 1'b1;
+      end else if (core_access && cfg_response_valid) begin
+        core_access  <= 1'b0;
+        answer_level <= 1'b1;
+      end else if (answer_level && !request_core) begin
+        answer_level <= 1'b0;
+      end
     end
   end
 
@@ -313,7 +325,7 @@ module pe_reg_bridge
   pe_clock_gate u_gate_answer (
     .clk       (clk),
     .rst_n     (1'b1),
-    .enable    (refuse | (core_side_rst_n & core_state == CORE_ACCESS & cfg_response_valid)),
+    .enable    (refuse | (core_side_rst_n & core_access & cfg_response_valid)),
     .scan_en   (scan_en),
     .gated_clk (answer_clk)
   );
