@@ -134,11 +134,13 @@ reason = "tkeep holds 1 to 16 contiguous ones from bit 0 (the interface specific
 
 # The register bridge joins mgmt_clk and clk by a level handshake: the
 # request level and the core side's ready each enter a two-flop
-# synchroniser of the other clock, and the answer level, the core side's
-# answer state, enters one of mgmt_clk. The request stays held in
+# synchroniser of the other clock, and the answer level, a register of
+# the core side, enters one of mgmt_clk. The request stays held in
 # mgmt_clk while its level is high, and the answer in clk while the
 # answer level is high, so each side reads the other's held registers
-# only after its own synchroniser has seen the level.
+# only after its own synchroniser has seen the level. The management
+# side's running state, a register that its reset clears, enters a
+# synchroniser of clk that clears the core side.
 [[crossing]]
 scheme = "other"
 from   = ["scan_in", "u_reg_bridge.held_we"]
@@ -147,8 +149,9 @@ reason = "scan paths: the scan inputs reach the slices' chains, and the last flo
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_bridge.request_level", "u_reg_bridge.core_ready_held", "u_reg_bridge.core_state"]
-reason = "the register bridge's request level, core-side ready and answer state, each into a two-flop synchroniser of the other clock"
+from   = ["u_reg_bridge.request_level", "u_reg_bridge.core_ready_held", "u_reg_bridge.answer_level",
+          "u_reg_bridge.mgmt_up"]
+reason = "the register bridge's request level, core-side ready, answer level and management-side running state, each into a two-flop synchroniser of the other clock"
 
 [[crossing]]
 scheme = "qualified"
@@ -158,6 +161,6 @@ reason = "the bridge's held request and held answer, read on the other side only
 
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "mgmt_rst_n", "u_reset_mgmt.reset_n"]
+from   = ["rst_n", "mgmt_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, each into its own reset synchroniser"
