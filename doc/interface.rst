@@ -554,10 +554,30 @@ SCRATCH register keeps its value.
 
 ``mgmt_rst_n`` is synchronized to ``mgmt_clk``. It must be held low for at
 least 8 ``mgmt_clk`` cycles. It resets the management side of the bridge and
-SCRATCH. A request outstanding when it starts may still be answered
-in the first 4 ``mgmt_clk`` cycles and otherwise gets no answer, and a
-response from the core side still in flight is dropped. The first request
-after ``mgmt_rst_n`` rises gets its own answer. Traffic is not affected.
+SCRATCH. Traffic is not affected. Edges of ``mgmt_clk`` are counted from
+edge 1, the first rising edge that samples ``mgmt_rst_n`` low. That is the
+first edge after the fall, or the next one where the fall meets the setup
+and hold window of the first. Edge 0 is the edge before edge 1.
+
+The port behaves as the table below gives while ``mgmt_rst_n`` is low.
+
+========================================== ==============================================
+Request                                    Outcome
+========================================== ==============================================
+Outstanding before edge 0                  Its answer may still start at edge 1 or 2;
+                                           otherwise it gets none
+Sampled at edge 0, top register            Carried out and answered at edge 2; a
+                                           SCRATCH write is then cleared
+Sampled at edge 0, slice register          May be carried out in the slice; no answer
+Sampled at edge 1 or later                 Ignored: not carried out, not answered, and
+                                           no hindrance to the next request
+========================================== ==============================================
+
+From edge 3 until the reset ends, ``reg_ack``, ``reg_err`` and ``reg_rdata``
+are 0, and a response from the core side still in flight is dropped. After
+``mgmt_rst_n`` rises, edges are counted in the same way from the first edge
+that samples it high. The first request sampled at that edge or later gets
+its own answer, at edge 3 for a top register.
 
 7.3 Both resets
 ---------------
@@ -569,6 +589,7 @@ core side is ready, from the edge of ``mgmt_clk`` given in section 4.1.
 7.4 Test mode
 -------------
 
-With ``test_mode`` at 1 the reset synchronizers are bypassed and the pins
-drive the resets directly. While ``scan_en`` is 1 the memories are
-disabled.
+With ``test_mode`` at 1 a low ``rst_n`` or ``mgmt_rst_n`` asserts its
+resets directly, without the synchronizer's delay. Their release still
+passes through the synchronizer and the reset registers. While ``scan_en``
+is 1 the memories are disabled.
