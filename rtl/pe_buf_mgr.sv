@@ -38,6 +38,9 @@ module pe_buf_mgr
   input  logic                         commit_group,
   input  logic [FUNCTION_BITS-1:0]     commit_function,
   input  logic                         commit_yellow,
+  input  logic [2:0]                   commit_stream,
+  output logic                         commit_linked,
+  output logic [CELL_BITS-1:0]         commit_first,
 
   output logic [2*CHANNELS-1:0]        queue_ready,
   input  logic                         pick_valid,
@@ -48,6 +51,7 @@ module pe_buf_mgr
   input  logic                         report_valid,
   input  logic [CHANNEL_BITS:0]        report_queue,
   input  logic [CELL_BITS-1:0]         report_next,
+  output logic [2:0]                   report_stream,
 
   input  logic                         link_read_valid,
   input  logic [CELL_BITS-1:0]         link_read_cell,
@@ -67,13 +71,14 @@ module pe_buf_mgr
   localparam int HALF       = CELLS / 2;
   localparam int FIND_GROUP = 16;
   localparam int FINDS      = HALF / FIND_GROUP;
-  localparam int WORD_BITS  = 28;
+  localparam int WORD_BITS  = 31;
 
   // Link word: [8:0] next cell, [9] last cell of its frame, [10] next
   // frame linked, [12:11] beats less one, [16:13] bytes of the last beat
-  // less one, [26:17] function, [27] yellow. The frame fields are valid
-  // in the first cell and the length fields in the last cell.
-  localparam int TAIL_BITS = WORD_BITS - CELL_BITS - 2;
+  // less one, [26:17] function, [27] yellow, [30:28] stream of the next
+  // frame. The frame fields are valid in the first cell, and the length
+  // fields and the next stream in the last cell.
+  localparam int TAIL_BITS = 17;
 
   // One-hot decodes from two predecoded parts
   function automatic logic [CELLS-1:0] decode_cell(input logic                 valid,
@@ -613,6 +618,9 @@ module pe_buf_mgr
   assign direct  = commit_valid & commit_picked;
   assign rewrite = commit_valid & ~commit_picked;
 
+  assign commit_linked = rewrite;
+  assign commit_first  = slot_first[decide_slot];
+
   logic [QUEUES-1:0] commit_queues;
   logic [QUEUES-1:0] pick_queues;
   logic [QUEUES-1:0] report_queues;
@@ -775,21 +783,21 @@ module pe_buf_mgr
 
   assign link_load[0]      = take & (cells_before >= CELL_BITS'(2));
   assign link_load_cell[0] = write_cell;
-  assign link_load_word[0] = {1'b0, 10'd0, 4'd15, 2'd3, 1'b0, 1'b0, new_cell};
+  assign link_load_word[0] = {3'd0, 1'b0, 10'd0, 4'd15, 2'd3, 1'b0, 1'b0, new_cell};
 
   assign link_load[1]      = rewrite;
   assign link_load_cell[1] = early_tail;
-  assign link_load_word[1] = {early_fields, 1'b1, 1'b1, slot_first[decide_slot]};
+  assign link_load_word[1] = {commit_stream, early_fields, 1'b1, 1'b1, slot_first[decide_slot]};
 
   assign link_load[2]      = commit_valid;
   assign link_load_cell[2] = slot_first[decide_slot];
-  assign link_load_word[2] = single ? {last_fields, CELL_BITS'(0)} :
-                             {commit_yellow, commit_function, 4'd15, 2'd3, 1'b0, 1'b0,
+  assign link_load_word[2] = single ? {3'd0, last_fields, CELL_BITS'(0)} :
+                             {3'd0, commit_yellow, commit_function, 4'd15, 2'd3, 1'b0, 1'b0,
                               slot_second[decide_slot]};
 
   assign link_load[3]      = commit_valid & ~single;
   assign link_load_cell[3] = slot_last[decide_slot];
-  assign link_load_word[3] = {last_fields, CELL_BITS'(0)};
+  assign link_load_word[3] = {3'd0, last_fields, CELL_BITS'(0)};
 
   logic [1:0]        write_go;
   logic [WRITES-1:0] served;
@@ -896,7 +904,7 @@ module pe_buf_mgr
       .enable     (bank_enable),
       .write      (write_go[m]),
       .address    (bank_address),
-      .write_data ({4'd0, write_word[m]}),
+      .write_data ({1'b0, write_word[m]}),
       .read_data  (link_data[m])
     );
   end
@@ -908,5 +916,11 @@ module pe_buf_mgr
   end
 
   assign link_read_data = link_data[read_parity];
+
+  // Next stream of the word read a cycle ago, which is the word behind a
+  // walk report
+  always_ff @(posedge clk) begin
+    report_stream <= link_read_data[30:28];
+  end
 
 endmodule

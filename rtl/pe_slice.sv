@@ -519,6 +519,9 @@ module pe_slice
   logic                         report_valid;
   logic [CHANNEL_BITS:0]        report_queue;
   logic [CELL_BITS-1:0]         report_next;
+  logic [2:0]                   report_stream;
+  logic                         commit_linked;
+  logic [CELL_BITS-1:0]         commit_first;
   logic                         read_valid;
   logic [CELL_BITS-1:0]         read_cell;
   logic [1:0]                   read_beat;
@@ -670,6 +673,9 @@ module pe_slice
     .commit_group        (commit_group),
     .commit_function     (commit_function),
     .commit_yellow       (commit_yellow),
+    .commit_stream       (commit_stream),
+    .commit_linked       (commit_linked),
+    .commit_first        (commit_first),
     .queue_ready         (queue_ready),
     .pick_valid          (pick_valid),
     .pick_queue          (pick_queue),
@@ -678,6 +684,7 @@ module pe_slice
     .report_valid        (report_valid),
     .report_queue        (report_queue),
     .report_next         (report_next),
+    .report_stream       (report_stream),
     .link_read_valid     (link_read_valid),
     .link_read_cell      (link_read_cell),
     .link_read_ready     (link_read_ready),
