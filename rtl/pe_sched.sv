@@ -16,9 +16,16 @@ module pe_sched
   input  logic                    commit_valid,
   input  logic [CHANNEL_BITS:0]   commit_queue,
   input  logic [2:0]              commit_stream,
+  input  logic                    commit_linked,
+  input  logic [CELL_BITS-1:0]    commit_first,
 
   input  logic                    done_valid,
   input  logic [CHANNEL_BITS:0]   done_queue,
+
+  input  logic                    report_valid,
+  input  logic [CHANNEL_BITS:0]   report_queue,
+  input  logic [CELL_BITS-1:0]    report_next,
+  input  logic [2:0]              report_stream,
 
   output logic                    pick_valid,
   output logic [CHANNEL_BITS:0]   pick_queue,
@@ -49,57 +56,142 @@ module pe_sched
   // Queue streams
   // ====================================================================
 
+  // Every frame keeps the stream of its own lookup. While all waiting
+  // frames of a queue share the stream of its newest frame (the tail
+  // stream), the queue is picked at full rate under that stream. A linked
+  // commit of another stream splits the queue at its first cell (the
+  // mark). The frames ahead of the mark are then picked one at a time,
+  // because the stream of each one is known only once the walk of the
+  // frame before it reads the link word that holds it. The walk that
+  // reports the mark as its next frame ends the split.
+  //
   // A queue is active while a stream context holds frames of it that are
   // not yet walked. Its next pointers then pass inside that context, so a
-  // queue whose stream changed waits until the old context is done.
-  logic [2:0]        queue_stream [QUEUES];
-  logic [QUEUES-1:0] queue_active;
-  logic [QUEUES-1:0] queue_moved;
-  logic [QUEUES-1:0] commit_queues;
-  logic [QUEUES-1:0] pick_queues;
-  logic [QUEUES-1:0] done_queues;
+  // queue whose head stream changed waits until the old context is done.
+  logic [2:0]           queue_stream [QUEUES];
+  logic [CELL_BITS-1:0] queue_mark   [QUEUES];
+  logic [QUEUES-1:0]    queue_split;
+  logic [QUEUES-1:0]    queue_blind;
+  logic [QUEUES-1:0]    queue_active;
+  logic [QUEUES-1:0]    queue_moved;
+  logic [QUEUES-1:0]    commit_queues;
+  logic [QUEUES-1:0]    pick_queues;
+  logic [QUEUES-1:0]    done_queues;
+  logic [QUEUES-1:0]    report_queues;
 
   assign commit_queues = decode_queue(commit_valid, commit_queue);
   assign pick_queues   = decode_queue(pick_valid, pick_queue);
   assign done_queues   = decode_queue(done_valid, done_queue);
+  assign report_queues = decode_queue(report_valid, report_queue);
+
+  // Mark of the reported queue, read as one-hot AND-OR
+  logic [CELL_BITS-1:0] reported_mark;
+  logic                 mark_reached;
+
+  always_comb begin
+    reported_mark = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      reported_mark = reported_mark | ({CELL_BITS{report_queues[q]}} & queue_mark[q]);
+    end
+  end
+
+  assign mark_reached = (reported_mark == report_next);
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
-    logic commit_here;
-    logic pick_here;
-    logic done_here;
-    logic active_next;
-    logic stream_clk;
+    logic       commit_here;
+    logic       pick_here;
+    logic       done_here;
+    logic       report_here;
+    logic       reached;
+    logic       changed;
+    logic       boundary;
+    logic       uniform;
+    logic       split_next;
+    logic       active_next;
+    logic [2:0] tail_stream;
+    logic [2:0] head_stream;
+    logic [2:0] head_next;
+    logic       tail_clk;
+    logic       head_clk;
+    logic       mark_clk;
 
     assign commit_here = commit_queues[q];
     assign pick_here   = pick_queues[q];
     assign done_here   = done_queues[q];
+    assign report_here = report_queues[q];
+    assign reached     = report_here & mark_reached;
+    assign changed     = (commit_stream != tail_stream);
+    assign boundary    = commit_here & commit_linked & changed;
+    assign uniform     = ~queue_split[q] | reached;
+    assign split_next  = boundary | (queue_split[q] & ~reached);
     assign active_next = pick_here | (queue_active[q] & ~done_here);
 
-    pe_clock_gate u_gate (
+    // Head stream: read from the walk while split, else the tail stream
+    always_comb begin
+      if (queue_split[q] && !reached) begin
+        head_next = report_here ? report_stream : head_stream;
+      end else if (boundary || !commit_here) begin
+        head_next = tail_stream;
+      end else begin
+        head_next = commit_stream;
+      end
+    end
+
+    pe_clock_gate u_tail_gate (
       .clk       (clk),
       .rst_n     (rst_n),
       .enable    (commit_here),
       .scan_en   (scan_en),
-      .gated_clk (stream_clk)
+      .gated_clk (tail_clk)
     );
 
-    logic [2:0] stream_q;
+    pe_clock_gate u_head_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (commit_here | report_here),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk)
+    );
+
+    pe_clock_gate u_mark_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (boundary),
+      .scan_en   (scan_en),
+      .gated_clk (mark_clk)
+    );
 
     // Read only while the queue holds frames
-    always_ff @(posedge stream_clk) begin
-      stream_q <= commit_stream;
+    always_ff @(posedge tail_clk) begin
+      tail_stream <= commit_stream;
     end
 
-    assign queue_stream[q] = stream_q;
+    always_ff @(posedge head_clk) begin
+      head_stream <= head_next;
+    end
 
+    always_ff @(posedge mark_clk) begin
+      queue_mark[q] <= commit_first;
+    end
+
+    assign queue_stream[q] = head_stream;
+
+    // A pick in split leaves the next head stream unknown until its walk
+    // reports it. A direct commit of another stream moves the head
+    // stream away from the context still walking the queue.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        queue_split[q]  <= 1'b0;
+        queue_blind[q]  <= 1'b0;
         queue_active[q] <= 1'b0;
         queue_moved[q]  <= 1'b0;
       end else begin
+        queue_split[q]  <= split_next;
+        queue_blind[q]  <= split_next &
+                           (pick_here | (queue_blind[q] & ~report_here & ~(boundary & uniform)));
         queue_active[q] <= active_next;
         queue_moved[q]  <= active_next &
-                           (queue_moved[q] | (commit_here & (commit_stream != queue_stream[q])));
+                           (queue_moved[q] | (commit_here & ~commit_linked & changed));
       end
     end
   end
@@ -116,7 +208,7 @@ module pe_sched
     eligible = '0;
     for (int q = 0; q < QUEUES; q++) begin
       eligible[q] = queue_ready[q] & stream_space[queue_stream[q]] &
-                    ~(queue_active[q] & queue_moved[q]);
+                    ~queue_moved[q] & ~queue_blind[q];
     end
   end
 
@@ -273,7 +365,7 @@ module pe_sched
       group_wants[g] = '0;
       for (int k = 0; k < SPAN; k++) begin
         if (g * SPAN + k < QUEUES) begin
-          if (queue_ready[g * SPAN + k]) begin
+          if (queue_ready[g * SPAN + k] && !queue_blind[g * SPAN + k]) begin
             group_wants[g][queue_stream[g * SPAN + k]] = 1'b1;
           end
         end
