@@ -85,6 +85,7 @@ module pe_policer
   logic        wbuf_fresh;
   logic [6:0]  wbuf_channel;
   logic [63:0] wbuf_state;
+  logic        result_capture;
   logic        result_load;
   logic [6:0]  third_channel;
 
@@ -226,6 +227,8 @@ module pe_policer
 
   // The write buffer holds any result not yet in memory. A result that
   // lands in this same edge is taken from the buffer in the next cycle.
+  // A result cancelled in its last stage is kept here without valid,
+  // for the stage 1 bypass alone.
   logic [63:0] bypass_state;
   logic        bypass_hit;
 
@@ -251,7 +254,7 @@ module pe_policer
     end else begin
       data_valid <= issue_valid;
       data_kill  <= killed_by_write(issue_channel);
-      data_hit   <= result_load & (third_channel == issue_channel);
+      data_hit   <= result_capture & (third_channel == issue_channel);
     end
   end
 
@@ -577,8 +580,12 @@ module pe_policer
   logic wbuf_kill;
   logic wbuf_clk;
 
-  assign result_load = third_valid & third_enabled & ~third_kill & ~killed_by_write(third_channel);
-  assign wbuf_kill   = wbuf_valid & killed_by_write(wbuf_channel);
+  // A write in this cycle cancels only the write-back. The frame in the
+  // issue stage read the memory before the write, so it must still be
+  // coloured on this result.
+  assign result_capture = third_valid & third_enabled & ~third_kill;
+  assign result_load    = result_capture & ~killed_by_write(third_channel);
+  assign wbuf_kill      = wbuf_valid & killed_by_write(wbuf_channel);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -593,7 +600,7 @@ module pe_policer
   pe_clock_gate u_gate_wbuf (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (result_load),
+    .enable    (result_capture),
     .scan_en   (scan_en),
     .gated_clk (wbuf_clk)
   );
