@@ -102,11 +102,13 @@ module pe_policer
 
   // Port users
   logic        drain;
+  logic        port_idle;
   logic        write_issue;
   logic        side_issue;
   logic        sweep_issue;
   logic        sweep_write;
   logic        sweep_refresh;
+  logic        sweep_wait;
   logic [23:0] sweep_elapsed;
   logic        side_final;
   logic        write_done;
@@ -119,16 +121,24 @@ module pe_policer
 
   // Frame reads always win. The write buffer drains in the next free
   // cycle, so it is empty again before the next frame result arrives.
+  // A due sweep visit goes ahead of register requests, which cannot then
+  // hold it off.
   assign drain         = clear_done & wbuf_valid & ~frame_valid;
-  assign reg_req_ready = clear_done & ~frame_valid & ~wbuf_valid & ~side_valid;
+  assign port_idle     = clear_done & ~frame_valid & ~wbuf_valid & ~side_valid;
+  assign reg_req_ready = port_idle & ~sweep_pending;
   assign write_issue   = reg_req_valid & reg_req_ready & reg_req_write;
-  assign sweep_issue   = sweep_pending & ~reg_req_valid & reg_req_ready;
+  assign sweep_issue   = sweep_pending & port_idle;
   assign side_issue    = (reg_req_valid & reg_req_ready & ~reg_req_write) | sweep_issue;
 
+  // A stale entry found by the sweep is rewritten in the first cycle
+  // from age 5 on with neither a frame read nor a full write buffer. The
+  // operation waits there rather than starting over, because a restart
+  // can fall on the same phase of periodic lookups every time.
   assign side_final    = side_valid & (side_age == 3'd5);
   assign sweep_elapsed = now - stamp_of(side_state);
   assign sweep_refresh = |sweep_elapsed[23:20];
   assign sweep_write   = side_final & side_sweep & sweep_refresh & ~frame_valid & ~wbuf_valid;
+  assign sweep_wait    = side_final & side_sweep & sweep_refresh & ~sweep_write;
 
   logic        memory_enable;
   logic        memory_write;
@@ -616,7 +626,10 @@ module pe_policer
 
   // One side operation is in flight at a time. Its entry is read at
   // issue and then follows every result that an older frame writes to
-  // the buffer, up to age 5, when all older frames have finished.
+  // the buffer, up to age 5, when all older frames have finished. A
+  // sweep that waits at age 5 goes on following the results of younger
+  // frames, and a frame result that reaches memory after the sweep write
+  // was computed from a state at least as new, so it may overwrite it.
   logic side_snoop;
   logic side_load;
   logic side_clk;
@@ -635,7 +648,7 @@ module pe_policer
       side_sweep <= sweep_issue;
       side_age   <= '0;
     end else if (side_final) begin
-      side_valid <= 1'b0;
+      side_valid <= sweep_wait;
     end else if (side_valid) begin
       side_age <= side_age + 3'd1;
     end
@@ -671,14 +684,13 @@ module pe_policer
   assign reg_rsp_valid = write_done | (side_final & ~side_sweep);
   assign reg_rsp_data  = side_state;
 
-  // Sweep: one channel every 16,384 cycles. A visit that finds the port
-  // or the write buffer busy is retried, and the channel advances only
-  // once the visit has refreshed the entry or found it fresh.
+  // Sweep: one channel every 16,384 cycles. The channel advances once
+  // the visit has refreshed the entry or found it fresh.
   logic sweep_tick;
   logic sweep_advance;
 
   assign sweep_tick    = now[13:0] == 14'h3fff;
-  assign sweep_advance = side_final & side_sweep & (~sweep_refresh | sweep_write);
+  assign sweep_advance = side_final & side_sweep & ~sweep_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -687,7 +699,7 @@ module pe_policer
     end else begin
       if (sweep_issue) begin
         sweep_pending <= 1'b0;
-      end else if (sweep_tick | (side_final & side_sweep & ~sweep_advance)) begin
+      end else if (sweep_tick) begin
         sweep_pending <= 1'b1;
       end
       if (sweep_advance) begin
