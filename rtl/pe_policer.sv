@@ -135,8 +135,6 @@ module pe_policer
   // operation waits there rather than starting over, because a restart
   // can fall on the same phase of periodic lookups every time.
   assign side_final    = side_valid & (side_age == 3'd5);
-  assign sweep_elapsed = now - stamp_of(side_state);
-  assign sweep_refresh = |sweep_elapsed[23:20];
   assign sweep_write   = side_final & side_sweep & sweep_refresh & ~frame_valid & ~wbuf_valid;
   assign sweep_wait    = side_final & side_sweep & sweep_refresh & ~sweep_write;
 
@@ -637,6 +635,16 @@ module pe_policer
   assign side_read  = side_valid & (side_age == 3'd0);
   assign side_snoop = side_valid & wbuf_fresh & wbuf_valid & (wbuf_channel == side_channel);
   assign side_load  = side_read | side_snoop;
+
+  // Stale test of the sweep
+  // The test is registered to keep the subtraction off the port controls.
+  // It is taken a cycle ahead on now + 1, and a result snooped in that
+  // cycle always carries a recent stamp, so it clears the test.
+  assign sweep_elapsed = now + 24'd1 - stamp_of(side_state);
+
+  always_ff @(posedge clk) begin
+    sweep_refresh <= ~side_snoop & |sweep_elapsed[23:20];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
