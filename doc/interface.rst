@@ -519,7 +519,9 @@ edges after the last beat.
 A direction whose PBS is 0 marks every frame green and leaves its state
 unchanged. Each policer also visits one of its CHANNELS channels every 16,384
 cycles in turn and, where elapsed is at least 2^20, sets both deficits to 0 and the
-stamp to now. Every bucket left idle for 2^20 cycles or more is therefore
+stamp to now. A visit ends at most 16 cycles after its turn, whatever the
+traffic, and a register access of the policer may wait behind it for up to
+16 cycles. Every bucket left idle for 2^20 cycles or more is therefore
 full, and the stamp never wraps. After a core reset every entry is 0, so
 every bucket starts full.
 
