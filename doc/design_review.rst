@@ -6,10 +6,13 @@ The architecture plan was reviewed before design work by reading it
 against the requirements, with a concrete failing case worked through the
 plan for every finding (R1 to R14). A second reading of the plan added
 cases C1 to C4, and a simulation of sustained traffic after design work
-added case C5. The fixes are part of the design specification and the
-interface specification. High marks a fault that breaks a function, a rate
-or the latency, and Medium one that breaks a timing, floorplan or power
-budget or the measure of one. The status gives the result of the named run at this revision.
+added case C5. A review of the fix for C5, by simulation of the receive
+crossbar at line rate with short and long frames, added case C6. The
+fixes are part of the design specification and the interface
+specification. High marks a fault that breaks a function, a rate or the
+latency, and Medium one that breaks a timing, floorplan or power budget or
+the measure of one. The status gives the result of the named run at this
+revision.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +225,18 @@ budget or the measure of one. The status gives the result of the named run at th
      - Top ``test=throughput`` (4.31 beats a cycle) at 24 and 112
        channels
      - Passed in RTL
+   * - C6
+     - Every port receives 9,000-byte frames at line rate for eight
+       channels spread over all streams, which needs 4.43 beats a cycle.
+       A slice holds tenures of several streams at once and shares its
+       one beat a cycle among them, so those streams run slowly while
+       other slices wait for them. The hosts take 4.34 beats a cycle, and
+       11 of 1,184 frames are dropped in 150,000 cycles.
+     - High
+     - None yet. Candidates are a read choice in the slice that favours a
+       stream that other slices request, and a readier decline.
+     - A top bench run with 9,000-byte frames, outside the listed runs
+     - Open
 
 Below these findings, the review noted that the scan chain count of a
 slice depends on its flop count, so the count is set at the first

@@ -485,13 +485,21 @@ Share     Beats a grant    Grants declined  Beats a cycle
 32        21.9             27%              4.25 to 4.42
 ========= ================ ================ =================
 
-Line rate on all eight ports needs 3.38 beats a cycle. With a share of 16
-the buffers fill and drop frames. With 32, one 64-byte frame every 9.475
-cycles at every port runs 1,000,000 cycles without a drop, with at most
-48 cells of a slice in use, and one frame every 8 cycles (4.0 beats a
-cycle) also runs without a drop. The larger share lengthens the wait of
-a slice for a stream that every slice requests, up to seven tenures, and
-the buffer covers it.
+Line rate on all eight ports needs 3.38 beats a cycle with 64-byte
+frames. With a share of 16 the buffers fill and drop frames. With 32, one
+64-byte frame every 9.475 cycles at every port runs 1,000,000 cycles
+without a drop, with at most 48 cells of a slice in use, and one frame
+every 8 cycles (4.0 beats a cycle) also runs without a drop. The larger
+share lengthens the wait of a slice for a stream that every slice
+requests. A slice that declines a grant waits a second round, so the wait
+spans up to 14 other tenures: at most 892 cycles in the throughput run and
+753 cycles at 64-byte line rate, and the buffer covers it.
+
+Line rate with 9,000-byte frames needs 4.43 beats a cycle, because such
+frames carry almost no gap on the wire. A slice then holds tenures of
+several streams at once and shares its one beat a cycle among them, so a
+stream that it holds runs at a fraction of a beat a cycle while other
+slices wait for it. This is not met (section 15.3).
 
 8.4 Cost in the top
 -------------------
@@ -974,7 +982,11 @@ Each receive handover leaves a stream 13 cycles without a beat, and about
 a quarter of the grants are declined (section 8.3). Sustained traffic from
 all ports to all streams gives 4.25 to 4.42 beats a cycle against the 3.4
 needed, but a burst of only two frames a stream in each slice drains at
-3.26, because each tenure then carries only 8 beats. The default runs
+3.26, because each tenure then carries only 8 beats. With 9,000-byte
+frames at line rate on all ports, spread over all streams, the hosts take
+4.34 beats a cycle against the 4.43 offered, and about 1% of the frames
+are dropped for lack of cells (review finding C6). No run of the benches
+covers this case, which takes about 150,000 cycles. The default runs
 emulate a 2^20-cycle idle with stale stamps, and a real idle runs only
 with ``+idle_cycles``. Test mode is not simulated in the benches. Scan shift
 is simulated on the netlists only, by the own check of section 15.4.
