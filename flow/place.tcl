@@ -97,7 +97,30 @@ foreach inst [$block getInsts] {
   set moved [list $inst]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lassign [far_loads [$iterm getNet]] loads transit
+      set net [$iterm getNet]
+
+      # A register whose only load is one gate moves with that gate
+      set inputs {}
+      foreach load [$net getITerms] {
+        if {![$load isOutputSignal]} {
+          lappend inputs $load
+        }
+      }
+      if {[llength $inputs] == 1} {
+        set gate   [[lindex $inputs 0] getInst]
+        set output {}
+        foreach pin [$gate getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend output [$pin getNet]
+          }
+        }
+        if {![[$gate getMaster] isBlock] && [llength $output] == 1} {
+          lappend moved $gate
+          set net [lindex $output 0]
+        }
+      }
+
+      lassign [far_loads $net] loads transit
       lappend moved {*}$transit
       foreach load $loads {
         set box [$load getBBox]

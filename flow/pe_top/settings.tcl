@@ -177,11 +177,11 @@ set ready_west_patterns {
 }
 set centre_patterns {
   {^u_xbar_tx\.ready_midspan}
-  {^u_reset_core\.(u_sync|root_n)}
+  {^u_reset_core\.(u_sync|g_pipelined\.root_n)}
 }
 set reset_branches         4
 set reset_branch_patterns {
-  {^u_reset_core\.g_branched\.branch_n\[%1$d\]}
+  {^u_reset_core\.g_pipelined\.g_branched\.branch_n\[%1$d\]}
 }
 
 # Register bridge and configuration bus
@@ -310,8 +310,9 @@ set setup_margin          15
 # Reset copies
 # A copy of the core reset serves registers in several regions (a
 # stream's own, its mid-span and return rows, and both copies blocks),
-# so it is placed where its farthest load is nearest.
-set spread_registers     {^u_reset_core\.reset_n\[}
+# so it is placed where its farthest load is nearest. Each copy drives
+# one gate, which joins the pin in test mode, and the gate moves with it.
+set spread_registers     {^u_reset_core\.pipeline_n\[}
 
 # ----------------------------------------------------------------------
 # Scan
