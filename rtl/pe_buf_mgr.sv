@@ -57,6 +57,7 @@ module pe_buf_mgr
   input  logic [CELL_BITS-1:0]         link_read_cell,
   output logic [1:0]                   link_read_ready,
   output logic [31:0]                  link_read_data,
+  output logic [CHANNEL_BITS-1:0]      link_read_channel,
 
   input  logic                         release_valid,
   input  logic [CELL_BITS-1:0]         release_cell,
@@ -916,6 +917,36 @@ module pe_buf_mgr
   end
 
   assign link_read_data = link_data[read_parity];
+
+  // ====================================================================
+  // Channel of each frame, at its first cell
+  // ====================================================================
+
+  // The walk reads the channel of each frame here rather than from its
+  // queue, so that a list may hold frames of several channels.
+  localparam int CHANNEL_USED = $clog2(CHANNELS);
+
+  logic [CHANNEL_USED-1:0] frame_channel [CELLS];
+  logic [CELLS-1:0]        channel_load;
+  logic [CELL_BITS-1:0]    read_cell;
+
+  assign channel_load = decode_cell(commit_valid, slot_first[decide_slot]);
+
+  for (genvar c = 0; c < CELLS; c++) begin : g_frame_channel
+    always_ff @(posedge clk) begin
+      if (channel_load[c]) begin
+        frame_channel[c] <= commit_channel[CHANNEL_USED-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_read_valid) begin
+      read_cell <= link_read_cell;
+    end
+  end
+
+  assign link_read_channel = CHANNEL_BITS'(frame_channel[read_cell]);
 
   // Next stream of the word read a cycle ago, which is the word behind a
   // walk report

@@ -24,6 +24,7 @@ module pe_rx_dequeue
   output logic [CELL_BITS-1:0]         link_read_cell,
   input  logic [1:0]                   link_read_ready,
   input  logic [31:0]                  link_read_data,
+  input  logic [CHANNEL_BITS-1:0]      link_read_channel,
   output logic                         report_valid,
   output logic [CHANNEL_BITS:0]        report_queue,
   output logic [CELL_BITS-1:0]         report_next,
@@ -340,6 +341,7 @@ module pe_rx_dequeue
     logic [QUEUE_BITS-1:0]    walk_queue;
     logic [FUNCTION_BITS-1:0] walk_function;
     logic                     walk_yellow;
+    logic [CHANNEL_BITS-1:0]  walk_channel;
     logic                     follow_valid;
     pick_t                    follow;
     logic                     follow_same;
@@ -394,6 +396,7 @@ module pe_rx_dequeue
         if (walk_first) begin
           walk_function <= word_function;
           walk_yellow   <= word_yellow;
+          walk_channel  <= link_read_channel;
         end
         if (!word_last) begin
           walk_cell[s] <= word_next;
@@ -430,7 +433,7 @@ module pe_rx_dequeue
     assign walked.first         = walk_first;
     assign walked.host_function = walk_first ? word_function : walk_function;
     assign walked.yellow        = walk_first ? word_yellow : walk_yellow;
-    assign walked.channel       = walk_queue[QUEUE_BITS-1:1];
+    assign walked.channel       = walk_first ? link_read_channel : walk_channel;
 
     logic head_done;
 
