@@ -38,11 +38,11 @@ module pe_buf_mgr
   input  logic                         commit_group,
   input  logic [FUNCTION_BITS-1:0]     commit_function,
   input  logic                         commit_yellow,
-  input  logic [2:0]                   commit_stream,
-  output logic                         commit_linked,
-  output logic [CELL_BITS-1:0]         commit_first,
+  input  logic                         commit_turn,
+  input  logic [2:0]                   turn_stream,
 
-  output logic [2*CHANNELS-1:0]        queue_ready,
+  output logic [2*CHANNELS+STREAMS-1:0] queue_ready,
+  output logic [STREAMS-1:0]           moved_hold,
   input  logic                         pick_valid,
   input  logic [CHANNEL_BITS:0]        pick_queue,
   output logic                         pick_head_valid,
@@ -51,7 +51,7 @@ module pe_buf_mgr
   input  logic                         report_valid,
   input  logic [CHANNEL_BITS:0]        report_queue,
   input  logic [CELL_BITS-1:0]         report_next,
-  output logic [2:0]                   report_stream,
+  input  logic [2:0]                   report_stream,
 
   input  logic                         link_read_valid,
   input  logic [CELL_BITS-1:0]         link_read_cell,
@@ -68,18 +68,18 @@ module pe_buf_mgr
 
   localparam int SLOT_BITS  = $clog2(SLOTS);
   localparam int QUEUES     = 2 * CHANNELS;
+  localparam int LISTS      = QUEUES + STREAMS;
   localparam int QUEUE_BITS = CHANNEL_BITS + 1;
   localparam int HALF       = CELLS / 2;
   localparam int FIND_GROUP = 16;
   localparam int FINDS      = HALF / FIND_GROUP;
-  localparam int WORD_BITS  = 31;
+  localparam int WORD_BITS  = 28;
 
   // Link word: [8:0] next cell, [9] last cell of its frame, [10] next
   // frame linked, [12:11] beats less one, [16:13] bytes of the last beat
-  // less one, [26:17] function, [27] yellow, [30:28] stream of the next
-  // frame. The frame fields are valid in the first cell, and the length
-  // fields and the next stream in the last cell.
-  localparam int TAIL_BITS = 17;
+  // less one, [26:17] function, [27] yellow. The frame fields are valid
+  // in the first cell and the length fields in the last cell.
+  localparam int TAIL_BITS = WORD_BITS - CELL_BITS - 2;
 
   // One-hot decodes from two predecoded parts
   function automatic logic [CELLS-1:0] decode_cell(input logic                 valid,
@@ -93,13 +93,13 @@ module pe_buf_mgr
     end
   endfunction
 
-  function automatic logic [2*CHANNELS-1:0] decode_queue(input logic                  valid,
-                                                         input logic [CHANNEL_BITS:0] index);
+  function automatic logic [2*CHANNELS+STREAMS-1:0] decode_queue(input logic                  valid,
+                                                                 input logic [CHANNEL_BITS:0] index);
     logic [15:0] low;
     logic [15:0] high;
     low  = {16{valid}} & (16'd1 << index[3:0]);
     high = 16'd1 << index[CHANNEL_BITS:4];
-    for (int q = 0; q < 2 * CHANNELS; q++) begin
+    for (int q = 0; q < 2 * CHANNELS + STREAMS; q++) begin
       decode_queue[q] = low[q % 16] & high[q / 16];
     end
   endfunction
@@ -561,20 +561,25 @@ module pe_buf_mgr
   end
 
   // ====================================================================
-  // Channel queues
+  // Channel queues and moved lists
   // ====================================================================
 
   // count: committed frames not yet picked. head: first cell of the
   // oldest of them, once known. tail: last cell of the newest frame and
   // the fields of its link word, so that the word can be written again
   // with its next frame without a read.
-  logic [CELL_BITS-1:0]  queue_count       [QUEUES];
-  logic [CELL_BITS-1:0]  queue_head        [QUEUES];
-  logic [QUEUES-1:0]     queue_head_valid;
-  logic [CELL_BITS-1:0]  queue_tail        [QUEUES];
-  logic [TAIL_BITS-1:0]  queue_tail_fields [QUEUES];
-  logic [QUEUES-1:0]     queue_tail_picked;
-  logic [QUEUES-1:0]     queue_tail_pick;
+  //
+  // A commit that turns its queue to another stream is never linked
+  // behind the waiting frames. They are appended whole to the moved list
+  // of the old stream, one list a stream after the channel queues, and
+  // the queue starts again with the new frame.
+  logic [CELL_BITS-1:0]  queue_count       [LISTS];
+  logic [CELL_BITS-1:0]  queue_head        [LISTS];
+  logic [LISTS-1:0]      queue_head_valid;
+  logic [CELL_BITS-1:0]  queue_tail        [LISTS];
+  logic [TAIL_BITS-1:0]  queue_tail_fields [LISTS];
+  logic [LISTS-1:0]      queue_tail_picked;
+  logic [LISTS-1:0]      queue_tail_pick;
 
   logic [QUEUE_BITS-1:0] commit_queue;
   logic                  direct;
@@ -588,9 +593,16 @@ module pe_buf_mgr
 
   assign commit_queue = {commit_channel, commit_group};
 
+  // A report of a queue whose waiting frames were moved before their
+  // head was known belongs to the moved list (see below)
+  logic report_kept;
+  logic redirect;
+
+  assign report_kept = report_valid & ~redirect;
+
   // The queue of a commit is read in the cycle before it, when the frame
   // is in the last stage of the decision. Commits are four cycles apart,
-  // so only a pick in that cycle needs to be added in.
+  // so only a pick or a report in that cycle needs to be added in.
   logic [QUEUE_BITS-1:0] early_queue;
   logic [CELL_BITS-1:0]  early_count;
   logic [CELL_BITS-1:0]  early_tail;
@@ -598,44 +610,51 @@ module pe_buf_mgr
   logic                  early_picked;
   logic                  early_pick;
   logic                  early_tail_pick;
+  logic [CELL_BITS-1:0]  early_head;
+  logic                  early_head_valid;
+  logic                  early_report;
+  logic [CELL_BITS-1:0]  early_report_next;
   logic [CELL_BITS-1:0]  commit_count;
   logic                  commit_picked;
 
   always_ff @(posedge clk) begin
-    early_queue     <= upcoming_queue;
-    early_count     <= queue_count[upcoming_queue];
-    early_tail      <= queue_tail[upcoming_queue];
-    early_fields    <= queue_tail_fields[upcoming_queue];
-    early_picked    <= queue_tail_picked[upcoming_queue];
-    early_pick      <= pick_valid & (pick_queue == upcoming_queue);
-    early_tail_pick <= queue_tail_pick[upcoming_queue];
+    early_queue       <= upcoming_queue;
+    early_count       <= queue_count[upcoming_queue];
+    early_tail        <= queue_tail[upcoming_queue];
+    early_fields      <= queue_tail_fields[upcoming_queue];
+    early_picked      <= queue_tail_picked[upcoming_queue];
+    early_pick        <= pick_valid & (pick_queue == upcoming_queue);
+    early_tail_pick   <= queue_tail_pick[upcoming_queue];
+    early_head        <= queue_head[upcoming_queue];
+    early_head_valid  <= queue_head_valid[upcoming_queue];
+    early_report      <= report_kept & (report_queue == upcoming_queue);
+    early_report_next <= report_next;
   end
 
   assign commit_count  = early_count - CELL_BITS'(early_pick);
   assign commit_picked = early_picked | early_tail_pick;
 
   // A commit whose tail frame is already picked sets the head itself,
-  // since no walk will read the tail's next pointer.
-  assign direct  = commit_valid & commit_picked;
-  assign rewrite = commit_valid & ~commit_picked;
+  // since no walk will read the tail's next pointer. So does a turning
+  // commit.
+  assign direct  = commit_valid & (commit_picked | commit_turn);
+  assign rewrite = commit_valid & ~commit_picked & ~commit_turn;
 
-  assign commit_linked = rewrite;
-  assign commit_first  = slot_first[decide_slot];
-
-  logic [QUEUES-1:0] commit_queues;
-  logic [QUEUES-1:0] pick_queues;
-  logic [QUEUES-1:0] report_queues;
+  logic [LISTS-1:0] commit_queues;
+  logic [LISTS-1:0] pick_queues;
+  logic [LISTS-1:0] report_queues;
 
   assign commit_queues = decode_queue(commit_valid, commit_queue);
   assign pick_queues   = decode_queue(pick_valid, pick_queue);
-  assign report_queues = decode_queue(report_valid, report_queue);
+  assign report_queues = decode_queue(report_kept, report_queue);
 
   // The scheduler picks a queue only from a count seen at least two
   // cycles earlier with no pick since, so a picked queue holds a frame
   // before any commit in the same cycle. That commit is then never
-  // direct, and the head of a pick comes from the queue or the walk.
+  // direct unless it turns the queue, and the head of a pick comes from
+  // the queue or the walk.
   assign pick_same   = commit_valid & pick_valid & (commit_queue == pick_queue);
-  assign report_same = report_valid & (report_queue == pick_queue);
+  assign report_same = report_kept & (report_queue == pick_queue);
 
   // Picked queue read as one-hot AND-OR
   logic                 picked_head_valid;
@@ -645,7 +664,7 @@ module pe_buf_mgr
     picked_head_valid = 1'b0;
     picked_head       = '0;
     pick_count        = '0;
-    for (int q = 0; q < QUEUES; q++) begin
+    for (int q = 0; q < LISTS; q++) begin
       picked_head_valid = picked_head_valid | (pick_queues[q] & queue_head_valid[q]);
       picked_head       = picked_head | ({CELL_BITS{pick_queues[q]}} & queue_head[q]);
       pick_count        = pick_count | ({CELL_BITS{pick_queues[q]}} & queue_count[q]);
@@ -655,21 +674,200 @@ module pe_buf_mgr
   assign pick_head_valid = picked_head_valid | report_same;
   assign pick_head       = report_same ? report_next : picked_head;
 
-  assign commit_count_next = commit_count + CELL_BITS'(1) - CELL_BITS'(pick_same);
+  assign commit_count_next = commit_turn ? CELL_BITS'(1) :
+                             commit_count + CELL_BITS'(1) - CELL_BITS'(pick_same);
   assign pick_count_next   = pick_count - CELL_BITS'(1);
   assign new_tail_fields   = {commit_yellow, commit_function, slot_bytes[decide_slot], slot_beats[decide_slot]};
 
-  for (genvar q = 0; q < QUEUES; q++) begin : g_queue
-    logic commit_here;
-    logic pick_here;
-    logic report_here;
-    logic count_clk;
-    logic head_clk;
-    logic tail_clk;
+  // ------------------------------------------------------------------
+  // Waiting frames of a turning commit
+  // ------------------------------------------------------------------
 
-    assign commit_here = commit_queues[q];
+  // A pick of the queue in the commit cycle takes the oldest frame to the
+  // old stream, and the walk of that frame then reports the next head.
+  logic [CELL_BITS-1:0] moved_count;
+  logic                 moving;
+  logic                 moved_head_known;
+  logic [CELL_BITS-1:0] moved_head;
+  logic                 report_commit;
+
+  assign report_commit    = report_kept & (report_queue == commit_queue);
+  assign moved_count      = commit_count - CELL_BITS'(pick_same);
+  assign moving           = commit_turn & (moved_count != '0);
+  assign moved_head_known = ~pick_same &
+                            (report_commit | ((early_head_valid | early_report) & ~early_pick));
+  assign moved_head       = report_commit ? report_next :
+                            early_report  ? early_report_next : early_head;
+
+  // Moved list of the old stream. Its tail word is linked to the moved
+  // frames (a junction) while its tail frame is not picked, else the
+  // moved frames become its head.
+  logic [STREAMS-1:0]   moved_lists;
+  logic                 target_picked;
+  logic [CELL_BITS-1:0] target_tail;
+  logic [TAIL_BITS-1:0] target_fields;
+  logic                 junction;
+  logic                 junction_now;
+  logic                 moved_direct;
+
+  assign moved_lists   = {STREAMS{moving}} & (STREAMS'(1) << turn_stream);
+  assign target_picked = queue_tail_picked[QUEUES + int'(turn_stream)];
+  assign target_tail   = queue_tail[QUEUES + int'(turn_stream)];
+  assign target_fields = queue_tail_fields[QUEUES + int'(turn_stream)];
+  assign junction      = moving & ~target_picked;
+  assign junction_now  = junction & moved_head_known;
+  assign moved_direct  = moving & target_picked;
+
+  // ------------------------------------------------------------------
+  // Heads still to be reported
+  // ------------------------------------------------------------------
+
+  // When the head of the moved frames is not known, a walk of the old
+  // stream's context still holds the queue's last picked frame, and its
+  // report gives the head. Such a report comes from that context for
+  // that queue, and each context holds at most two picked frames, so two
+  // entries a stream are enough. The entry gives the report to the moved
+  // list as its head, or writes the junction with it. The moved list is
+  // held meanwhile.
+  localparam int WAITS = 2;
+
+  logic                  wait_valid  [STREAMS][WAITS];
+  logic [QUEUE_BITS-1:0] wait_queue  [STREAMS][WAITS];
+  logic                  wait_head   [STREAMS][WAITS];
+  logic [CELL_BITS-1:0]  wait_cell   [STREAMS][WAITS];
+  logic [TAIL_BITS-1:0]  wait_fields [STREAMS][WAITS];
+  logic [WAITS-1:0]      wait_hit;
+  logic                  hit_head;
+  logic [CELL_BITS-1:0]  hit_cell;
+  logic [TAIL_BITS-1:0]  hit_fields;
+  logic                  wait_start;
+  logic [WAITS-1:0]      wait_free;
+  logic [WAITS-1:0]      wait_take;
+
+  always_comb begin
+    hit_head   = 1'b0;
+    hit_cell   = '0;
+    hit_fields = '0;
+    for (int k = 0; k < WAITS; k++) begin
+      wait_hit[k] = report_valid & wait_valid[report_stream][k] &
+                    (wait_queue[report_stream][k] == report_queue);
+      hit_head    = hit_head | (wait_hit[k] & wait_head[report_stream][k]);
+      hit_cell    = hit_cell | ({CELL_BITS{wait_hit[k]}} & wait_cell[report_stream][k]);
+      hit_fields  = hit_fields | ({TAIL_BITS{wait_hit[k]}} & wait_fields[report_stream][k]);
+    end
+  end
+
+  assign redirect   = |wait_hit;
+  assign wait_start = moving & ~moved_head_known;
+
+  // An entry freed by a report in this cycle can be taken again
+  always_comb begin
+    for (int k = 0; k < WAITS; k++) begin
+      wait_free[k] = ~wait_valid[turn_stream][k] | (wait_hit[k] & (report_stream == turn_stream));
+    end
+    wait_take = '0;
+    if (wait_start) begin
+      wait_take = wait_free[0] ? 2'b01 : 2'b10;
+    end
+  end
+
+  for (genvar m = 0; m < STREAMS; m++) begin : g_wait
+    logic [WAITS-1:0] hit_here;
+    logic [WAITS-1:0] take_here;
+
+    assign hit_here  = wait_hit & {WAITS{report_stream == 3'(m)}};
+    assign take_here = wait_take & {WAITS{turn_stream == 3'(m)}};
+    assign moved_hold[m] = wait_valid[m][0] | wait_valid[m][1];
+
+    for (genvar k = 0; k < WAITS; k++) begin : g_entry
+      logic entry_clk;
+
+      pe_clock_gate u_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (take_here[k]),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      logic                  valid_q;
+      logic [QUEUE_BITS-1:0] queue_q;
+      logic                  head_q;
+      logic [CELL_BITS-1:0]  cell_q;
+      logic [TAIL_BITS-1:0]  fields_q;
+
+      always_ff @(posedge entry_clk) begin
+        queue_q  <= commit_queue;
+        head_q   <= moved_direct;
+        cell_q   <= target_tail;
+        fields_q <= target_fields;
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          valid_q <= 1'b0;
+        end else if (take_here[k]) begin
+          valid_q <= 1'b1;
+        end else if (hit_here[k]) begin
+          valid_q <= 1'b0;
+        end
+      end
+
+      assign wait_valid[m][k]  = valid_q;
+      assign wait_queue[m][k]  = queue_q;
+      assign wait_head[m][k]   = head_q;
+      assign wait_cell[m][k]   = cell_q;
+      assign wait_fields[m][k] = fields_q;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Lists
+  // ------------------------------------------------------------------
+
+  for (genvar q = 0; q < LISTS; q++) begin : g_queue
+    logic                 commit_here;
+    logic                 pick_here;
+    logic                 report_here;
+    logic                 head_here;
+    logic                 set_head;
+    logic                 set_head_valid;
+    logic [CELL_BITS-1:0] set_head_cell;
+    logic [CELL_BITS-1:0] add_count_next;
+    logic [CELL_BITS-1:0] add_tail;
+    logic [TAIL_BITS-1:0] add_fields;
+    logic                 count_clk;
+    logic                 head_clk;
+    logic                 tail_clk;
+    logic [CELL_BITS-1:0] count_q;
+    logic                 ready_q;
+    logic [CELL_BITS-1:0] head_q;
+    logic [CELL_BITS-1:0] tail_q;
+    logic [TAIL_BITS-1:0] fields_q;
+    logic                 tail_pick;
+
+    if (q < QUEUES) begin : g_channel
+      assign commit_here    = commit_queues[q];
+      assign head_here      = 1'b0;
+      assign set_head       = commit_here & direct;
+      assign set_head_valid = 1'b1;
+      assign set_head_cell  = slot_first[decide_slot];
+      assign add_count_next = commit_count_next;
+      assign add_tail       = slot_last[decide_slot];
+      assign add_fields     = new_tail_fields;
+    end else begin : g_moved
+      assign commit_here    = moved_lists[q - QUEUES];
+      assign head_here      = redirect & hit_head & (report_stream == 3'(q - QUEUES));
+      assign set_head       = commit_here & moved_direct;
+      assign set_head_valid = moved_head_known;
+      assign set_head_cell  = moved_head;
+      assign add_count_next = count_q + moved_count - CELL_BITS'(pick_here);
+      assign add_tail       = early_tail;
+      assign add_fields     = early_fields;
+    end
+
     assign pick_here   = pick_queues[q];
-    assign report_here = report_queues[q];
+    assign report_here = report_queues[q] | head_here;
 
     pe_clock_gate u_count_gate (
       .clk       (clk),
@@ -682,7 +880,7 @@ module pe_buf_mgr
     pe_clock_gate u_head_gate (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    ((commit_here & direct) | report_here),
+      .enable    (set_head | report_here),
       .scan_en   (scan_en),
       .gated_clk (head_clk)
     );
@@ -695,13 +893,6 @@ module pe_buf_mgr
       .gated_clk (tail_clk)
     );
 
-    logic [CELL_BITS-1:0] count_q;
-    logic                 ready_q;
-    logic [CELL_BITS-1:0] head_q;
-    logic [CELL_BITS-1:0] tail_q;
-    logic [TAIL_BITS-1:0] fields_q;
-    logic                 tail_pick;
-
     // A commit in the same cycle counts before the pick
     assign tail_pick = pick_here & (commit_here ? ~ready_q : (count_q == CELL_BITS'(1)));
 
@@ -712,8 +903,8 @@ module pe_buf_mgr
         count_q <= '0;
         ready_q <= 1'b0;
       end else if (commit_here) begin
-        count_q <= commit_count_next;
-        ready_q <= (commit_count_next != '0);
+        count_q <= add_count_next;
+        ready_q <= (add_count_next != '0);
       end else begin
         count_q <= pick_count_next;
         ready_q <= (pick_count_next != '0);
@@ -721,16 +912,16 @@ module pe_buf_mgr
     end
 
     always_ff @(posedge head_clk) begin
-      if (commit_here & direct) begin
-        head_q <= slot_first[decide_slot];
+      if (set_head) begin
+        head_q <= set_head_cell;
       end else begin
         head_q <= report_next;
       end
     end
 
     always_ff @(posedge tail_clk) begin
-      tail_q   <= slot_last[decide_slot];
-      fields_q <= new_tail_fields;
+      tail_q   <= add_tail;
+      fields_q <= add_fields;
     end
 
     assign queue_count[q]       = count_q;
@@ -739,14 +930,18 @@ module pe_buf_mgr
     assign queue_tail[q]        = tail_q;
     assign queue_tail_fields[q] = fields_q;
 
+    // The head set by a turning commit is that of its new frame, whatever
+    // the pick in the same cycle took
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         queue_head_valid[q]  <= 1'b0;
         queue_tail_picked[q] <= 1'b1;
       end else begin
-        if (pick_here) begin
+        if (set_head) begin
+          queue_head_valid[q] <= set_head_valid;
+        end else if (pick_here) begin
           queue_head_valid[q] <= 1'b0;
-        end else if ((commit_here & direct) | report_here) begin
+        end else if (report_here) begin
           queue_head_valid[q] <= 1'b1;
         end
         if (commit_here) begin
@@ -762,12 +957,13 @@ module pe_buf_mgr
   // Link writes
   // ====================================================================
 
-  // Four buffered writes, served in this order, one a macro a cycle:
+  // Six buffered writes, served in this order, one a macro a cycle:
   // the middle cell of a frame being written, then the old tail, the
-  // first and the last cell of a committed frame. A read waits while its
+  // first and the last cell of a committed frame, and the junctions of a
+  // moved list written at a turn and at a report. A read waits while its
   // macro has a write pending, so it always sees the words written
   // before it was requested.
-  localparam int WRITES = 4;
+  localparam int WRITES = 6;
 
   logic [WRITES-1:0]    link_load;
   logic [CELL_BITS-1:0] link_load_cell [WRITES];
@@ -784,21 +980,29 @@ module pe_buf_mgr
 
   assign link_load[0]      = take & (cells_before >= CELL_BITS'(2));
   assign link_load_cell[0] = write_cell;
-  assign link_load_word[0] = {3'd0, 1'b0, 10'd0, 4'd15, 2'd3, 1'b0, 1'b0, new_cell};
+  assign link_load_word[0] = {1'b0, 10'd0, 4'd15, 2'd3, 1'b0, 1'b0, new_cell};
 
   assign link_load[1]      = rewrite;
   assign link_load_cell[1] = early_tail;
-  assign link_load_word[1] = {commit_stream, early_fields, 1'b1, 1'b1, slot_first[decide_slot]};
+  assign link_load_word[1] = {early_fields, 1'b1, 1'b1, slot_first[decide_slot]};
 
   assign link_load[2]      = commit_valid;
   assign link_load_cell[2] = slot_first[decide_slot];
-  assign link_load_word[2] = single ? {3'd0, last_fields, CELL_BITS'(0)} :
-                             {3'd0, commit_yellow, commit_function, 4'd15, 2'd3, 1'b0, 1'b0,
+  assign link_load_word[2] = single ? {last_fields, CELL_BITS'(0)} :
+                             {commit_yellow, commit_function, 4'd15, 2'd3, 1'b0, 1'b0,
                               slot_second[decide_slot]};
 
   assign link_load[3]      = commit_valid & ~single;
   assign link_load_cell[3] = slot_last[decide_slot];
-  assign link_load_word[3] = {3'd0, last_fields, CELL_BITS'(0)};
+  assign link_load_word[3] = {last_fields, CELL_BITS'(0)};
+
+  assign link_load[4]      = junction_now;
+  assign link_load_cell[4] = target_tail;
+  assign link_load_word[4] = {target_fields, 1'b1, 1'b1, moved_head};
+
+  assign link_load[5]      = redirect & ~hit_head;
+  assign link_load_cell[5] = hit_cell;
+  assign link_load_word[5] = {hit_fields, 1'b1, 1'b1, report_next};
 
   logic [1:0]        write_go;
   logic [WRITES-1:0] served;
@@ -905,7 +1109,7 @@ module pe_buf_mgr
       .enable     (bank_enable),
       .write      (write_go[m]),
       .address    (bank_address),
-      .write_data ({1'b0, write_word[m]}),
+      .write_data ({4'd0, write_word[m]}),
       .read_data  (link_data[m])
     );
   end
@@ -947,11 +1151,5 @@ module pe_buf_mgr
   end
 
   assign link_read_channel = CHANNEL_BITS'(frame_channel[read_cell]);
-
-  // Next stream of the word read a cycle ago, which is the word behind a
-  // walk report
-  always_ff @(posedge clk) begin
-    report_stream <= link_read_data[30:28];
-  end
 
 endmodule

@@ -17,8 +17,6 @@ module pe_rx_dequeue
   output logic [STREAMS-1:0]           stream_space,
   output logic [STREAMS-1:0]           stream_busy,
   input  logic [STREAMS-1:0]           stream_request,
-  output logic                         done_valid,
-  output logic [CHANNEL_BITS:0]        done_queue,
 
   output logic                         link_read_valid,
   output logic [CELL_BITS-1:0]         link_read_cell,
@@ -28,6 +26,7 @@ module pe_rx_dequeue
   output logic                         report_valid,
   output logic [CHANNEL_BITS:0]        report_queue,
   output logic [CELL_BITS-1:0]         report_next,
+  output logic [2:0]                   report_stream,
 
   output logic                         read_valid,
   output logic [CELL_BITS-1:0]         read_cell,
@@ -259,8 +258,7 @@ module pe_rx_dequeue
   // Stream contexts
   // ====================================================================
 
-  logic [STREAMS-1:0]  report_here;
-  logic [STREAMS-1:0]  done_here;
+  logic [STREAMS-1:0]    report_here;
   logic [QUEUE_BITS-1:0] context_queue [STREAMS];
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_context
@@ -362,8 +360,7 @@ module pe_rx_dequeue
     assign chain       = follow_same & ~follow.known & word_linked;
     assign start_idle  = ~walk_active[s] & (pick_count != '0) & picks[0].known;
 
-    assign report_here[s] = walk_end & word_linked & ~chain;
-    assign done_here[s]   = walk_end & ~follow_same;
+    assign report_here[s]   = walk_end & word_linked & ~chain;
     assign context_queue[s] = walk_queue;
 
     logic link_granted;
@@ -581,18 +578,16 @@ module pe_rx_dequeue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       report_valid <= 1'b0;
-      done_valid   <= 1'b0;
     end else begin
       report_valid <= |report_here;
-      done_valid   <= |done_here;
     end
   end
 
   always_ff @(posedge clk) begin
     if (link_owner_valid) begin
-      report_queue <= context_queue[link_owner];
-      report_next  <= word_next;
-      done_queue   <= context_queue[link_owner];
+      report_queue  <= context_queue[link_owner];
+      report_next   <= word_next;
+      report_stream <= link_owner;
     end
   end
 

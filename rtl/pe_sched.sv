@@ -5,39 +5,34 @@
 module pe_sched
   import pe_pkg::*;
 (
-  input  logic                    clk,
-  input  logic                    rst_n,
-  input  logic                    scan_en,
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
 
-  input  logic [2*CHANNELS-1:0]   queue_ready,
-  input  logic [STREAMS-1:0]      stream_space,
-  input  logic [STREAMS-1:0]      stream_busy,
+  input  logic [2*CHANNELS+STREAMS-1:0]  queue_ready,
+  input  logic [STREAMS-1:0]             moved_hold,
+  input  logic [STREAMS-1:0]             stream_space,
+  input  logic [STREAMS-1:0]             stream_busy,
 
-  input  logic                    commit_valid,
-  input  logic [CHANNEL_BITS:0]   commit_queue,
-  input  logic [2:0]              commit_stream,
-  input  logic                    commit_linked,
-  input  logic [CELL_BITS-1:0]    commit_first,
+  input  logic [CHANNEL_BITS:0]          upcoming_queue,
+  input  logic                           commit_valid,
+  input  logic [CHANNEL_BITS:0]          commit_queue,
+  input  logic [2:0]                     commit_stream,
+  output logic                           commit_turn,
+  output logic [2:0]                     turn_stream,
 
-  input  logic                    done_valid,
-  input  logic [CHANNEL_BITS:0]   done_queue,
+  output logic                           pick_valid,
+  output logic [CHANNEL_BITS:0]          pick_queue,
+  output logic [2:0]                     pick_stream,
 
-  input  logic                    report_valid,
-  input  logic [CHANNEL_BITS:0]   report_queue,
-  input  logic [CELL_BITS-1:0]    report_next,
-  input  logic [2:0]              report_stream,
-
-  output logic                    pick_valid,
-  output logic [CHANNEL_BITS:0]   pick_queue,
-  output logic [2:0]              pick_stream,
-
-  output logic [STREAMS-1:0]      xbar_rx_req
+  output logic [STREAMS-1:0]             xbar_rx_req
 );
 
   localparam int QUEUES     = 2 * CHANNELS;
+  localparam int LISTS      = QUEUES + STREAMS;
   localparam int QUEUE_BITS = CHANNEL_BITS + 1;
   localparam int SPAN       = 16;
-  localparam int GROUPS     = (QUEUES + SPAN - 1) / SPAN;
+  localparam int GROUPS     = (LISTS + SPAN - 1) / SPAN;
   localparam int PADDED     = GROUPS * SPAN;
 
   // One-hot decode from two predecoded parts
@@ -56,145 +51,51 @@ module pe_sched
   // Queue streams
   // ====================================================================
 
-  // Every frame keeps the stream of its own lookup. While all waiting
-  // frames of a queue share the stream of its newest frame (the tail
-  // stream), the queue is picked at full rate under that stream. A linked
-  // commit of another stream splits the queue at its first cell (the
-  // mark). The frames ahead of the mark are then picked one at a time,
-  // because the stream of each one is known only once the walk of the
-  // frame before it reads the link word that holds it. The walk that
-  // reports the mark as its next frame ends the split.
-  //
-  // A queue is active while a stream context holds frames of it that are
-  // not yet walked. Its next pointers then pass inside that context, so a
-  // queue whose head stream changed waits until the old context is done.
-  logic [2:0]           queue_stream [QUEUES];
-  logic [CELL_BITS-1:0] queue_mark   [QUEUES];
-  logic [QUEUES-1:0]    queue_split;
-  logic [QUEUES-1:0]    queue_blind;
-  logic [QUEUES-1:0]    queue_active;
-  logic [QUEUES-1:0]    queue_moved;
-  logic [QUEUES-1:0]    commit_queues;
-  logic [QUEUES-1:0]    pick_queues;
-  logic [QUEUES-1:0]    done_queues;
-  logic [QUEUES-1:0]    report_queues;
+  // The lists past the channel queues hold the frames moved off each
+  // stream by a table write, one list a stream.
+  logic [2:0]        list_stream [LISTS];
+  logic [QUEUES-1:0] commit_queues;
 
   assign commit_queues = decode_queue(commit_valid, commit_queue);
-  assign pick_queues   = decode_queue(pick_valid, pick_queue);
-  assign done_queues   = decode_queue(done_valid, done_queue);
-  assign report_queues = decode_queue(report_valid, report_queue);
-
-  // Mark of the reported queue, read as one-hot AND-OR
-  logic [CELL_BITS-1:0] reported_mark;
-  logic                 mark_reached;
-
-  always_comb begin
-    reported_mark = '0;
-    for (int q = 0; q < QUEUES; q++) begin
-      reported_mark = reported_mark | ({CELL_BITS{report_queues[q]}} & queue_mark[q]);
-    end
-  end
-
-  assign mark_reached = (reported_mark == report_next);
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
-    logic       commit_here;
-    logic       pick_here;
-    logic       done_here;
-    logic       report_here;
-    logic       reached;
-    logic       changed;
-    logic       boundary;
-    logic       uniform;
-    logic       split_next;
-    logic       active_next;
-    logic [2:0] tail_stream;
-    logic [2:0] head_stream;
-    logic [2:0] head_next;
-    logic       tail_clk;
-    logic       head_clk;
-    logic       mark_clk;
+    logic stream_clk;
 
-    assign commit_here = commit_queues[q];
-    assign pick_here   = pick_queues[q];
-    assign done_here   = done_queues[q];
-    assign report_here = report_queues[q];
-    assign reached     = report_here & mark_reached;
-    assign changed     = (commit_stream != tail_stream);
-    assign boundary    = commit_here & commit_linked & changed;
-    assign uniform     = ~queue_split[q] | reached;
-    assign split_next  = boundary | (queue_split[q] & ~reached);
-    assign active_next = pick_here | (queue_active[q] & ~done_here);
-
-    // Head stream: read from the walk while split, else the tail stream
-    always_comb begin
-      if (queue_split[q] && !reached) begin
-        head_next = report_here ? report_stream : head_stream;
-      end else if (boundary || !commit_here) begin
-        head_next = tail_stream;
-      end else begin
-        head_next = commit_stream;
-      end
-    end
-
-    pe_clock_gate u_tail_gate (
+    pe_clock_gate u_gate (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (commit_here),
+      .enable    (commit_queues[q]),
       .scan_en   (scan_en),
-      .gated_clk (tail_clk)
+      .gated_clk (stream_clk)
     );
 
-    pe_clock_gate u_head_gate (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .enable    (commit_here | report_here),
-      .scan_en   (scan_en),
-      .gated_clk (head_clk)
-    );
-
-    pe_clock_gate u_mark_gate (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .enable    (boundary),
-      .scan_en   (scan_en),
-      .gated_clk (mark_clk)
-    );
+    logic [2:0] stream_q;
 
     // Read only while the queue holds frames
-    always_ff @(posedge tail_clk) begin
-      tail_stream <= commit_stream;
+    always_ff @(posedge stream_clk) begin
+      stream_q <= commit_stream;
     end
 
-    always_ff @(posedge head_clk) begin
-      head_stream <= head_next;
-    end
-
-    always_ff @(posedge mark_clk) begin
-      queue_mark[q] <= commit_first;
-    end
-
-    assign queue_stream[q] = head_stream;
-
-    // A pick in split leaves the next head stream unknown until its walk
-    // reports it. A direct commit of another stream moves the head
-    // stream away from the context still walking the queue.
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        queue_split[q]  <= 1'b0;
-        queue_blind[q]  <= 1'b0;
-        queue_active[q] <= 1'b0;
-        queue_moved[q]  <= 1'b0;
-      end else begin
-        queue_split[q]  <= split_next;
-        queue_blind[q]  <= split_next &
-                           (pick_here | (queue_blind[q] & ~report_here & ~(boundary & uniform)));
-        queue_active[q] <= active_next;
-        queue_moved[q]  <= active_next &
-                           (queue_moved[q] | (commit_here & ~commit_linked & changed));
-      end
-    end
+    assign list_stream[q] = stream_q;
   end
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_moved_stream
+    assign list_stream[QUEUES + s] = 3'(s);
+  end
+
+  // Stream turn of a commit, from the queue read a cycle ahead. The
+  // buffer manager then moves the waiting frames to the list of the old
+  // stream.
+  logic       early_ready;
+  logic [2:0] early_stream;
+
+  always_ff @(posedge clk) begin
+    early_ready  <= queue_ready[upcoming_queue];
+    early_stream <= list_stream[upcoming_queue];
+  end
+
+  assign commit_turn = commit_valid & early_ready & (commit_stream != early_stream);
+  assign turn_stream = early_stream;
 
   // ====================================================================
   // Stage 1: eligible queues, first of each group of sixteen
@@ -204,11 +105,17 @@ module pe_sched
   logic [PADDED-1:0]     eligible;
   logic [SPAN-1:0]       from_pointer;
 
+  // A queue waits while the moved list of its stream holds frames, which
+  // may be older frames of the same queue. A moved list waits while a
+  // link into it is still to be reported by a walk.
   always_comb begin
     eligible = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      eligible[q] = queue_ready[q] & stream_space[queue_stream[q]] &
-                    ~queue_moved[q] & ~queue_blind[q];
+      eligible[q] = queue_ready[q] & stream_space[list_stream[q]] &
+                    ~queue_ready[QUEUES + int'(list_stream[q])];
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      eligible[QUEUES + s] = queue_ready[QUEUES + s] & stream_space[s] & ~moved_hold[s];
     end
   end
 
@@ -244,16 +151,16 @@ module pe_sched
       all_index[g]    = '0;
       all_stream[g]   = '0;
       for (int k = SPAN - 1; k >= 0; k--) begin
-        if (g * SPAN + k < QUEUES) begin
+        if (g * SPAN + k < LISTS) begin
           if (after[k]) begin
             after_any[g]    = 1'b1;
             after_index[g]  = 4'(k);
-            after_stream[g] = queue_stream[g * SPAN + k];
+            after_stream[g] = list_stream[g * SPAN + k];
           end
           if (bits[k]) begin
             all_any[g]    = 1'b1;
             all_index[g]  = 4'(k);
-            all_stream[g] = queue_stream[g * SPAN + k];
+            all_stream[g] = list_stream[g * SPAN + k];
           end
         end
       end
@@ -288,9 +195,9 @@ module pe_sched
   // Stage 2: first group, after the pointer before the rest
   // ====================================================================
 
-  // A pick changes the queue counts, the stream space and the active
-  // flags one cycle later, so the two stage-1 results that were computed
-  // before that are discarded.
+  // A pick changes the queue counts and the stream space one cycle later,
+  // so the two stage-1 results that were computed before that are
+  // discarded.
   logic                  choice_valid;
   logic [QUEUE_BITS-1:0] choice_queue;
   logic [2:0]            choice_stream;
@@ -316,18 +223,24 @@ module pe_sched
     end
   end
 
-  assign choose = choice_valid & ~pick_valid & ~recent;
+  // A stream turn makes the two stage-1 results computed before it stale
+  // too, since they would send the queue's new frame to its old stream.
+  logic turned;
+
+  assign choose = choice_valid & ~pick_valid & ~recent & ~commit_turn & ~turned;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
       recent     <= 1'b0;
+      turned     <= 1'b0;
       pointer    <= '0;
     end else begin
       pick_valid <= choose;
       recent     <= pick_valid;
+      turned     <= commit_turn;
       if (pick_valid) begin
-        pointer <= (pick_queue == QUEUE_BITS'(QUEUES - 1)) ? '0 : pick_queue + 1'b1;
+        pointer <= (pick_queue == QUEUE_BITS'(LISTS - 1)) ? '0 : pick_queue + 1'b1;
       end
     end
   end
@@ -364,9 +277,9 @@ module pe_sched
     for (int g = 0; g < GROUPS; g++) begin
       group_wants[g] = '0;
       for (int k = 0; k < SPAN; k++) begin
-        if (g * SPAN + k < QUEUES) begin
-          if (queue_ready[g * SPAN + k] && !queue_blind[g * SPAN + k]) begin
-            group_wants[g][queue_stream[g * SPAN + k]] = 1'b1;
+        if (g * SPAN + k < LISTS) begin
+          if (queue_ready[g * SPAN + k]) begin
+            group_wants[g][list_stream[g * SPAN + k]] = 1'b1;
           end
         end
       end

@@ -500,7 +500,10 @@ module pe_slice
   logic                         slice_ready;
 
   // Queues and scheduler
-  logic [2*CHANNELS-1:0]        queue_ready;
+  logic [2*CHANNELS+STREAMS-1:0] queue_ready;
+  logic [STREAMS-1:0]           moved_hold;
+  logic                         commit_turn;
+  logic [2:0]                   turn_stream;
   logic                         pick_valid;
   logic [CHANNEL_BITS:0]        pick_queue;
   logic [2:0]                   pick_stream;
@@ -508,8 +511,6 @@ module pe_slice
   logic [CELL_BITS-1:0]         pick_head;
   logic [STREAMS-1:0]           stream_space;
   logic [STREAMS-1:0]           stream_busy;
-  logic                         done_valid;
-  logic [CHANNEL_BITS:0]        done_queue;
 
   // Dequeue
   logic                         link_read_valid;
@@ -521,8 +522,6 @@ module pe_slice
   logic [CHANNEL_BITS:0]        report_queue;
   logic [CELL_BITS-1:0]         report_next;
   logic [2:0]                   report_stream;
-  logic                         commit_linked;
-  logic [CELL_BITS-1:0]         commit_first;
   logic                         read_valid;
   logic [CELL_BITS-1:0]         read_cell;
   logic [1:0]                   read_beat;
@@ -674,10 +673,10 @@ module pe_slice
     .commit_group        (commit_group),
     .commit_function     (commit_function),
     .commit_yellow       (commit_yellow),
-    .commit_stream       (commit_stream),
-    .commit_linked       (commit_linked),
-    .commit_first        (commit_first),
+    .commit_turn         (commit_turn),
+    .turn_stream         (turn_stream),
     .queue_ready         (queue_ready),
+    .moved_hold          (moved_hold),
     .pick_valid          (pick_valid),
     .pick_queue          (pick_queue),
     .pick_head_valid     (pick_head_valid),
@@ -716,24 +715,20 @@ module pe_slice
     .clk           (clk),
     .rst_n         (reset_n[3]),
     .scan_en       (scan_en),
-    .queue_ready   (queue_ready),
-    .stream_space  (stream_space),
-    .stream_busy   (stream_busy),
-    .commit_valid  (commit_valid),
-    .commit_queue  ({commit_channel, commit_group}),
-    .commit_stream (commit_stream),
-    .commit_linked (commit_linked),
-    .commit_first  (commit_first),
-    .done_valid    (done_valid),
-    .done_queue    (done_queue),
-    .report_valid  (report_valid),
-    .report_queue  (report_queue),
-    .report_next   (report_next),
-    .report_stream (report_stream),
-    .pick_valid    (pick_valid),
-    .pick_queue    (pick_queue),
-    .pick_stream   (pick_stream),
-    .xbar_rx_req   (xbar_rx_req)
+    .queue_ready    (queue_ready),
+    .moved_hold     (moved_hold),
+    .stream_space   (stream_space),
+    .stream_busy    (stream_busy),
+    .upcoming_queue (upcoming_queue),
+    .commit_valid   (commit_valid),
+    .commit_queue   ({commit_channel, commit_group}),
+    .commit_stream  (commit_stream),
+    .commit_turn    (commit_turn),
+    .turn_stream    (turn_stream),
+    .pick_valid     (pick_valid),
+    .pick_queue     (pick_queue),
+    .pick_stream    (pick_stream),
+    .xbar_rx_req    (xbar_rx_req)
   );
 
   pe_rx_dequeue u_rx_dequeue (
@@ -748,8 +743,6 @@ module pe_slice
     .stream_space      (stream_space),
     .stream_busy       (stream_busy),
     .stream_request    (xbar_rx_req),
-    .done_valid        (done_valid),
-    .done_queue        (done_queue),
     .link_read_valid   (link_read_valid),
     .link_read_cell    (link_read_cell),
     .link_read_ready   (link_read_ready),
@@ -758,6 +751,7 @@ module pe_slice
     .report_valid      (report_valid),
     .report_queue      (report_queue),
     .report_next       (report_next),
+    .report_stream     (report_stream),
     .read_valid        (read_valid),
     .read_cell         (read_cell),
     .read_beat         (read_beat),
