@@ -73,13 +73,17 @@ module pe_buf_mgr
   localparam int HALF       = CELLS / 2;
   localparam int FIND_GROUP = 16;
   localparam int FINDS      = HALF / FIND_GROUP;
-  localparam int WORD_BITS  = 28;
+  localparam int WORD_BITS  = 32;
 
   // Link word: [8:0] next cell, [9] last cell of its frame, [10] next
   // frame linked, [12:11] beats less one, [16:13] bytes of the last beat
-  // less one, [26:17] function, [27] yellow. The frame fields are valid
-  // in the first cell and the length fields in the last cell.
-  localparam int TAIL_BITS = WORD_BITS - CELL_BITS - 2;
+  // less one, [26:17] function, [27] yellow, [31:28] low bits of the
+  // channel. The frame fields are valid in the first cell and the length
+  // fields in the last cell.
+  localparam int TAIL_BITS    = WORD_BITS - CELL_BITS - 2;
+  localparam int CHANNEL_USED = $clog2(CHANNELS);
+  localparam int CHANNEL_LOW  = (CHANNEL_USED < 4) ? CHANNEL_USED : 4;
+  localparam int CHANNEL_HIGH = CHANNEL_USED - CHANNEL_LOW;
 
   // One-hot decodes from two predecoded parts
   function automatic logic [CELLS-1:0] decode_cell(input logic                 valid,
@@ -677,7 +681,8 @@ module pe_buf_mgr
   assign commit_count_next = commit_turn ? CELL_BITS'(1) :
                              commit_count + CELL_BITS'(1) - CELL_BITS'(pick_same);
   assign pick_count_next   = pick_count - CELL_BITS'(1);
-  assign new_tail_fields   = {commit_yellow, commit_function, slot_bytes[decide_slot], slot_beats[decide_slot]};
+  assign new_tail_fields   = {4'(commit_channel[CHANNEL_LOW-1:0]), commit_yellow, commit_function,
+                              slot_bytes[decide_slot], slot_beats[decide_slot]};
 
   // ------------------------------------------------------------------
   // Waiting frames of a turning commit
@@ -975,12 +980,11 @@ module pe_buf_mgr
   logic [TAIL_BITS+1:0] last_fields;
 
   assign single      = slot_single[decide_slot];
-  assign last_fields = {commit_yellow, commit_function, slot_bytes[decide_slot],
-                        slot_beats[decide_slot], 1'b0, 1'b1};
+  assign last_fields = {new_tail_fields, 1'b0, 1'b1};
 
   assign link_load[0]      = take & (cells_before >= CELL_BITS'(2));
   assign link_load_cell[0] = write_cell;
-  assign link_load_word[0] = {1'b0, 10'd0, 4'd15, 2'd3, 1'b0, 1'b0, new_cell};
+  assign link_load_word[0] = {4'd0, 1'b0, 10'd0, 4'd15, 2'd3, 1'b0, 1'b0, new_cell};
 
   assign link_load[1]      = rewrite;
   assign link_load_cell[1] = early_tail;
@@ -989,8 +993,8 @@ module pe_buf_mgr
   assign link_load[2]      = commit_valid;
   assign link_load_cell[2] = slot_first[decide_slot];
   assign link_load_word[2] = single ? {last_fields, CELL_BITS'(0)} :
-                             {commit_yellow, commit_function, 4'd15, 2'd3, 1'b0, 1'b0,
-                              slot_second[decide_slot]};
+                             {4'(commit_channel[CHANNEL_LOW-1:0]), commit_yellow, commit_function,
+                              4'd15, 2'd3, 1'b0, 1'b0, slot_second[decide_slot]};
 
   assign link_load[3]      = commit_valid & ~single;
   assign link_load_cell[3] = slot_last[decide_slot];
@@ -1109,7 +1113,7 @@ module pe_buf_mgr
       .enable     (bank_enable),
       .write      (write_go[m]),
       .address    (bank_address),
-      .write_data ({4'd0, write_word[m]}),
+      .write_data (write_word[m]),
       .read_data  (link_data[m])
     );
   end
@@ -1127,29 +1131,36 @@ module pe_buf_mgr
   // ====================================================================
 
   // The walk reads the channel of each frame here rather than from its
-  // queue, so that a list may hold frames of several channels.
-  localparam int CHANNEL_USED = $clog2(CHANNELS);
+  // queue, so that a list may hold frames of several channels. The bits
+  // above the four in the link word are kept in registers.
+  logic [CHANNEL_USED-1:0] read_channel;
 
-  logic [CHANNEL_USED-1:0] frame_channel [CELLS];
-  logic [CELLS-1:0]        channel_load;
-  logic [CELL_BITS-1:0]    read_cell;
+  if (CHANNEL_HIGH > 0) begin : g_high
+    logic [CHANNEL_HIGH-1:0] frame_channel [CELLS];
+    logic [CELLS-1:0]        channel_load;
+    logic [CELL_BITS-1:0]    read_cell;
 
-  assign channel_load = decode_cell(commit_valid, slot_first[decide_slot]);
+    assign channel_load = decode_cell(commit_valid, slot_first[decide_slot]);
 
-  for (genvar c = 0; c < CELLS; c++) begin : g_frame_channel
-    always_ff @(posedge clk) begin
-      if (channel_load[c]) begin
-        frame_channel[c] <= commit_channel[CHANNEL_USED-1:0];
+    for (genvar c = 0; c < CELLS; c++) begin : g_frame_channel
+      always_ff @(posedge clk) begin
+        if (channel_load[c]) begin
+          frame_channel[c] <= commit_channel[CHANNEL_USED-1:CHANNEL_LOW];
+        end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (link_read_valid) begin
-      read_cell <= link_read_cell;
+    always_ff @(posedge clk) begin
+      if (link_read_valid) begin
+        read_cell <= link_read_cell;
+      end
     end
+
+    assign read_channel = {frame_channel[read_cell], link_read_data[28 +: CHANNEL_LOW]};
+  end else begin : g_low
+    assign read_channel = link_read_data[28 +: CHANNEL_LOW];
   end
 
-  assign link_read_channel = CHANNEL_BITS'(frame_channel[read_cell]);
+  assign link_read_channel = CHANNEL_BITS'(read_channel);
 
 endmodule
