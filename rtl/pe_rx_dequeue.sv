@@ -17,16 +17,16 @@ module pe_rx_dequeue
   output logic [STREAMS-1:0]           stream_space,
   output logic [STREAMS-1:0]           stream_busy,
   input  logic [STREAMS-1:0]           stream_request,
-  output logic                         done_valid,
-  output logic [CHANNEL_BITS:0]        done_queue,
 
   output logic                         link_read_valid,
   output logic [CELL_BITS-1:0]         link_read_cell,
   input  logic [1:0]                   link_read_ready,
   input  logic [31:0]                  link_read_data,
+  input  logic [CHANNEL_BITS-1:0]      link_read_channel,
   output logic                         report_valid,
   output logic [CHANNEL_BITS:0]        report_queue,
   output logic [CELL_BITS-1:0]         report_next,
+  output logic [2:0]                   report_stream,
 
   output logic                         read_valid,
   output logic [CELL_BITS-1:0]         read_cell,
@@ -258,8 +258,7 @@ module pe_rx_dequeue
   // Stream contexts
   // ====================================================================
 
-  logic [STREAMS-1:0]  report_here;
-  logic [STREAMS-1:0]  done_here;
+  logic [STREAMS-1:0]    report_here;
   logic [QUEUE_BITS-1:0] context_queue [STREAMS];
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_context
@@ -340,6 +339,7 @@ module pe_rx_dequeue
     logic [QUEUE_BITS-1:0]    walk_queue;
     logic [FUNCTION_BITS-1:0] walk_function;
     logic                     walk_yellow;
+    logic [CHANNEL_BITS-1:0]  walk_channel;
     logic                     follow_valid;
     pick_t                    follow;
     logic                     follow_same;
@@ -360,8 +360,7 @@ module pe_rx_dequeue
     assign chain       = follow_same & ~follow.known & word_linked;
     assign start_idle  = ~walk_active[s] & (pick_count != '0) & picks[0].known;
 
-    assign report_here[s] = walk_end & word_linked & ~chain;
-    assign done_here[s]   = walk_end & ~follow_same;
+    assign report_here[s]   = walk_end & word_linked & ~chain;
     assign context_queue[s] = walk_queue;
 
     logic link_granted;
@@ -394,6 +393,7 @@ module pe_rx_dequeue
         if (walk_first) begin
           walk_function <= word_function;
           walk_yellow   <= word_yellow;
+          walk_channel  <= link_read_channel;
         end
         if (!word_last) begin
           walk_cell[s] <= word_next;
@@ -430,7 +430,7 @@ module pe_rx_dequeue
     assign walked.first         = walk_first;
     assign walked.host_function = walk_first ? word_function : walk_function;
     assign walked.yellow        = walk_first ? word_yellow : walk_yellow;
-    assign walked.channel       = walk_queue[QUEUE_BITS-1:1];
+    assign walked.channel       = walk_first ? link_read_channel : walk_channel;
 
     logic head_done;
 
@@ -578,18 +578,16 @@ module pe_rx_dequeue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       report_valid <= 1'b0;
-      done_valid   <= 1'b0;
     end else begin
       report_valid <= |report_here;
-      done_valid   <= |done_here;
     end
   end
 
   always_ff @(posedge clk) begin
     if (link_owner_valid) begin
-      report_queue <= context_queue[link_owner];
-      report_next  <= word_next;
-      done_queue   <= context_queue[link_owner];
+      report_queue  <= context_queue[link_owner];
+      report_next   <= word_next;
+      report_stream <= link_owner;
     end
   end
 
