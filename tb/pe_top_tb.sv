@@ -2328,10 +2328,12 @@ module pe_top_tb;
     return short_frame ? $urandom_range(60, 49) : 16 * $urandom_range(7, 4) + $urandom_range(12, 1);
   endfunction
 
+  pe_rx_frame order_rx[$];
+  pe_tx_frame order_tx[$];
+
   // Frames go out back to back, but for a short gap before a few
-  task automatic order_send(int direction, const ref int lengths[$], const ref int gaps[$],
-                            ref pe_rx_frame rx[$], ref pe_tx_frame tx[$]);
-    foreach (lengths[k]) begin
+  task automatic order_send(int direction, int lengths[$], int gaps[$], int count);
+    for (int k = 0; k < count; k++) begin
       if (gaps[k] > 0) begin
         if (direction == DIR_RX) begin
           while (mac_rx_frame[ORDER_PORT] != null || mac_rx_queue[ORDER_PORT].size() != 0) @(posedge clk);
@@ -2341,14 +2343,14 @@ module pe_top_tb;
         cycles(gaps[k]);
       end
       if (direction == DIR_RX) begin
-        rx.push_back(send_rx(ORDER_PORT, lengths[k], ORDER_SVID, 0, 0));
+        order_rx.push_back(send_rx(ORDER_PORT, lengths[k], ORDER_SVID, 0, 0));
       end else begin
-        tx.push_back(send_tx(ORDER_PORT, ORDER_PORT, ORDER_CHANNEL, lengths[k], lengths[k]));
+        order_tx.push_back(send_tx(ORDER_PORT, ORDER_PORT, ORDER_CHANNEL, lengths[k], lengths[k]));
       end
     end
   endtask
 
-  function automatic string color_letters(const ref color_t colors[$]);
+  function automatic string color_letters(color_t colors[$]);
     string text;
     text = "";
     foreach (colors[k]) begin
@@ -2367,8 +2369,6 @@ module pe_top_tb;
     int            lengths[$], gaps[$], policed[$];
     longint        low[$], high[$];
     color_t        colors[$];
-    pe_rx_frame    rx[$];
-    pe_tx_frame    tx[$];
     longint        launch, issue, answered, probe_time, lookup, estimate;
     bit [7:0]      cbs, pbs;
     bit [11:0]     cir, pir;
@@ -2411,10 +2411,12 @@ module pe_top_tb;
     // Word 0 waits in the holding register; word 1 is swept over the frames
     reg_write(entry_address(ORDER_PORT, REGION_POLICER, direction, ORDER_CHANNEL, 0), {written.peak_deficit[11:0], written.committed_deficit});
     launch = cycle + ((delay < 0) ? -delay : 0);
+    order_rx.delete();
+    order_tx.delete();
     fork
       begin
         while (cycle < launch) @(posedge clk);
-        order_send(direction, lengths[0:ORDER_FRAMES-1], gaps[0:ORDER_FRAMES-1], rx, tx);
+        order_send(direction, lengths, gaps, ORDER_FRAMES);
       end
       begin
         while (cycle < launch + delay) @(posedge clk);
@@ -2427,9 +2429,9 @@ module pe_top_tb;
     while (drivers_busy()) @(posedge clk);
     cycles(40);
     if (direction == DIR_RX) begin
-      rx.push_back(send_rx(ORDER_PORT, lengths[ORDER_FRAMES], ORDER_SVID, 0, 0));
+      order_rx.push_back(send_rx(ORDER_PORT, lengths[ORDER_FRAMES], ORDER_SVID, 0, 0));
     end else begin
-      tx.push_back(send_tx(ORDER_PORT, ORDER_PORT, ORDER_CHANNEL, lengths[ORDER_FRAMES], lengths[ORDER_FRAMES]));
+      order_tx.push_back(send_tx(ORDER_PORT, ORDER_PORT, ORDER_CHANNEL, lengths[ORDER_FRAMES], lengths[ORDER_FRAMES]));
     end
     drain(30);
     read_entry(ORDER_PORT, REGION_POLICER, direction, ORDER_CHANNEL, value);
@@ -2443,7 +2445,7 @@ module pe_top_tb;
       if (direction == DIR_RX) begin
         for (int s = 0; s < STREAMS; s++) begin
           foreach (board.host_seen[s][i]) begin
-            if (get_identity(board.host_seen[s][i].data) == rx[k].id) begin
+            if (get_identity(board.host_seen[s][i].data) == order_rx[k].id) begin
               color = board.host_seen[s][i].user[20] ? YELLOW : GREEN;
             end
           end
@@ -2451,7 +2453,7 @@ module pe_top_tb;
         policed.push_back(lengths[k] - TAG_BYTES);
       end else begin
         foreach (board.mac_seen[ORDER_PORT][i]) begin
-          if (get_identity(board.mac_seen[ORDER_PORT][i].data) == tx[k].id) begin
+          if (get_identity(board.mac_seen[ORDER_PORT][i].data) == order_tx[k].id) begin
             color = board.mac_seen[ORDER_PORT][i].data[14][4] ? YELLOW : GREEN;
           end
         end
@@ -2460,10 +2462,10 @@ module pe_top_tb;
       colors.push_back(color);
     end
     lookup     = pe_policer::unwrap(final_state.stamp, estimate);
-    probe_time = (direction == DIR_RX) ? rx[ORDER_FRAMES].last_beat : tx[ORDER_FRAMES].accepted;
+    probe_time = (direction == DIR_RX) ? order_rx[ORDER_FRAMES].last_beat : order_tx[ORDER_FRAMES].accepted;
     for (int k = 0; k <= ORDER_FRAMES; k++) begin
       longint arrival;
-      arrival = (direction == DIR_RX) ? rx[k].last_beat : tx[k].accepted;
+      arrival = (direction == DIR_RX) ? order_rx[k].last_beat : order_tx[k].accepted;
       low.push_back(lookup - probe_time + arrival - ((k < ORDER_FRAMES) ? order_slack : 0));
       high.push_back(lookup - probe_time + arrival + ((k < ORDER_FRAMES) ? order_slack : 0));
     end
