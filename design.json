@@ -67,15 +67,13 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=contention",
-      "+test=fan_in",
+      "+test=fan_in,throughput",
       "+test=stall",
       "+test=queues",
       "+test=errors",
       "+test=registers",
       "+test=core_reset +verilator+rand+reset+2",
-      "+test=mgmt_reset",
-      "+test=throughput",
-      "+test=mgmt_pulse",
+      "+test=mgmt_reset,mgmt_pulse",
       "+test=table_move",
       "+test=policer_write"
     ]

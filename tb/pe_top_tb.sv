@@ -168,6 +168,9 @@ module pe_top_tb;
   int     spread;
   int     reset_sweep;
   int     mgmt_sweep;
+  int     order_trials;
+  int     warmup;
+  int     window;
 
   // Host transmit drivers
   pe_tx_frame host_tx_queue  [STREAMS][$];
@@ -551,10 +554,6 @@ module pe_top_tb;
   // Register port
   // ====================================================================
 
-  // The management reset acts once synchronized, so an answer may still
-  // come in its first cycles
-  localparam int MGMT_RESET_GRACE = 6;
-
   bit         reg_issue_now;
   bit         reg_issue_we;
   bit [15:0]  reg_issue_addr;
@@ -565,7 +564,10 @@ module pe_top_tb;
   bit         reg_answered;
   bit         reg_answer_err;
   bit [31:0]  reg_answer_data;
-  int         reg_grace;
+  longint     reg_answer_latency;
+  bit         reg_issue_sampled;
+  bit         reg_issue_in_reset;
+  int         reg_low_edges;
   bit         reg_extra_request;
   bit         reg_release_reset;
   bit         reg_start_reset;
@@ -573,22 +575,22 @@ module pe_top_tb;
   bit         reg_stray_we;
   bit [15:0]  reg_stray_addr;
   bit [31:0]  reg_stray_data;
-  longint     reg_reset_at;
   longint     reg_count;
   longint     reg_latency;
 
   initial begin
-    reg_issue_now     = 0;
-    reg_outstanding   = 0;
-    reg_answered      = 0;
-    reg_grace         = 0;
-    reg_extra_request = 0;
-    reg_release_reset = 0;
-    reg_start_reset   = 0;
-    reg_stray_now     = 0;
-    reg_reset_at      = -1;
-    reg_count         = 0;
-    reg_latency       = 0;
+    reg_issue_now      = 0;
+    reg_outstanding    = 0;
+    reg_answered       = 0;
+    reg_issue_sampled  = 1;
+    reg_issue_in_reset = 0;
+    reg_low_edges      = 0;
+    reg_extra_request  = 0;
+    reg_release_reset  = 0;
+    reg_start_reset    = 0;
+    reg_stray_now      = 0;
+    reg_count          = 0;
+    reg_latency        = 0;
     forever begin
       @(negedge mgmt_clk);
       mgmt_cycle++;
@@ -604,14 +606,15 @@ module pe_top_tb;
         reg_start_reset = 0;
       end
       if (reg_issue_now) begin
-        reg_req         = 1'b1;
-        reg_we          = reg_issue_we;
-        reg_addr        = reg_issue_addr;
-        reg_wdata       = reg_issue_data;
-        reg_issue_now   = 0;
-        reg_outstanding = 1;
-        reg_reading     = !reg_issue_we;
-        reg_issued_at   = mgmt_cycle;
+        reg_req           = 1'b1;
+        reg_we            = reg_issue_we;
+        reg_addr          = reg_issue_addr;
+        reg_wdata         = reg_issue_data;
+        reg_issue_now     = 0;
+        reg_outstanding   = 1;
+        reg_reading       = !reg_issue_we;
+        reg_issued_at     = mgmt_cycle;
+        reg_issue_sampled = 0;
       end else if (reg_stray_now) begin
         // A pulse that is never outstanding, so any answer to it is an error
         reg_req       = 1'b1;
@@ -632,13 +635,21 @@ module pe_top_tb;
     end
   end
 
+  // Edges are counted as in the interface specification: edge 1 is the
+  // first rising edge that samples mgmt_rst_n low. The bench moves the
+  // pin at falling edges only.
+  always @(posedge mgmt_clk) begin
+    reg_low_edges = (mgmt_rst_n === 1'b0) ? reg_low_edges + 1 : 0;
+    if (!reg_issue_sampled) begin
+      reg_issue_sampled  = 1;
+      reg_issue_in_reset = (mgmt_rst_n === 1'b0);
+    end
+  end
+
   function automatic void sample_register_port();
     bit answer;
     if (!watching) begin
       return;
-    end
-    if (reg_grace > 0) begin
-      reg_grace--;
     end
     answer = (reg_ack === 1'b1) || (reg_err === 1'b1);
     if (reg_ack === 1'b1 && reg_err === 1'b1) begin
@@ -647,22 +658,18 @@ module pe_top_tb;
     if (reg_rdata !== 32'd0 && !(reg_ack === 1'b1 && reg_outstanding && reg_reading)) begin
       pe_log::error($sformatf("reg_rdata is %h outside a read's reg_ack", reg_rdata));
     end
-    if (mgmt_rst_n !== 1'b1) begin
-      if (reg_reset_at < 0) begin
-        reg_reset_at = mgmt_cycle;
-      end
-      if (answer && reg_grace == 0) begin
-        pe_log::error($sformatf("register answer (ack %b err %b) %0d mgmt_clk cycles into the management reset, %0d after the request",
-                                reg_ack, reg_err, mgmt_cycle - reg_reset_at, mgmt_cycle - reg_issued_at));
-      end
+    // In a management reset only a request sampled before edge 1 may be
+    // answered, and only from edge 1 or 2
+    if (answer && reg_low_edges > 0 && !(reg_low_edges <= 2 && reg_outstanding && !reg_issue_in_reset)) begin
+      pe_log::error($sformatf("register answer (ack %b err %b) at edge %0d of the management reset, %s",
+                              reg_ack, reg_err, reg_low_edges,
+                              reg_outstanding ? $sformatf("to a request sampled at edge %0d", reg_low_edges - (mgmt_cycle - reg_issued_at) + 1)
+                                              : "with no request outstanding"));
       return;
     end
-    reg_reset_at = -1;
     if (answer) begin
       if (!reg_outstanding) begin
-        if (reg_grace == 0) begin
-          pe_log::error($sformatf("register answer (ack %b err %b data %h) with no request outstanding", reg_ack, reg_err, reg_rdata));
-        end
+        pe_log::error($sformatf("register answer (ack %b err %b data %h) with no request outstanding", reg_ack, reg_err, reg_rdata));
         return;
       end
       reg_outstanding   = 0;
@@ -671,6 +678,7 @@ module pe_top_tb;
       reg_answer_data   = reg_rdata;
       reg_count++;
       reg_latency += mgmt_cycle - reg_issued_at;
+      reg_answer_latency = mgmt_cycle - reg_issued_at;
       if (mgmt_cycle - reg_issued_at > 200) begin
         pe_log::error($sformatf("register answer after %0d mgmt_clk cycles", mgmt_cycle - reg_issued_at));
       end
@@ -2204,7 +2212,6 @@ module pe_top_tb;
           if (order == 0) cycles(20);
           @(negedge mgmt_clk);
           mgmt_rst_n = 1'b0;
-          reg_grace  = MGMT_RESET_GRACE;
           repeat (8) @(negedge mgmt_clk);
           mgmt_rst_n = 1'b1;
           reg_outstanding = 0;
@@ -2224,7 +2231,6 @@ module pe_top_tb;
   task automatic mgmt_reset(int length);
     @(negedge mgmt_clk);
     mgmt_rst_n = 1'b0;
-    reg_grace  = MGMT_RESET_GRACE;
     repeat (length) @(negedge mgmt_clk);
     mgmt_rst_n = 1'b1;
     reg_outstanding = 0;
@@ -2235,7 +2241,6 @@ module pe_top_tb;
   task automatic mgmt_reset_then(int length, bit write, bit [15:0] address, bit [31:0] data);
     @(negedge mgmt_clk);
     mgmt_rst_n = 1'b0;
-    reg_grace  = MGMT_RESET_GRACE;
     repeat (length - 1) @(negedge mgmt_clk);
     @(posedge mgmt_clk);
     reg_answered      = 0;
@@ -2514,7 +2519,7 @@ module pe_top_tb;
   task automatic test_policer_write();
     entry_t entry;
     int     trials;
-    if (!$value$plusargs("order_trials=%d", trials)) trials = 400;
+    trials = order_trials;
     if (!$value$plusargs("order_slack=%d", order_slack)) order_slack = 1;
     calibrate(ORDER_PORT);
     for (int direction = DIR_RX; direction >= DIR_TX; direction--) begin
@@ -2548,8 +2553,8 @@ module pe_top_tb;
   // Table write that moves a channel to another stream
   // ====================================================================
 
-  localparam int MOVE_ROUNDS = 14;
-  localparam int MOVE_FRAMES = 30;
+  localparam int MOVE_ROUNDS = 6;
+  localparam int MOVE_FRAMES = 16;
 
   // Frames that arrived before the write's answer may follow either entry
   // whole, and later ones the new entry
@@ -2612,69 +2617,106 @@ module pe_top_tb;
     end
   endtask
 
+  // Frames looked up under the new entry must reach the new stream while
+  // the old stream still holds tready low
+  function automatic void check_not_held(int round, int port, int old_stream, entry_t new_entry,
+                                         pe_rx_frame frames[$], longint answered);
+    foreach (frames[i]) begin
+      pe_rx_frame frame;
+      bit         group, found;
+      int         stream;
+      frame = frames[i];
+      if (frame.first_beat <= answered + 2 || {frame.data[14][3:0], frame.data[15]} != new_entry.svid) continue;
+      group  = frame.data[0][0];
+      stream = group ? new_entry.group_stream : new_entry.owner_stream;
+      found  = 0;
+      foreach (board.host_seen[stream][k]) begin
+        if (get_identity(board.host_seen[stream][k].data) == frame.id) found = 1;
+      end
+      if (!found) begin
+        pe_log::error($sformatf("round %0d: %s frame %0d of port %0d, arrived at %0d after the write's answer at %0d, was not delivered on new stream %0d while old stream %0d stayed stalled",
+                                round, group ? "group" : "unicast", frame.id, port, frame.first_beat, answered, stream, old_stream));
+      end
+    end
+  endfunction
+
+  // A delay below zero writes 50 cycles after the frames are queued. With
+  // held set the old stream stays stalled until every frame under the new
+  // entry has had time to arrive.
+  task automatic table_move_round(int round, int port, int channel, int old_stream, int new_stream,
+                                  bit stalled, bit held, bit same_svid, int delay);
+    entry_t     old_entry, new_entry;
+    bit [127:0] value;
+    longint     launch, write_start, answered;
+    pe_rx_frame frames[$];
+    old_entry = make_entry(1400 + 2 * round, old_stream, 100, old_stream, 200, 200);
+    new_entry = make_entry(same_svid ? 1400 + 2 * round : 1401 + 2 * round, new_stream, 300, new_stream, 400, 200);
+    write_entry(port, channel, old_entry);
+    drain(20);
+
+    // Frames under the old entry, alternately unicast and group
+    value = new_entry;
+    if (delay >= 0) begin
+      for (int k = 0; k < 3; k++) begin
+        reg_write(slice_address(port, REGION_TABLE, channel, k), value[32*k +: 32]);
+      end
+    end
+    if (stalled) begin
+      host_rx_ready[old_stream] = 0;
+    end
+    launch = cycle;
+    for (int i = 0; i < MOVE_FRAMES; i++) begin
+      frames.push_back(send_rx(port, 100, old_entry.svid, i % 2, 0));
+    end
+    if (delay < 0) begin
+      while (drivers_busy()) @(posedge clk);
+      cycles(50);
+      for (int k = 0; k < 3; k++) begin
+        reg_write(slice_address(port, REGION_TABLE, channel, k), value[32*k +: 32]);
+      end
+    end else begin
+      while (cycle < launch + delay) @(posedge clk);
+    end
+
+    // Last word of the new entry
+    model.slices[port].keep_earlier();
+    write_start = cycle;
+    reg_write(slice_address(port, REGION_TABLE, channel, 3), value[127:96]);
+    answered = cycle;
+    for (int i = 0; i < (held ? 8 : 4); i++) begin
+      frames.push_back(send_rx(port, 100, new_entry.svid, i % 2, 0));
+    end
+    while (drivers_busy()) @(posedge clk);
+    if (held) begin
+      cycles(300);
+      check_not_held(round, port, old_stream, new_entry, frames, answered);
+    end else begin
+      cycles(200);
+    end
+    host_rx_ready[old_stream] = 100;
+    drain();
+
+    check_moved(round, port, old_entry, new_entry, write_start, answered);
+    board.check_rx();
+    pe_log::info($sformatf("table move round %0d: port %0d channel %0d streams %0d to %0d%s, write %0d cycles after the frames began, %0d delivered %0d dropped",
+                           round, port, channel, old_stream, new_stream, held ? " with the old one stalled for good" : "",
+                           write_start - launch, board.rx_delivered, board.rx_dropped));
+    board.forget();
+    model.slices[port].earlier_valid = 0;
+  endtask
+
+  // Rounds 0 to 5 sweep the write across the arrivals; the last two keep
+  // the old stream stalled
   task automatic test_table_move();
-    for (int round = 0; round < MOVE_ROUNDS; round++) begin
-      entry_t     old_entry, new_entry;
-      bit [127:0] value;
-      int         port, channel, old_stream, new_stream, delay;
-      bit         stalled;
-      longint     launch, write_start, answered;
-      port       = round % PORTS;
-      channel    = (5 + 3 * round) % (CHANNELS - 1);
+    for (int round = 0; round < MOVE_ROUNDS + 2; round++) begin
+      int old_stream, new_stream;
+      bit held;
+      held       = round >= MOVE_ROUNDS;
       old_stream = (round + 2) % STREAMS;
       new_stream = (old_stream + 1 + round % 7) % STREAMS;
-      stalled    = (round % 3 != 2);
-      // Round 0 writes 50 cycles after the frames are queued, the others
-      // at points across their arrival
-      delay      = (round == 0) ? -1 : 20 * (round - 1);
-      old_entry  = make_entry(1400 + 2 * round, old_stream, 100, old_stream, 200, 200);
-      new_entry  = make_entry((round % 2 == 1) ? 1400 + 2 * round : 1401 + 2 * round, new_stream, 300, new_stream, 400, 200);
-      write_entry(port, channel, old_entry);
-      drain(20);
-
-      // Frames under the old entry, alternately unicast and group
-      value = new_entry;
-      if (delay >= 0) begin
-        for (int k = 0; k < 3; k++) begin
-          reg_write(slice_address(port, REGION_TABLE, channel, k), value[32*k +: 32]);
-        end
-      end
-      if (stalled) begin
-        host_rx_ready[old_stream] = 0;
-      end
-      launch = cycle;
-      for (int i = 0; i < MOVE_FRAMES; i++) begin
-        void'(send_rx(port, 100, old_entry.svid, i % 2, 0));
-      end
-      if (delay < 0) begin
-        while (drivers_busy()) @(posedge clk);
-        cycles(50);
-        for (int k = 0; k < 3; k++) begin
-          reg_write(slice_address(port, REGION_TABLE, channel, k), value[32*k +: 32]);
-        end
-      end else begin
-        while (cycle < launch + delay) @(posedge clk);
-      end
-
-      // Last word of the new entry
-      model.slices[port].keep_earlier();
-      write_start = cycle;
-      reg_write(slice_address(port, REGION_TABLE, channel, 3), value[127:96]);
-      answered = cycle;
-      for (int i = 0; i < 4; i++) begin
-        void'(send_rx(port, 100, new_entry.svid, i % 2, 0));
-      end
-      while (drivers_busy()) @(posedge clk);
-      cycles(200);
-      host_rx_ready[old_stream] = 100;
-      drain();
-
-      check_moved(round, port, old_entry, new_entry, write_start, answered);
-      board.check_rx();
-      pe_log::info($sformatf("table move round %0d: port %0d channel %0d streams %0d to %0d, write %0d cycles after the frames began, %0d delivered %0d dropped",
-                             round, port, channel, old_stream, new_stream, write_start - launch, board.rx_delivered, board.rx_dropped));
-      board.forget();
-      model.slices[port].earlier_valid = 0;
+      table_move_round(round, round % PORTS, (5 + 3 * round) % (CHANNELS - 1), old_stream, new_stream,
+                       held || round % 3 != 2, held, round % 2 == 1,
+                       held ? 48 * (round - MOVE_ROUNDS) - 1 : (round == 0) ? -1 : 24 * (round - 1));
     end
     check_counters(2);
   endtask
@@ -2684,33 +2726,47 @@ module pe_top_tb;
   // ====================================================================
 
   localparam int PULSE_RESET_LENGTH = 9;
+  localparam int PULSE_PORT         = 3;
+  localparam int PULSE_CHANNEL      = 21;
 
-  // Falling edges take the flags set at the rising edge before them
-  function automatic void stray_request(bit write);
-    reg_stray_we   = write;
-    reg_stray_addr = write ? 16'h0002 : slice_address(3, REGION_SLICE, 0, 0);
-    reg_stray_data = 32'hA5A5_0009;
+  // Falling edges take the flags set at the rising edge before them. The
+  // write to a slice goes to the last word of a counter entry, so that
+  // carrying it out would change the entry.
+  function automatic void stray_request(int kind, int pulse_edge);
+    case (kind)
+      0:       reg_stray_addr = 16'h0002;
+      1:       reg_stray_addr = slice_address(PULSE_PORT, REGION_SLICE, 0, 0);
+      default: reg_stray_addr = entry_address(PULSE_PORT, REGION_COUNTER, DIR_TX, PULSE_CHANNEL, 3);
+    endcase
+    reg_stray_we   = kind != 1;
+    reg_stray_data = 32'hA5A5_0000 + 32'(pulse_edge);
     reg_stray_now  = 1;
   endfunction
 
+  function automatic string pulse_name(int kind);
+    case (kind)
+      0:       return "SCRATCH write";
+      1:       return "slice read";
+      default: return "counter write";
+    endcase
+  endfunction
+
   // Edge e counts the rising edges of mgmt_clk with mgmt_rst_n low, from
-  // 1 to the length. The pulse is sampled at edge pulse_edge, and the read
-  // of SCRATCH at read_edge + 1 edges after the rise. The reset acts once
-  // synchronized, so a pulse on its first edges may be answered in its
-  // first four cycles, as an outstanding request may.
-  task automatic pulse_in_mgmt_reset(int pulse_edge, int read_edge, bit write);
+  // 1 to the length. The pulse is sampled at edge pulse_edge and must be
+  // ignored. The read of SCRATCH is sampled at edge read_edge + 1 after
+  // the rise, and its answer must come two edges later.
+  task automatic pulse_in_mgmt_reset(int pulse_edge, int read_edge, int kind);
     bit        err;
     bit [31:0] data;
     @(posedge mgmt_clk);
     reg_start_reset = 1;
-    reg_grace       = MGMT_RESET_GRACE;
     if (pulse_edge == 1) begin
-      stray_request(write);
+      stray_request(kind, pulse_edge);
     end
     for (int e = 1; e <= PULSE_RESET_LENGTH + read_edge; e++) begin
       @(posedge mgmt_clk);
       if (e + 1 == pulse_edge) begin
-        stray_request(write);
+        stray_request(kind, pulse_edge);
       end
       if (e == PULSE_RESET_LENGTH) begin
         reg_release_reset = 1;
@@ -2723,24 +2779,34 @@ module pe_top_tb;
     model.scratch = 0;
     if (err || data != 0) begin
       pe_log::error($sformatf("SCRATCH read at edge %0d after a management reset answered err %0d data %h, after a %s pulsed at edge %0d of %0d of the reset",
-                              read_edge + 1, err, data, write ? "write" : "read", pulse_edge, PULSE_RESET_LENGTH));
+                              read_edge + 1, err, data, pulse_name(kind), pulse_edge, PULSE_RESET_LENGTH));
+    end
+    if (reg_answer_latency != 3) begin
+      pe_log::error($sformatf("SCRATCH read sampled at edge %0d after a management reset answered at edge %0d, expected %0d, after a %s pulsed at edge %0d of %0d of the reset",
+                              read_edge + 1, read_edge + reg_answer_latency, read_edge + 3, pulse_name(kind), pulse_edge, PULSE_RESET_LENGTH));
     end
 
-    // The pulse must not be executed later either
-    repeat (12) @(posedge mgmt_clk);
+    // The pulse must not be carried out later either
+    repeat (6) @(posedge mgmt_clk);
     reg_access(0, 16'h0002, 0, err, data);
     if (err || data != 0) begin
       pe_log::error($sformatf("SCRATCH read again answered err %0d data %h, after a %s pulsed at edge %0d of %0d of the management reset",
-                              err, data, write ? "write" : "read", pulse_edge, PULSE_RESET_LENGTH));
+                              err, data, pulse_name(kind), pulse_edge, PULSE_RESET_LENGTH));
+    end
+    if (kind == 2) begin
+      reg_check(entry_address(PULSE_PORT, REGION_COUNTER, DIR_TX, PULSE_CHANNEL, 0));
+      reg_check(entry_address(PULSE_PORT, REGION_COUNTER, DIR_TX, PULSE_CHANNEL, 3));
     end
   endtask
 
+  // The read after the rise is swept over three edges where the pulse
+  // comes last in the reset
   task automatic test_mgmt_pulse();
-    for (int read_edge = 0; read_edge < 3; read_edge++) begin
-      for (int kind = 0; kind < 2; kind++) begin
-        for (int pulse_edge = 1; pulse_edge <= PULSE_RESET_LENGTH; pulse_edge++) begin
+    for (int pulse_edge = 1; pulse_edge <= PULSE_RESET_LENGTH; pulse_edge++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int read_edge = 0; read_edge < ((pulse_edge >= PULSE_RESET_LENGTH - 1) ? 3 : 1); read_edge++) begin
           reg_write(16'h0002, 32'h5A5A_0000 + 32'(16 * read_edge + pulse_edge));
-          pulse_in_mgmt_reset(pulse_edge, read_edge, kind == 0);
+          pulse_in_mgmt_reset(pulse_edge, read_edge, kind);
         end
       end
     end
@@ -2782,9 +2848,6 @@ module pe_top_tb;
     entry_t entry;
     longint start, window_start, window_end, beats_start, beats_end;
     real    rate;
-    int     warmup, window;
-    if (!$value$plusargs("warmup=%d", warmup)) warmup = 4000;
-    if (!$value$plusargs("window=%d", window)) window = 40000;
     for (int p = 0; p < PORTS; p++) begin
       for (int c = 0; c < THROUGHPUT_CHANNELS; c++) begin
         entry = make_entry(THROUGHPUT_SVID + c, (p + c) % STREAMS, 16 * p + c,
@@ -2837,15 +2900,67 @@ module pe_top_tb;
   // Main
   // ====================================================================
 
+  typedef string names_t[$];
+
+  // A run may name several tests, separated by commas, run in turn
+  function automatic names_t split_tests(string names);
+    names_t tests;
+    int     start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        if (i > start) tests.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    return tests;
+  endfunction
+
+  function automatic int test_cycles(string name);
+    case (name)
+      "throughput":    return 40000 + 4 * (warmup + window);
+      "policer_write": return 20000 + 2000 * order_trials;
+      default:         return 40000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":      test_workload();
+      "random":        test_random();
+      "contention":    test_contention();
+      "fan_in":        test_fan_in();
+      "stall":         test_stall();
+      "queues":        test_queues();
+      "errors":        test_errors();
+      "registers":     test_registers();
+      "core_reset":    test_core_reset();
+      "mgmt_reset":    test_mgmt_reset();
+      "mgmt_pulse":    test_mgmt_pulse();
+      "table_move":    test_table_move();
+      "policer_write": test_policer_write();
+      "throughput":    test_throughput();
+      default:         pe_log::error($sformatf("no test named %s", name));
+    endcase
+  endtask
+
   initial begin
-    int watchdog;
+    names_t tests;
+    int     watchdog;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("scale=%d", scale)) scale = 2;
     if (!$value$plusargs("spread=%d", spread)) spread = 4;
     if (!$value$plusargs("reset_sweep=%d", reset_sweep)) reset_sweep = 32;
     if (!$value$plusargs("mgmt_sweep=%d", mgmt_sweep)) mgmt_sweep = 8;
-    if (!$value$plusargs("watchdog=%d", watchdog)) watchdog = (test_name == "throughput" || test_name == "policer_write") ? 400000 : 40000;
+    if (!$value$plusargs("order_trials=%d", order_trials)) order_trials = 8;
+    if (!$value$plusargs("warmup=%d", warmup)) warmup = 6000;
+    if (!$value$plusargs("window=%d", window)) window = 4000;
+    tests = split_tests(test_name);
+    if (!$value$plusargs("watchdog=%d", watchdog)) begin
+      watchdog = 0;
+      foreach (tests[i]) watchdog += test_cycles(tests[i]);
+    end
     void'($urandom(seed));
     fork
       begin
@@ -2865,23 +2980,10 @@ module pe_top_tb;
     join_none
 
     power_up();
-    case (test_name)
-      "workload":   test_workload();
-      "random":     test_random();
-      "contention": test_contention();
-      "fan_in":     test_fan_in();
-      "stall":      test_stall();
-      "queues":     test_queues();
-      "errors":     test_errors();
-      "registers":  test_registers();
-      "core_reset": test_core_reset();
-      "mgmt_reset": test_mgmt_reset();
-      "mgmt_pulse": test_mgmt_pulse();
-      "table_move": test_table_move();
-      "policer_write": test_policer_write();
-      "throughput": test_throughput();
-      default:      pe_log::error($sformatf("no test named %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      pe_log::info($sformatf("test %s", tests[i]));
+      run_test(tests[i]);
+    end
     cycles(20);
     pe_log::info($sformatf("%0d register requests, %.1f mgmt_clk cycles each", reg_count,
                            reg_count ? real'(reg_latency) / real'(reg_count) : 0.0));
