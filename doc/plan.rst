@@ -842,7 +842,10 @@ The top-level testbench is self-checking. It is written from the interface
 specification and compares every port against a reference model. A slice
 testbench drives one slice at its pins, with a stand-in for the crossbar
 and the configuration bus, and checks what the top's runs reach only
-lightly. The runs are listed below.
+lightly. The tests are listed below. Two runs of the top name two tests
+each, which run in turn (``test=fan_in,throughput`` and
+``test=mgmt_reset,mgmt_pulse``), and every test can also be run alone by
+its own name.
 
 .. list-table::
    :header-rows: 1
@@ -875,9 +878,10 @@ lightly. The runs are listed below.
      - Top
      - Back-to-back 64-byte frames at every port to eight channels, owned
        by every stream and a quarter of them group frames; at least 3.4
-       beats a cycle taken by the hosts over 40,000 cycles after 4,000 of
+       beats a cycle taken by the hosts over 4,000 cycles after 6,000 of
        warm-up, and every lost frame a counted drop for lack of cells or
-       credit
+       credit. The rate with a receive share of 16 credits falls below
+       3.4 only after about 6,000 cycles, which sets the warm-up.
    * - ``test=stall``
      - Top
      - One stream stalled while the others run at rate, and a group frame
@@ -906,6 +910,29 @@ lightly. The runs are listed below.
      - Top
      - Management reset at each offset of a transfer, with a request in
        the first cycle after it
+   * - ``test=mgmt_pulse``
+     - Top
+     - A SCRATCH write, a slice read or a counter write pulsed at each
+       edge of a 9-cycle management reset. It must get no answer and
+       change nothing, and a SCRATCH read sampled at the first, second
+       or third edge after the rise must read 0 two edges later. In
+       every run, an answer in a management reset fails unless it starts
+       at edge 1 or 2 for a request sampled before edge 1.
+   * - ``test=table_move``
+     - Top
+     - A channel moved to another stream by a table write at points
+       across the arrival of 16 frames, mostly with the old stream
+       stalled. Each frame must follow the old or the new entry whole, the
+       new one if it arrived after the answer, in order within its queue.
+       In the last two rounds the old stream stays stalled, and every
+       frame looked up under the new entry must meanwhile reach the new
+       stream.
+   * - ``test=policer_write``
+     - Top
+     - A policer state write issued from 20 cycles before to 50 cycles
+       after the first of 12 frames of its channel, 8 times each way.
+       The colors must be those of the frames in order with the write at
+       one place among them, and the state read after must agree.
    * - ``test=rate``, ``test=policer``, ``test=idle``, ``test=bypass``
      - Slice
      - The t+6 transmit latency at 16 phases and the rates, the marker's
@@ -969,6 +996,21 @@ bench, and 99.8% of lines and 98.9% of branches in the top bench. The
 branches left need runs longer than the time budget (the policer's sweep
 wrap after 393,216 cycles), a request that crosses the end of a core
 reset, or test mode.
+
+The policer write run holds 16 writes against frames, to stay within
+the time budget. The race that a write can lose against a frame result
+showed in about one write in 150 to 350, so only a sweep of
+``+order_trials=400`` (about 300 s) is likely to catch it again, and the
+default run did not on the design before its mend. The throughput run
+separates the design from one with a receive share of 16 credits by a
+small margin (3.19 and 3.34 beats a cycle against the bar of 3.4, with
+two seeds). The last two rounds of the table move run fail on the present
+design: frames under the new entry wait behind the stalled old stream and
+leave only once it runs again. All runs together take 98 s in the sign-off
+simulator, against the 40 s budget, and the run of fan-in and throughput
+alone 34 s. The register port is the main cost, at about 47 core cycles
+a request, and the throughput run must read the counters of every
+channel that lost frames.
 
 Each receive handover leaves a stream 13 cycles without a beat, and about
 a quarter of the grants are declined (section 8.3). Sustained traffic from
