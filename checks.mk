@@ -140,6 +140,23 @@ check-pins:
 	@tclsh scripts/check_pins.tcl $(PIN_TABLES) $(CHECKS_DIR)/pins $(LAYOUT_pe_top) $(SLICE_ABSTRACT)
 
 # ----------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------
+
+# The top's sign-off feeds its grid at the points that the grid script
+# writes under the bumps. bump-sources commits them to the sign-off
+# configuration, and check-bumps fails when they differ from the grid's.
+BUMP_GRID   ?= $(LAYOUT_BUILD)/pe_top/power_sources.toml
+BUMP_CONFIG := signoff/pe_top.bumps.toml
+
+.PHONY: bump-sources check-bumps
+bump-sources:
+	python3 scripts/bump_sources.py write $(BUMP_GRID) $(BUMP_CONFIG)
+
+check-bumps:
+	@python3 scripts/bump_sources.py check $(BUMP_GRID) $(BUMP_CONFIG)
+
+# ----------------------------------------------------------------------
 # Static drop of both levels
 # ----------------------------------------------------------------------
 
@@ -152,7 +169,7 @@ check-ir-sum:
 # ----------------------------------------------------------------------
 
 # Every check runs, and one that fails stops none of the others.
-OWN_CHECKS := $(XCHECK_TARGETS) $(foreach level,$(LEVELS),$(level)-check-layout) check-pins check-ir-sum
+OWN_CHECKS := $(XCHECK_TARGETS) $(foreach level,$(LEVELS),$(level)-check-layout) check-pins check-bumps check-ir-sum
 
 .PHONY: own-checks
 own-checks:

@@ -2,7 +2,7 @@
 # pe_top.toml  Sign-off configuration of the top level
 # ----------------------------------------------------------------------
 
-include  = "signoff/pe_top.limits.toml"
+include  = ["signoff/pe_top.limits.toml", "signoff/pe_top.bumps.toml"]
 design   = "design.json"
 patience = 3
 
@@ -104,6 +104,10 @@ output_ns = [0.0, 0.25]
 # is register writes. Over the whole run the sign-off process grew from 8
 # to 32 GB while the workload ran on the final netlist (run
 # signoff-top-3).
+#
+# The grid is fed at the bumps, as the chip will feed it, and not over
+# the whole length of its M9 straps. The feed points are the grid
+# script's own, and stand in signoff/pe_top.bumps.toml as its sources.
 [power]
 from_ns = 4700
 to_ns   = 5300
