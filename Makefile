@@ -204,13 +204,41 @@ $(foreach level,$(LEVELS),$(level)-signoff):%-signoff: %-final
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
 
 # Flat timing of the top with every slice's netlist and parasitics, in
-# both modes at SS and FF, one session each
-FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+# both modes at SS and FF, one session each. Negative slack of a slice
+# pin group or of the whole design fails, unless signoff/pending lists
+# the miss under flat-setup-GROUP or flat-hold-GROUP and the slack is no
+# worse than the row's figure. flat-check judges the last reports again.
+FLAT_RUNS    := func_SS func_FF shift_SS shift_FF
+FLAT_REPORTS := $(FLAT_RUNS:%=$(BUILD)/flat/%.txt)
+FLAT_PENDING ?= signoff/pending
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-check flat-timing-case
 flat-timing: pe_top-final
 	@mkdir -p $(BUILD)/flat
-	@$(foreach run,$(FLAT_RUNS),$(call flat_cmd,$(firstword $(subst _, ,$(run))),$(lastword $(subst _, ,$(run))),$(BUILD)/flat/$(run).txt) && tail -n 1 $(BUILD)/flat/$(run).log && ) true
+	@rm -f $(FLAT_REPORTS)
+	@$(foreach run,$(FLAT_RUNS),$(call flat_cmd,$(firstword $(subst _, ,$(run))),$(lastword $(subst _, ,$(run))),$(BUILD)/flat/$(run).txt) && tail -n 1 $(BUILD)/flat/$(run).log && ) \
+	python3 scripts/check_flat.py --pending $(FLAT_PENDING) $(FLAT_REPORTS)
+
+flat-check:
+	python3 scripts/check_flat.py --pending $(FLAT_PENDING) $(FLAT_REPORTS)
+
+# Made-up reports: the verdict passes with rows for every miss, and fails
+# on exactly the expected items with four faults in the rows.
+FLAT_CASE := tests/cases/flat_timing
+
+flat-timing-case:
+	@mkdir -p $(BUILD)
+	@python3 scripts/check_flat.py --pending $(FLAT_CASE)/pending $(FLAT_RUNS:%=$(FLAT_CASE)/%.txt) \
+	  > $(BUILD)/flat_timing_case.txt \
+	  || { cat $(BUILD)/flat_timing_case.txt; echo "flat timing case: failed although every miss is listed"; exit 1; }
+	@if python3 scripts/check_flat.py --pending $(FLAT_CASE)/pending_bad $(FLAT_RUNS:%=$(FLAT_CASE)/%.txt) \
+	  > $(BUILD)/flat_timing_case.txt; then \
+	  cat $(BUILD)/flat_timing_case.txt; echo "flat timing case: passed bad pending rows"; exit 1; \
+	elif sed -n 's/^\(FAIL [^:]*\):.*/\1/p' $(BUILD)/flat_timing_case.txt | sort | diff - $(FLAT_CASE)/expected; then \
+	  echo "flat timing case: failed as it must, on all four faults"; \
+	else \
+	  cat $(BUILD)/flat_timing_case.txt; echo "flat timing case: not the expected items"; exit 1; \
+	fi
 
 # Hand-off views of each level: GDS, netlist, SPEF and the SDC of each
 # mode, and the slice's LEF and Liberty of each corner
@@ -299,7 +327,7 @@ CI_FLOW_CHECKS := $(foreach level,$(LEVELS),ci-$(level)-final ci-$(level)-route-
                     ci-$(level)-early ci-$(level)-check-floorplan ci-$(level)-equiv)
 CI_OWN_CHECKS  := $(foreach level,$(LEVELS),ci-$(level)-xcheck-rtl ci-$(level)-xcheck-netlist \
                     ci-$(level)-check-layout) ci-check-pins
-CI_CASES       := ci-route-gate-case ci-equiv-case
+CI_CASES       := ci-route-gate-case ci-flat-timing-case ci-equiv-case
 CI_CHECKS      := ci-pe_slice-final ci-pe_top-inputs ci-pe_top-final ci-pe_slice-inputs \
                   $(filter-out ci-pe_slice-final ci-pe_top-final,$(CI_FLOW_CHECKS)) $(CI_OWN_CHECKS) $(CI_CASES)
 CI_STATUS      := $(BUILD)/ci_status.txt
