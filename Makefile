@@ -241,26 +241,49 @@ flat-timing-case:
 	fi
 
 # Hand-off views of each level: GDS, netlist, SPEF and the SDC of each
-# mode, and the slice's LEF and Liberty of each corner
-HANDOFF := $(BUILD)/handoff
+# mode, and the slice's LEF and Liberty of each corner. Each SDC is
+# written by the timer after reading the project's on the final netlist,
+# so that it stands alone: no file is sourced, and every port budget
+# names its reference register.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := SS FF TT
 
-.PHONY: handoff
+# $(call handoff_libs,LEVEL,CORNER)
+handoff_libs = $(LIBS_$(2)) $(MACRO_LIBS) $(if $(EXTRA_LIBS_$(1)_$(2)),$(HANDOFF)/pe_slice/pe_slice_$(2).lib)
+
+# $(call handoff_sdc_cmd,LEVEL,MODE)
+handoff_sdc_cmd = HANDOFF_TOP=$(TOP_$(1)) HANDOFF_MODE=$(2) \
+  HANDOFF_NETLIST=$(HANDOFF)/$(1)/6_final.v HANDOFF_SPEF=$(HANDOFF)/$(1)/6_final.spef \
+  HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs,$(1),$(corner))") \
+  HANDOFF_SDC=constraints/$(1).$(2).sdc HANDOFF_OUTPUT=$(HANDOFF)/$(1)/$(1).$(2).sdc \
+  sta -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF)/logs/$(1).$(2).sdc.log 2>&1 \
+  || { tail -n 20 $(HANDOFF)/logs/$(1).$(2).sdc.log; exit 1; }
+
+.PHONY: handoff handoff-sdc
 handoff: pe_top-final pe_slice-views
 	@for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef \
 	    $(BUILD)/$$level/6_final.def $(HANDOFF)/$$level/ || exit 1; \
-	  cp constraints/$$level.*.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
 	cp $(BUILD)/pe_slice/pe_slice.lef $(BUILD)/pe_slice/pe_slice_SS.lib $(BUILD)/pe_slice/pe_slice_FF.lib \
 	  $(BUILD)/pe_slice/pe_slice_TT.lib $(HANDOFF)/pe_slice/
+	$(MAKE) --no-print-directory handoff-sdc
 	@ls -l $(HANDOFF)/*
+
+handoff-sdc:
+	@mkdir -p $(HANDOFF)/logs
+	@rm -f $(HANDOFF)/*/*.sdc
+	@$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_cmd,$(level),$(mode)) && \
+	  tail -n 1 $(HANDOFF)/logs/$(level).$(mode).sdc.log && )) echo "handoff: every SDC written"
 
 # Everything from a clean checkout: both levels to GDS, a whole sign-off
 # run of each, one at a time, the own checks, the scan and equivalence
-# checks and the hand-off views. Every part runs, and any that fails
-# fails the target.
-SIGNOFF_PARTS := pe_slice-signoff pe_top-signoff flat-timing own-checks scan-checks handoff
+# checks, and the hand-off views with their SDC read back. Every part
+# runs, and any that fails fails the target.
+SIGNOFF_PARTS := pe_slice-signoff pe_top-signoff flat-timing own-checks scan-checks handoff check-handoff handoff-case
 
 .PHONY: signoff
 signoff:

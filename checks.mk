@@ -165,6 +165,57 @@ check-ir-sum:
 	@python3 scripts/check_ir_sum.py --slice $(IR_REPORT_pe_slice) --top $(IR_REPORT_pe_top) --total $(IR_TOTAL)
 
 # ----------------------------------------------------------------------
+# Hand-off constraints
+# ----------------------------------------------------------------------
+
+# Each hand-off SDC is read alone, in an empty folder outside the
+# project, and timed against the project's SDC on the hand-off netlist,
+# parasitics and libraries, one corner a session. The hand-off file
+# takes each port budget's reference register over all corners at once,
+# and the project's at each corner, so their slacks may differ by a
+# picosecond or two.
+HANDOFF_CHECK     := $(CHECKS_DIR)/handoff
+HANDOFF_TOLERANCE ?= 2.0
+
+# $(call handoff_session,LEVEL,MODE,CORNER,KIND,SDC,FOLDER)
+handoff_session = ( cd $(6) && HANDOFF_KIND=$(4) HANDOFF_TOP=$(TOP_$(1)) \
+  HANDOFF_NETLIST=$(abspath $(HANDOFF)/$(1)/6_final.v) HANDOFF_SPEF=$(abspath $(HANDOFF)/$(1)/6_final.spef) \
+  HANDOFF_LIBS="$(abspath $(call handoff_libs,$(1),$(3)))" HANDOFF_SDC=$(5) \
+  sta -no_splash -exit $(CURDIR)/scripts/handoff_timing.tcl \
+  > $(abspath $(HANDOFF_CHECK))/$(1).$(2).$(3).$(4).txt 2>&1 )
+
+.PHONY: check-handoff
+check-handoff:
+	@rm -rf $(HANDOFF_CHECK)
+	@mkdir -p $(HANDOFF_CHECK)
+	@session=$$(mktemp -d); \
+	$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  echo "check-handoff: $(level) $(mode) $(corner)"; \
+	  $(call handoff_session,$(level),$(mode),$(corner),project,constraints/$(level).$(mode).sdc,$(CURDIR)) & \
+	  $(call handoff_session,$(level),$(mode),$(corner),handoff,$(abspath $(HANDOFF)/$(level)/$(level).$(mode).sdc),$$session) & \
+	  wait; ))) \
+	rm -rf $$session; \
+	python3 scripts/check_handoff.py --handoff $(HANDOFF) --results $(HANDOFF_CHECK) --levels $(LEVELS) \
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --tolerance $(HANDOFF_TOLERANCE)
+
+# Bad input: the slice's hand-off SDC with two faults, read at SS only.
+# The check must fail on exactly these two items.
+HANDOFF_CASE          := $(BUILD)/handoff_case
+HANDOFF_CASE_EXPECTED := FAIL handoff/pe_slice/func/standalone FAIL handoff/pe_slice/shift/SS
+
+.PHONY: handoff-case
+handoff-case:
+	@tests/cases/handoff_faults.sh $(HANDOFF) $(HANDOFF_CASE)
+	@if $(CHECKS_MAKE) check-handoff LEVELS=pe_slice HANDOFF_CORNERS=SS HANDOFF=$(HANDOFF_CASE) \
+	  HANDOFF_CHECK=$(HANDOFF_CASE)/results > $(HANDOFF_CASE)/verdict.txt 2>&1; then \
+	  cat $(HANDOFF_CASE)/verdict.txt; echo "handoff case: passed a bad SDC"; exit 1; \
+	elif [ "$$(sed -n 's/^\(FAIL [^:]*\):.*/\1/p' $(HANDOFF_CASE)/verdict.txt | sort | xargs)" = "$(HANDOFF_CASE_EXPECTED)" ]; then \
+	  grep '^FAIL' $(HANDOFF_CASE)/verdict.txt; echo "handoff case: failed as it must, on both faults"; \
+	else \
+	  cat $(HANDOFF_CASE)/verdict.txt; echo "handoff case: not the expected items"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------
 # All own checks
 # ----------------------------------------------------------------------
 
