@@ -204,35 +204,86 @@ $(foreach level,$(LEVELS),$(level)-signoff):%-signoff: %-final
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
 
 # Flat timing of the top with every slice's netlist and parasitics, in
-# both modes at SS and FF, one session each
-FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+# both modes at SS and FF, one session each. Negative slack of a slice
+# pin group or of the whole design fails, unless signoff/pending lists
+# the miss under flat-setup-GROUP or flat-hold-GROUP and the slack is no
+# worse than the row's figure. flat-check judges the last reports again.
+FLAT_RUNS    := func_SS func_FF shift_SS shift_FF
+FLAT_REPORTS := $(FLAT_RUNS:%=$(BUILD)/flat/%.txt)
+FLAT_PENDING ?= signoff/pending
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-check flat-timing-case
 flat-timing: pe_top-final
 	@mkdir -p $(BUILD)/flat
-	@$(foreach run,$(FLAT_RUNS),$(call flat_cmd,$(firstword $(subst _, ,$(run))),$(lastword $(subst _, ,$(run))),$(BUILD)/flat/$(run).txt) && tail -n 1 $(BUILD)/flat/$(run).log && ) true
+	@rm -f $(FLAT_REPORTS)
+	@$(foreach run,$(FLAT_RUNS),$(call flat_cmd,$(firstword $(subst _, ,$(run))),$(lastword $(subst _, ,$(run))),$(BUILD)/flat/$(run).txt) && tail -n 1 $(BUILD)/flat/$(run).log && ) \
+	python3 scripts/check_flat.py --pending $(FLAT_PENDING) $(FLAT_REPORTS)
+
+flat-check:
+	python3 scripts/check_flat.py --pending $(FLAT_PENDING) $(FLAT_REPORTS)
+
+# Made-up reports: the verdict passes with rows for every miss, and fails
+# on exactly the expected items with four faults in the rows.
+FLAT_CASE := tests/cases/flat_timing
+
+flat-timing-case:
+	@mkdir -p $(BUILD)
+	@python3 scripts/check_flat.py --pending $(FLAT_CASE)/pending $(FLAT_RUNS:%=$(FLAT_CASE)/%.txt) \
+	  > $(BUILD)/flat_timing_case.txt \
+	  || { cat $(BUILD)/flat_timing_case.txt; echo "flat timing case: failed although every miss is listed"; exit 1; }
+	@if python3 scripts/check_flat.py --pending $(FLAT_CASE)/pending_bad $(FLAT_RUNS:%=$(FLAT_CASE)/%.txt) \
+	  > $(BUILD)/flat_timing_case.txt; then \
+	  cat $(BUILD)/flat_timing_case.txt; echo "flat timing case: passed bad pending rows"; exit 1; \
+	elif sed -n 's/^\(FAIL [^:]*\):.*/\1/p' $(BUILD)/flat_timing_case.txt | sort | diff - $(FLAT_CASE)/expected; then \
+	  echo "flat timing case: failed as it must, on all four faults"; \
+	else \
+	  cat $(BUILD)/flat_timing_case.txt; echo "flat timing case: not the expected items"; exit 1; \
+	fi
 
 # Hand-off views of each level: GDS, netlist, SPEF and the SDC of each
-# mode, and the slice's LEF and Liberty of each corner
-HANDOFF := $(BUILD)/handoff
+# mode, and the slice's LEF and Liberty of each corner. Each SDC is
+# written by the timer after reading the project's on the final netlist,
+# so that it stands alone: no file is sourced, and every port budget
+# names its reference register.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := SS FF TT
 
-.PHONY: handoff
+# $(call handoff_libs,LEVEL,CORNER)
+handoff_libs = $(LIBS_$(2)) $(MACRO_LIBS) $(if $(EXTRA_LIBS_$(1)_$(2)),$(HANDOFF)/pe_slice/pe_slice_$(2).lib)
+
+# $(call handoff_sdc_cmd,LEVEL,MODE)
+handoff_sdc_cmd = HANDOFF_TOP=$(TOP_$(1)) HANDOFF_MODE=$(2) \
+  HANDOFF_NETLIST=$(HANDOFF)/$(1)/6_final.v HANDOFF_SPEF=$(HANDOFF)/$(1)/6_final.spef \
+  HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs,$(1),$(corner))") \
+  HANDOFF_SDC=constraints/$(1).$(2).sdc HANDOFF_OUTPUT=$(HANDOFF)/$(1)/$(1).$(2).sdc \
+  sta -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF)/logs/$(1).$(2).sdc.log 2>&1 \
+  || { tail -n 20 $(HANDOFF)/logs/$(1).$(2).sdc.log; exit 1; }
+
+.PHONY: handoff handoff-sdc
 handoff: pe_top-final pe_slice-views
 	@for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef \
 	    $(BUILD)/$$level/6_final.def $(HANDOFF)/$$level/ || exit 1; \
-	  cp constraints/$$level.*.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
 	cp $(BUILD)/pe_slice/pe_slice.lef $(BUILD)/pe_slice/pe_slice_SS.lib $(BUILD)/pe_slice/pe_slice_FF.lib \
 	  $(BUILD)/pe_slice/pe_slice_TT.lib $(HANDOFF)/pe_slice/
+	$(MAKE) --no-print-directory handoff-sdc
 	@ls -l $(HANDOFF)/*
+
+handoff-sdc:
+	@mkdir -p $(HANDOFF)/logs
+	@rm -f $(HANDOFF)/*/*.sdc
+	@$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_cmd,$(level),$(mode)) && \
+	  tail -n 1 $(HANDOFF)/logs/$(level).$(mode).sdc.log && )) echo "handoff: every SDC written"
 
 # Everything from a clean checkout: both levels to GDS, a whole sign-off
 # run of each, one at a time, the own checks, the scan and equivalence
-# checks and the hand-off views. Every part runs, and any that fails
-# fails the target.
-SIGNOFF_PARTS := pe_slice-signoff pe_top-signoff flat-timing own-checks scan-checks handoff
+# checks, and the hand-off views with their SDC read back. Every part
+# runs, and any that fails fails the target.
+SIGNOFF_PARTS := pe_slice-signoff pe_top-signoff flat-timing own-checks scan-checks handoff check-handoff handoff-case
 
 .PHONY: signoff
 signoff:
@@ -299,7 +350,7 @@ CI_FLOW_CHECKS := $(foreach level,$(LEVELS),ci-$(level)-final ci-$(level)-route-
                     ci-$(level)-early ci-$(level)-check-floorplan ci-$(level)-equiv)
 CI_OWN_CHECKS  := $(foreach level,$(LEVELS),ci-$(level)-xcheck-rtl ci-$(level)-xcheck-netlist \
                     ci-$(level)-check-layout) ci-check-pins
-CI_CASES       := ci-route-gate-case ci-equiv-case
+CI_CASES       := ci-route-gate-case ci-flat-timing-case ci-equiv-case
 CI_CHECKS      := ci-pe_slice-final ci-pe_top-inputs ci-pe_top-final ci-pe_slice-inputs \
                   $(filter-out ci-pe_slice-final ci-pe_top-final,$(CI_FLOW_CHECKS)) $(CI_OWN_CHECKS) $(CI_CASES)
 CI_STATUS      := $(BUILD)/ci_status.txt
