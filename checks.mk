@@ -99,6 +99,38 @@ $(foreach level,$(LEVELS),$(level)-xcheck-netlist):%-xcheck-netlist: $(CELL_COPI
 	$(call sim_verdict,xcheck/$*/netlist,$(CHECKS_DIR)/$*/xcheck_netlist.log)
 
 # ----------------------------------------------------------------------
+# Full-length bench runs
+# ----------------------------------------------------------------------
+
+# The sign-off bench runs the policer-write and throughput tests short,
+# to keep its runs within their time budget. At that length the first
+# no longer meets the policer race, and the second's window is a tenth of
+# the specified one, so both also run here at full length.
+LONG_RUNS := policer_write:+order_trials=400 throughput:+warmup=4000+window=40000 \
+             table_move: mgmt_pulse:
+
+.PHONY: pe_top-long-runs
+pe_top-long-runs:
+	@mkdir -p $(CHECKS_DIR)/long
+	@printf '%s\n' $(call rtl_files,pe_top) $(wildcard models/*.sv) \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+	  > $(CHECKS_DIR)/long/bench.f
+	@failed=0; \
+	for run in $(LONG_RUNS); do \
+	  test=$${run%%:*}; args=$$(echo "$${run#*:}" | sed 's/+/ +/g'); \
+	  log=$(CHECKS_DIR)/long/$$test.log; \
+	  $(call sim_args_cmd,$(CHECKS_DIR)/long/bench.f,pe_top_tb,+test=$$test $$args,$$log); \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 5 $$log | grep -c '^BENCH PASS')" -eq 1 ] \
+	     && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "PASS long/$$test"; \
+	  else \
+	    echo "FAIL long/$$test: exit $$status, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------
 # Final layout
 # ----------------------------------------------------------------------
 
@@ -220,7 +252,7 @@ handoff-case:
 # ----------------------------------------------------------------------
 
 # Every check runs, and one that fails stops none of the others.
-OWN_CHECKS := $(XCHECK_TARGETS) $(foreach level,$(LEVELS),$(level)-check-layout) check-pins check-bumps check-ir-sum
+OWN_CHECKS := $(XCHECK_TARGETS) pe_top-long-runs $(foreach level,$(LEVELS),$(level)-check-layout) check-pins check-bumps check-ir-sum
 
 .PHONY: own-checks
 own-checks:
