@@ -24,7 +24,10 @@ Timing views (Liberty SS/TT/FF)  Slice            Built from the final slice and
 Netlist and SPEF                 Both             Final netlist; SPEF extracted by
                                                   OpenROAD with each via's
                                                   resistance
-SDC by mode                      Both             Committed in the constraints folder
+SDC by mode                      Both             One standalone file a mode, written
+                                                  on the final netlist with every
+                                                  reference resolved, and read back
+                                                  alone by ``make check-handoff``
 Pin tables                       Top              Committed in doc/pins, checked
                                                   against the latest layout
 ================================ ================ ===================================
