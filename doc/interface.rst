@@ -245,7 +245,7 @@ the top's registers. Addresses with bit 15 at 1 select slice
 ``reg_addr[14:12]`` at local address ``reg_addr[11:0]``. An address that
 the tables below do not list, a write to a read-only register, and any
 request while the core side is in reset or clearing its memories, get
-``reg_err`` and change nothing. A request sampled at the fourth rising edge
+``reg_err`` and change nothing. A request sampled at the third rising edge
 of ``mgmt_clk`` after the last ``mac<p>_rx_tready`` rises, or later, is
 served. One sampled at an earlier edge may still be refused.
 
