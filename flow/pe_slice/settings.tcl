@@ -165,12 +165,17 @@ set sync_first_stage     {*first_stage*}
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer    BUFx16f_ASAP7_75t_L
 
-# Skew and slew, in ps
-# Sign-off holds registers on port paths to 30 ps of the mean arrival and
-# clock pins to 60 ps of slew at TT. The slew aim is set at SS, which is
-# slower.
-set clock_max_skew            30
+# Slew, in ps
+# Sign-off holds clock pins to 60 ps of slew at TT. The slew aim is set
+# at SS, which is slower.
 set clock_max_slew            55
+
+# Skew is left unbounded. The tree builder keeps back some 47 ps of a
+# bound for legalizing and routing, so the 30 ps that sign-off allows
+# registers on port paths around the mean cannot be met as a bound, and
+# chasing it halved the leaf clusters: 1,714 buffers in ten levels and a
+# mean latency of 349 ps on the placed slice, against 828 buffers in six
+# levels, 289 ps and a spread of 31 ps without it.
 
 # Memories clocked early
 # The memories' clock pins come off the tree builder and each is driven
@@ -223,6 +228,21 @@ set route_hold_margin          5
 # wires are extracted, and their setup cost shows on the port paths.
 set eco_setup_margin           5
 set eco_hold_margin            5
+
+# Hold at the credit inputs
+# Hold repair sized the input buffer of xbar_rx_credit[7] into a delay
+# cell (HB2xp67, 97.6 ps at SS) and added a hold buffer behind it, and the
+# input missed setup by 17 ps. The delay cells go back to the port
+# buffer, and each input that then misses hold is padded at its pin.
+set eco_port_hold_ports      {xbar_rx_credit*}
+set eco_input_buffer_names   input*
+set eco_hold_buffer_names    hold*
+set eco_hold_buffer_masters  {HB* BUF*}
+set eco_port_hold_cells      {HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+set eco_port_hold_small       15
+set eco_port_hold_steps        8
+set eco_port_restore_masters {HB*}
+set eco_port_restore_buffer  BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------
 # Finishing
