@@ -18,6 +18,7 @@ foreach {name default} {
   repair_slew_margin   0
   cts_setup_margin     0
   cts_hold_margin      0
+  clock_gate_masters   {}
 } {
   if {![info exists $name]} {
     set $name $default
@@ -82,6 +83,18 @@ if {$clock_trunk_script ne {}} {
     {*}$tree_options {*}[layout_tool_tree_options]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+}
+
+# Clock gates on late enables
+# The tree builder sizes a gate by its load alone, and the DC variants
+# that it takes for larger loads need up to 30 ps more setup on the
+# enable at SS. A gate whose enable comes late keeps the master that the
+# level gives it, and no later step sizes it again.
+foreach {pattern master} $clock_gate_masters {
+  foreach cell [get_cells -quiet $pattern] {
+    replace_cell $cell $master
+    set_dont_touch $cell
+  }
 }
 
 # ----------------------------------------------------------------------

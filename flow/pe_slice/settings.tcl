@@ -201,12 +201,20 @@ set early_clock_error          5
 set constant_ports       {scan_en test_mode}
 set repair_slew_margin        20
 
+# Clock gates on late enables
+# The request gate's enable comes from cfg_req_valid, 80 um away at the
+# west end of the north edge, and the gate is clocked about 100 ps ahead
+# of the register mean. The tree builder made it ICGx8DC, whose 73 ps of
+# setup at SS left the enable 29 ps short, and ICGx5 gains 30 ps on the
+# placed tree.
+set clock_gate_masters   {u_slice_regs.u_gate_request.u_icg ICGx5_ASAP7_75t_SL}
+
 # Repair after the tree, in ps
 # Memory inputs need 50 ps of hold at every corner, which their typical
 # view and its doubled derate already carry. The hold margin covers the
 # difference between placement estimates and extracted wires.
 set cts_setup_margin          10
-set cts_hold_margin           10
+set cts_hold_margin            5
 
 # ----------------------------------------------------------------------
 # Routing
@@ -229,12 +237,14 @@ set route_hold_margin          5
 set eco_setup_margin           5
 set eco_hold_margin            5
 
-# Hold at the credit inputs
-# Hold repair sized the input buffer of xbar_rx_credit[7] into a delay
-# cell (HB2xp67, 97.6 ps at SS) and added a hold buffer behind it, and the
-# input missed setup by 17 ps. The delay cells go back to the port
-# buffer, and each input that then misses hold is padded at its pin.
-set eco_port_hold_ports      {xbar_rx_credit*}
+# Hold at the data inputs
+# Hold repair sized the input buffers of 182 inputs into delay cells and
+# added hold buffers behind them: xbar_rx_credit[7] reached its register
+# through an HB2xp67 of 97.6 ps at SS and a hold buffer, and
+# mac_rx_tdata[9] through 206 ps of delay cells, and both missed setup.
+# The delay cells go back to the port buffer, and each input that then
+# misses hold is padded at its pin.
+set eco_port_hold_ports      {xbar_rx_credit* mac_rx* xbar_tx* cfg_req*}
 set eco_input_buffer_names   input*
 set eco_hold_buffer_names    hold*
 set eco_hold_buffer_masters  {HB* BUF*}
