@@ -243,8 +243,12 @@ set eco_hold_margin            5
 # through an HB2xp67 of 97.6 ps at SS and a hold buffer, and
 # mac_rx_tdata[9] through 206 ps of delay cells, and both missed setup.
 # The delay cells go back to the port buffer, and each input that then
-# misses hold is padded at its pin.
-set eco_port_hold_ports      {xbar_rx_credit* mac_rx* xbar_tx* cfg_req*}
+# misses hold is padded at its pin. Only the data buses and credits are
+# treated so: the hold buffers that the step takes out of an input's
+# cone also serve the other inputs of shared logic, and with the frame
+# controls and keep bits listed the input count missed hold at FF by
+# 7.3 ps, and setup by 7.9 ps where a keep bit was padded.
+set eco_port_hold_ports      {xbar_rx_credit* mac_rx_tdata* xbar_tx_tdata*}
 set eco_input_buffer_names   input*
 set eco_hold_buffer_names    hold*
 set eco_hold_buffer_masters  {HB* BUF*}
