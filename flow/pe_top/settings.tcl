@@ -436,8 +436,8 @@ set eco_hold_margin            5
 # estimates (run extract-top-1). Before the repair, delay buffers in
 # front of the register branch bring the mean lead up to the slice's
 # mean register latency in its final layout extracted with the vias,
-# 285.5 ps at SS (pe_slice 6_final_clock.txt).
-set eco_slice_lead         285.5
+# 295.0 ps at SS (pe_slice 6_final_clock.txt).
+set eco_slice_lead         295.0
 set eco_slice_clock_pin      clk
 set eco_level_branch         clock_trunk_top_drop_1
 set eco_level_buffer         BUFx4_ASAP7_75t_L
