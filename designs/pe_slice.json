@@ -52,11 +52,11 @@
       "+test=idle",
       "+test=bypass",
       "+test=registers",
-      "+test=buffer",
-      "+test=table",
+      "+test=buffer,queues",
+      "+test=table,move",
       "+test=tenure",
       "+test=reset +verilator+rand+reset+2",
-      "+test=errors",
+      "+test=errors,sweep",
       "+test=random +seed=1 +scale=16",
       "+test=random +seed=3 +scale=16"
     ]

@@ -141,6 +141,7 @@ module pe_slice_tb;
   int     seed;
   int     scale;
   int     idle_cycles;
+  int     move_offsets;
   int     trace_stream;
 
   // Transmit crossbar: granted frames, paced by a delayed copy of stop
@@ -193,6 +194,7 @@ module pe_slice_tb;
   longint     stream_last_end[STREAMS];
   longint     last_beat_of[STREAMS];
   bit         yield_at_grant[STREAMS];
+  int         drain_extra[STREAMS];
   int         declines;
   int         pool_depth;
 
@@ -287,10 +289,16 @@ module pe_slice_tb;
       if (fifo[s] > 0 && chance(drain_rate[s])) begin
         fifo[s]--;
         pool[s]++;
+      end else if (fifo[s] > 0 && drain_extra[s] > 0) begin
+        drain_extra[s]--;
+        fifo[s]--;
+        pool[s]++;
       end
 
       if (tenure[s]) begin
         if (!grant_now[s] && pool[s] > 0 && chance(credit_rate[s])) begin
+          // Unused credit is timed from when the slice first holds some
+          if (given[s] == sent[s]) idle_since[s] = cycle + 1;
           xbar_rx_credit[s] = 1'b1;
           pool[s]--;
           given[s]++;
@@ -571,6 +579,7 @@ module pe_slice_tb;
       grant_hold[s]  = 0;
       yield_rate[s]  = 0;
       yield_force[s] = 0;
+      drain_extra[s] = 0;
     end
     reset_crossbar();
     watching         = 0;
@@ -1970,18 +1979,504 @@ module pe_slice_tb;
   endtask
 
   // ====================================================================
+  // Frames on every queue
+  // ====================================================================
+
+  // Frames of one queue reach each stream in the order they arrived
+  function automatic void check_queue_order();
+    int last_id[STREAMS][CHANNELS][2];
+    foreach (last_id[s, c, g]) last_id[s][c][g] = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      foreach (board.host_seen[s][k]) begin
+        pe_rx_frame frame;
+        int         id, channel;
+        bit         group;
+        id = get_identity(board.host_seen[s][k].data);
+        if (!board.rx_by_id.exists(id)) continue;
+        frame   = board.rx_by_id[id];
+        channel = slice.match_svid({frame.data[14][3:0], frame.data[15]});
+        group   = frame.data[0][0];
+        if (channel < 0) continue;
+        if (id < last_id[s][channel][group]) begin
+          pe_log::error($sformatf("stream %0d took frame %0d of channel %0d %s after frame %0d of the same queue, which arrived later",
+                                  s, id, channel, group ? "group" : "unicast", last_id[s][channel][group]));
+        end
+        last_id[s][channel][group] = id;
+      end
+    end
+  endfunction
+
+  // Three frames of one to four cells on each unicast and group queue,
+  // queued behind held streams and then let out
+  task automatic test_queues();
+    entry_t entry;
+    for (int c = 0; c < CHANNELS; c++) begin
+      entry = make_entry(2400 + c, c % STREAMS, 500 + c, (c + 3) % STREAMS, 700 + c, 511);
+      write_entry(c, entry);
+    end
+    for (int s = 0; s < STREAMS; s++) grant_hold[s] = 1;
+    for (int k = 0; k < 3; k++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int group = 0; group < 2; group++) begin
+          void'(send_rx(64 + 70 * ((c + k + group) % 3), 2400 + c, group, 0));
+        end
+      end
+    end
+    while (drivers_busy()) @(posedge clk);
+    cycles(50);
+    for (int s = 0; s < STREAMS; s++) grant_hold[s] = 0;
+    drain();
+    check_queue_order();
+    board.check_rx();
+    if (board.rx_dropped != 0) begin
+      pe_log::error($sformatf("%0d of %0d frames on the queues were dropped", board.rx_dropped, board.rx_frames.size()));
+    end
+    board.forget();
+    check_counters();
+    check_status(CELLS);
+  endtask
+
+  // ====================================================================
+  // Channels moved between streams
+  // ====================================================================
+
+  // Every entry written to each channel, with the cycles at which its
+  // last word was sent and answered
+  entry_t moves       [CHANNELS][$];
+  longint move_start  [CHANNELS][$];
+  longint move_answer [CHANNELS][$];
+  int     move_serial = 0;
+
+  task automatic move_channel(int channel, int svid, int owner_stream, int group_stream);
+    entry_t     entry;
+    bit [127:0] value;
+    move_serial++;
+    entry = make_entry(svid, owner_stream, 2 * move_serial, group_stream, 2 * move_serial + 1, 511);
+    value = entry;
+    for (int k = 0; k < 3; k++) begin
+      cfg_write(table_address(channel, k), value[32*k +: 32]);
+    end
+    moves[channel].push_back(entry);
+    move_start[channel].push_back(cycle);
+    cfg_write(table_address(channel, 3), value[127:96]);
+    move_answer[channel].push_back(cycle);
+  endtask
+
+  function automatic int moved_channel(bit [11:0] vid);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (moves[c].size() != 0 && moves[c][$].svid == vid) return c;
+    end
+    return -1;
+  endfunction
+
+  // Each frame is delivered once, whole, as directs an entry of its
+  // channel in force between its first beat and its lookup: the entry
+  // answered last before the first beat, or a later one whose write had
+  // begun within 24 cycles of the last beat
+  function automatic void check_moves(string label);
+    pe_seen_frame seen_of  [int];
+    int           stream_of[int];
+    for (int s = 0; s < STREAMS; s++) begin
+      foreach (board.host_seen[s][k]) begin
+        int id;
+        id = get_identity(board.host_seen[s][k].data);
+        if (!board.rx_by_id.exists(id)) begin
+          pe_log::error($sformatf("%s: stream %0d received a frame that was not sent (identity %0d)", label, s, id));
+        end else if (seen_of.exists(id)) begin
+          pe_log::error($sformatf("%s: frame %0d delivered on streams %0d and %0d", label, id, stream_of[id], s));
+        end else begin
+          seen_of[id]   = board.host_seen[s][k];
+          stream_of[id] = s;
+        end
+      end
+    end
+    check_queue_order();
+
+    foreach (board.rx_frames[i]) begin
+      pe_rx_frame   frame;
+      pe_seen_frame seen;
+      bytes_t       expected, output_data;
+      string        difference, allowed;
+      int           channel, stream, stored;
+      bit           group, matched;
+      frame   = board.rx_frames[i];
+      channel = moved_channel({frame.data[14][3:0], frame.data[15]});
+      group   = frame.data[0][0];
+      if (channel < 0) continue;
+      if (!seen_of.exists(frame.id)) begin
+        pe_log::error($sformatf("%s: %s frame %0d of channel %0d, beats %0d to %0d, was never delivered",
+                                label, group ? "group" : "unicast", frame.id, channel, frame.first_beat, frame.last_beat));
+        continue;
+      end
+      seen    = seen_of[frame.id];
+      stream  = stream_of[frame.id];
+      matched = 0;
+      allowed = "";
+      foreach (moves[channel][v]) begin
+        entry_t entry;
+        if (v + 1 < moves[channel].size() && move_answer[channel][v + 1] + 2 < frame.first_beat) continue;
+        if (move_start[channel][v] > frame.last_beat + 24) continue;
+        entry = moves[channel][v];
+        allowed = {allowed, $sformatf(" stream %0d function %0d", group ? entry.group_stream : entry.owner_stream,
+                                      group ? entry.group_function : entry.owner_function)};
+        if (entry.valid && stream == (group ? entry.group_stream : entry.owner_stream) &&
+            seen.user[19:0] == {7'(channel), 3'b000, group ? entry.group_function : entry.owner_function}) begin
+          matched = 1;
+        end
+      end
+      if (!matched) begin
+        pe_log::error($sformatf("%s: %s frame %0d of channel %0d, beats %0d to %0d, left on stream %0d with function %0d; its entries allow%s",
+                                label, group ? "group" : "unicast", frame.id, channel, frame.first_beat, frame.last_beat,
+                                stream, seen.user[9:0], allowed));
+      end
+      if (seen.user[20]) begin
+        pe_log::error($sformatf("%s: frame %0d marked yellow with policing off", label, frame.id));
+      end
+      expected    = strip_tag(frame.data);
+      output_data = seen.data;
+      difference  = first_difference(output_data, expected);
+      if (difference != "") begin
+        pe_log::error($sformatf("%s: frame %0d at stream %0d: %s", label, frame.id, stream, difference));
+      end
+      stored = frame.data.size() - TAG_BYTES;
+      slice.count_frame(DIR_RX, channel, stored);
+      board.touched[0][DIR_RX][channel] = 1;
+    end
+    board.forget();
+  endfunction
+
+  function automatic bit delivered_on(pe_rx_frame frame, int stream);
+    foreach (board.host_seen[stream][k]) begin
+      if (get_identity(board.host_seen[stream][k].data) == frame.id) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic unstall(int stream);
+    drain_rate[stream] = 100;
+    last_activity      = cycle;
+  endtask
+
+  task automatic wait_sent(int quiet);
+    while (drivers_busy()) @(posedge clk);
+    cycles(quiet);
+  endtask
+
+  // Stream a is stalled with a long frame of channel w in its walk. The
+  // walk then moves on to long frames of channels y and z, which are held
+  // in it with more frames of their queues behind, and three frames of
+  // channel x wait with their head known. The table moves x, y and z off
+  // a, so that the frames of y and z join the moved frames of x before
+  // the walk has found their heads. Channel x goes on from b to c and back
+  // to a, where its new frame must wait behind its moved ones. Frames
+  // looked up under the new entries must meanwhile reach b, c and d.
+  task automatic move_stalled(int a, int w, int y, int z, int x, int svid);
+    int         b, c, d;
+    pe_rx_frame first_w[$], fresh[$];
+    int         fresh_stream[$];
+    b = (a + 1) % STREAMS;
+    c = (a + 2) % STREAMS;
+    d = (a + 3) % STREAMS;
+    move_channel(w, svid, a, (a + 4) % STREAMS);
+    move_channel(y, svid + 1, a, (a + 4) % STREAMS);
+    move_channel(z, svid + 2, a, (a + 4) % STREAMS);
+    move_channel(x, svid + 3, a, (a + 4) % STREAMS);
+    drain(20);
+
+    drain_rate[a] = 0;
+    first_w.push_back(send_rx(644, svid, 0, 0));
+    first_w.push_back(send_rx(64, svid, 0, 0));
+    wait_sent(40);
+    void'(send_rx(644, svid + 1, 0, 0));
+    void'(send_rx(644, svid + 2, 0, 0));
+    for (int i = 0; i < 2; i++) begin
+      void'(send_rx(64, svid + 1, 0, 0));
+      void'(send_rx(64, svid + 2, 0, 0));
+    end
+    for (int i = 0; i < 3; i++) begin
+      void'(send_rx(64, svid + 3, 0, 0));
+    end
+    wait_sent(40);
+
+    // Beats of the two frames of w alone
+    drain_extra[a] = 36;
+    cycles(150);
+    foreach (first_w[i]) begin
+      if (!delivered_on(first_w[i], a)) begin
+        pe_log::error($sformatf("stream %0d: frame %0d of channel %0d not delivered with its credit given", a, first_w[i].id, w));
+      end
+    end
+
+    move_channel(x, svid + 3, b, (a + 4) % STREAMS);
+    fresh.push_back(send_rx(64, svid + 3, 0, 0));
+    fresh_stream.push_back(b);
+    wait_sent(30);
+    move_channel(y, svid + 1, c, (a + 4) % STREAMS);
+    fresh.push_back(send_rx(64, svid + 1, 0, 0));
+    fresh_stream.push_back(c);
+    wait_sent(30);
+    move_channel(z, svid + 2, d, (a + 4) % STREAMS);
+    fresh.push_back(send_rx(64, svid + 2, 0, 0));
+    fresh_stream.push_back(d);
+    wait_sent(30);
+    move_channel(x, svid + 3, c, (a + 4) % STREAMS);
+    fresh.push_back(send_rx(64, svid + 3, 0, 0));
+    fresh_stream.push_back(c);
+    wait_sent(30);
+    move_channel(x, svid + 3, a, (a + 4) % STREAMS);
+    void'(send_rx(64, svid + 3, 0, 0));
+    wait_sent(200);
+    foreach (fresh[i]) begin
+      if (!delivered_on(fresh[i], fresh_stream[i])) begin
+        pe_log::error($sformatf("frame %0d under a new entry was not delivered on stream %0d while stream %0d stayed stalled",
+                                fresh[i].id, fresh_stream[i], a));
+      end
+    end
+
+    unstall(a);
+    drain();
+    check_moves($sformatf("stalled stream %0d", a));
+  endtask
+
+  // A queue of stalled stream a holds three frames while a long frame of
+  // another channel fills the walk of a. The table moves the queue to
+  // stream b, and the walk is let on by one cell at an offset from the
+  // frame that turns the queue, so that a pick slot of a frees around
+  // the turn.
+  task automatic move_at_pick(int a, int offset, int svid);
+    int     b, p, q;
+    longint push;
+    b = (a + 3) % STREAMS;
+    p = 3;
+    q = 16 + a;
+    move_channel(p, svid, a, b);
+    move_channel(q, svid + 1, a, b);
+    drain(20);
+    drain_rate[a] = 0;
+    void'(send_rx(388, svid, 0, 0));
+    void'(send_rx(64, svid, 0, 0));
+    wait_sent(40);
+    for (int i = 0; i < 3; i++) begin
+      void'(send_rx(64, svid + 1, 0, 0));
+    end
+    wait_sent(30);
+    move_channel(q, svid + 1, b, a);
+    push = cycle;
+    void'(send_rx(64, svid + 1, 0, 0));
+    while (cycle < push + offset) @(posedge clk);
+    drain_extra[a] = 4;
+    cycles(100);
+    unstall(a);
+    drain(40);
+  endtask
+
+  // Slice counters as they stand, after a test that does not follow them
+  task automatic adopt_slice_counters();
+    bit        err;
+    bit [31:0] word;
+    for (int k = 1; k < SLICE_COUNTERS; k++) begin
+      cfg_access(0, 12'(k), 0, err, word);
+      if (err) begin
+        pe_log::error($sformatf("read of slice counter %0d refused", k));
+      end
+      slice.slice_counter[k] = word;
+    end
+  endtask
+
+  task automatic test_move();
+    adopt_slice_counters();
+    move_stalled(0, 2, 6, 11, 20, 2600);
+    move_stalled(5, 1, 8, 15, 22, 2610);
+    for (int offset = 0; offset < move_offsets; offset++) begin
+      move_at_pick(offset % STREAMS, offset, 2620 + 2 * offset);
+      check_moves($sformatf("turn at offset %0d", offset));
+    end
+    check_counters();
+    check_status(CELLS);
+  endtask
+
+  // ====================================================================
+  // Refresh visits under traffic
+  // ====================================================================
+
+  localparam int VISIT_CYCLES = 16384;
+  localparam int VISIT_LENGTH = 100;
+
+  // Receive state of every channel: 0 stale, 1 refreshed, 2 in use
+  task automatic read_visits(output int kind[CHANNELS], output bit [23:0] stamp[CHANNELS]);
+    policer_t state;
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_policer(DIR_RX, c, state);
+      stamp[c] = state.stamp;
+      if (state.committed_deficit == 0 && state.peak_deficit == 0) begin
+        kind[c] = 1;
+      end else if (state.committed_deficit == 4096 && state.peak_deficit == 4096) begin
+        kind[c] = 0;
+      end else begin
+        kind[c] = 2;
+      end
+    end
+  endtask
+
+  // Every receive state is made stale. A visit found on an idle port
+  // gives the cycle at which the next one would write on an idle port,
+  // and there back-to-back frames of 7 beats place a lookup, so that the
+  // visit falls on a busy cycle. It must still refresh its channel, at
+  // most 16 cycles after its turn.
+  task automatic test_sweep();
+    entry_t     entry;
+    policer_t   state;
+    pe_rx_frame frame;
+    pe_rx_frame burst[$];
+    longint     push, lead, offset, aim, now_offset;
+    bit [23:0]  stamp[CHANNELS], last_stamp, first_stamp;
+    int         kind[CHANNELS], was_kind[CHANNELS];
+    int         visited, traffic, fresh, late;
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      entry = make_entry(2800 + c, c % STREAMS, 40 + c, (c + 4) % STREAMS, 80 + c, 511);
+      entry = police(entry, DIR_RX, 255, 255, 4095, 4095);
+      write_entry(c, entry);
+    end
+
+    // Stamp of a lone frame against its last beat
+    drain(20);
+    push  = cycle;
+    frame = send_rx(VISIT_LENGTH, 2800, 0, 0);
+    drain(30);
+    lead = frame.last_beat - push;
+    read_policer(DIR_RX, 0, state);
+    offset     = longint'(24'(state.stamp - 24'(frame.last_beat)));
+    now_offset = offset - 7;
+    board.check_rx();
+    board.forget();
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      state.committed_deficit = 20'd4096;
+      state.peak_deficit      = 20'd4096;
+      state.stamp             = 24'(cycle + now_offset + (64'd1 << 23));
+      write_policer(DIR_RX, c, state);
+    end
+
+    // One visit on an idle port
+    cycles(VISIT_CYCLES + 64);
+    read_visits(kind, stamp);
+    visited = -1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (kind[c] == 2) begin
+        pe_log::error($sformatf("channel %0d receive state reads %h with no frame", c, {stamp[c], 40'd0}));
+      end
+      if (kind[c] == 1 && (visited < 0 || 24'(stamp[c] - last_stamp) < 24'h80_0000)) begin
+        visited    = c;
+        last_stamp = stamp[c];
+      end
+      was_kind[c] = kind[c];
+    end
+    if (visited < 0) begin
+      pe_log::error($sformatf("no stale channel refreshed in %0d idle cycles", VISIT_CYCLES + 64));
+      return;
+    end
+    first_stamp = last_stamp;
+
+    // The lookup of the middle frame lands where the next visit would
+    // begin on an idle port, six cycles before its write
+    traffic = (visited + CHANNELS / 2) % CHANNELS;
+    aim  = cycle + longint'(24'(first_stamp + 24'(VISIT_CYCLES - 4) - 24'(cycle + offset)));
+    push = aim - lead - 7 * 16;
+    if (push <= cycle) begin
+      pe_log::error($sformatf("visit at stamp %h too close to place the frames", first_stamp));
+      return;
+    end
+    while (cycle < push) @(posedge clk);
+    for (int i = 0; i < 32; i++) begin
+      burst.push_back(send_rx(VISIT_LENGTH, 2800 + traffic, 0, 0));
+    end
+    drain();
+    if (burst[16].last_beat != aim) begin
+      pe_log::error($sformatf("middle frame ended at %0d, placed for %0d", burst[16].last_beat, aim));
+    end
+    board.check_rx();
+    board.forget();
+
+    read_visits(kind, stamp);
+    fresh = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c == traffic) continue;
+      if (kind[c] == 2) begin
+        pe_log::error($sformatf("channel %0d receive state reads %h", c, {stamp[c], 40'd0}));
+      end else if (kind[c] == 1 && was_kind[c] == 0) begin
+        fresh++;
+        late = int'(24'(stamp[c] - first_stamp - 24'(VISIT_CYCLES)));
+        if (late >= (1 << 23)) late = late - (1 << 24);
+        pe_log::info($sformatf("channel %0d refreshed %0d cycles after the idle visit's place", c, late));
+        if (late > 16) begin
+          pe_log::error($sformatf("channel %0d refreshed at stamp %h, over 16 cycles after the turn before %h",
+                                  c, stamp[c], 24'(first_stamp + VISIT_CYCLES)));
+        end
+      end else if (kind[c] == 0 && was_kind[c] == 1) begin
+        pe_log::error($sformatf("channel %0d went stale again", c));
+      end
+    end
+    if (fresh != 1) begin
+      pe_log::error($sformatf("%0d stale channels refreshed by the visit due in back-to-back frames, expected 1", fresh));
+    end
+    check_counters();
+  endtask
+
+  // ====================================================================
   // Main
   // ====================================================================
 
+  typedef string names_t[$];
+
+  function automatic names_t split_tests(string names);
+    names_t tests;
+    int     start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        if (i > start) tests.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    return tests;
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "rate":      test_rate();
+      "policer":   test_policer();
+      "idle":      test_idle();
+      "bypass":    test_bypass();
+      "registers": test_registers();
+      "buffer":    test_buffer();
+      "table":     test_table();
+      "tenure":    test_tenure();
+      "reset":     test_reset();
+      "errors":    test_errors();
+      "random":    test_random();
+      "queues":    test_queues();
+      "move":      test_move();
+      "sweep":     test_sweep();
+      default:     pe_log::error($sformatf("no test named %s", name));
+    endcase
+  endtask
+
   initial begin
-    int watchdog;
+    names_t tests;
+    int     watchdog;
     slice = model.slices[0];
     if (!$value$plusargs("test=%s", test_name)) test_name = "rate";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("scale=%d", scale)) scale = 8;
     if (!$value$plusargs("idle_cycles=%d", idle_cycles)) idle_cycles = 2 * 16384 + 1000;
+    if (!$value$plusargs("move_offsets=%d", move_offsets)) move_offsets = 24;
     if (!$value$plusargs("trace_stream=%d", trace_stream)) trace_stream = -1;
-    if (!$value$plusargs("watchdog=%d", watchdog)) watchdog = 200000 + idle_cycles;
+    tests = split_tests(test_name);
+    if (!$value$plusargs("watchdog=%d", watchdog)) begin
+      watchdog = idle_cycles;
+      foreach (tests[i]) watchdog += (tests[i] == "sweep") ? 3 * VISIT_CYCLES + 20000 : 200000;
+    end
     void'($urandom(seed));
     fork
       begin
@@ -2001,20 +2496,10 @@ module pe_slice_tb;
     rst_n = 1'b1;
     slice.reset(cycle);
     wait_ready();
-    case (test_name)
-      "rate":      test_rate();
-      "policer":   test_policer();
-      "idle":      test_idle();
-      "bypass":    test_bypass();
-      "registers": test_registers();
-      "buffer":    test_buffer();
-      "table":     test_table();
-      "tenure":    test_tenure();
-      "reset":     test_reset();
-      "errors":    test_errors();
-      "random":    test_random();
-      default:     pe_log::error($sformatf("no test named %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      if (tests.size() > 1) pe_log::info($sformatf("test %s", tests[i]));
+      run_test(tests[i]);
+    end
     cycles(20);
     pe_log::info($sformatf("at most %0d beats sent after xbar_tx_stop rose", most_after_stop));
     if (reset_settle != 0) begin
