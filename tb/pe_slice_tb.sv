@@ -2040,31 +2040,37 @@ module pe_slice_tb;
   // Channels moved between streams
   // ====================================================================
 
-  // Every entry written to each channel, with the cycles at which its
-  // last word was sent and answered
-  entry_t moves       [CHANNELS][$];
-  longint move_start  [CHANNELS][$];
-  longint move_answer [CHANNELS][$];
-  int     move_serial = 0;
+  // Every entry written, with the cycles at which its last word was sent
+  // and answered. One flat log, added to whole once the write is answered.
+  typedef struct {
+    int     channel;
+    entry_t entry;
+    longint start;
+    longint answer;
+  } move_t;
+
+  move_t moves[$];
+  int    move_serial = 0;
 
   task automatic move_channel(int channel, int svid, int owner_stream, int group_stream);
-    entry_t     entry;
+    move_t      move;
     bit [127:0] value;
     move_serial++;
-    entry = make_entry(svid, owner_stream, 2 * move_serial, group_stream, 2 * move_serial + 1, 511);
-    value = entry;
+    move.channel = channel;
+    move.entry   = make_entry(svid, owner_stream, 2 * move_serial, group_stream, 2 * move_serial + 1, 511);
+    value = move.entry;
     for (int k = 0; k < 3; k++) begin
       cfg_write(table_address(channel, k), value[32*k +: 32]);
     end
-    moves[channel].push_back(entry);
-    move_start[channel].push_back(cycle);
+    move.start = cycle;
     cfg_write(table_address(channel, 3), value[127:96]);
-    move_answer[channel].push_back(cycle);
+    move.answer = cycle;
+    moves.push_back(move);
   endtask
 
   function automatic int moved_channel(bit [11:0] vid);
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (moves[c].size() != 0 && moves[c][$].svid == vid) return c;
+    for (int i = moves.size() - 1; i >= 0; i--) begin
+      if (moves[i].entry.svid == vid) return moves[i].channel;
     end
     return -1;
   endfunction
@@ -2112,11 +2118,16 @@ module pe_slice_tb;
       stream  = stream_of[frame.id];
       matched = 0;
       allowed = "";
-      foreach (moves[channel][v]) begin
+      for (int v = 0; v < moves.size(); v++) begin
         entry_t entry;
-        if (v + 1 < moves[channel].size() && move_answer[channel][v + 1] + 2 < frame.first_beat) continue;
-        if (move_start[channel][v] > frame.last_beat + 24) continue;
-        entry = moves[channel][v];
+        bit     superseded;
+        if (moves[v].channel != channel || moves[v].start > frame.last_beat + 24) continue;
+        superseded = 0;
+        for (int later = v + 1; later < moves.size(); later++) begin
+          if (moves[later].channel == channel && moves[later].answer + 2 < frame.first_beat) superseded = 1;
+        end
+        if (superseded) continue;
+        entry   = moves[v].entry;
         allowed = {allowed, $sformatf(" stream %0d function %0d", group ? entry.group_stream : entry.owner_stream,
                                       group ? entry.group_function : entry.owner_function)};
         if (entry.valid && stream == (group ? entry.group_stream : entry.owner_stream) &&
