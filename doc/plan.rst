@@ -954,6 +954,19 @@ its own name.
      - Slice
      - The tenure and decline rules, reset from a random start, every
        error, and random traffic with two seeds
+   * - ``test=queues``, ``test=move``, ``test=sweep``
+     - Slice
+     - Three frames on each of the 48 unicast and group queues behind
+       held streams, in order for each stream. Channels moved off a
+       stalled stream with their queue heads known and still in a walk,
+       one of them on from b to c and back to the old stream, and a queue
+       turned at 24 offsets around a freed pick slot of its old stream.
+       Each frame must follow an entry in force while it arrived, and
+       those under the new entries must pass the stalled stream. A
+       refresh visit due on the cycle of a receive lookup must still
+       refresh its channel within 16 cycles of its turn. The three run
+       after the buffer, table and errors tests, in those runs
+       (``test=buffer,queues``, ``test=table,move``, ``test=errors,sweep``).
 
 The sign-off command also runs both benches on the netlists of each level.
 The slice's passed on its synthesized and routed netlists in run
