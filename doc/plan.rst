@@ -957,9 +957,9 @@ its own name.
    * - ``test=queues``, ``test=move``, ``test=sweep``
      - Slice
      - Three frames on each of the 48 unicast and group queues behind
-       held streams, in order for each stream. Channels moved off a
-       stalled stream with their queue heads known and still in a walk,
-       one of them on from b to c and back to the old stream, and a queue
+       held streams, in order for each stream. Channels moved off each
+       stalled stream in turn with their queue heads known and still in a
+       walk, one of them on from b to c and back to the old stream, and a queue
        turned at 24 offsets around a freed pick slot of its old stream.
        Each frame must follow an entry in force while it arrived, and
        those under the new entries must pass the stalled stream. A

@@ -2281,10 +2281,15 @@ module pe_slice_tb;
     drain(40);
   endtask
 
-  // Slice counters as they stand, after a test that does not follow them
-  task automatic adopt_slice_counters();
-    bit        err;
-    bit [31:0] word;
+  // Counters as they stand, after a test that does not follow them
+  task automatic adopt_counters();
+    bit         err;
+    bit [31:0]  word;
+    bit [127:0] value;
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_entry(REGION_COUNTER, DIR_RX, c, value);
+      slice.counters[DIR_RX][c] = value;
+    end
     for (int k = 1; k < SLICE_COUNTERS; k++) begin
       cfg_access(0, 12'(k), 0, err, word);
       if (err) begin
@@ -2295,9 +2300,10 @@ module pe_slice_tb;
   endtask
 
   task automatic test_move();
-    adopt_slice_counters();
-    move_stalled(0, 2, 6, 11, 20, 2600);
-    move_stalled(5, 1, 8, 15, 22, 2610);
+    adopt_counters();
+    for (int a = 0; a < STREAMS; a++) begin
+      move_stalled(a, a, a + 5, a + 13, 21 + a % 3, 2700 + 4 * a);
+    end
     for (int offset = 0; offset < move_offsets; offset++) begin
       move_at_pick(offset % STREAMS, offset, 2620 + 2 * offset);
       check_moves($sformatf("turn at offset %0d", offset));
