@@ -1002,10 +1002,11 @@ design.
 ---------------------
 
 The slice's mutants are caught 28 of 30 and 17 of 20. Of the five left,
-one only moves the moment a receive request rises, one opens a clock gate
-more often, one loads a register whose value is then unchanged, one
-changes only the order of link reads between streams after an idle cycle,
-and one needs a link state that no run reached and that appears
+one keeps a clock gate shut in reset for a head register that is read only
+once loaded, one forces a queue's ready flag at a commit, which always
+leaves a frame in it, one loads a register whose value is then unchanged,
+one changes only the order of link reads between streams after an idle
+cycle, and one needs a link state that no run reached and that appears
 unreachable. The top's mutants are caught 28 of 30 and 17 of 20. Of its
 five left, one masks read data that is already zero, one needs scan
 enable at 1, one writes a cell pointer that is always overwritten or
