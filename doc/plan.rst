@@ -954,6 +954,19 @@ its own name.
      - Slice
      - The tenure and decline rules, reset from a random start, every
        error, and random traffic with two seeds
+   * - ``test=queues``, ``test=move``, ``test=sweep``
+     - Slice
+     - Three frames on each of the 48 unicast and group queues behind
+       held streams, in order for each stream. Channels moved off each
+       stalled stream in turn with their queue heads known and still in a
+       walk, one of them on from b to c and back to the old stream, and a queue
+       turned at 24 offsets around a freed pick slot of its old stream.
+       Each frame must follow an entry in force while it arrived, and
+       those under the new entries must pass the stalled stream. A
+       refresh visit due on the cycle of a receive lookup must still
+       refresh its channel within 16 cycles of its turn. The three run
+       after the buffer, table and errors tests, in those runs
+       (``test=buffer,queues``, ``test=table,move``, ``test=errors,sweep``).
 
 The sign-off command also runs both benches on the netlists of each level.
 The slice's passed on its synthesized and routed netlists in run
@@ -989,10 +1002,11 @@ design.
 ---------------------
 
 The slice's mutants are caught 28 of 30 and 17 of 20. Of the five left,
-one only moves the moment a receive request rises, one opens a clock gate
-more often, one loads a register whose value is then unchanged, one
-changes only the order of link reads between streams after an idle cycle,
-and one needs a link state that no run reached and that appears
+one keeps a clock gate shut in reset for a head register that is read only
+once loaded, one forces a queue's ready flag at a commit, which always
+leaves a frame in it, one loads a register whose value is then unchanged,
+one changes only the order of link reads between streams after an idle
+cycle, and one needs a link state that no run reached and that appears
 unreachable. The top's mutants are caught 28 of 30 and 17 of 20. Of its
 five left, one masks read data that is already zero, one needs scan
 enable at 1, one writes a cell pointer that is always overwritten or
