@@ -349,7 +349,7 @@ $(foreach level,$(LEVELS),$(level)-check-floorplan):%-check-floorplan:
 CI_FLOW_CHECKS := $(foreach level,$(LEVELS),ci-$(level)-final ci-$(level)-route-gate \
                     ci-$(level)-early ci-$(level)-check-floorplan ci-$(level)-equiv)
 CI_OWN_CHECKS  := $(foreach level,$(LEVELS),ci-$(level)-xcheck-rtl ci-$(level)-xcheck-netlist \
-                    ci-$(level)-check-layout) ci-check-pins
+                    ci-$(level)-check-layout) ci-check-pins ci-pe_top-long-runs
 CI_CASES       := ci-route-gate-case ci-flat-timing-case ci-equiv-case
 CI_CHECKS      := ci-pe_slice-final ci-pe_top-inputs ci-pe_top-final ci-pe_slice-inputs \
                   $(filter-out ci-pe_slice-final ci-pe_top-final,$(CI_FLOW_CHECKS)) $(CI_OWN_CHECKS) $(CI_CASES)
