@@ -59,6 +59,8 @@ route-top-13     pe_top     detail rt   n/a       n/a        n/a      n/a       
 route-top-14     pe_top     final       -90.6     -192.3     -54.8 FF n/a        0       38.5       285,518
 flat-top-5       both       flat        -90.6     n/a        -43.2 FF n/a        n/a     n/a        n/a
 signoff-top-7    pe_top     sign-off    -90.4     -183.1     -50.3 FF n/a        n/a     n/a        n/a
+mend-1           both       RTL sim     n/a       n/a        n/a      n/a        n/a     n/a        n/a
+route-slice-3    pe_slice   final       +5.9      0.0        +5.4 FF  n/a        0       62.9       88,570
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -144,3 +146,8 @@ The records are:
 - signoff-top-7: the top's LVS alone, lost to memory twice, and its
   timing, crossings, placement and grid checks on the layout of run
   route-top-14.
+- mend-1: four RTL defects mended, each with a test that fails before
+  and passes after, the policer's refresh visit bounded, and the review
+  of the new receive share.
+- route-slice-3: the slice after the mends, with its clock tree freed of
+  the skew bound and its inputs restored and padded at the pins.
