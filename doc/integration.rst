@@ -34,7 +34,7 @@ Pin tables                       Top              Committed in doc/pins, checked
 
 ``make handoff`` copies these views of both levels into one folder of the
 build. The slice's views carry the insertion delay of its routed clock
-tree (a mean register latency of 285.5 ps at SS and 173.1 ps at FF), by
+tree (a mean register latency of 295.0 ps at SS and 183.1 ps at FF), by
 which the top's clock trunk makes the slice pins lead its registers.
 The kit's memory macros have no layout of their own, and their cells
 are empty in both GDS files. Sign-off's DRC of the top flags rule M4.W.3
@@ -70,52 +70,53 @@ The budgets outside each level are those of the design specification,
 section 14. The slice's crossbar and configuration budgets are still the
 first ones (420 ps on inputs and 380 ps on outputs). The flat timing
 script (``make flat-timing``) times the top with each slice's netlist and
-parasitics. Its fifth run (run flat-top-5) was made on the final top of
-run route-top-14, with both levels' parasitics extracted with each via's
-resistance. The table below gives each slice pin group's budget and its
+parasitics. Its sixth run (run flat-top-6) was made on the final top of
+run route-top-15 and the slice of run route-slice-3, with both levels'
+parasitics extracted with each via's resistance. The table below gives each slice pin group's budget and its
 worst flat slack over the eight copies, setup at SS and hold at FF, in
 ps.
 
 ================== ============ ============ ============
 Pin group          Budget       Setup SS     Hold FF
 ================== ============ ============ ============
-xbar_tx_tdata      420 in       +55.0        +13.7
-xbar_tx_tkeep      420 in       +135.2       +4.7
-xbar_tx_tuser      420 in       +77.5        +46.2
-xbar_tx_tvalid     420 in       +147.4       +65.3
-xbar_tx_stop       380 out      +192.2       +78.0
-xbar_rx_tdata      380 out      +94.3        +48.2
-xbar_rx_tkeep      380 out      +88.0        +50.0
-xbar_rx_tuser      380 out      +62.0        +57.9
-xbar_rx_req        380 out      +74.0        +52.7
-xbar_rx_release    380 out      +60.4        +51.8
-xbar_rx_grant      420 in       +80.5        +18.1
-xbar_rx_credit     420 in       +110.3       +17.8
-cfg_req_addr       420 in       +141.2       -3.4
-cfg_req_wdata      420 in       +134.8       -9.8
-cfg_rsp_valid      380 out      +34.8        +64.1
-cfg_rsp_rdata      380 out      +195.5       +54.1
-mac_tx_tdata       380 out      -3.9         +38.8
-mac_tx_tready      420 in       +16.4        -9.2
-mac_rx_tdata       420 in       -1.0         -4.6
-mac_rx_tlast       420 in       +0.5         -18.5
-mac_rx_tvalid      420 in       -2.6         -14.7
-mac_rx_tready      380 out      -2.9         +47.1
+xbar_tx_tdata      420 in       +56.5        -8.2
+xbar_tx_tkeep      420 in       +105.9       -7.4
+xbar_tx_tuser      420 in       +91.8        +43.2
+xbar_tx_tvalid     420 in       +96.5        +37.6
+xbar_tx_stop       380 out      +122.8       +95.4
+xbar_rx_tdata      380 out      +121.9       +27.3
+xbar_rx_tkeep      380 out      +62.6        +36.5
+xbar_rx_tuser      380 out      +60.0        +30.1
+xbar_rx_req        380 out      +51.0        +22.2
+xbar_rx_release    380 out      +30.4        +22.6
+xbar_rx_grant      420 in       +84.5        +20.6
+xbar_rx_credit     420 in       +122.2       +17.6
+cfg_req_addr       420 in       +139.6       +5.7
+cfg_req_wdata      420 in       +119.0       -4.9
+cfg_rsp_valid      380 out      +30.8        +47.6
+cfg_rsp_rdata      380 out      +203.3       +37.4
+mac_tx_tdata       380 out      +3.5         +39.0
+mac_tx_tready      420 in       +13.4        -6.5
+mac_rx_tdata       420 in       +7.9         -7.1
+mac_rx_tlast       420 in       +13.0        -22.3
+mac_rx_tvalid      420 in       +11.5        -18.5
+mac_rx_tready      380 out      +8.7         +46.3
 ================== ============ ============ ============
 
-Every crossbar group meets setup and hold. At FF the configuration
-request's data and address miss hold by 9.8 and 3.4 ps, and the MAC
-inputs by 0.9 to 18.5 ps (mac_rx_tlast the worst); at SS the MAC outputs
-miss setup by up to 3.9 ps, and the MAC receive data, valid and ready by
-1.0, 2.6 and 2.9 ps. The MAC inputs took delay cells for hold in the
-top's repair, judged against the slice's FF view, and meet hold there.
-The two timings differ in the slice's model (its FF view against its
-netlist) and in the budgets' mean, which flat timing takes over the
-slices' registers too; which of the two moves these pins has not been
-found. These misses lie in the top's padding, so no budget is changed.
-The worst flat slack of the whole design, -90.6 ps setup at SS and
--43.2 ps hold at FF, is the top's own: the transmit mid-span hop and the
-host inputs, as in run route-top-14.
+Every group meets setup at SS. At FF the transmit bus into the slices
+misses hold by up to 8.2 ps, whose input step in the slice now restores
+the port buffers and pads at the pin against the slice's FF view; the
+MAC inputs miss hold by 5.5 to 22.3 ps (mac_rx_tlast the worst), the
+MAC transmit ready by 6.5 ps, and the configuration request's data by
+4.9 ps. The MAC inputs took delay cells for hold in the top's repair,
+judged against the slice's FF view, and meet hold there. The two timings
+differ in the slice's model (its FF view against its netlist) and in the
+budgets' mean, which flat timing takes over the slices' registers too;
+which of the two moves these pins has not been found. These misses lie
+in the padding, so no budget is changed. The worst flat slack of the
+whole design, -109.9 ps setup at SS and -80.1 ps hold at SS, is the
+top's own: the transmit mid-span hop and the host inputs, as in run
+route-top-15.
 
 5 Power
 =======

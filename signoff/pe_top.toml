@@ -147,7 +147,7 @@ reason = "tkeep holds 1 to 16 contiguous ones from bit 0 (the interface specific
 # synchroniser of clk that clears the core side.
 [[crossing]]
 scheme = "other"
-from   = ["scan_in", "u_reg_bridge.held_we"]
+from   = ["scan_in", "u_reg_bridge.sample_req"]
 to     = ["u_slice_*.scan_in", "scan_out"]
 reason = "scan paths: the scan inputs reach the slices' chains, and the last flop of a chain reaches scan_out, only in shift mode, where scan_en moves every chain on one clock"
 
