@@ -18,68 +18,73 @@ groups in bands above them, with the launch rows under the stream band.
 
 ## Status
 
-The design is **not signed off** as a whole, but the slice is: its whole
-sign-off run of commit f31f61a ends in SIGNOFF PASS (run
-signoff-slice-2), with its figures recorded in `runs/signoff.csv` (28
-checks passed, the rest not applicable). The top is routed clean to GDS
-(run route-top-14). Its repair after routing now takes three rounds,
-each on the last round's extracted wires, since the repair prices the
-wires that it changes by estimate and the crossbar's routed hops came
-out far slower (run timing-top-1); it also makes the delay cells that
-hold repair had sized into the host inputs' own buffers plain buffers
-again before it pads the inputs, and repairs slew in its last round. The
-top's worst setup went from -174.5 to -90.6 ps at SS (TNS -237.2 to
--192.3 ns), its hold from -62.5 to -54.8 ps at FF, and no pin is over a
-slew or load limit: sign-off's electrical check now passes on this
-layout, and its timing checks read -90.4 ps of setup at SS, met at TT
-and FF, and -50.3 ps of hold at FF (run signoff-top-7). The setup misses
-lie on the transmit mid-span hops and at the host inputs; the hold
-misses at the host inputs whose paths carry logic, where the 5% OCV on
-the clock's 923 ps of insertion leaves almost no window between setup
-and hold (run timing-top-1). Sign-off's DRC of the top now runs to its
-verdict alone (8,823 s, run signoff-top-6, on the layout of run
-route-top-11): one rule, M4.W.3, is broken, only inside the slices'
-memory macros, on the pads of the slice's memory-grid vias over the
-memories' M4 supply pins; the slice's own run, which takes the memories
-as black boxes, finds none on the same pads, so the item stays open as a
-'tool:' row. Sign-off's LVS of the top grew to 41.1 GB and was killed by
-the memory guard (run signoff-top-7). Its crossings check, run for the
-first time with the crossings listed, passes 4 of 6 items: the register
-bridge's answer level reaches its synchroniser through a decode of the
-core side's state, a fault of the RTL, and the core reset's register
-after its synchroniser is taken as a first stage; its placement and grid
-checks pass. No whole sign-off run of the top has ended, so the checks
-that none has reached stand open in `signoff/pending` with reasons that
-start with `tool:`, each naming the flow's own figure that stands in;
-LVS, power and IR have none. RTL freeze is not declared: closing the
-host inputs needs a register at the pin or less insertion, and the
-transmit mid-span hop may need a third register, which would take
-transmit latency to its limit of 12 cycles. The figures below come from
-commit 7cae9f6's flow and the runs named in `runs/runs.rst`.
+The design is **not signed off** as a whole. Four defects of the RTL
+found in top-level simulation are mended, each with a test of the top
+bench that fails on the earlier RTL and passes now (run mend-1). A table
+write that moves a receive channel to another stream now leaves every
+frame on the stream and with the function of its own lookup, and a
+stalled old stream holds back only its own frames. A register request
+sampled during a management reset is ignored. A policer write between
+two frames of its channel no longer drops the older frame's update from
+the younger one's color. The receive tenure share is now 32 credits, so
+the hosts take 4.29 beats a cycle with every slice kept full of 64-byte
+frames for every stream, against 3.4 needed. The policer's refresh visit
+now ends at most 16 cycles after its turn, and the register bridge's
+answer level and the core reset now reach their synchronizers from
+registers.
+
+Both levels were laid out again from this RTL. The slice's whole
+sign-off run @SLICE_RUN@. The mends grew the slice by some 1,900
+registers, and its clock tree now has no skew bound, which had doubled
+the tree and added 54 ps of insertion (run route-slice-3). The slice
+meets timing, but its cells, taps and memories take 62.9% of its core
+against the specification's 62.0%.
+
+The top's final layout of run route-top-15 is routed clean, with its
+final netlist proved equal to its RTL, and misses timing as before: setup
+-109.9 ps at SS (TNS -167.6 ns) on the transmit mid-span hop, hold -47.9
+ps at FF and -51.5 ps at SS at the host inputs that carry logic, where
+the 5% OCV on the clock's 929 ps of insertion leaves almost no window
+between setup and hold (run timing-top-1). @TOP_SIGNOFF@ Sign-off's
+crossings check passes the two items that failed before, the register
+bridge's answer level and the core reset (run signoff-top-8). Flat
+timing across both levels now fails on a miss that the pending list
+does not hold with its figure; its misses are the top's own and the
+slice inputs' hold at FF, by up to 22.3 ps (run flat-top-6). The top's
+hand-off SDC is now one standalone file a mode, read back alone from the
+hand-off folder, and sign-off's drop analysis of the top is given the
+bump points that the grid is fed at. No whole sign-off run of the top
+has ended on this machine; the checks that none has reached stand open
+in `signoff/pending` with reasons that start with `tool:`. RTL freeze is
+not declared.
+
+The figures below come from commit @COMMIT@'s flow and the runs named
+in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +4.3 ps (sign-off) | signoff-slice-2, whole run of f31f61a | Met |
-| Hold at FF, slice | >= 0 with 8 ps uncertainty | +10.1 ps (sign-off) | signoff-slice-2, whole run of f31f61a | Met |
-| Core clock at SS, slice, placed | WNS within 5% (-35 ps) | +34.9 ps | signoff-slice-2 | Met |
-| Core clock at SS, top, placed | WNS within 5% (-35 ps) | -9.2 ps, TNS -0.38 ns | route-top-11 | Met |
-| Core clock at SS, top, final layout | setup slack >= 0 | -90.6 ps, TNS -192.3 ns (extracted with vias); sign-off -90.4 ps | route-top-14, signoff-top-7 | Open |
-| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -54.8 ps, TNS -55.3 ns (extracted with vias); -52.3 ps at SS; sign-off -50.3 ps | route-top-14, signoff-top-7 | Open |
+| Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +3.4 ps (sign-off) | signoff-slice-3 | Met |
+| Hold at FF, slice | >= 0 with 8 ps uncertainty | +3.4 ps (sign-off) | signoff-slice-3 | Met |
+| Core clock at SS, slice, placed | WNS within 5% (-35 ps) | +12.1 ps | route-slice-3 | Met |
+| Core clock at SS, top, placed | WNS within 5% (-35 ps) | -2.4 ps, TNS -0.01 ns | route-top-15 | Met |
+| Core clock at SS, top, final layout | setup slack >= 0 | -109.9 ps, TNS -167.6 ns (extracted with vias); @SO_SETUP@ | route-top-15, signoff-top-8 | Open |
+| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -47.9 ps, TNS -74.6 ns (extracted with vias); -51.5 ps at SS; @SO_HOLD@ | route-top-15, signoff-top-8 | Open |
 | Transmit latency, host pins to MAC pins | <= 12 cycles | 11 cycles | bench workload | Met in RTL simulation |
 | 64-byte frames, receive, at host pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
 | 64-byte frames, transmit, at MAC pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
-| All ports to all streams | >= 3.4 beats a cycle | 4.75 | bench fan_in | Met in RTL simulation |
-| Slice utilization | 62% at RTL freeze | 60.2% after routing | signoff-slice-2 | Met |
+| All ports to all streams: beats a cycle that the hosts take, sustained, with every slice kept full of 64-byte frames for every stream | >= 3.4 beats a cycle | 4.292 | bench throughput at full length (`make pe_top-long-runs`) | Met in RTL simulation |
+| Line rate with 9,000-byte frames on all ports to all streams | 4.43 beats a cycle, no drop | 4.34, 11 of 1,184 frames dropped | review of the share (run mend-1) | Open |
+| Slice utilization | 62% at RTL freeze | 62.9% after routing | route-slice-3 | Open |
 | Channel between slices | <= 12 um | 10.368 um | layout check | Met |
 | Outline | about four times as wide as tall | 2,053.728 x 516.24 um (3.98) | floorplan | Met |
-| SLVT share | <= 28% at each level | slice 10.1%, top 7.5% | route-top-14 | Met |
-| Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice 0.206% (worse net); top not measured | signoff-slice-2, signoff-top-5 | Open at the top |
-| Router violations | none | slice 0, top 0 | route-top-14 | Met |
-| Scan chains | <= 2,500 flops a chain | slice 10 chains of 1,862; top 100 chains of at most 2,318 | scan shift on the final netlists of route-top-14 | Met |
-| Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 17 | signoff-slice-2, CI | Met |
-| Coverage | 90% of lines and branches | slice 100% and 99.65%, top 99.8% and 98.9% | sign-off coverage | Met |
-| Top cells | at most 90,000 synthesized (1.5 x 60,000) | 87,501 | route-top-11 | Met |
-| Slice cells | 36,000 estimated | 59,322 at 24 channels | synth-first | Over the estimate |
+| SLVT share | <= 28% at each level | slice 9.0%, top 6.4% | route-slice-3, route-top-15 | Met |
+| Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice 0.278%; top not measured | signoff-slice-3 | Open at the top |
+| Router violations | none | slice 0, top 0 | route-slice-3, route-top-15 | Met |
+| Scan chains | <= 2,500 flops a chain | slice 10 chains of at most 2,049; top 100 chains of at most 2,318 | scan shift on the final netlists of route-slice-3 and route-top-15 | Met |
+| Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 26 and 15 | signoff-slice-3; top sign-off inputs of commit ef307bf | Met |
+| Coverage | 90% of lines and branches | slice 100% and 99.66%; top 99.8% and 99.1% | signoff-slice-3; signoff-top-8 | Met |
+| Top cells | at most 90,000 synthesized (1.5 x 60,000) | 87,680 | route-top-15 | Met |
+| Slice cells | 36,000 estimated | 66,257 at 24 channels | signoff-slice-3 | Over the estimate |
 
 CHANNELS is 24, the bottom of its accepted range, because no value in
 range brings the slice near its estimated 36,000 cells (run synth-first).
@@ -87,51 +92,47 @@ The slice outline grew to 242.352 x 190.08 um to hold its cells under the
 utilization target (run place-slice-wide).
 
 What is closed: the specification and its review table, the RTL of every
-unit at full size, the reference model and both self-checking testbenches
-with their mutant bars and coverage, constraints for both modes at both
-levels, the slice from RTL to a routed, filled and merged GDS with views
-for each corner and its static drop, signed off by a whole run, the
-placed timing of both levels, the top's detailed route with no router
-violation, extraction with each via's resistance at both levels, and the
-project's own checks: scan shift through every chain of the final
-netlists, four-state runs after reset, pin tables for the MAC and host
-teams, SLVT share, utilization, channels and the monitor keep-out. The
-top's final netlist is proved equal to its RTL with the slices as black
-boxes, and the slice's final netlist equal to its RTL. In the top's
-second and third whole sign-off runs, its size, design, bench, coverage,
-structure, equivalence and RTL checks passed before the runs were lost
-(runs signoff-top-2 and signoff-top-3), and its corners, parasitics,
-sdc, constrained and exceptions checks passed in a run of the timing
-checks alone (run signoff-top-4), and its electrical check passed on
-the layout of run route-top-14 (run signoff-top-7).
+unit at full size with the four defects of run mend-1 mended, the
+reference model and both self-checking testbenches with their mutant
+bars and coverage, the full-length runs of the four tests of those
+defects (`make pe_top-long-runs`, in CI), constraints for both modes at
+both levels, the slice from RTL to a routed, filled and merged GDS with
+views for each corner and its static drop, the top's detailed route,
+extraction with each via's resistance at both levels, and the project's
+own checks: scan shift through every chain of the final netlists,
+four-state runs after reset, pin tables for the MAC and host teams, SLVT
+share, channels and the monitor keep-out, flat timing judged against
+its pending rows, the hand-off SDC written standalone and read back
+alone, and the top's bump feed points for sign-off's drop analysis
+checked against the grid's. Both final netlists are proved equal to
+their RTL, the top's with the slices as black boxes.
 
-What is open, each with its figure in `signoff/pending`: the top's
-timing after routing (setup -90.6 ps at SS on the transmit mid-span hop
-and at the host inputs, hold -54.8 ps at FF at the host inputs) and the
-slice pins' lead at FF (130.1 to 154.6 ps against the slice's 173.1 ps);
-the top's DRC rule M4.W.3 inside the slices' memories, as judged at the
-top only; the top's two crossing faults, the register bridge's answer
-level decoded ahead of its synchroniser (a fault of the RTL) and the
-core reset's branch register taken as a first stage; a whole sign-off
-run of the top that ends, which the machine has not held; in flat
-timing, the MAC inputs that miss hold at FF by up to 18.5 ps, the MAC
-pins that miss setup at SS by up to 3.9 ps, and the configuration
-request's data, short of hold by 9.8 ps (run flat-top-5); and RTL
-freeze. Weaknesses known and not mended: the slice's equivalence proof
+What is open, each with its figure in `signoff/pending` (and, where CI
+runs the check, in `.ci/open`): the top's timing after routing (setup -109.9 ps at SS on the transmit
+mid-span hop, hold -47.9 ps at FF at the host inputs); the slice pins'
+lead at FF, 134.3 to 171.3 ps against the slice's 183.1 ps, so the slice
+registers are clocked up to 48.8 ps after the top's; flat timing's misses, the
+slice inputs' hold at FF by up to 22.3 ps (run flat-top-6); the slice's utilization,
+62.9% against 62.0%; line rate with 9,000-byte frames on all ports,
+which needs 4.43 beats a cycle where the receive crossbar gives 4.34
+(design review C6, not mended); the top's DRC rule M4.W.3 inside the
+slices' memories, as judged at the top only; a whole sign-off run of the
+top, which the machine has not held; and RTL freeze. Weaknesses known
+and not mended: the sign-off bench runs the policer-write test with 8
+writes each way, at which it does not meet the race that it was written
+for, and only the full-length run in CI does; the slice's move test
+catches the scheduler's turn mutant at two of its 24 offsets; the moved
+lists hold two entries a stream for a pending walk report, on an
+argument from the pick spacing, and the RTL does not detect an overflow;
+the top bench's runs take 89 s together against the 40 s that sign-off
+advises for its mutant and gate runs; the slice's equivalence proof
 takes an x of the RTL as any value, so a read past the end of one of its
 33 short tables is assumed never to happen rather than proved; the
-survivors of the mutant runs are not proved equivalent, since the prover
-ran out of memory; the slice pins are levelled at SS, and the trunk,
-bound by its wires, keeps more of its delay at FF than the registers'
-trees do, so the slice registers are clocked up to 43 ps after the top's
-at FF; the levelling assumed 25 ps a delay buffer and overshot its aim
-by 17 ps before the repair; the host inputs whose paths carry logic have
+survivors of the mutant runs are not proved equivalent, since the
+prover ran out of memory; the host inputs whose paths carry logic have
 a setup and hold window that the clock's OCV shuts, so their padding
-balances the two misses rather than meeting both; the MAC inputs'
-padding is judged against the slice's FF view, which flat timing does
-not confirm; the repair's own hold steps inside its setup repair undid
-its third round, and its buffering of the crossbar hops leaves chains of
-small inverters.
+balances the two misses rather than meeting both; and the repair's own
+hold steps inside its setup repair undo much of its last round.
 
 ## Layout of the repository
 
