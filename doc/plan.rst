@@ -1007,30 +1007,31 @@ once loaded, one forces a queue's ready flag at a commit, which always
 leaves a frame in it, one loads a register whose value is then unchanged,
 one changes only the order of link reads between streams after an idle
 cycle, and one needs a link state that no run reached and that appears
-unreachable. The top's mutants are caught 28 of 30 and 17 of 20. Of its
-five left, one masks read data that is already zero, one needs scan
-enable at 1, one writes a cell pointer that is always overwritten or
-never read, one adds only idle reads to a buffer bank, and one changes a
-flag only when no link word is walked.
+unreachable. The top's mutants are caught 26 of 30 and 15 of 20 (the
+sign-off inputs of commit ef307bf). Its nine survivors have not been
+given better tests yet: a constant bit in the scheduler's stream choice,
+the bridge's local error term in its read data, the link memory's
+enable in scan, the receive commit's channel load, a moved list's walk
+report, the buffer manager's second-cell take, a cell bank's enable,
+the dequeue's follow count, and a moved list's head match.
 
-Coverage of the RTL is 100% of lines and 99.65% of branches in the slice
-bench, and 99.8% of lines and 98.9% of branches in the top bench. The
-branches left need runs longer than the time budget (the policer's sweep
+Coverage of the RTL is 100% of lines and 99.66% of branches in the slice
+bench, and 99.8% of lines and 99.1% of branches in the top bench (runs
+signoff-slice-3 and signoff-top-8). The branches left need runs longer than the time budget (the policer's sweep
 wrap after 393,216 cycles), a request that crosses the end of a core
 reset, or test mode.
 
-The policer write run holds 16 writes against frames, to stay within
-the time budget. The race that a write can lose against a frame result
-showed in about one write in 150 to 350, so only a sweep of
-``+order_trials=400`` (about 300 s) is likely to catch it again, and the
-default run did not on the design before its mend. The throughput run
-separates the design from one with a receive share of 16 credits by a
-small margin (3.19 and 3.34 beats a cycle against the bar of 3.4, with
-two seeds). The last two rounds of the table move run fail on the present
-design: frames under the new entry wait behind the stalled old stream and
-leave only once it runs again. All runs together take 98 s in the sign-off
-simulator, against the 40 s budget, and the run of fan-in and throughput
-alone 34 s. The register port is the main cost, at about 47 core cycles
+The policer write run holds 8 writes each way against frames, to stay
+within the time budget. The race that a write can lose against a frame
+result showed in about one write in 150 to 350, and the default run did
+not catch it on the design before its mend, so the own check of section
+15.4 also runs it with ``+order_trials=400``, and the throughput run over
+its full window of 40,000 cycles. At its default length the throughput
+run separates the design from one with a receive share of 16 credits by
+a small margin (3.19 and 3.34 beats a cycle against the bar of 3.4, with
+two seeds). All runs together take 89 s in the sign-off
+simulator, against the 40 s that it advises, and the run of fan-in and
+throughput alone 34 s. The register port is the main cost, at about 47 core cycles
 a request, and the throughput run must read the counters of every
 channel that lost frames.
 
@@ -1059,8 +1060,7 @@ document.
 
 The project's own checks cover what the sign-off command does not measure,
 and each was seen to fail on a bad input made by a script under
-tests/cases. They are listed below. The flat timing run across both
-levels is not written yet.
+tests/cases, or on the RTL before a mend. They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1088,3 +1088,18 @@ levels is not written yet.
    * - IR sum
      - The worst static drop of both levels together at most 2% on each
        rail, from the sign-off reports
+   * - Full-length runs
+     - The top bench's policer-write, throughput, table-move and
+       management-pulse tests at full length in the four-state
+       simulator; each fails on the RTL before its mend
+   * - Flat timing
+     - Every slice pin group and the whole design meet setup and hold in
+       both modes at SS and FF, or miss by no more than the figure of
+       their row in the pending list, and no row stands for a met group
+   * - Hand-off SDC
+     - Each level's SDC of each mode, written standalone, reads alone
+       from the hand-off folder with no message and times as the
+       project's SDC does, within 2 ps
+   * - Bump sources
+     - The top's bump points in its sign-off configuration equal those
+       that the grid is fed at
