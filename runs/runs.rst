@@ -61,6 +61,10 @@ flat-top-5       both       flat        -90.6     n/a        -43.2 FF n/a       
 signoff-top-7    pe_top     sign-off    -90.4     -183.1     -50.3 FF n/a        n/a     n/a        n/a
 mend-1           both       RTL sim     n/a       n/a        n/a      n/a        n/a     n/a        n/a
 route-slice-3    pe_slice   final       +5.9      0.0        +5.4 FF  n/a        0       62.9       88,570
+signoff-slice-3  pe_slice   sign-off    +3.4      0.0        +3.4 FF  n/a        0       62.9       66,257
+route-top-15     pe_top     final       -109.9    -167.6     -47.9 FF n/a        0       38.4       278,952
+flat-top-6       both       flat        -109.9    n/a        -39.3 FF n/a        n/a     n/a        n/a
+signoff-top-8    pe_top     sign-off    n/a       n/a        n/a      n/a        n/a     n/a        n/a
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -151,3 +155,11 @@ The records are:
   of the new receive share.
 - route-slice-3: the slice after the mends, with its clock tree freed of
   the skew bound and its inputs restored and padded at the pins.
+- signoff-slice-3: the slice's whole sign-off runs on the layout of run
+  route-slice-3.
+- route-top-15: the top on the mended RTL and the slice of run
+  route-slice-3.
+- flat-top-6: flat timing on the top of run route-top-15, judged against
+  the pending list.
+- signoff-top-8: the top's coverage, crossings, placement and timing
+  checks on the layout of run route-top-15.

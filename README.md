@@ -12,7 +12,7 @@ hardened slice `pe_slice` (18 SRAM macros each) stand under the top level
 
 ![Placed top level](doc/layout_top.png)
 
-The picture shows the placed top of run route-top-11 (commit 1d4e1ab):
+The picture shows the placed top of run route-top-15 (commit 23f468e):
 the eight slices along the south edge, and the crossbar's register
 groups in bands above them, with the launch rows under the stream band.
 
@@ -34,7 +34,10 @@ answer level and the core reset now reach their synchronizers from
 registers.
 
 Both levels were laid out again from this RTL. The slice's whole
-sign-off run @SLICE_RUN@. The mends grew the slice by some 1,900
+sign-off run passes every check but `record`, whose figures in
+`runs/signoff.csv` were the earlier slice's; the file now holds the new
+figures, and a run that compares against them has not ended yet (run
+signoff-slice-3), so the slice is not signed off at this commit. The mends grew the slice by some 1,900
 registers, and its clock tree now has no skew bound, which had doubled
 the tree and added 54 ps of insertion (run route-slice-3). The slice
 meets timing, but its cells, taps and memories take 62.9% of its core
@@ -45,7 +48,8 @@ final netlist proved equal to its RTL, and misses timing as before: setup
 -109.9 ps at SS (TNS -167.6 ns) on the transmit mid-span hop, hold -47.9
 ps at FF and -51.5 ps at SS at the host inputs that carry logic, where
 the 5% OCV on the clock's 929 ps of insertion leaves almost no window
-between setup and hold (run timing-top-1). @TOP_SIGNOFF@ Sign-off's
+between setup and hold (run timing-top-1). Sign-off's timing checks of this layout had not ended when these
+figures were written. Sign-off's
 crossings check passes the two items that failed before, the register
 bridge's answer level and the core reset (run signoff-top-8). Flat
 timing across both levels now fails on a miss that the pending list
@@ -58,17 +62,17 @@ has ended on this machine; the checks that none has reached stand open
 in `signoff/pending` with reasons that start with `tool:`. RTL freeze is
 not declared.
 
-The figures below come from commit @COMMIT@'s flow and the runs named
+The figures below come from commit 23f468e's flow and the runs named
 in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +3.4 ps (sign-off) | signoff-slice-3 | Met |
-| Hold at FF, slice | >= 0 with 8 ps uncertainty | +3.4 ps (sign-off) | signoff-slice-3 | Met |
+| Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +3.4 ps (sign-off) | signoff-slice-3, first run | Met |
+| Hold at FF, slice | >= 0 with 8 ps uncertainty | +3.4 ps (sign-off) | signoff-slice-3, first run | Met |
 | Core clock at SS, slice, placed | WNS within 5% (-35 ps) | +12.1 ps | route-slice-3 | Met |
 | Core clock at SS, top, placed | WNS within 5% (-35 ps) | -2.4 ps, TNS -0.01 ns | route-top-15 | Met |
-| Core clock at SS, top, final layout | setup slack >= 0 | -109.9 ps, TNS -167.6 ns (extracted with vias); @SO_SETUP@ | route-top-15, signoff-top-8 | Open |
-| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -47.9 ps, TNS -74.6 ns (extracted with vias); -51.5 ps at SS; @SO_HOLD@ | route-top-15, signoff-top-8 | Open |
+| Core clock at SS, top, final layout | setup slack >= 0 | -109.9 ps, TNS -167.6 ns (extracted with vias); sign-off not yet read | route-top-15, signoff-top-8 | Open |
+| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -47.9 ps, TNS -74.6 ns (extracted with vias); -51.5 ps at SS; sign-off not yet read | route-top-15, signoff-top-8 | Open |
 | Transmit latency, host pins to MAC pins | <= 12 cycles | 11 cycles | bench workload | Met in RTL simulation |
 | 64-byte frames, receive, at host pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
 | 64-byte frames, transmit, at MAC pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
@@ -167,25 +171,26 @@ platform of the installed flow scripts, and the sign-off command
 (`signoff run --only lock,design,bench,mutants`), the flow at full size
 through the final layout and GDS, the routing gate, the early sign-off
 and floorplan check on the placed DEF, the equivalence proof, the
-four-state runs, the layout and pin checks, and the bad-input cases of
-the routing gate and the proof. A check listed in `.ci/open` with its
-reason is reported as open. It ends with a line `N passed, N failed`.
-The layout runs are pinned at eight threads, because a run repeats
-exactly only at the same thread count. Build results go to `build/`,
-which may be a link to a cache folder.
+four-state runs, the full-length runs of the bench's policer-write,
+throughput, table-move and management-pulse tests, the layout and pin
+checks, and the bad-input cases of the routing gate, the flat timing
+verdict and the proof. A check listed in `.ci/open` with its reason is
+reported as open; the slice's layout check is listed, for its
+utilization. It ends with a line `N passed, N failed`. The layout runs
+are pinned at eight threads, because a run repeats exactly only at the
+same thread count. Build results go to `build/`, which may be a link to
+a cache folder.
 
 A clean clone of commit 2184546 (with an empty HOME) ran `.ci/run` in
-9,074 s: all 21 checks passed and none was listed open. Its top and
-slice final DEFs equal those of runs route-top-11, flat-top-4 and
-signoff-top-5 byte for byte. The run took 2,444 s longer than that of
-commit 7fb2f87; each of the top's three extractions in OpenROAD takes
-about 7 minutes on one thread. The later commits change the repair
-after routing to three rounds (run route-top-14), which adds about 20
-minutes to the top's flow; no clean clone of them has run `.ci/run`
-here. On the build of run route-top-14 the checks that read the new
-layout were run one by one and passed: the routing gate, the
-equivalence proof, the four-state run on the final netlist, the layout
-and pin checks, the scan shift through all 100 chains, and the routing
-gate's bad-input case.
+9,074 s, with all 21 checks passed. No clean clone of the later commits
+has run `.ci/run` here. On the build of runs route-slice-3 and
+route-top-15 (commit 23f468e's flow, which the later commits leave
+unchanged) the checks that CI runs were run one by one: the sign-off
+inputs and mutants of both levels passed, the routing gates passed with
+the top's slack listed, both equivalence proofs ended EQUIVALENT, the
+four-state runs on both final netlists, the scan shifts, the full-length
+bench runs, the pin check and the top's layout check passed, the
+slice's layout check failed on utilization as listed, and the flat
+timing verdict's bad-input case failed as it must.
 
 Only SIGNOFF PASS from `signoff` at both levels signs the design off; the slice has it, the top does not.
