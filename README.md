@@ -54,9 +54,9 @@ crossings check passes the two items that failed before, the register
 bridge's answer level and the core reset (run signoff-top-8). Flat
 timing across both levels now fails on a miss that the pending list
 does not hold with its figure; its misses are the top's own and the
-slice inputs' hold at FF, by up to 22.3 ps (run flat-top-6). The top's
-hand-off SDC is now one standalone file a mode, read back alone from the
-hand-off folder, and sign-off's drop analysis of the top is given the
+slice inputs' hold at FF, by up to 22.3 ps (run flat-top-6). Each
+level's hand-off SDC is now one standalone file a mode, read back alone
+from the hand-off folder, and sign-off's drop analysis of the top is given the
 bump points that the grid is fed at. No whole sign-off run of the top
 has ended on this machine; the checks that none has reached stand open
 in `signoff/pending` with reasons that start with `tool:`. RTL freeze is
@@ -107,7 +107,7 @@ own checks: scan shift through every chain of the final netlists,
 four-state runs after reset, pin tables for the MAC and host teams, SLVT
 share, channels and the monitor keep-out, flat timing judged against
 its pending rows, the hand-off SDC written standalone and read back
-alone, and the top's bump feed points for sign-off's drop analysis
+alone (15 of 16 reads within 2 ps of the project's SDC), and the top's bump feed points for sign-off's drop analysis
 checked against the grid's. Both final netlists are proved equal to
 their RTL, the top's with the slices as black boxes.
 
@@ -117,7 +117,9 @@ mid-span hop, hold -47.9 ps at FF at the host inputs); the slice pins'
 lead at FF, 134.3 to 171.3 ps against the slice's 183.1 ps, so the slice
 registers are clocked up to 48.8 ps after the top's; flat timing's misses, the
 slice inputs' hold at FF by up to 22.3 ps (run flat-top-6); the slice's utilization,
-62.9% against 62.0%; line rate with 9,000-byte frames on all ports,
+62.9% against 62.0%; the slice's standalone hand-off SDC, which times
+setup at TT 2.0 ps worse than the project's, past the read-back check's
+2 ps; line rate with 9,000-byte frames on all ports,
 which needs 4.43 beats a cycle where the receive crossbar gives 4.34
 (design review C6, not mended); the top's DRC rule M4.W.3 inside the
 slices' memories, as judged at the top only; a whole sign-off run of the
