@@ -64,7 +64,7 @@ route-slice-3    pe_slice   final       +5.9      0.0        +5.4 FF  n/a       
 signoff-slice-3  pe_slice   sign-off    +3.4      0.0        +3.4 FF  n/a        0       62.9       66,257
 route-top-15     pe_top     final       -109.9    -167.6     -47.9 FF n/a        0       38.4       278,952
 flat-top-6       both       flat        -109.9    n/a        -39.3 FF n/a        n/a     n/a        n/a
-signoff-top-8    pe_top     sign-off    n/a       n/a        n/a      n/a        n/a     n/a        n/a
+signoff-top-8    pe_top     sign-off    -109.7    -158.7     -46.1 FF n/a        n/a     n/a        n/a
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances

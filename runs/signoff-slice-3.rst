@@ -12,8 +12,13 @@ from its report. The second run, on commit 2aa61da, was to compare
 against them, but the kernel's out-of-memory killer stopped it at 27.6
 GB after its grid check, while the top's repair stage (run route-top-15)
 and the top's coverage check (run signoff-top-8) ran beside it. A third
-run, with ``--record``, was started on commit 98400ad with only the top's
-timing checks and the hand-off check beside it.
+run, with ``--record``, on commit 98400ad with only the top's timing
+checks and the hand-off check beside it, ended in ``SIGNOFF PASS
+pe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+goals, record`` after 4,426 s. It read the same figures as the first run
+(setup +3.353 ps at SS, hold +3.41 ps, 121.6 mW, 66,257 synthesized
+cells, 86,998 timed ends) and wrote them to ``runs/signoff.csv``, which
+already held them.
 
 The first run's lines, as printed, with the notes cut:
 

@@ -33,11 +33,11 @@ now ends at most 16 cycles after its turn, and the register bridge's
 answer level and the core reset now reach their synchronizers from
 registers.
 
-Both levels were laid out again from this RTL. The slice's whole
-sign-off run passes every check but `record`, whose figures in
-`runs/signoff.csv` were the earlier slice's; the file now holds the new
-figures, and a run that compares against them has not ended yet (run
-signoff-slice-3), so the slice is not signed off at this commit. The mends grew the slice by some 1,900
+Both levels were laid out again from this RTL. The slice is signed
+off: its whole sign-off run of commit 98400ad ended in SIGNOFF PASS, 28
+checks passed, with `--record` writing its figures to
+`runs/signoff.csv` (run signoff-slice-3); later commits change no input
+of the slice's checks. The mends grew the slice by some 1,900
 registers, and its clock tree now has no skew bound, which had doubled
 the tree and added 54 ps of insertion (run route-slice-3). The slice
 meets timing, but its cells, taps and memories take 62.9% of its core
@@ -48,8 +48,9 @@ final netlist proved equal to its RTL, and misses timing as before: setup
 -109.9 ps at SS (TNS -167.6 ns) on the transmit mid-span hop, hold -47.9
 ps at FF and -51.5 ps at SS at the host inputs that carry logic, where
 the 5% OCV on the clock's 929 ps of insertion leaves almost no window
-between setup and hold (run timing-top-1). Sign-off's timing checks of this layout had not ended when these
-figures were written. Sign-off's
+between setup and hold (run timing-top-1). Sign-off's timing checks read -109.7 ps of setup at SS, met at TT
+and FF, and -46.1 ps of hold at FF, and its electrical check passes
+(run signoff-top-8). Sign-off's
 crossings check passes the two items that failed before, the register
 bridge's answer level and the core reset (run signoff-top-8). Flat
 timing across both levels now fails on a miss that the pending list
@@ -67,12 +68,12 @@ in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +3.4 ps (sign-off) | signoff-slice-3, first run | Met |
-| Hold at FF, slice | >= 0 with 8 ps uncertainty | +3.4 ps (sign-off) | signoff-slice-3, first run | Met |
+| Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +3.4 ps (sign-off) | signoff-slice-3 | Met |
+| Hold at FF, slice | >= 0 with 8 ps uncertainty | +3.4 ps (sign-off) | signoff-slice-3 | Met |
 | Core clock at SS, slice, placed | WNS within 5% (-35 ps) | +12.1 ps | route-slice-3 | Met |
 | Core clock at SS, top, placed | WNS within 5% (-35 ps) | -2.4 ps, TNS -0.01 ns | route-top-15 | Met |
-| Core clock at SS, top, final layout | setup slack >= 0 | -109.9 ps, TNS -167.6 ns (extracted with vias); sign-off not yet read | route-top-15, signoff-top-8 | Open |
-| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -47.9 ps, TNS -74.6 ns (extracted with vias); -51.5 ps at SS; sign-off not yet read | route-top-15, signoff-top-8 | Open |
+| Core clock at SS, top, final layout | setup slack >= 0 | -109.9 ps, TNS -167.6 ns (extracted with vias); sign-off -109.7 ps, met at TT and FF | route-top-15, signoff-top-8 | Open |
+| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -47.9 ps, TNS -74.6 ns (extracted with vias); -51.5 ps at SS; sign-off -46.1 ps | route-top-15, signoff-top-8 | Open |
 | Transmit latency, host pins to MAC pins | <= 12 cycles | 11 cycles | bench workload | Met in RTL simulation |
 | 64-byte frames, receive, at host pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
 | 64-byte frames, transmit, at MAC pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
