@@ -301,13 +301,19 @@ signoff:
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-inputs $(level)-early $(level)-check-floorplan)
 
+# Partial runs use a few cores and a folder each, since a run empties
+# its folder first and CI runs them beside the layout.
+SIGNOFF_JOBS ?= 3
+
 # Lock, design description, testbench and mutants
 $(foreach level,$(LEVELS),$(level)-inputs):%-inputs:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	  --out $(BUILD)/signoff/$*-inputs
 
 # Constraints and taps on the placed layout
 $(foreach level,$(LEVELS),$(level)-early):%-early:
-	signoff run signoff/$*.toml --early $(BUILD)/$*/4_place.def
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/$*/4_place.def \
+	  --out $(BUILD)/signoff/$*-early
 
 # Routing gate on the final layout: router violations and negative slack
 # unless listed in signoff/pending, and always supplies, unrouted nets,
@@ -344,17 +350,21 @@ $(foreach level,$(LEVELS),$(level)-check-floorplan):%-check-floorplan:
 
 # Each check runs once; one that fails stops only the checks that need it.
 # The flow runs through the final layout at both levels, and the checks of
-# a layout wait for it. The flow starts first, since the top's layout
-# takes longest, and the sign-off inputs run beside it.
-CI_FLOW_CHECKS := $(foreach level,$(LEVELS),ci-$(level)-final ci-$(level)-route-gate \
-                    ci-$(level)-early ci-$(level)-check-floorplan ci-$(level)-equiv)
+# a layout wait for the stage that they read: the early sign-off and the
+# floorplan check the placement, the rest the final layout. The top's
+# layout takes longest and leads every other check, so the flow's checks
+# are listed first and the others run beside it at a lower priority.
+CI_LAYOUT      := ci-pe_slice-place ci-pe_slice-final ci-pe_top-place ci-pe_top-final
+CI_FLOW_CHECKS := $(foreach level,$(LEVELS),ci-$(level)-early ci-$(level)-check-floorplan \
+                    ci-$(level)-route-gate ci-$(level)-equiv)
 CI_OWN_CHECKS  := $(foreach level,$(LEVELS),ci-$(level)-xcheck-rtl ci-$(level)-xcheck-netlist \
                     ci-$(level)-check-layout) ci-check-pins ci-pe_top-long-runs
 CI_CASES       := ci-route-gate-case ci-flat-timing-case ci-equiv-case
-CI_CHECKS      := ci-pe_slice-final ci-pe_top-inputs ci-pe_top-final ci-pe_slice-inputs \
-                  $(filter-out ci-pe_slice-final ci-pe_top-final,$(CI_FLOW_CHECKS)) $(CI_OWN_CHECKS) $(CI_CASES)
+CI_CHECKS      := $(CI_LAYOUT) ci-pe_top-inputs ci-pe_slice-inputs \
+                  $(CI_FLOW_CHECKS) $(CI_OWN_CHECKS) $(CI_CASES)
 CI_STATUS      := $(BUILD)/ci_status.txt
-CI_JOBS        ?= 2
+CI_JOBS        ?= 3
+CI_NICE        ?= nice -n 10
 
 # Checks that are known to fail, each with its reason, are listed in
 # .ci/open. Such a check is reported as open and does not fail CI, and
@@ -362,8 +372,12 @@ CI_JOBS        ?= 2
 CI_OPEN := .ci/open
 
 # CI gives the slice's equivalence proof 15 minutes, far above the time
-# it takes.
-CI_ARGS_pe_slice-equiv := EQUIV_BUDGET_S=900
+# it takes. The checks of a final netlist wait for the layout in CI's own
+# order, so their make calls do not visit the layout's stages, which a
+# layout check running beside them must not see rewritten.
+CI_ARGS_pe_slice-equiv := EQUIV_BUDGET_S=900 SCAN_AFTER_pe_slice=
+CI_ARGS_pe_top-equiv   := SCAN_AFTER_pe_top=
+CI_ARGS_equiv-case     := SCAN_AFTER_pe_top=
 
 .PHONY: ci ci-checks $(CI_CHECKS)
 
@@ -371,7 +385,7 @@ ci:
 	@mkdir -p $(BUILD)
 	@rm -f $(CI_STATUS)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-checks; \
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-checks CI_START=$$start; \
 	passed=0; failed=0; open=0; \
 	echo; \
 	for check in $(CI_CHECKS); do \
@@ -396,16 +410,23 @@ ci:
 
 ci-checks: $(CI_CHECKS)
 
-ci-pe_top-final: ci-pe_slice-final
-$(foreach level,$(LEVELS),$(eval ci-$(level)-route-gate ci-$(level)-early ci-$(level)-check-floorplan \
-  ci-$(level)-equiv ci-$(level)-xcheck-netlist ci-$(level)-check-layout: ci-$(level)-final))
+ci-pe_slice-final: ci-pe_slice-place
+ci-pe_top-place: ci-pe_slice-final
+ci-pe_top-final: ci-pe_top-place
+$(foreach level,$(LEVELS),$(eval ci-$(level)-early ci-$(level)-check-floorplan: ci-$(level)-place))
+$(foreach level,$(LEVELS),$(eval ci-$(level)-route-gate ci-$(level)-equiv ci-$(level)-xcheck-netlist \
+  ci-$(level)-check-layout: ci-$(level)-final))
 ci-check-pins ci-equiv-case: ci-pe_top-final
 
+# Each check's line on standard output gives its end, in seconds from
+# the start of CI.
 $(CI_CHECKS):ci-%:
-	@if $(MAKE) --no-print-directory $* $(CI_ARGS_$*); then \
+	@if $(if $(filter $@,$(CI_LAYOUT)),,$(CI_NICE)) $(MAKE) --no-print-directory $* $(CI_ARGS_$*); then \
 	  echo "$@ passed" >> $(CI_STATUS); \
+	  echo "ci: $@ passed at $$(( $$(date +%s) - $(or $(CI_START),0) )) s"; \
 	else \
-	  echo "$@ failed" >> $(CI_STATUS); exit 1; \
+	  echo "$@ failed" >> $(CI_STATUS); \
+	  echo "ci: $@ failed at $$(( $$(date +%s) - $(or $(CI_START),0) )) s"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------
