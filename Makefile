@@ -349,22 +349,33 @@ $(foreach level,$(LEVELS),$(level)-check-floorplan):%-check-floorplan:
 # ----------------------------------------------------------------------
 
 # Each check runs once; one that fails stops only the checks that need it.
-# The flow runs through the final layout at both levels, and the checks of
-# a layout wait for the stage that they read: the early sign-off and the
-# floorplan check the placement, the rest the final layout. The top's
-# layout takes longest and leads every other check, so the flow's checks
-# are listed first and the others run beside it at a lower priority.
+# The flow runs through the final layout at both levels, in a make call of
+# its own, since the top's layout takes longest and leads every other
+# check. The other checks run beside it at a lower priority, and a check
+# of a layout waits until the stage that it reads has passed: the early
+# sign-off and the floorplan check wait for the placement, the rest for
+# the final layout. The checks are listed in the order in which their
+# inputs come.
 CI_LAYOUT      := ci-pe_slice-place ci-pe_slice-final ci-pe_top-place ci-pe_top-final
-CI_FLOW_CHECKS := $(foreach level,$(LEVELS),ci-$(level)-early ci-$(level)-check-floorplan \
-                    ci-$(level)-route-gate ci-$(level)-equiv)
-CI_OWN_CHECKS  := $(foreach level,$(LEVELS),ci-$(level)-xcheck-rtl ci-$(level)-xcheck-netlist \
-                    ci-$(level)-check-layout) ci-check-pins ci-pe_top-long-runs
-CI_CASES       := ci-route-gate-case ci-flat-timing-case ci-equiv-case
-CI_CHECKS      := $(CI_LAYOUT) ci-pe_top-inputs ci-pe_slice-inputs \
-                  $(CI_FLOW_CHECKS) $(CI_OWN_CHECKS) $(CI_CASES)
+CI_CHECKS_SOON := ci-pe_top-inputs ci-pe_slice-inputs ci-pe_slice-xcheck-rtl ci-pe_top-xcheck-rtl \
+                  ci-pe_top-long-runs ci-route-gate-case ci-flat-timing-case
+CI_CHECKS_SLICE := ci-pe_slice-early ci-pe_slice-check-floorplan ci-pe_slice-route-gate \
+                  ci-pe_slice-equiv ci-pe_slice-xcheck-netlist ci-pe_slice-check-layout
+CI_CHECKS_TOP  := ci-pe_top-early ci-pe_top-check-floorplan ci-pe_top-route-gate ci-pe_top-equiv \
+                  ci-pe_top-xcheck-netlist ci-pe_top-check-layout ci-check-pins ci-equiv-case
+CI_OTHERS      := $(CI_CHECKS_SOON) $(CI_CHECKS_SLICE) $(CI_CHECKS_TOP)
+CI_CHECKS      := $(CI_LAYOUT) $(CI_OTHERS)
 CI_STATUS      := $(BUILD)/ci_status.txt
-CI_JOBS        ?= 3
+CI_MARKS       := $(BUILD)/ci_marks
+CI_JOBS        ?= 4
 CI_NICE        ?= nice -n 10
+
+# The layout stage that a check waits for
+$(foreach level,$(LEVELS),$(eval CI_NEEDS_ci-$(level)-early := ci-$(level)-place) \
+  $(eval CI_NEEDS_ci-$(level)-check-floorplan := ci-$(level)-place) \
+  $(foreach check,route-gate equiv xcheck-netlist check-layout,$(eval CI_NEEDS_ci-$(level)-$(check) := ci-$(level)-final)))
+CI_NEEDS_ci-check-pins := ci-pe_top-final
+CI_NEEDS_ci-equiv-case := ci-pe_top-final
 
 # Checks that are known to fail, each with its reason, are listed in
 # .ci/open. Such a check is reported as open and does not fail CI, and
@@ -373,19 +384,22 @@ CI_OPEN := .ci/open
 
 # CI gives the slice's equivalence proof 15 minutes, far above the time
 # it takes. The checks of a final netlist wait for the layout in CI's own
-# order, so their make calls do not visit the layout's stages, which a
-# layout check running beside them must not see rewritten.
+# order, so their make calls do not visit the layout's stages, which the
+# layout's own make call may still be writing.
 CI_ARGS_pe_slice-equiv := EQUIV_BUDGET_S=900 SCAN_AFTER_pe_slice=
 CI_ARGS_pe_top-equiv   := SCAN_AFTER_pe_top=
 CI_ARGS_equiv-case     := SCAN_AFTER_pe_top=
 
-.PHONY: ci ci-checks $(CI_CHECKS)
+.PHONY: ci ci-layout ci-others $(CI_CHECKS)
 
 ci:
-	@mkdir -p $(BUILD)
-	@rm -f $(CI_STATUS)
+	@rm -rf $(CI_STATUS) $(CI_MARKS)
+	@mkdir -p $(CI_MARKS)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-checks CI_START=$$start; \
+	( $(MAKE) --no-print-directory ci-layout CI_START=$$start; touch $(CI_MARKS)/layout-ended ) & \
+	layout=$$!; \
+	$(CI_NICE) $(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-others CI_START=$$start; \
+	wait $$layout; \
 	passed=0; failed=0; open=0; \
 	echo; \
 	for check in $(CI_CHECKS); do \
@@ -408,24 +422,27 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-checks: $(CI_CHECKS)
-
-ci-pe_slice-final: ci-pe_slice-place
-ci-pe_top-place: ci-pe_slice-final
+ci-layout: ci-pe_top-final
 ci-pe_top-final: ci-pe_top-place
-$(foreach level,$(LEVELS),$(eval ci-$(level)-early ci-$(level)-check-floorplan: ci-$(level)-place))
-$(foreach level,$(LEVELS),$(eval ci-$(level)-route-gate ci-$(level)-equiv ci-$(level)-xcheck-netlist \
-  ci-$(level)-check-layout: ci-$(level)-final))
-ci-check-pins ci-equiv-case: ci-pe_top-final
+ci-pe_top-place: ci-pe_slice-final
+ci-pe_slice-final: ci-pe_slice-place
+ci-others: $(CI_OTHERS)
 
 # Each check's line on standard output gives its end, in seconds from
-# the start of CI.
+# the start of CI. A layout stage leaves a mark with its result; a check
+# that needs it waits for the mark, and fails if the layout's make call
+# ended without it.
 $(CI_CHECKS):ci-%:
-	@if $(if $(filter $@,$(CI_LAYOUT)),,$(CI_NICE)) $(MAKE) --no-print-directory $* $(CI_ARGS_$*); then \
-	  echo "$@ passed" >> $(CI_STATUS); \
+	@$(if $(CI_NEEDS_$@),until [ -e $(CI_MARKS)/$(CI_NEEDS_$@) ] || [ -e $(CI_MARKS)/layout-ended ]; do sleep 20; done; \
+	if [ "$$(cat $(CI_MARKS)/$(CI_NEEDS_$@) 2>/dev/null)" != passed ]; then \
+	  echo "$@ failed" >> $(CI_STATUS); \
+	  echo "ci: $@ failed: $(CI_NEEDS_$@) did not pass"; exit 1; \
+	fi;) \
+	if $(MAKE) --no-print-directory $* $(CI_ARGS_$*); then \
+	  echo "$@ passed" >> $(CI_STATUS); $(if $(filter $@,$(CI_LAYOUT)),echo passed > $(CI_MARKS)/$@;) \
 	  echo "ci: $@ passed at $$(( $$(date +%s) - $(or $(CI_START),0) )) s"; \
 	else \
-	  echo "$@ failed" >> $(CI_STATUS); \
+	  echo "$@ failed" >> $(CI_STATUS); $(if $(filter $@,$(CI_LAYOUT)),echo failed > $(CI_MARKS)/$@;) \
 	  echo "ci: $@ failed at $$(( $$(date +%s) - $(or $(CI_START),0) )) s"; exit 1; \
 	fi
 
