@@ -1587,6 +1587,41 @@ module pe_top_tb;
     mac_tx_ready[2] = 100;
   endtask
 
+  // Frames seen at every host stream
+  function automatic int delivered_count();
+    int count;
+    count = 0;
+    foreach (board.host_seen[s]) count += board.host_seen[s].size();
+    return count;
+  endfunction
+
+  // Port 5: one lone frame on each channel queue in falling order, so
+  // that every pick wraps round the pointer to the only ready queue. The
+  // last queue goes first twice, to move the pointer past it. No queue
+  // uses stream 0, and the two queues of a channel use different streams.
+  task automatic wrap_picks();
+    entry_t entry;
+    for (int c = 0; c < CHANNELS; c++) begin
+      entry = make_entry(3000 + c, 1 + c % 6, 40 + c, 7, 41, 511);
+      write_entry(5, c, entry);
+    end
+    drain(20);
+    for (int q = 2 * CHANNELS; q >= 0; q--) begin
+      int queue;
+      queue = (q == 2 * CHANNELS) ? q - 1 : q;
+      void'(send_rx(5, 64, 3000 + queue / 2, queue % 2, 0));
+      for (int wait_cycles = 0; wait_cycles < 200 && delivered_count() <= 2 * CHANNELS - q; wait_cycles++) begin
+        @(posedge clk);
+      end
+    end
+    drain(8);
+    board.check_rx();
+    if (board.rx_delivered != 2 * CHANNELS + 1) begin
+      pe_log::error($sformatf("%0d of %0d lone frames of port 5 were delivered", board.rx_delivered, 2 * CHANNELS + 1));
+    end
+    board.forget();
+  endtask
+
   task automatic test_queues();
     entry_t     entry;
     int         rx_length[PORTS];
@@ -1647,6 +1682,7 @@ module pe_top_tb;
     end
     board.forget();
     check_free_cells();
+    wrap_picks();
   endtask
 
   // ====================================================================
