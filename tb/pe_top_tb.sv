@@ -1690,10 +1690,11 @@ module pe_top_tb;
   // ====================================================================
 
   task automatic test_errors();
-    entry_t entry;
-    int     frames, lost;
-    int     fill_ports[4] = '{3, 4, 5, 6};
-    int     fill_drop[4]  = '{20, -1, 5, 14};
+    entry_t     entry;
+    int         frames, lost;
+    pe_rx_frame full_frame;
+    int         fill_ports[4] = '{3, 4, 5, 6};
+    int         fill_drop[4]  = '{20, -1, 5, 14};
     calibrate(2);
     entry = make_entry(700, 1, 11, 2, 12, 511);
     write_entry(1, 0, entry);
@@ -1770,6 +1771,31 @@ module pe_top_tb;
       board.may_lose[p][0] = 1;
       board.may_lose[p][1] = 1;
     end
+
+    // Port 7 fills its buffer exactly, with every frame held on stalled
+    // stream 0, and its last stored frame is on channel 17. The frames
+    // that follow find no cell and are on channel 0, so their channels
+    // differ in bit 4, which the buffer keeps apart from the link word.
+    // The sizes are chosen so that the last frame, as the design now
+    // allocates, starts at a cell whose index is 2 modulo 8.
+    entry = make_entry(730, 0, 34, 0, 35, 300);
+    write_entry(7, 0, entry);
+    entry = make_entry(731, 0, 36, 0, 37, 300);
+    write_entry(7, 17, entry);
+    host_rx_ready[0] = 0;
+    board.may_lose[7][0]  = 1;
+    board.may_lose[7][17] = 1;
+    void'(send_rx(7, 64, 730, 0, 0));
+    void'(send_rx(7, 64, 730, 0, 0));
+    for (int i = 0; i < 30; i++) begin
+      void'(send_rx(7, 1028, 730 + i % 2, 0, 0));
+    end
+    void'(send_rx(7, 1796, 730, 0, 0));
+    full_frame = send_rx(7, 324, 731, 0, 0);
+    for (int i = 0; i < 6; i++) begin
+      void'(send_rx(7, 64, 730, 0, 0));
+    end
+
     for (int i = 0; i < frames + 24; i++) begin
       foreach (fill_ports[k]) begin
         if (i == fill_drop[k]) begin
@@ -1783,8 +1809,12 @@ module pe_top_tb;
     foreach (fill_ports[k]) begin
       host_rx_ready[fill_ports[k] + 1] = 100;
     end
+    host_rx_ready[0] = 100;
     drain();
     board.check_rx();
+    if (!full_frame.seen) begin
+      pe_log::error($sformatf("frame %0d of port 7, which fills its buffer exactly, was not delivered", full_frame.id));
+    end
     begin
       int taken[PORTS];
       lost = 0;
@@ -1817,6 +1847,8 @@ module pe_top_tb;
       board.may_lose[fill_ports[k]][0] = 0;
       board.may_lose[fill_ports[k]][1] = 0;
     end
+    board.may_lose[7][0]  = 0;
+    board.may_lose[7][17] = 0;
     board.clear_allowances();
   endtask
 
