@@ -2786,6 +2786,9 @@ module pe_top_tb;
                        held || round % 3 != 2, held, round % 2 == 1,
                        held ? 48 * (round - MOVE_ROUNDS) - 1 : (round == 0) ? -1 : 24 * (round - 1));
     end
+
+    // Frames moved off stream 2 on port 4
+    table_move_round(MOVE_ROUNDS + 2, 4, 9, 2, 6, 1, 0, 0, -1);
     check_counters(2);
   endtask
 
