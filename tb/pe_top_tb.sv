@@ -2773,6 +2773,68 @@ module pe_top_tb;
     model.slices[port].earlier_valid = 0;
   endtask
 
+  // Port 0: frames of channel 13 are moved off stalled stream 7 while two
+  // large frames of channel 12 fill that stream's context, so they wait in
+  // the moved list of stream 7 with a known head. Channel 14 then moves
+  // off stream 3, which takes a beat in about ten cycles, so the head
+  // of its waiting frames is still to be walked. Stream 3 runs at full
+  // rate before stream 7 runs again.
+  task automatic table_move_pair();
+    entry_t     filler, first_old, first_new, second_old, second_new;
+    longint     answered;
+    pe_rx_frame frames[$];
+    filler     = make_entry(1450, 7, 110, 7, 111, 200);
+    first_old  = make_entry(1451, 7, 120, 7, 121, 200);
+    first_new  = make_entry(1451, 5, 130, 5, 131, 200);
+    second_old = make_entry(1452, 3, 140, 3, 141, 200);
+    second_new = make_entry(1452, 4, 150, 4, 151, 200);
+    write_entry(0, 12, filler);
+    write_entry(0, 13, first_old);
+    write_entry(0, 14, second_old);
+    drain(20);
+
+    // Frames under the old entries
+    host_rx_ready[7] = 0;
+    host_rx_ready[3] = 10;
+    for (int i = 0; i < 2; i++) begin
+      frames.push_back(send_rx(0, 1028, 1450, 0, 0));
+    end
+    for (int i = 0; i < 4; i++) begin
+      frames.push_back(send_rx(0, 100, 1451, 0, 0));
+    end
+    for (int i = 0; i < 12; i++) begin
+      frames.push_back(send_rx(0, 260, 1452, 0, 0));
+    end
+    while (drivers_busy()) @(posedge clk);
+    cycles(50);
+
+    // Each move takes effect at the next frame of its channel
+    model.slices[0].keep_earlier();
+    write_entry(0, 13, first_new);
+    frames.push_back(send_rx(0, 100, 1451, 0, 0));
+    while (drivers_busy()) @(posedge clk);
+    cycles(50);
+    write_entry(0, 14, second_new);
+    answered = cycle;
+    frames.push_back(send_rx(0, 100, 1452, 0, 0));
+    while (drivers_busy()) @(posedge clk);
+    cycles(50);
+
+    host_rx_ready[3] = 100;
+    cycles(200);
+    host_rx_ready[7] = 100;
+    drain();
+    foreach (frames[i]) begin
+      frames[i].either_table = 1;
+    end
+    board.check_rx();
+    if (board.rx_delivered != frames.size()) begin
+      pe_log::error($sformatf("%0d of %0d frames of the two moves on port 0 were delivered", board.rx_delivered, frames.size()));
+    end
+    board.forget();
+    model.slices[0].earlier_valid = 0;
+  endtask
+
   // Rounds 0 to 5 sweep the write across the arrivals; the last two keep
   // the old stream stalled
   task automatic test_table_move();
@@ -2789,6 +2851,7 @@ module pe_top_tb;
 
     // Frames moved off stream 2 on port 4
     table_move_round(MOVE_ROUNDS + 2, 4, 9, 2, 6, 1, 0, 0, -1);
+    table_move_pair();
     check_counters(2);
   endtask
 
