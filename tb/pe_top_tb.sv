@@ -1620,6 +1620,58 @@ module pe_top_tb;
       pe_log::error($sformatf("%0d of %0d lone frames of port 5 were delivered", board.rx_delivered, 2 * CHANNELS + 1));
     end
     board.forget();
+    wrap_moved_picks();
+  endtask
+
+  // Port 5: channels 0 to 6 use streams 1 to 7, all stalled, and each
+  // leaves frames in its queue. Each channel then moves to stream 0, so
+  // that the waiting frames go to the moved list of the old stream. The
+  // streams run again one at a time from stream 7 down, and every moved
+  // list after the first is picked alone with the pointer past it.
+  task automatic wrap_moved_picks();
+    entry_t entry;
+    int     expected;
+    for (int c = 0; c < STREAMS - 1; c++) begin
+      entry = make_entry(3000 + c, c + 1, 40 + c, 7, 41, 511);
+      write_entry(5, c, entry);
+      host_rx_ready[c + 1] = 0;
+    end
+    drain(20);
+    for (int c = 0; c < STREAMS - 1; c++) begin
+      for (int i = 0; i < 6; i++) begin
+        void'(send_rx(5, 260, 3000 + c, 0, 0));
+      end
+    end
+    while (drivers_busy()) @(posedge clk);
+    cycles(50);
+
+    model.slices[5].keep_earlier();
+    for (int c = 0; c < STREAMS - 1; c++) begin
+      entry = make_entry(3000 + c, 0, 60 + c, 7, 41, 511);
+      write_entry(5, c, entry);
+      void'(send_rx(5, 64, 3000 + c, 0, 0));
+    end
+    while (drivers_busy()) @(posedge clk);
+    cycles(50);
+
+    expected = STREAMS - 1;
+    for (int s = STREAMS - 1; s > 0; s--) begin
+      host_rx_ready[s] = 100;
+      expected += 6;
+      for (int wait_cycles = 0; wait_cycles < 400 && delivered_count() < expected; wait_cycles++) begin
+        @(posedge clk);
+      end
+    end
+    drain();
+    foreach (board.rx_frames[i]) begin
+      board.rx_frames[i].either_table = 1;
+    end
+    board.check_rx();
+    if (board.rx_delivered != 7 * (STREAMS - 1)) begin
+      pe_log::error($sformatf("%0d of %0d frames moved to stream 0 on port 5 were delivered", board.rx_delivered, 7 * (STREAMS - 1)));
+    end
+    board.forget();
+    model.slices[5].earlier_valid = 0;
   endtask
 
   task automatic test_queues();
