@@ -1598,11 +1598,11 @@ module pe_top_tb;
   // Port 5: one lone frame on each channel queue in falling order, so
   // that every pick wraps round the pointer to the only ready queue. The
   // last queue goes first twice, to move the pointer past it. No queue
-  // uses stream 0, and the two queues of a channel use different streams.
+  // uses stream 0.
   task automatic wrap_picks();
     entry_t entry;
     for (int c = 0; c < CHANNELS; c++) begin
-      entry = make_entry(3000 + c, 1 + c % 6, 40 + c, 7, 41, 511);
+      entry = make_entry(3000 + c, 1 + c % 7, 40 + c, 7, 41, 511);
       write_entry(5, c, entry);
     end
     drain(20);
@@ -1623,20 +1623,17 @@ module pe_top_tb;
     wrap_moved_picks();
   endtask
 
-  // Port 5: channels 0 to 6 use streams 1 to 7, all stalled, and each
-  // leaves frames in its queue. Each channel then moves to stream 0, so
+  // Port 5: channels 0 to 6 still use streams 1 to 7, now all stalled,
+  // and each leaves frames in its queue. Each channel then moves to stream 0, so
   // that the waiting frames go to the moved list of the old stream. The
   // streams run again one at a time from stream 7 down, and every moved
   // list after the first is picked alone with the pointer past it.
   task automatic wrap_moved_picks();
     entry_t entry;
     int     expected;
-    for (int c = 0; c < STREAMS - 1; c++) begin
-      entry = make_entry(3000 + c, c + 1, 40 + c, 7, 41, 511);
-      write_entry(5, c, entry);
-      host_rx_ready[c + 1] = 0;
+    for (int s = 1; s < STREAMS; s++) begin
+      host_rx_ready[s] = 0;
     end
-    drain(20);
     for (int c = 0; c < STREAMS - 1; c++) begin
       for (int i = 0; i < 6; i++) begin
         void'(send_rx(5, 260, 3000 + c, 0, 0));
