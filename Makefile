@@ -377,6 +377,10 @@ $(foreach level,$(LEVELS),$(eval CI_NEEDS_ci-$(level)-early := ci-$(level)-place
 CI_NEEDS_ci-check-pins := ci-pe_top-final
 CI_NEEDS_ci-equiv-case := ci-pe_top-final
 
+# The slice's layout runs alone, as it took twice its time beside the
+# other checks; every other check waits for it.
+ci_needs = $(or $(CI_NEEDS_$(1)),$(if $(filter $(1),$(CI_LAYOUT)),,ci-pe_slice-final))
+
 # Checks that are known to fail, each with its reason, are listed in
 # .ci/open. Such a check is reported as open and does not fail CI, and
 # one that passes while it is listed fails CI until its line is removed.
@@ -433,10 +437,10 @@ ci-others: $(CI_OTHERS)
 # that needs it waits for the mark, and fails if the layout's make call
 # ended without it.
 $(CI_CHECKS):ci-%:
-	@$(if $(CI_NEEDS_$@),until [ -e $(CI_MARKS)/$(CI_NEEDS_$@) ] || [ -e $(CI_MARKS)/layout-ended ]; do sleep 20; done; \
-	if [ "$$(cat $(CI_MARKS)/$(CI_NEEDS_$@) 2>/dev/null)" != passed ]; then \
+	@$(if $(call ci_needs,$@),until [ -e $(CI_MARKS)/$(call ci_needs,$@) ] || [ -e $(CI_MARKS)/layout-ended ]; do sleep 20; done; \
+	if [ "$$(cat $(CI_MARKS)/$(call ci_needs,$@) 2>/dev/null)" != passed ]; then \
 	  echo "$@ failed" >> $(CI_STATUS); \
-	  echo "ci: $@ failed: $(CI_NEEDS_$@) did not pass"; exit 1; \
+	  echo "ci: $@ failed: $(call ci_needs,$@) did not pass"; exit 1; \
 	fi;) \
 	if $(MAKE) --no-print-directory $* $(CI_ARGS_$*); then \
 	  echo "$@ passed" >> $(CI_STATUS); $(if $(filter $@,$(CI_LAYOUT)),echo passed > $(CI_MARKS)/$@;) \
