@@ -1007,13 +1007,16 @@ once loaded, one forces a queue's ready flag at a commit, which always
 leaves a frame in it, one loads a register whose value is then unchanged,
 one changes only the order of link reads between streams after an idle
 cycle, and one needs a link state that no run reached and that appears
-unreachable. The top's mutants are caught 26 of 30 and 15 of 20 (the
-sign-off inputs of commit ef307bf). Its nine survivors have not been
-given better tests yet: a constant bit in the scheduler's stream choice,
-the bridge's local error term in its read data, the link memory's
-enable in scan, the receive commit's channel load, a moved list's walk
-report, the buffer manager's second-cell take, a cell bank's enable,
-the dequeue's follow count, and a moved list's head match.
+unreachable. The top's mutants are caught 28 of 30 and 17 of 20 (run
+mutants-top-1). Of the five left, one clears the bridge's local error
+term where the read data is 0 either way, one holds a memory enable
+that only scan clears, one holds a bank enable, which costs only power,
+one changes the buffer manager's second cell only in values that a later
+beat overwrites or in dropped frames, and one changes the dequeue's
+follow count only when no walk is under way. The errors test catches
+the receive commit's channel-load mutant only while the buffer manager
+allocates cells as it does now, since its frame lengths are chosen to
+put the last stored frame on one cell.
 
 Coverage of the RTL is 100% of lines and 99.66% of branches in the slice
 bench, and 99.8% of lines and 99.1% of branches in the top bench (runs

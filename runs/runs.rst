@@ -65,6 +65,9 @@ signoff-slice-3  pe_slice   sign-off    +3.4      0.0        +3.4 FF  n/a       
 route-top-15     pe_top     final       -109.9    -167.6     -47.9 FF n/a        0       38.4       278,952
 flat-top-6       both       flat        -109.9    n/a        -39.3 FF n/a        n/a     n/a        n/a
 signoff-top-8    pe_top     sign-off    -109.7    -158.7     -46.1 FF n/a        n/a     n/a        n/a
+threads-1        pe_slice   final       +5.9      0.0        +5.4 FF  n/a        0       62.9       88,570
+mutants-top-1    pe_top     RTL sim     n/a       n/a        n/a      n/a        n/a     n/a        n/a
+ci-1             both       final       -109.9    -167.6     -47.9 FF n/a        0       38.4       278,952
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -163,3 +166,10 @@ The records are:
   the pending list.
 - signoff-top-8: the top's coverage, crossings, placement and timing
   checks on the layout of run route-top-15.
+- threads-1: the slice's layout at 8 and at 14 threads, equal byte for
+  byte.
+- mutants-top-1: sharper checks in the top bench for four of the top's
+  nine surviving mutants, and reasons for the five that the pins cannot
+  show.
+- ci-1: a clean clone through CI at 12 threads on the new order of
+  checks, 10,692 s, with both final layouts equal to the recorded ones.

@@ -86,7 +86,7 @@ in `runs/runs.rst`.
 | Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice 0.278%; top not measured | signoff-slice-3 | Open at the top |
 | Router violations | none | slice 0, top 0 | route-slice-3, route-top-15 | Met |
 | Scan chains | <= 2,500 flops a chain | slice 10 chains of at most 2,049; top 100 chains of at most 2,318 | scan shift on the final netlists of route-slice-3 and route-top-15 | Met |
-| Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 26 and 15 | signoff-slice-3; top sign-off inputs of commit ef307bf | Met |
+| Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 17 | signoff-slice-3, mutants-top-1 | Met |
 | Coverage | 90% of lines and branches | slice 100% and 99.66%; top 99.8% and 99.1% | signoff-slice-3; signoff-top-8 | Met |
 | Top cells | at most 90,000 synthesized (1.5 x 60,000) | 87,680 | route-top-15 | Met |
 | Slice cells | 36,000 estimated | 66,257 at 24 channels | signoff-slice-3 | Over the estimate |
@@ -131,12 +131,15 @@ for, and only the full-length run in CI does; the slice's move test
 catches the scheduler's turn mutant at two of its 24 offsets; the moved
 lists hold two entries a stream for a pending walk report, on an
 argument from the pick spacing, and the RTL does not detect an overflow;
-the top bench's runs take 89 s together against the 40 s that sign-off
-advises for its mutant and gate runs; the slice's equivalence proof
+the top bench's runs take 88 s together against the 40 s that sign-off
+advises for its mutant and gate runs; the top bench's errors test
+catches one mutant only while the buffer manager allocates cells as it
+does now (run mutants-top-1); the slice's equivalence proof
 takes an x of the RTL as any value, so a read past the end of one of its
 33 short tables is assumed never to happen rather than proved; the
-survivors of the mutant runs are not proved equivalent, since the
-prover ran out of memory; the host inputs whose paths carry logic have
+survivors of the mutant runs (five at the top, each argued in run
+mutants-top-1 to be invisible at the pins) are not proved equivalent,
+since the prover ran out of memory; the host inputs whose paths carry logic have
 a setup and hold window that the clock's OCV shuts, so their padding
 balances the two misses rather than meeting both; and the repair's own
 hold steps inside its setup repair undo much of its last round.
@@ -165,35 +168,38 @@ The flow needs the installed tools named in `tools/README.rst`, the ASAP7
 platform of the installed flow scripts, and the sign-off command
 `signoff`, which judges the design and is needed for the tests.
 
-    make place THREADS=8       # both levels from RTL to detailed placement
-    make pe_top-final THREADS=8  # both levels to their final layout and GDS
-    make signoff THREADS=8     # whole sign-off runs, flat timing, own checks, hand-off views
-    make ci THREADS=8          # the test command
+    make place THREADS=12        # both levels from RTL to detailed placement
+    make pe_top-final THREADS=12 # both levels to their final layout and GDS
+    make signoff THREADS=12      # whole sign-off runs, flat timing, own checks, hand-off views
+    make ci THREADS=12           # the test command
 
-`make ci THREADS=8` runs, at both levels, the sign-off inputs and mutants
+`make ci THREADS=12` runs, at both levels, the sign-off inputs and mutants
 (`signoff run --only lock,design,bench,mutants`), the flow at full size
 through the final layout and GDS, the routing gate, the early sign-off
 and floorplan check on the placed DEF, the equivalence proof, the
 four-state runs, the full-length runs of the bench's policer-write,
 throughput, table-move and management-pulse tests, the layout and pin
 checks, and the bad-input cases of the routing gate, the flat timing
-verdict and the proof. A check listed in `.ci/open` with its reason is
-reported as open; the slice's layout check is listed, for its
-utilization. It ends with a line `N passed, N failed`. The layout runs
-are pinned at eight threads, because a run repeats exactly only at the
-same thread count. Build results go to `build/`, which may be a link to
-a cache folder.
+verdict and the proof. The layout runs in a make call of its own; the
+other checks run beside it at a lower priority, four at a time, and a
+check of a layout starts when the stage that it reads has passed. A
+check listed in `.ci/open` with its reason is reported as open; the
+slice's layout check is listed, for its utilization. Each check prints
+when it ended, and CI ends with a line `N passed, N failed`. The layout
+stages are stamped with their thread count. The recorded runs used
+eight threads; the slice's layout came out the same byte for byte at 8
+and 14 threads (run threads-1), and CI runs the layout at 12. Build
+results go to `build/`, which may be a link to a cache folder.
 
-A clean clone of commit 2184546 (with an empty HOME) ran `.ci/run` in
-9,074 s, with all 21 checks passed. No clean clone of the later commits
-has run `.ci/run` here. On the build of runs route-slice-3 and
-route-top-15 (commit 23f468e's flow, which the later commits leave
-unchanged) the checks that CI runs were run one by one: the sign-off
-inputs and mutants of both levels passed, the routing gates passed with
-the top's slack listed, both equivalence proofs ended EQUIVALENT, the
-four-state runs on both final netlists, the scan shifts, the full-length
-bench runs, the pin check and the top's layout check passed, the
-slice's layout check failed on utilization as listed, and the flat
-timing verdict's bad-input case failed as it must.
+A clean clone of commit 13c4446 (with an empty HOME) ran `.ci/run` in
+10,692 s, with 24 checks passed, none failed and the slice's layout
+check open as listed; its final layouts of both levels equal those of
+runs route-slice-3 and route-top-15 byte for byte (run ci-1). That run
+had a mutant run of the top bench beside it, which slowed its repair
+stage by some 1,460 s; without it and with the slice's layout now run
+alone, CI is estimated at about 8,950 s. The later commits add the top
+bench's new checks, whose sign-off inputs and full-length runs pass (run
+mutants-top-1), make the other checks wait for the slice's final layout,
+and touch documents, run records and the pending list.
 
 Only SIGNOFF PASS from `signoff` at both levels signs the design off; the slice has it, the top does not.
