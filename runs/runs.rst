@@ -68,6 +68,7 @@ signoff-top-8    pe_top     sign-off    -109.7    -158.7     -46.1 FF n/a       
 threads-1        pe_slice   final       +5.9      0.0        +5.4 FF  n/a        0       62.9       88,570
 mutants-top-1    pe_top     RTL sim     n/a       n/a        n/a      n/a        n/a     n/a        n/a
 ci-1             both       final       -109.9    -167.6     -47.9 FF n/a        0       38.4       278,952
+signoff-top-9    pe_top     sign-off    n/a       n/a        n/a      n/a        n/a     n/a        n/a
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -173,3 +174,5 @@ The records are:
   show.
 - ci-1: a clean clone through CI at 12 threads on the new order of
   checks, 10,692 s, with both final layouts equal to the recorded ones.
+- signoff-top-9: the top's macros check passes alone on the layout of
+  run route-top-15; its routing check did not end in the session.

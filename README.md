@@ -58,7 +58,8 @@ does not hold with its figure; its misses are the top's own and the
 slice inputs' hold at FF, by up to 22.3 ps (run flat-top-6). Each
 level's hand-off SDC is now one standalone file a mode, read back alone
 from the hand-off folder, and sign-off's drop analysis of the top is given the
-bump points that the grid is fed at. No whole sign-off run of the top
+bump points that the grid is fed at. Sign-off's macros check of the top passes alone (run
+signoff-top-9). No whole sign-off run of the top
 has ended on this machine; the checks that none has reached stand open
 in `signoff/pending` with reasons that start with `tool:`. RTL freeze is
 not declared.
