@@ -74,6 +74,7 @@
       "+test=registers",
       "+test=core_reset +verilator+rand+reset+2",
       "+test=mgmt_reset,mgmt_pulse",
+      "+test=ack_edge",
       "+test=table_move",
       "+test=policer_write"
     ]

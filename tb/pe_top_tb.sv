@@ -577,6 +577,7 @@ module pe_top_tb;
   bit [31:0]  reg_stray_data;
   longint     reg_count;
   longint     reg_latency;
+  longint     reg_orphans;
 
   initial begin
     reg_issue_now      = 0;
@@ -591,6 +592,7 @@ module pe_top_tb;
     reg_stray_now      = 0;
     reg_count          = 0;
     reg_latency        = 0;
+    reg_orphans        = 0;
     forever begin
       @(negedge mgmt_clk);
       mgmt_cycle++;
@@ -670,6 +672,7 @@ module pe_top_tb;
     if (answer) begin
       if (!reg_outstanding) begin
         pe_log::error($sformatf("register answer (ack %b err %b data %h) with no request outstanding", reg_ack, reg_err, reg_rdata));
+        reg_orphans++;
         return;
       end
       reg_outstanding   = 0;
@@ -2996,6 +2999,124 @@ module pe_top_tb;
   endtask
 
   // ====================================================================
+  // Request pulsed at the edge of an answer
+  // ====================================================================
+
+  localparam int EDGE_KINDS   = 4;
+  localparam int EDGE_PORT    = 3;
+  localparam int EDGE_CHANNEL = 5;
+
+  function automatic string edge_name(int kind);
+    case (kind)
+      0:       return "slice counter read";
+      1:       return "refused slice read";
+      2:       return "SCRATCH read";
+      default: return "refused ID write";
+    endcase
+  endfunction
+
+  function automatic bit [15:0] edge_address(int kind);
+    case (kind)
+      0:       return entry_address(EDGE_PORT, REGION_COUNTER, DIR_RX, EDGE_CHANNEL, 0);
+      1:       return slice_address(EDGE_PORT, REGION_TABLE, CHANNELS, 0);
+      2:       return 16'h0002;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  // A SCRATCH write of all ones is pulsed offset edges after the request
+  // was sampled. It is left out once the answer has risen, so that it is
+  // sampled at the answer's edge at the latest and the request is still
+  // outstanding.
+  task automatic ack_edge_trial(int kind, int offset, output bit driven, output bit on_edge);
+    bit        err, expected_err;
+    bit [31:0] data, expected, held;
+    bit [15:0] address;
+    longint    orphans;
+    string     place;
+    address = edge_address(kind);
+    held    = 32'h5A5A_0000 + 32'(256 * kind + offset);
+    reg_write(16'h0002, held);
+    orphans = reg_orphans;
+
+    expected_err = model.access(kind == 3, address, 32'h1, expected);
+    reg_start(kind == 3, address, 32'h1);
+    @(posedge mgmt_clk);
+    while (mgmt_cycle < reg_issued_at + offset - 1) @(posedge mgmt_clk);
+    #(mgmt_period / 8.0);
+    driven = !reg_answered && reg_ack !== 1'b1 && reg_err !== 1'b1;
+    if (driven) begin
+      reg_stray_addr = 16'h0002;
+      reg_stray_we   = 1;
+      reg_stray_data = 32'hFFFF_FFFF;
+      reg_stray_now  = 1;
+    end
+    reg_finish(err, data);
+    on_edge = driven && offset == reg_answer_latency - 1;
+    if (!driven) begin
+      return;
+    end
+
+    place = on_edge ? "at the edge of the answer to"
+                    : $sformatf("%0d edges before the answer to", reg_answer_latency - 1 - offset);
+    if (err != expected_err || (!err && kind != 3 && data != expected)) begin
+      pe_log::error($sformatf("%s at %h answered err %0d data %h, expected err %0d data %h, with a SCRATCH write pulsed %s it",
+                              edge_name(kind), address, err, data, expected_err, expected, place));
+    end
+    cycles(300);
+    if (reg_orphans != orphans) begin
+      pe_log::error($sformatf("SCRATCH write pulsed %s a %s (sampled %0d edges after it) was answered",
+                              place, edge_name(kind), offset));
+    end
+    reg_access(0, 16'h0002, 0, err, data);
+    if (err || data != held) begin
+      pe_log::error($sformatf("SCRATCH reads %h (err %0d), expected %h, after a write of ffffffff pulsed %s a %s",
+                              data, err, held, place, edge_name(kind)));
+    end
+  endtask
+
+  // Every kind meets its answer's edge first, so that a failing run
+  // shows each of them before it ends, then every earlier edge
+  task automatic test_ack_edge();
+    int        latency[EDGE_KINDS];
+    int        pulses, met_edges;
+    bit        driven, on_edge, met;
+    bit [31:0] unused;
+    pulses    = 0;
+    met_edges = 0;
+    for (int kind = 0; kind < EDGE_KINDS; kind++) begin
+      reg_expect(kind == 3, edge_address(kind), 32'h1, unused);
+      latency[kind] = int'(reg_answer_latency);
+    end
+
+    for (int kind = 0; kind < EDGE_KINDS; kind++) begin
+      int offsets[3];
+      offsets = '{latency[kind] - 1, latency[kind] - 2, latency[kind]};
+      met = 0;
+      foreach (offsets[i]) begin
+        if (met || offsets[i] < 1) continue;
+        ack_edge_trial(kind, offsets[i], driven, on_edge);
+        pulses += driven;
+        met |= on_edge;
+      end
+      met_edges += met;
+      if (!met) begin
+        pe_log::error($sformatf("no pulse met the edge of the answer to a %s, answered after %0d mgmt_clk cycles",
+                                edge_name(kind), latency[kind]));
+      end
+    end
+
+    for (int kind = 0; kind < EDGE_KINDS; kind++) begin
+      for (int offset = 1; offset < latency[kind] - 1; offset++) begin
+        ack_edge_trial(kind, offset, driven, on_edge);
+        pulses += driven;
+      end
+    end
+    pe_log::info($sformatf("answer edge: %0d pulses while a request was outstanding, %0d of %0d kinds at the edge of the answer; answers after %0d %0d %0d %0d mgmt_clk cycles",
+                           pulses, met_edges, EDGE_KINDS, latency[0], latency[1], latency[2], latency[3]));
+  endtask
+
+  // ====================================================================
   // Sustained throughput
   // ====================================================================
 
@@ -3120,6 +3241,7 @@ module pe_top_tb;
       "core_reset":    test_core_reset();
       "mgmt_reset":    test_mgmt_reset();
       "mgmt_pulse":    test_mgmt_pulse();
+      "ack_edge":      test_ack_edge();
       "table_move":    test_table_move();
       "policer_write": test_policer_write();
       "throughput":    test_throughput();
