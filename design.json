@@ -68,6 +68,7 @@
       "+test=random +seed=1",
       "+test=contention",
       "+test=fan_in,throughput",
+      "+test=jumbo",
       "+test=stall",
       "+test=queues",
       "+test=errors",

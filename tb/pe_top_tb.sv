@@ -3201,6 +3201,110 @@ module pe_top_tb;
   endtask
 
   // ====================================================================
+  // Line rate with 9,000-byte frames
+  // ====================================================================
+
+  localparam int JUMBO_SVID     = 1600;
+  localparam int JUMBO_CHANNELS = 8;
+  localparam int JUMBO_LENGTH   = 9000;
+  // Wire time of 9,020 bytes at 100 Gb/s is 1,017.5 cycles, counted here in half cycles
+  localparam int JUMBO_SPACING  = 2035;
+
+  int jumbo_cycles;
+  int jumbo_warmup;
+
+  // Every port starts a frame every 1,017.5 cycles from its own random
+  // phase, to a random one of its channels, a quarter of them group frames
+  task automatic feed_jumbo(longint start, longint stop, output int sent);
+    longint next_half[PORTS];
+    sent = 0;
+    foreach (next_half[p]) next_half[p] = 2 * start + $urandom_range(JUMBO_SPACING - 1);
+    while (cycle < stop) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (2 * cycle >= next_half[p]) begin
+          void'(send_rx(p, JUMBO_LENGTH, JUMBO_SVID + $urandom_range(JUMBO_CHANNELS - 1), chance(25), 0));
+          next_half[p] += JUMBO_SPACING;
+          sent++;
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Channels are spread over the streams as in the throughput test, with
+  // policing off. Every frame must be delivered.
+  task automatic test_jumbo();
+    entry_t    entry;
+    longint    start, window_start, window_end, beats_start, beats_end, offered_beats;
+    real       taken, offered;
+    int        sent, delivered, no_cells;
+    bit        err;
+    bit [31:0] word;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < JUMBO_CHANNELS; c++) begin
+        entry = make_entry(JUMBO_SVID + c, (p + c) % STREAMS, 16 * p + c,
+                           (p + c + 3) % STREAMS, 16 * p + c + 8, 511);
+        write_entry(p, c, entry);
+      end
+    end
+    drain(20);
+
+    // Host beats are counted after the warm-up, while frames arrive
+    start = cycle;
+    fork
+      feed_jumbo(start, start + jumbo_cycles, sent);
+      begin
+        cycles(jumbo_warmup);
+        window_start = cycle;
+        beats_start  = host_beats_total();
+        while (cycle < start + jumbo_cycles) @(posedge clk);
+        window_end = cycle;
+        beats_end  = host_beats_total();
+      end
+    join
+    drain(60, 40000);
+
+    // Frames count as offered from their last beat, as they are stored whole
+    offered_beats = 0;
+    foreach (board.rx_frames[i]) begin
+      if (board.rx_frames[i].last_beat > window_start && board.rx_frames[i].last_beat <= window_end) begin
+        offered_beats += (board.rx_frames[i].data.size() - TAG_BYTES + 15) / 16;
+      end
+    end
+    taken   = real'(beats_end - beats_start) / real'(window_end - window_start);
+    offered = real'(offered_beats) / real'(window_end - window_start);
+    delivered = 0;
+    foreach (board.host_seen[s]) delivered += board.host_seen[s].size();
+    pe_log::info($sformatf("jumbo: hosts took %.3f beats a cycle against %.3f offered over %0d cycles after %0d of warm-up; %0d of %0d frames delivered",
+                           taken, offered, window_end - window_start, window_start - start, delivered, sent));
+    $display("FIGURE jumbo_beats_per_cycle %.3f", taken);
+
+    no_cells = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      reg_access(0, slice_address(p, REGION_SLICE, 0, 0) | 16'(REG_RX_NO_CELLS), 0, err, word);
+      if (err || word != model.slices[p].slice_counter[REG_RX_NO_CELLS]) begin
+        pe_log::error($sformatf("port %0d RX_NO_CELLS is %0d (err %0d), expected %0d, with 9,000-byte frames at line rate",
+                                p, word, err, model.slices[p].slice_counter[REG_RX_NO_CELLS]));
+      end
+      no_cells += word - model.slices[p].slice_counter[REG_RX_NO_CELLS];
+      model.slices[p].slice_counter[REG_RX_NO_CELLS] = word;
+    end
+
+    board.check_rx();
+    if (board.rx_delivered != sent) begin
+      longint first_lost;
+      first_lost = -1;
+      foreach (board.rx_frames[i]) begin
+        if (!board.rx_frames[i].seen && first_lost < 0) first_lost = board.rx_frames[i].first_beat - start;
+      end
+      pe_log::error($sformatf("%0d of %0d 9,000-byte frames delivered, %0d dropped for lack of cells, the first lost arriving %0d cycles after the start",
+                              board.rx_delivered, sent, no_cells, first_lost));
+    end
+    board.forget();
+    check_counters(2);
+  endtask
+
+  // ====================================================================
   // Main
   // ====================================================================
 
@@ -3223,6 +3327,7 @@ module pe_top_tb;
   function automatic int test_cycles(string name);
     case (name)
       "throughput":    return 40000 + 4 * (warmup + window);
+      "jumbo":         return 80000 + jumbo_cycles;
       "policer_write": return 20000 + 2000 * order_trials;
       default:         return 40000;
     endcase
@@ -3245,6 +3350,7 @@ module pe_top_tb;
       "table_move":    test_table_move();
       "policer_write": test_policer_write();
       "throughput":    test_throughput();
+      "jumbo":         test_jumbo();
       default:         pe_log::error($sformatf("no test named %s", name));
     endcase
   endtask
@@ -3261,6 +3367,8 @@ module pe_top_tb;
     if (!$value$plusargs("order_trials=%d", order_trials)) order_trials = 8;
     if (!$value$plusargs("warmup=%d", warmup)) warmup = 6000;
     if (!$value$plusargs("window=%d", window)) window = 4000;
+    if (!$value$plusargs("jumbo_cycles=%d", jumbo_cycles)) jumbo_cycles = 20000;
+    if (!$value$plusargs("jumbo_warmup=%d", jumbo_warmup)) jumbo_warmup = 4000;
     tests = split_tests(test_name);
     if (!$value$plusargs("watchdog=%d", watchdog)) begin
       watchdog = 0;
