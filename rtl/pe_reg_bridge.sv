@@ -113,13 +113,19 @@ module pe_reg_bridge
   // pin was low therefore meets the reset, and one sampled after the rise
   // meets the running sequencer.
   logic                       sample_req;
+  logic                       sample_idle;
   logic                       sample_we;
   logic [REG_ADDR_BITS-1:0]   sample_address;
   logic [31:0]                sample_wdata;
   logic                       sample_clk;
 
+  // The sequencer's state is sampled together with each request, since an
+  // answer raised at that edge has cleared it by the time the request is
+  // taken. A staged request that meets the reset does not count, and one
+  // taken at the edge before is caught by take itself.
   always_ff @(posedge mgmt_clk) begin
-    sample_req <= reg_req;
+    sample_req  <= reg_req;
+    sample_idle <= ~((staged & mgmt_rst_n) | queued | (mgmt_state == MGMT_WAIT));
   end
 
   pe_clock_gate u_gate_sample (
@@ -140,7 +146,7 @@ module pe_reg_bridge
   // that meets the reset is dropped, so the next one may replace it at
   // the same edge. The gate is not forced open in reset, so that a reset
   // never changes the request under a capture on the other side.
-  assign take = sample_req & ~(staged & mgmt_rst_n) & ~queued & (mgmt_state != MGMT_WAIT);
+  assign take = sample_req & sample_idle & ~(staged & mgmt_rst_n);
 
   pe_clock_gate u_gate_request (
     .clk       (mgmt_clk),
