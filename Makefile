@@ -130,7 +130,7 @@ $(foreach level,$(LEVELS),$(level)-place):%-place: %-pdn
 
 # Clock tree, with hold repaired at both corners
 $(foreach level,$(LEVELS),$(level)-cts):%-cts: %-place
-	$(call stage,$*,5_cts,$(BUILD)/$*/4_place.odb flow/cts.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/5_cts.odb,$(call layout_cmd,$*,5_cts,$(BUILD)/$*/4_place.odb,$(BUILD)/$*/5_cts.odb,flow/cts.tcl flow/reports.tcl,SS FF))
+	$(call stage,$*,5_cts,$(BUILD)/$*/4_place.odb flow/cts.tcl flow/scan_order.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/5_cts.odb,$(call layout_cmd,$*,5_cts,$(BUILD)/$*/4_place.odb,$(BUILD)/$*/5_cts.odb,flow/cts.tcl flow/reports.tcl,SS FF))
 
 # Routing, with timing on extracted wires
 $(foreach level,$(LEVELS),$(level)-route):%-route: %-cts

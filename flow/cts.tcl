@@ -235,6 +235,12 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Scan chains along the leaves, where a level asks for it
+if {[info exists scan_order_cost]} {
+  source [file join [file dirname [info script]] scan_order.tcl]
+  estimate_parasitics -placement
+}
+
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------

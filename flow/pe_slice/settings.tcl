@@ -156,6 +156,13 @@ set scan_chain_limit      2500
 set scan_band_height      10.800
 set sync_first_stage     {*first_stage*}
 
+# Order after the tree, by leaf clock
+# A step to a flop clocked more than the skew allowance (ps) later costs
+# the given length (um) a ps, since it needs a hold buffer for about
+# every 10 ps.
+set scan_order_skew          10
+set scan_order_cost           5
+
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
