@@ -62,9 +62,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
 # Clock tree
 # ----------------------------------------------------------------------
 
+# Every register is read in the final layout, where the clock pin slews
+# are checked, and every tenth before it, since reading each pin of the
+# top takes some three minutes a stage.
+set clock_sample_step [expr {$flow_stage eq "6_final" ? 1 : 10}]
+
 set clock_report [open ${prefix}_clock.txt w]
 foreach corner $flow_corners {
   set registers 0
+  set sampled 0
   set sum 0.0
   set earliest {}
   set latest {}
@@ -74,6 +80,12 @@ foreach corner $flow_corners {
   set middles {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [get_property $pin instance]]
+    if {![[$inst getMaster] isBlock]} {
+      incr registers
+      if {($registers - 1) % $clock_sample_step != 0} {
+        continue
+      }
+    }
     lassign [pin_arrival $pin $corner] early late
     set slew [pin_slew $pin $corner]
     if {$slew > $worst_slew} {
@@ -84,14 +96,14 @@ foreach corner $flow_corners {
       lappend memories [list [get_full_name $pin] $late [is_early_memory $inst]]
       continue
     }
-    incr registers
+    incr sampled
     set sum [expr {$sum + $late}]
     lappend middles [expr {($early + $late) / 2}]
     set earliest [expr {$earliest eq {} ? $early : min($earliest, $early)}]
     set latest   [expr {$latest eq {} ? $late : max($latest, $late)}]
   }
-  set mean [expr {$sum / $registers}]
-  set middle_mean [expr {[tcl::mathop::+ {*}$middles] / $registers}]
+  set mean [expr {$sum / $sampled}]
+  set middle_mean [expr {[tcl::mathop::+ {*}$middles] / $sampled}]
   set middle_reach [expr {max([tcl::mathfunc::max {*}$middles] - $middle_mean, $middle_mean - [tcl::mathfunc::min {*}$middles])}]
   dict set figures mean_distance_$corner $middle_reach
   dict set figures latency_mean_$corner $mean
@@ -99,6 +111,7 @@ foreach corner $flow_corners {
   dict set figures clock_pin_slew_$corner $worst_slew
   puts $clock_report "Corner $corner"
   puts $clock_report [format "  %-30s %10d" registers $registers]
+  puts $clock_report [format "  %-30s %10d" "registers read" $sampled]
   puts $clock_report [format "  %-30s %10.1f ps" "mean latency" $mean]
   puts $clock_report [format "  %-30s %10.1f ps" "earliest early latency" $earliest]
   puts $clock_report [format "  %-30s %10.1f ps" "latest late latency" $latest]
