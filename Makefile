@@ -110,7 +110,7 @@ endef
 
 # A level's stages read its hardened blocks' timing views, so a new view
 # redoes them.
-LAYOUT_COMMON = tools/stage.tcl tools/layout_options.tcl tools/tools.mk flow/long_nets.tcl flow/parasitics.tcl flow/extract.tcl flow/clock_arrival.tcl flow/slice_lead.tcl flow/$(1)/settings.tcl $(call sdc_files,$(1)) $(EXTRA_LIBS_$(1)_SS) $(EXTRA_LIBS_$(1)_FF)
+LAYOUT_COMMON = tools/stage.tcl tools/layout_options.tcl tools/tools.mk flow/long_nets.tcl flow/parasitics.tcl flow/extract.tcl flow/clock_arrival.tcl flow/clock_level.tcl flow/slice_lead.tcl flow/$(1)/settings.tcl $(call sdc_files,$(1)) $(EXTRA_LIBS_$(1)_SS) $(EXTRA_LIBS_$(1)_FF)
 
 .PHONY: place $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-pdn $(level)-place $(level)-cts $(level)-route $(level)-eco $(level)-final)
 

@@ -100,6 +100,9 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     # Only a side that misses its margin is repaired, since hold repair also
     # pads ends that meet hold narrowly, and each new cell costs a route.
     global_route -start_incremental
+    if {[info exists eco_unit_groups] && $eco_round == 1} {
+      source [file join [file dirname [info script]] clock_level.tcl]
+    }
     if {[info exists eco_slice_lead] && $eco_round == 1} {
       source [file join [file dirname [info script]] slice_lead.tcl]
     }

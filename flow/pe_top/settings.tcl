@@ -437,12 +437,26 @@ set eco_hold_margin            5
 # front of the register branch bring the mean lead up to the slice's
 # mean register latency in its final layout extracted with the vias,
 # 295.0 ps at SS (pe_slice 6_final_clock.txt).
-set eco_slice_lead         295.0
+set eco_slice_lead         289.2
+set eco_slice_lead_fast    177.8
 set eco_slice_clock_pin      clk
 set eco_level_branch         clock_trunk_top_drop_1
+set eco_slice_branch         clock_trunk_slice_drop_1
 set eco_level_buffer         BUFx4_ASAP7_75t_L
 set eco_level_step            25
 set eco_level_tolerance       10
+set eco_lead_sample_step      20
+
+# Clock units on the routed layout
+# The trunk's units, levelled within 44 ps on placement estimates, spread
+# over about 170 ps once routed and extracted, and the worst setup paths
+# lost 125 to 150 ps to it (run route-top-15). Units earlier than the
+# mean that nine in ten of them reach take buffers at their heads.
+set eco_unit_groups      {^(clock_trunk_tap_[0-9]+_(gates|registers))_out$}
+set eco_unit_registers   {^(SDF|DFF)}
+set eco_unit_samples          12
+set eco_unit_share           0.9
+set eco_unit_tolerance        10
 
 # Hold on the routed layout
 # The routed top misses hold at 6,441 ends, most of them the host inputs'
@@ -476,21 +490,21 @@ set eco_route_calls            3
 # repairs again on the last round's extracted wires. Two rounds took the
 # worst setup from -174.5 to -89.7 ps; the second only resized 244 cells
 # and left a hop of seven INVx3 and INVx4 at about 86 ps a stage as the
-# worst path (run route-top-12). A third round follows for the slew
-# repair below; its setup repair was taken back by the repair itself,
-# which timed its result in full at -159.7 ps (run route-top-14).
-set eco_rounds                 3
+# worst path (run route-top-12).
+set eco_rounds                 2
 
 # Slew on the extracted wires
 # After two rounds 6 pins stood over the SDC's 320 ps at SS, the worst at
 # 412.4 ps, since no step after the tree repairs slew (run route-top-12).
-# The last round repairs slew first, with the tree's margin: 25 buffers
-# and 18 resized cells left no pin over, for 0.9 ps of setup (run
-# route-top-14). Repaired in the first round as well, the setup repair
-# took another course, and the router still had 2,871 violations after
-# 13 of its 15 passes, where run route-top-12's had 21 after its first
-# call (run route-top-13, stopped).
-set eco_slew_rounds            {3}
+# Repaired in a third round with the tree's margin, 25 buffers and 18
+# resized cells left no pin over, for 0.9 ps of setup, but that round's
+# route and extraction took some 15 minutes and its setup repair was
+# taken back by the repair itself (runs route-top-14 and route-top-15).
+# Repaired in the first round, the setup repair took another course, and
+# the router still had 2,871 violations after 13 of its 15 passes (run
+# route-top-13, stopped). The second round, whose setup repair only
+# resizes a few hundred cells, repairs slew first.
+set eco_slew_rounds            {2}
 
 # A route left with a few violations is repaired all the same, since the
 # repair routes every wire afresh: the route of the via-extracted flow
