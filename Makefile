@@ -110,7 +110,7 @@ endef
 
 # A level's stages read its hardened blocks' timing views, so a new view
 # redoes them.
-LAYOUT_COMMON = tools/stage.tcl tools/layout_options.tcl tools/tools.mk flow/long_nets.tcl flow/parasitics.tcl flow/extract.tcl flow/clock_arrival.tcl flow/slice_lead.tcl flow/$(1)/settings.tcl $(call sdc_files,$(1)) $(EXTRA_LIBS_$(1)_SS) $(EXTRA_LIBS_$(1)_FF)
+LAYOUT_COMMON = tools/stage.tcl tools/layout_options.tcl tools/tools.mk flow/long_nets.tcl flow/parasitics.tcl flow/extract.tcl flow/clock_arrival.tcl flow/clock_level.tcl flow/slice_lead.tcl flow/$(1)/settings.tcl $(call sdc_files,$(1)) $(EXTRA_LIBS_$(1)_SS) $(EXTRA_LIBS_$(1)_FF)
 
 .PHONY: place $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-pdn $(level)-place $(level)-cts $(level)-route $(level)-eco $(level)-final)
 
@@ -130,7 +130,7 @@ $(foreach level,$(LEVELS),$(level)-place):%-place: %-pdn
 
 # Clock tree, with hold repaired at both corners
 $(foreach level,$(LEVELS),$(level)-cts):%-cts: %-place
-	$(call stage,$*,5_cts,$(BUILD)/$*/4_place.odb flow/cts.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/5_cts.odb,$(call layout_cmd,$*,5_cts,$(BUILD)/$*/4_place.odb,$(BUILD)/$*/5_cts.odb,flow/cts.tcl flow/reports.tcl,SS FF))
+	$(call stage,$*,5_cts,$(BUILD)/$*/4_place.odb flow/cts.tcl flow/scan_order.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/5_cts.odb,$(call layout_cmd,$*,5_cts,$(BUILD)/$*/4_place.odb,$(BUILD)/$*/5_cts.odb,flow/cts.tcl flow/reports.tcl,SS FF))
 
 # Routing, with timing on extracted wires
 $(foreach level,$(LEVELS),$(level)-route):%-route: %-cts
