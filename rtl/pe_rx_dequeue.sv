@@ -54,6 +54,7 @@ module pe_rx_dequeue
   localparam int PICK_DEPTH  = 2;
   localparam int DESC_DEPTH  = 3;
   localparam int CREDIT_BITS = 6;
+  localparam int WAIT_BITS   = 7;
 
   typedef struct packed {
     logic [CELL_BITS-1:0]     index;
@@ -205,6 +206,7 @@ module pe_rx_dequeue
   // ====================================================================
 
   logic [STREAMS-1:0] read_ready;
+  logic [STREAMS-1:0] read_allow;
   logic [2:0]         read_pointer;
   logic [2:0]         read_choice;
   logic               issue_open;
@@ -219,7 +221,7 @@ module pe_rx_dequeue
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      read_ready[s] = (desc_count[s] != '0) & tenure[s] & ~ending[s] & has_credit[s];
+      read_ready[s] = (desc_count[s] != '0) & tenure[s] & ~ending[s] & has_credit[s] & read_allow[s];
     end
   end
 
@@ -245,6 +247,54 @@ module pe_rx_dequeue
       read_pointer <= '0;
     end else if (issue) begin
       read_pointer <= read_choice + 3'd1;
+    end
+  end
+
+  // ====================================================================
+  // Read priority
+  // ====================================================================
+
+  // Order of service: a context kept waiting too long, a frame in progress
+  // for a stream that another slice requests, a new frame for such a
+  // stream, any other frame in progress, then any other new frame. Frames
+  // in progress of one rank go in stream order. The mask is registered to
+  // keep it off the issue path. A context waits behind another only while
+  // that one is assured of a beat in the next cycle, and the mask can
+  // therefore never stop every context that is ready.
+  logic [STREAMS-1:0] assured;
+  logic [STREAMS-1:0] overdue;
+  logic [STREAMS-1:0] contended;
+  logic [STREAMS-1:0] wanted_frame;
+  logic [STREAMS-1:0] wanted_start;
+  logic [STREAMS-1:0] plain_frame;
+
+  assign wanted_frame = assured & contended & in_frame;
+  assign wanted_start = assured & contended & ~in_frame;
+  assign plain_frame  = assured & ~contended & in_frame;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_allow <= '1;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        logic [STREAMS-1:0] lower;
+        logic [STREAMS-1:0] ahead;
+        for (int k = 0; k < STREAMS; k++) begin
+          lower[k] = (k < s);
+        end
+        if (overdue[s]) begin
+          ahead = overdue & lower;
+        end else if (contended[s] && in_frame[s]) begin
+          ahead = overdue | (wanted_frame & lower);
+        end else if (contended[s]) begin
+          ahead = overdue | wanted_frame;
+        end else if (in_frame[s]) begin
+          ahead = overdue | wanted_frame | wanted_start | (plain_frame & lower);
+        end else begin
+          ahead = overdue | wanted_frame | wanted_start | plain_frame;
+        end
+        read_allow[s] <= ~|(ahead & ~(STREAMS'(1) << s));
+      end
     end
   end
 
@@ -522,6 +572,51 @@ module pe_rx_dequeue
 
     assign credits_kept  = credits + CREDIT_BITS'(credit_q[s]);
     assign credits_spent = credits_kept - CREDIT_BITS'(1);
+
+    // ------------------------------------------------------------------
+    // Rank for the read priority
+    // ------------------------------------------------------------------
+
+    // Assured: able to issue next cycle whether or not it issues now,
+    // without ending its frame or its tenure
+    logic cells_lasting;
+    logic staying;
+
+    assign cells_lasting = (desc_count[s] > 2'd1) | ((desc_count[s] == 2'd1) & ~head_done) | data_here;
+    assign staying       = in_frame[s] | (stream_request[s] & ~(yield_q[s] & served));
+    assign assured[s]    = tenure[s] & ~ending[s] & staying & (credits_kept > CREDIT_BITS'(1)) &
+                           cells_lasting & ~(desc_head[s].last & head_done);
+
+    // A stream that another slice requests at the grant, or once the
+    // tenure sees yield, goes ahead of the others
+    logic asked_at_grant;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        asked_at_grant <= 1'b0;
+      end else if (accept) begin
+        asked_at_grant <= yield_q[s];
+      end
+    end
+
+    assign contended[s] = asked_at_grant | yield_q[s];
+
+    // A context kept waiting with credit for 127 cycles goes first for
+    // one beat, so that no tenure holds its credits unused for long.
+    logic [WAIT_BITS-1:0] wait_count;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wait_count <= '0;
+      end else if (!tenure[s] || !has_credit[s] || in_flight) begin
+        wait_count <= '0;
+      end else if (wait_count != '1) begin
+        wait_count <= wait_count + WAIT_BITS'(1);
+      end
+    end
+
+    assign overdue[s] = (wait_count == '1) & tenure[s] & ~ending[s] & staying & has_credit[s] &
+                        (desc_count[s] != '0);
 
     // A tenure that another slice asks for ends after its first frame
     assign served_next = served | (cell_pop & desc_head[s].last);
