@@ -228,15 +228,21 @@ revision.
    * - C6
      - Every port receives 9,000-byte frames at line rate for eight
        channels spread over all streams, which needs 4.43 beats a cycle.
-       A slice holds tenures of several streams at once and shares its
-       one beat a cycle among them, so those streams run slowly while
-       other slices wait for them. The hosts take 4.34 beats a cycle, and
-       11 of 1,184 frames are dropped in 150,000 cycles.
+       The slice's cell reads went round-robin over every context with a
+       tenure, so a slice that held several streams sent each at a
+       fraction of a beat a cycle while other slices waited for them. The
+       hosts took 4.34 beats a cycle, and 11 of 1,184 frames were dropped
+       for lack of cells in 150,000 cycles.
      - High
-     - None yet. Candidates are a read choice in the slice that favours a
-       stream that other slices request, and a readier decline.
-     - A top bench run with 9,000-byte frames, outside the listed runs
-     - Open
+     - A registered priority mask in the dequeue unit. A frame in
+       progress goes before a new frame, a stream that another slice
+       requests before one that none requests, and a context that has
+       waited 127 cycles with credit before all (design specification,
+       section 8.3). The decline rule is unchanged.
+     - Top ``test=jumbo`` at 24 and 112 channels (seed 1: all 159 frames,
+       4.60 beats a cycle taken against 4.40 offered)
+     - Passed in RTL; with 60,000 cycles of arrivals 1 of 18,872 frames
+       is lost over seeds 1 to 40
 
 Below these findings, the review noted that the scan chain count of a
 slice depends on its flop count, so the count is set at the first

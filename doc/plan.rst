@@ -48,11 +48,11 @@ unicast or group queue, or its cells go back to the free map in one cycle.
 
 The scheduler picks complete frames in round-robin order from the queues
 whose host stream has granted the slice. The dequeue unit keeps one frame
-context a host stream and interleaves their beats on the slice output, one
-beat a cycle, each marked with its stream. Each host stream has one arbiter
-and one output FIFO in the top, and credits return from the output FIFO to
-the granted slice one beat at a time. A stalled stream therefore holds only
-its own frames.
+context a host stream and sends their beats on the slice output, one beat
+a cycle, each marked with its stream, in the order given in section 8.3.
+Each host stream has one arbiter and one output FIFO in the top, and
+credits return from the output FIFO to the granted slice one beat at a
+time. A stalled stream therefore holds only its own frames.
 
 1.3 Rates
 ---------
@@ -488,18 +488,48 @@ Share     Beats a grant    Grants declined  Beats a cycle
 Line rate on all eight ports needs 3.38 beats a cycle with 64-byte
 frames. With a share of 16 the buffers fill and drop frames. With 32, one
 64-byte frame every 9.475 cycles at every port runs 1,000,000 cycles
-without a drop, with at most 48 cells of a slice in use, and one frame
-every 8 cycles (4.0 beats a cycle) also runs without a drop. The larger
-share lengthens the wait of a slice for a stream that every slice
-requests. A slice that declines a grant waits a second round, so the wait
+without a drop, with at most 42 cells of a slice in use, and one frame
+every 8 cycles (4.0 beats a cycle) runs 300,000 cycles without a drop.
+The larger share lengthens the wait of a slice for a stream that every
+slice requests. A slice that declines a grant waits a second round, so the wait
 spans up to 14 other tenures: at most 892 cycles in the throughput run and
 753 cycles at 64-byte line rate, and the buffer covers it.
 
-Line rate with 9,000-byte frames needs 4.43 beats a cycle, because such
-frames carry almost no gap on the wire. A slice then holds tenures of
-several streams at once and shares its one beat a cycle among them, so a
-stream that it holds runs at a fraction of a beat a cycle while other
-slices wait for it. This is not met (section 15.3).
+A slice can hold tenures of several streams at once. The dequeue unit
+chooses each cell read among the contexts that have a tenure, credit and
+a cell, after a priority mask that is formed one cycle ahead from
+registers, so that the issue choice gains a single term. The table below
+gives the order. A stream counts as requested when yield was high at its
+grant or is high during its tenure.
+
+==== ==============================================================
+Rank Context
+==== ==============================================================
+1    Waited 127 cycles with a tenure and credit
+2    Frame in progress for a requested stream
+3    New frame for a requested stream
+4    Other frame in progress
+5    Other new frame
+==== ==============================================================
+
+Frames in progress of one rank go in stream order, and new frames of one
+rank in round-robin order. A context waits behind another only while that
+one is assured of a beat in the next cycle (two credits, a cell beyond the
+current beat, and neither its frame nor its tenure ending). A stream
+without credit, such as a stalled host, therefore never holds back the
+others. Rank 1 gives a beat within about 130 cycles to every tenure that
+holds credit and a cell.
+
+Line rate with 9,000-byte frames (563 beats) needs 4.43 beats a cycle,
+because such frames carry almost no gap on the wire. With the order above
+a slice sends one frame at a time at one beat a cycle, and a frame that
+other slices wait for goes first, so a stream is held for about one frame
+a tenure. The top test jumbo at seed 1 delivers all 159 frames of its
+20,000 cycles of arrivals, with the hosts taking 4.60 beats a cycle
+against 4.40 offered. Over 150,000 cycles of arrivals (``+jumbo_cycles``,
+seeds 1 and 2) it delivers all 1,180 and 1,177 frames, and the hosts take
+4.44 and 4.42 beats a cycle against 4.43 offered. The buffer holds three
+such frames, and the margin is small (section 15.3).
 
 8.4 Cost in the top
 -------------------
@@ -1042,14 +1072,21 @@ Each receive handover leaves a stream 13 cycles without a beat, and about
 a quarter of the grants are declined (section 8.3). Sustained traffic from
 all ports to all streams gives 4.25 to 4.42 beats a cycle against the 3.4
 needed, but a burst of only two frames a stream in each slice drains at
-3.26, because each tenure then carries only 8 beats. With 9,000-byte
-frames at line rate on all ports, spread over all streams, the hosts take
-4.34 beats a cycle against the 4.43 offered, and about 1% of the frames
-are dropped for lack of cells (review finding C6). No run of the benches
-covers this case, which takes about 150,000 cycles. The default runs
-emulate a 2^20-cycle idle with stale stamps, and a real idle runs only
-with ``+idle_cycles``. Test mode is not simulated in the benches. Scan shift
-is simulated on the netlists only, by the own check of section 15.4.
+3.26, because each tenure then carries only 8 beats.
+
+With 9,000-byte frames at line rate on all ports to random streams, a
+stream is at times asked for more than one beat a cycle over several
+frames, and the round-robin grant can then leave a slice with a fourth
+frame and no free cell. The jumbo test with 60,000 cycles of arrivals
+loses 1 of 18,872 frames over seeds 1 to 40 (one frame at seed 27), and
+no frame at its default length of 20,000 cycles over the same seeds
+(review finding C6). A tenure of a stream that no other slice requests
+can wait up to 127 cycles between beats while other frames go ahead.
+
+The default runs emulate a 2^20-cycle idle with stale stamps, and a real
+idle runs only with ``+idle_cycles``. Test mode is not simulated in the
+benches. Scan shift is simulated on the netlists only, by the own check of
+section 15.4.
 
 15.4 Layout runs and own checks
 -------------------------------
