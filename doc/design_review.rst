@@ -7,7 +7,9 @@ against the requirements, with a concrete failing case worked through the
 plan for every finding (R1 to R14). A second reading of the plan added
 cases C1 to C4, and a simulation of sustained traffic after design work
 added case C5. A review of the fix for C5, by simulation of the receive
-crossbar at line rate with short and long frames, added case C6. The
+crossbar at line rate with short and long frames, added case C6, and a
+review of its fix against the requirements and the plan alone added
+cases C7 to C9. The
 fixes are part of the design specification and the interface
 specification. High marks a fault that breaks a function, a rate or the
 latency, and Medium one that breaks a timing, floorplan or power budget or
@@ -243,6 +245,44 @@ revision.
        4.60 beats a cycle taken against 4.40 offered)
      - Passed in RTL; with 60,000 cycles of arrivals 1 of 18,872 frames
        is lost over seeds 1 to 40
+   * - C7
+     - The output FIFO's credit loop is 13 cycles by the handover table
+       of section 8.3 (5 for the credit, 4 in the slice, 4 for the beat),
+       not the 10 that sizes the FIFO at 10 entries, so one slice could
+       send a stream at most 10 beats in 13 cycles and a 9,000-byte frame
+       would take about 732 cycles, during which the read order's mask
+       opens at every credit gap.
+     - Medium
+     - None yet. The rates measured so far do not show the limit: 4.000
+       cycles a 64-byte frame at each port, and 4.44 beats a cycle with
+       9,000-byte frames over 150,000 cycles, but no run times one slice
+       draining a 9,000-byte frame to an idle stream.
+     - Not covered
+     - Open
+   * - C8
+     - A context at the 127-cycle rank that is on the last beat of its
+       frame, or holds one credit, is never assured, so the mask holds no
+       lower rank back for it, and the issue's round robin and stream
+       order may keep it waiting behind an assured 9,000-byte frame of a
+       lower stream number. Seven contexts can also reach that rank
+       together, so the bound is about 136 cycles, not 127.
+     - Medium
+     - None yet. The slice bench's tenure test holds every tenure to a
+       beat within 200 cycles and passes, but no run builds this case.
+     - Not covered
+     - Open
+   * - C9
+     - A stream counts as requested by other slices only through yield,
+       which the arbiter raises after 32 credits of a tenure, so a
+       contested stream granted to a slice busy with an uncontested
+       9,000-byte frame starts at the lowest rank and gets a beat about
+       every 128 cycles for up to 563 cycles, while the slices that want
+       it fill their buffers.
+     - Medium
+     - None yet. A separate contested bit from the arbiter to each tenant
+       would rank such a stream at once.
+     - Not covered
+     - Open
 
 Below these findings, the review noted that the scan chain count of a
 slice depends on its flop count, so the count is set at the first
