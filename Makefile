@@ -110,7 +110,7 @@ endef
 
 # A level's stages read its hardened blocks' timing views, so a new view
 # redoes them.
-LAYOUT_COMMON = tools/stage.tcl tools/layout_options.tcl tools/tools.mk flow/long_nets.tcl flow/parasitics.tcl flow/extract.tcl flow/clock_arrival.tcl flow/clock_level.tcl flow/slice_lead.tcl flow/$(1)/settings.tcl $(call sdc_files,$(1)) $(EXTRA_LIBS_$(1)_SS) $(EXTRA_LIBS_$(1)_FF)
+LAYOUT_COMMON = tools/stage.tcl tools/layout_options.tcl tools/tools.mk flow/long_nets.tcl flow/parasitics.tcl flow/extract.tcl flow/clock_arrival.tcl flow/$(1)/settings.tcl $(call sdc_files,$(1)) $(EXTRA_LIBS_$(1)_SS) $(EXTRA_LIBS_$(1)_FF)
 
 .PHONY: place $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-pdn $(level)-place $(level)-cts $(level)-route $(level)-eco $(level)-final)
 
@@ -138,7 +138,7 @@ $(foreach level,$(LEVELS),$(level)-route):%-route: %-cts
 
 # Last timing repair on the routed layout, and the route of what it changed
 $(foreach level,$(LEVELS),$(level)-eco):%-eco: %-route
-	$(call stage,$*,6_eco,$(BUILD)/$*/6_route.odb $(BUILD)/$*/6_route.spef flow/eco.tcl flow/port_hold.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/6_eco.odb $(BUILD)/$*/6_eco.spef,FLOW_CLOCK_TREE_BUILT=1 $(call layout_cmd,$*,6_eco,$(BUILD)/$*/6_route.odb,$(BUILD)/$*/6_eco.odb,flow/eco.tcl flow/reports.tcl,SS FF))
+	$(call stage,$*,6_eco,$(BUILD)/$*/6_route.odb $(BUILD)/$*/6_route.spef flow/eco.tcl flow/clock_level.tcl flow/slice_lead.tcl flow/port_hold.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/6_eco.odb $(BUILD)/$*/6_eco.spef,FLOW_CLOCK_TREE_BUILT=1 $(call layout_cmd,$*,6_eco,$(BUILD)/$*/6_route.odb,$(BUILD)/$*/6_eco.odb,flow/eco.tcl flow/reports.tcl,SS FF))
 
 # Fill, final checks, netlist and parasitics, then the GDS
 $(foreach level,$(LEVELS),$(level)-final):%-final: %-eco

@@ -433,12 +433,14 @@ set eco_hold_margin            5
 # Extracted with each via's resistance, the slice pins led the register
 # mean by only 175 to 223 ps at SS, against the slice's mean register
 # latency of 288.5 ps, though the trunk aimed at 320 ps on placement
-# estimates (run extract-top-1). Before the repair, delay buffers in
-# front of the register branch bring the mean lead up to the slice's
-# mean register latency in its final layout extracted with the vias,
-# 295.0 ps at SS (pe_slice 6_final_clock.txt).
-set eco_slice_lead         289.2
-set eco_slice_lead_fast    177.8
+# estimates (run extract-top-1). Before the repair, the slice pins are
+# delayed to the latest of them and the register or slice branch takes
+# delay buffers until the slice registers are at the register mean at SS.
+# The slice's mean register latency in its final layout extracted with
+# the vias is 299.1 ps at SS and 181.8 ps at FF (pe_slice
+# 6_final_clock.txt, run route-slice-4).
+set eco_slice_lead         299.1
+set eco_slice_lead_fast    181.8
 set eco_slice_clock_pin      clk
 set eco_level_branch         clock_trunk_top_drop_1
 set eco_slice_branch         clock_trunk_slice_drop_1
