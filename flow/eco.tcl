@@ -144,8 +144,19 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     # A repair that touches more nets than the level allows is routed
     # afresh, every wire with it, since the router converges far more
     # slowly round old wires than from a clean start.
+    # The clock nets that the repair left alone keep their wires, so that
+    # the tree stays as it was levelled: routed afresh with the rest, the
+    # tree's wires changed again, and the worst hops read -161.3 ps after
+    # the round (run route-top-16).
     if {$eco_afresh_nets > 0 && [llength $touched] > $eco_afresh_nets} {
-      set touched [lmap net [$block getNets] { $net getName }]
+      set changed {}
+      foreach name $touched {
+        dict set changed $name 1
+      }
+      set touched [lmap net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $changed [$net getName]]} continue
+        $net getName
+      }]
       global_route -end_incremental
     }
     set rewired 0
