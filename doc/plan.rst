@@ -731,6 +731,18 @@ beat, and ``host<s>_rx_tready`` selects the load inside it. With
 50 ps of the cycle left for them after the 340 ps host budget (run
 route-top-8).
 
+On the routed and extracted wires the units levelled on placement
+estimates spread again, from 826 to 917 ps at SS on the old RTL's
+layout (run route-top-16), and a unit behind a clock gate of the
+transmit crossbar came out about 110 ps before the tap that launches
+into it. The repair's first round therefore levels the units again:
+each unit earlier than the mean that nine in ten of the units reach
+takes LVT BUFx4 delay buffers at its head. The slice pins are then
+delayed to the latest of them, and the register or the slice branch is
+levelled as above. When the repair has touched so many nets that every
+wire is routed afresh, the clock nets that it left alone keep their
+wires, so that the levelled tree stays as measured.
+
 The trunk's runs are routed on M6 and M7 at double width and spacing.
 The tree is levelled on placement estimates and again on the routed
 top's extracted wires. Global routes put the slice pins 100 to 200 ps
@@ -830,6 +842,14 @@ or 47,500 flops, for ``clk``. This gives the 100 scan ports of the
 interface specification, section 3.1.
 Scan shift runs at 200 MHz on both clocks, and ``scan_en`` is distributed
 as a buffer tree.
+
+The chains are stitched by place after global placement. In the slice
+they are ordered again once the clock tree is built: each chain keeps its
+flops and its two ends and takes the leaf groups of the tree one after
+another, nearest first, with a cost on every step to a flop clocked more
+than 10 ps later. Neighbours on one leaf need no hold buffer, so the
+repair after the tree adds about 700 hold buffers where stitching by
+place alone needed about 3,800 (run route-slice-4).
 
 14 Port budgets
 ===============
