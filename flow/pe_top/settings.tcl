@@ -169,15 +169,23 @@ set rx_east_back_patterns {
 # Core ready and core reset
 # Core ready runs from the bridge through a register by the west copies,
 # one at the die centre and one in each stream's returns. The core
-# reset's synchronizer and root sit at the die centre, and its four
-# branches at the middle of each quarter of the slice row. Both sit in a
-# row of 7.56 um beside the top edge of the keep-out, at mid-height.
+# reset's root sits at the die centre, and its four branches at the
+# middle of each quarter of the slice row. Both sit in a row of 7.56 um
+# beside the top edge of the keep-out, at mid-height. The reset's
+# synchronizer sits with the bridge beside the rst_n pin: at the centre,
+# its first stage was some 1,000 um from the pin, the 709 ps bound from
+# the pin read -335.6 ps on placement estimates, where no repair against
+# a longer period relaxes it. With the path that far out, the first of
+# those repairs inserted 19,187 buffers and resized 114,130 cells, where
+# that of run route-top-16, at -235.0 ps, had inserted 22; global
+# routing then left 43,281 tracks of overflow and the router some 25,000
+# violations after seven passes (run route-top-17, stopped).
 set ready_west_patterns {
   {^u_xbar_tx\.ready_west}
 }
 set centre_patterns {
   {^u_xbar_tx\.ready_midspan}
-  {^u_reset_core\.(u_sync|g_pipelined\.root_n)}
+  {^u_reset_core\.g_pipelined\.root_n}
 }
 set reset_branches         4
 set reset_branch_patterns {
@@ -192,6 +200,7 @@ set bridge_width          60.480
 set bridge_patterns {
   {^u_reg_bridge\.}
   {^u_reset_mgmt\.}
+  {^u_reset_core\.u_sync\.}
   {^u_cfg_bus\.core_ready}
 }
 set cfg_hop_slices       {0 1 2 3 4 5 6 7}
