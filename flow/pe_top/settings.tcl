@@ -316,6 +316,22 @@ set repair_effort        high
 set relaxed_periods      {950 800}
 set setup_margin          15
 
+# At placement the repair does not go on past a missed clock to close the
+# ends within reach; the passes against the longer periods meet theirs,
+# so this holds for the pass against the period alone. With the slice of
+# the receive read order that pass went on from 12 ends short of the
+# margin and inserted 10,819 buffers, and 11,897 buffers of rebuilt trees
+# stood across the stream band. Global routing after the route's repair
+# left 10,647 tracks of overflow (7,624 in run route-top-16, whose
+# placement built no such tree), nets driven by those trees were in
+# 2,200 of the 3,694 nets that the router could not clear, and it ended
+# with 5,462 violations after 8,196 s, a third of them on M6 and over
+# half over the receive FIFOs of stream 5 (run route-top-18). The pass
+# before it ended 4 ps short at two ends.
+if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) eq "4_place"} {
+  set repair_options     {-area_per_period 20 -close_reachable 0 -copy_registers reset}
+}
+
 # Reset copies
 # A copy of the core reset serves registers in several regions (a
 # stream's own, its mid-span and return rows, and both copies blocks),
