@@ -68,14 +68,12 @@
       "+test=random +seed=1",
       "+test=contention",
       "+test=fan_in,throughput",
-      "+test=jumbo",
-      "+test=stall",
+      "+test=jumbo,stall",
       "+test=queues",
       "+test=errors",
       "+test=registers",
       "+test=core_reset +verilator+rand+reset+2",
-      "+test=mgmt_reset,mgmt_pulse",
-      "+test=ack_edge",
+      "+test=mgmt_reset,mgmt_pulse,ack_edge",
       "+test=table_move",
       "+test=policer_write"
     ]

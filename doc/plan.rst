@@ -900,10 +900,11 @@ The top-level testbench is self-checking. It is written from the interface
 specification and compares every port against a reference model. A slice
 testbench drives one slice at its pins, with a stand-in for the crossbar
 and the configuration bus, and checks what the top's runs reach only
-lightly. The tests are listed below. Two runs of the top name two tests
-each, which run in turn (``test=fan_in,throughput`` and
-``test=mgmt_reset,mgmt_pulse``), and every test can also be run alone by
-its own name.
+lightly. The tests are listed below. Sign-off takes at most twelve runs
+of a bench, so three runs of the top name several tests, which run in
+turn after one power-up (``test=fan_in,throughput``,
+``test=jumbo,stall`` and ``test=mgmt_reset,mgmt_pulse,ack_edge``), and
+every test can also be run alone by its own name.
 
 .. list-table::
    :header-rows: 1
@@ -976,6 +977,21 @@ its own name.
        or third edge after the rise must read 0 two edges later. In
        every run, an answer in a management reset fails unless it starts
        at edge 1 or 2 for a request sampled before edge 1.
+   * - ``test=ack_edge``
+     - Top
+     - A SCRATCH write pulsed at the edge at which the answer to an
+       outstanding request rises, and at each earlier edge, for a slice
+       counter read, a refused slice read, a SCRATCH read and a refused
+       ID write. The pulse must get no answer and leave SCRATCH as it was
+       (interface specification 4.1).
+   * - ``test=jumbo``
+     - Top
+     - 9,000-byte frames at line rate (one every 1,017.5 cycles) on every
+       port, to eight channels a slice spread over all streams, a quarter
+       of them group frames, with every host ready, for 20,000 cycles of
+       arrivals. Every frame must be delivered whole and in order, and
+       no frame may be dropped for lack of cells; the run prints the
+       beats a cycle that the hosts took.
    * - ``test=table_move``
      - Top
      - A channel moved to another stream by a table write at points
