@@ -3,8 +3,9 @@
 # check_route.py  Routing gate of a level's final layout
 # ----------------------------------------------------------------------
 """Fails on what the final layout of a level must not have, unless
-signoff/pending lists the level's item: router violations (routing),
-negative setup or hold slack (slack), and always on unconnected supply
+signoff/pending lists the level's item: router violations (the own row
+router-LEVEL, apart from sign-off's routing check), negative setup or
+hold slack (LEVEL:slack), and always on unconnected supply
 pins, unrouted nets, antenna violations, unconstrained ends, constraints
 that match nothing, and parasitics that the extraction did not give."""
 
@@ -43,12 +44,12 @@ def main():
 
     def judge(name, faults, pending_item=None):
         nonlocal passed, failed
-        listed = pending_item is not None and f"{level}:{pending_item}" in pending
+        listed = pending_item is not None and pending_item in pending
         if not faults:
             print(f"PASS route/{level}/{name}")
             passed += 1
         elif listed:
-            print(f"OPEN route/{level}/{name}: {'; '.join(faults)} (listed as {level}:{pending_item})")
+            print(f"OPEN route/{level}/{name}: {'; '.join(faults)} (listed as {pending_item})")
             passed += 1
         else:
             print(f"FAIL route/{level}/{name}: {'; '.join(faults)}")
@@ -80,7 +81,7 @@ def main():
         print(f"FAIL route/{level}: no router_violations in {needed['route']}")
         sys.exit(1)
     count = int(route["router_violations"])
-    judge("drc", [f"{count} router violations"] if count else [], "routing")
+    judge("drc", [f"{count} router violations"] if count else [], f"router-{level}")
 
     summary = figures(needed["summary"])
     slack_faults = []
@@ -90,7 +91,7 @@ def main():
             sys.exit(1)
         if summary[name] < 0:
             slack_faults.append(f"{name} {summary[name]:+.1f} ps")
-    judge("slack", slack_faults, "slack")
+    judge("slack", slack_faults, f"{level}:slack")
 
     check_faults = []
     for line in needed["checks"].read_text().splitlines():
