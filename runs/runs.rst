@@ -69,6 +69,12 @@ threads-1        pe_slice   final       +5.9      0.0        +5.4 FF  n/a       
 mutants-top-1    pe_top     RTL sim     n/a       n/a        n/a      n/a        n/a     n/a        n/a
 ci-1             both       final       -109.9    -167.6     -47.9 FF n/a        0       38.4       278,952
 signoff-top-9    pe_top     sign-off    n/a       n/a        n/a      n/a        n/a     n/a        n/a
+mend-2           both       RTL sim     n/a       n/a        n/a      n/a        n/a     n/a        n/a
+route-slice-4    pe_slice   final       +5.3      0.0        +3.4 FF  n/a        0       62.4       83,007
+route-top-16     pe_top     repair      -161.3    n/a        -70.3    n/a        n/a     n/a        n/a
+route-top-17     pe_top     detail rt   -242.1 GR n/a        -151 GR  12,833 GR  24,619  n/a        n/a
+signoff-slice-4  pe_slice   sign-off    +5.4      0.0        +3.8 FF  n/a        0       62.4       66,755
+route-top-18     pe_top     final       -236.3    -378.7     -68.9 FF 10,647 GR  5,462   38.1       256,532
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -176,3 +182,16 @@ The records are:
   checks, 10,692 s, with both final layouts equal to the recorded ones.
 - signoff-top-9: the top's macros check passes alone on the layout of
   run route-top-15; its routing check did not end in the session.
+- mend-2: a register pulse at the answer's edge and 9,000-byte frames at
+  line rate, each mended with a test that fails before and passes after.
+- route-slice-4: the slice of the mended RTL, with its scan chains
+  ordered on the clock tree's leaves.
+- route-top-16: a trial of the clock levelled again on the routed top,
+  stopped by the memory guard before its final layout.
+- route-top-17: the top of the mended RTL, stopped in its detailed
+  route with the core reset's synchronizer at the die centre.
+- signoff-slice-4: the slice of run route-slice-4, whole sign-off run,
+  SIGNOFF PASS.
+- route-top-18: the top of the mended RTL to the final layout, with
+  5,462 router violations after a placement repair that rebuilt buffer
+  trees across the stream band.
