@@ -15,7 +15,6 @@ foreach {name default} {
   long_net_layers     {}
   relaxed_periods     {}
   repair_effort       {}
-  place_padding       {}
 } {
   if {![info exists $name]} {
     set $name $default
@@ -29,22 +28,6 @@ if {$repeater_dont_use ne {}} {
 }
 if {$repair_options ne {}} {
   set_opt_config {*}$repair_options
-}
-
-# Padding
-# Cells whose names match a level's pattern keep free sites on both
-# sides through placement: pairs of a pattern and a site count.
-foreach {pattern sites} $place_padding {
-  set padded {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
-      lappend padded [sta::find_instance [$inst getName]]
-    }
-  }
-  puts "Padding of $sites sites on each side: [llength $padded] cells match $pattern"
-  if {$padded ne {}} {
-    set_placement_padding -instances $padded -left $sites -right $sites
-  }
 }
 
 # Global placement

@@ -316,39 +316,6 @@ set repair_effort        high
 set relaxed_periods      {950 800}
 set setup_margin          15
 
-# At placement the repair does not go on past a missed clock to close the
-# ends within reach; the passes against the longer periods meet theirs,
-# so this holds for the pass against the period alone. With the slice of
-# the receive read order that pass went on from 12 ends short of the
-# margin and inserted 10,819 buffers, and 11,897 buffers of rebuilt trees
-# stood across the stream band. Global routing after the route's repair
-# left 10,647 tracks of overflow (7,624 in run route-top-16, whose
-# placement built no such tree), nets driven by those trees were in
-# 2,200 of the 3,694 nets that the router could not clear, and it ended
-# with 5,462 violations after 8,196 s, a third of them on M6 and over
-# half over the receive FIFOs of stream 5 (run route-top-18). The pass
-# before it ended 4 ps short at two ends.
-if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) eq "4_place"} {
-  set repair_options     {-area_per_period 20 -close_reachable 0 -copy_registers reset}
-}
-
-# Receive copies
-# The receive crossbar's copies of a half, some 1,200 registers, sit in a
-# block of 162 x 36.7 um, but they gather at the block's edge nearer the
-# streams: in run route-top-19 the 20 um strip at the east block's west
-# edge held 862 of them and 41% of its area in cells (39% in run
-# route-top-16), with about nine loads each over the receive FIFOs of
-# streams 5 and 6 just north of it. Global routing left its worst
-# overflow over that strip (1,378 tracks in the 100 um square around it
-# after the route's repair), and the router's shorts gathered there
-# (3,213 of 5,462 violations in run route-top-18; 56,209 left after four
-# passes in run route-top-19, stopped). Each copy register keeps 12 free
-# sites on either side, which about doubles its footprint, so that the
-# strip spreads.
-set place_padding {
-  {^u_xbar_rx\.g_column\[[0-9]+\]\.(east|west)_stored} 12
-}
-
 # Reset copies
 # A copy of the core reset serves registers in several regions (a
 # stream's own, its mid-span and return rows, and both copies blocks),
