@@ -30,8 +30,8 @@ run on it: it reads the violations as open, since ``signoff/pending``
 lists ``pe_top:routing`` (a row for sign-off's routing check), and the
 slack as open under ``pe_top:slack``. No sign-off check was run on it.
 
-2 Cause
-=======
+2 Where the violations lie
+==========================
 
 The router's violations gathered over the receive FIFOs of stream 5
 (3,213 of 5,462 within x 1,440 to 1,510 um, y above 425 um), a third of
@@ -44,10 +44,17 @@ were 2,200 of the 3,694 nets in the final violations, and the global
 route after the route's repair left 10,647 tracks over capacity against
 7,624 in run route-top-16, whose router went from 101,518 violations to
 6,515 in its first pass where this one went from 397,861 to 86,598.
+The rebuilt trees were taken for the cause, but without them the router
+did worse (run route-top-19), and the strip of receive copy registers
+under the same square (run route-top-19) was spread without a gain (run
+route-top-20). What makes the mended RTL's top route so much worse than
+run route-top-16's was not found.
 
-3 Change
-========
+3 Changes tried
+===============
 
-At the top's placement the repair no longer goes on past a missed clock
-(``-close_reachable 0`` for that stage); the pass before it ended 4 ps
-short at two ends. First used in run route-top-19.
+Tried in run route-top-19: at the top's placement the repair no longer
+goes on past a missed clock (``-close_reachable 0`` for that stage). It
+routed worse and was taken out, and this run's layout is the top's
+layout of record, with its violations listed in ``signoff/pending``
+under ``router-pe_top``.

@@ -75,6 +75,8 @@ route-top-16     pe_top     repair      -161.3    n/a        -70.3    n/a       
 route-top-17     pe_top     detail rt   -242.1 GR n/a        -151 GR  12,833 GR  24,619  n/a        n/a
 signoff-slice-4  pe_slice   sign-off    +5.4      0.0        +3.8 FF  n/a        0       62.4       66,755
 route-top-18     pe_top     final       -236.3    -378.7     -68.9 FF 10,647 GR  5,462   38.1       256,532
+route-top-19     pe_top     detail rt   -218.1 GR n/a        -163 GR  11,264 GR  56,209  n/a        n/a
+route-top-20     pe_top     detail rt   -257.7 GR n/a        -159 GR  21,129 GR  154,687 n/a        n/a
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -195,3 +197,7 @@ The records are:
 - route-top-18: the top of the mended RTL to the final layout, with
   5,462 router violations after a placement repair that rebuilt buffer
   trees across the stream band.
+- route-top-19: the top's placement repair stopping at a missed clock,
+  stopped in its detailed route; taken out.
+- route-top-20: the receive copy registers padded as well, stopped after
+  the router's first pass; taken out.
