@@ -19,6 +19,7 @@ foreach {name default} {
   route_setup_repair  1
   route_hold_repair   1
   route_after_repair  incremental
+  route_calls         1
 } {
   if {![info exists $name]} {
     set $name $default
@@ -109,6 +110,20 @@ if {[info exists route_end_iteration]} {
 }
 detailed_route -output_drc $flow_reports/6_route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}$route_options
+
+# A route that ends its rounds with violations goes on from its own
+# wires, at most route_calls times in all.
+for {set call 1} {$call < $route_calls} {incr call} {
+  set file [open $flow_reports/6_route_drc.rpt]
+  set left [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  if {$left == 0} {
+    break
+  }
+  puts "route: $left router violations left, routing on"
+  detailed_route -output_drc $flow_reports/6_route_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}$route_options
+}
 check_antennas -report_file $flow_reports/6_route_antenna.txt
 
 # Extraction drops the router's patches, so the layout is written first.

@@ -417,6 +417,13 @@ set route_adjustments    {M2-M3 0.20 M4 0.35 M5 0.20 M6 0.35 M7 0.20}
 # extraction refuses a layout with a short (run route-top-9).
 set route_end_iteration       15
 
+# A route that ends its rounds with violations is routed on from its own
+# wires. After fifteen rounds 5,462 were left, most of them shorts on M6
+# over the receive FIFOs of stream 5 (run route-top-18), and a second
+# call from those wires left none after eight rounds, in six minutes at
+# eight threads (run route-top-21).
+set route_calls                3
+
 # Repair on global routes and on extracted wires, in ps
 # Timing is not repaired on global routes at the top, only their slew
 # and load. Their estimate read -346 ps where the tree's placement
