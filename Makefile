@@ -133,8 +133,16 @@ $(foreach level,$(LEVELS),$(level)-cts):%-cts: %-place
 	$(call stage,$*,5_cts,$(BUILD)/$*/4_place.odb flow/cts.tcl flow/scan_order.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/5_cts.odb,$(call layout_cmd,$*,5_cts,$(BUILD)/$*/4_place.odb,$(BUILD)/$*/5_cts.odb,flow/cts.tcl flow/reports.tcl,SS FF))
 
 # Routing, with timing on extracted wires
+# The top's route is carried on from its own wires while violations are
+# left, up to its settings' number of router calls. A carried-on route
+# goes through the repair stage, which routes every wire afresh, and
+# the two take longer than CI's three hours, so CI routes the top in one
+# call and gives TOP_ROUTE_CALLS=1.
+TOP_ROUTE_CALLS ?= 3
+ROUTE_CALLS_pe_top = FLOW_ROUTE_CALLS=$(TOP_ROUTE_CALLS)
+
 $(foreach level,$(LEVELS),$(level)-route):%-route: %-cts
-	$(call stage,$*,6_route,$(BUILD)/$*/5_cts.odb flow/route.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/6_route.odb $(BUILD)/$*/6_route.spef,FLOW_CLOCK_TREE_BUILT=1 $(call layout_cmd,$*,6_route,$(BUILD)/$*/5_cts.odb,$(BUILD)/$*/6_route.odb,flow/route.tcl flow/reports.tcl,SS FF))
+	$(call stage,$*,6_route,$(BUILD)/$*/5_cts.odb flow/route.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/6_route.odb $(BUILD)/$*/6_route.spef,FLOW_CLOCK_TREE_BUILT=1 $(ROUTE_CALLS_$*) $(call layout_cmd,$*,6_route,$(BUILD)/$*/5_cts.odb,$(BUILD)/$*/6_route.odb,flow/route.tcl flow/reports.tcl,SS FF))
 
 # Last timing repair on the routed layout, and the route of what it changed
 $(foreach level,$(LEVELS),$(level)-eco):%-eco: %-route
@@ -400,9 +408,9 @@ ci:
 	@rm -rf $(CI_STATUS) $(CI_MARKS)
 	@mkdir -p $(CI_MARKS)
 	@start=$$(date +%s); \
-	( $(MAKE) --no-print-directory ci-layout CI_START=$$start; touch $(CI_MARKS)/layout-ended ) & \
+	( $(MAKE) --no-print-directory ci-layout CI_START=$$start TOP_ROUTE_CALLS=1; touch $(CI_MARKS)/layout-ended ) & \
 	layout=$$!; \
-	$(CI_NICE) $(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-others CI_START=$$start; \
+	$(CI_NICE) $(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-others CI_START=$$start TOP_ROUTE_CALLS=1; \
 	wait $$layout; \
 	passed=0; failed=0; open=0; \
 	echo; \

@@ -25,6 +25,9 @@ foreach {name default} {
     set $name $default
   }
 }
+if {[info exists ::env(FLOW_ROUTE_CALLS)]} {
+  set route_calls $::env(FLOW_ROUTE_CALLS)
+}
 if {$signal_wire_layers ne {}} {
   set_wire_rc -signal -layers $signal_wire_layers
 }

@@ -421,8 +421,8 @@ set route_end_iteration       15
 # wires. After fifteen rounds 5,462 were left, most of them shorts on M6
 # over the receive FIFOs of stream 5 (run route-top-18), and a second
 # call from those wires left none after eight rounds, in six minutes at
-# eight threads (run route-top-21).
-set route_calls                3
+# eight threads (run route-top-21). The make call gives the number of
+# calls, three unless CI gives one.
 
 # Repair on global routes and on extracted wires, in ps
 # Timing is not repaired on global routes at the top, only their slew
