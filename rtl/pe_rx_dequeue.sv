@@ -205,10 +205,15 @@ module pe_rx_dequeue
   // Cell read arbitration
   // ====================================================================
 
+  logic [STREAMS-1:0] read_able;
   logic [STREAMS-1:0] read_ready;
   logic [STREAMS-1:0] read_allow;
   logic [2:0]         read_pointer;
+  logic [2:0]         rotate_choice;
   logic [2:0]         read_choice;
+  logic               lead_valid;
+  logic [2:0]         lead_stream;
+  logic               lead_ready;
   logic               issue_open;
   logic               issue;
   cell_t              desc_head [STREAMS];
@@ -221,13 +226,17 @@ module pe_rx_dequeue
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      read_ready[s] = (desc_count[s] != '0) & tenure[s] & ~ending[s] & has_credit[s] & read_allow[s];
+      read_able[s] = (desc_count[s] != '0) & tenure[s] & ~ending[s] & has_credit[s];
     end
   end
 
-  assign issue_open  = ~read_valid | ~read_stall;
-  assign read_choice = rotate_first(read_ready, read_pointer);
-  assign issue       = issue_open & (|read_ready);
+  // The lead frame takes every beat that it can, ahead of the mask
+  assign read_ready    = read_able & read_allow;
+  assign lead_ready    = lead_valid & read_able[lead_stream];
+  assign rotate_choice = rotate_first(read_ready, read_pointer);
+  assign read_choice   = lead_ready ? lead_stream : rotate_choice;
+  assign issue_open    = ~read_valid | ~read_stall;
+  assign issue         = issue_open & (lead_ready | (|read_ready));
 
   always_comb begin
     cell_t head;
@@ -250,17 +259,33 @@ module pe_rx_dequeue
     end
   end
 
+  // Lead frame, the first to take a beat while no other leads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_valid  <= 1'b0;
+      lead_stream <= '0;
+    end else if (issue) begin
+      if (!lead_valid) begin
+        lead_valid  <= ~issue_beat.frame_last;
+        lead_stream <= read_choice;
+      end else if (lead_ready && issue_beat.frame_last) begin
+        lead_valid <= 1'b0;
+      end
+    end
+  end
+
   // ====================================================================
   // Read priority
   // ====================================================================
 
-  // Order of service: a context kept waiting too long, a frame in progress
-  // for a stream that another slice requests, a new frame for such a
-  // stream, any other frame in progress, then any other new frame. Frames
-  // in progress of one rank go in stream order. The mask is registered to
-  // keep it off the issue path. A context waits behind another only while
-  // that one is assured of a beat in the next cycle, and the mask can
-  // therefore never stop every context that is ready.
+  // Order of service in the cycles that the lead frame leaves: a context
+  // kept waiting too long, a frame in progress for a stream that another
+  // slice requests, a new frame for such a stream, any other frame in
+  // progress, then any other new frame. Frames in progress of one rank go
+  // in stream order. The mask is registered to keep it off the issue path.
+  // A context waits behind another only while that one is assured of a
+  // beat in the next cycle, so the mask never stops every context that is
+  // ready.
   logic [STREAMS-1:0] assured;
   logic [STREAMS-1:0] overdue;
   logic [STREAMS-1:0] contended;
@@ -550,7 +575,7 @@ module pe_rx_dequeue
     logic                   declined;
     logic                   served;
     logic                   served_next;
-    logic                   others_sending;
+    logic                   others_busy;
     logic                   decline;
     logic                   accept;
     logic                   in_flight;
@@ -558,8 +583,10 @@ module pe_rx_dequeue
     logic                   frame_next;
     logic                   release_now;
 
-    assign others_sending = |(in_frame & ~(STREAMS'(1) << s));
-    assign decline        = grant_q[s] & others_sending & yield_q[s] & ~declined;
+    // Another held tenure counts as busy, because its frame goes first and
+    // this stream would wait idle behind it for up to a whole frame.
+    assign others_busy    = |((in_frame | (tenure & ~ending)) & ~(STREAMS'(1) << s));
+    assign decline        = grant_q[s] & others_busy & yield_q[s] & ~declined;
     assign accept         = grant_q[s] & ~decline;
     assign in_flight      = read_valid & (read_stream == 3'(s));
     assign finish         = tenure[s] & ending[s] & ~in_flight;
@@ -601,8 +628,9 @@ module pe_rx_dequeue
 
     assign contended[s] = asked_at_grant | yield_q[s];
 
-    // A context kept waiting with credit for 127 cycles goes first for
-    // one beat, so that no tenure holds its credits unused for long.
+    // A context kept waiting with credit for 127 cycles goes first in the
+    // cycles that the lead frame leaves, so that a stalled lead frame and
+    // a run of requested streams cannot hold a tenure's credits unused.
     logic [WAIT_BITS-1:0] wait_count;
 
     always_ff @(posedge clk) begin
