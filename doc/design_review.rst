@@ -236,15 +236,22 @@ revision.
        hosts took 4.34 beats a cycle, and 11 of 1,184 frames were dropped
        for lack of cells in 150,000 cycles.
      - High
-     - A registered priority mask in the dequeue unit. A frame in
-       progress goes before a new frame, a stream that another slice
-       requests before one that none requests, and a context that has
-       waited 127 cycles with credit before all (design specification,
-       section 8.3). The decline rule is unchanged.
+     - A slice sends one frame at a time. The first frame to take a beat
+       leads and takes every beat that it can until its last, and other
+       frames use only the cycles that it leaves, in the order of a
+       registered priority mask (a context that has waited 127 cycles
+       with credit, then frames for streams that another slice requests,
+       frames in progress before new ones). A grant is also declined
+       while the slice holds another stream's tenure (design
+       specification, section 8.3, interface specification, section
+       5.3). The mask alone had let a later frame of a lower stream
+       number overtake the frame in progress, which lost 1 of 18,872
+       frames over seeds 1 to 40 with 60,000 cycles of arrivals.
      - Top ``test=jumbo`` at 24 and 112 channels (seed 1: all 159 frames,
-       4.60 beats a cycle taken against 4.40 offered)
-     - Passed in RTL; with 60,000 cycles of arrivals 1 of 18,872 frames
-       is lost over seeds 1 to 40
+       4.60 beats a cycle taken against 4.40 offered), and with 60,000
+       cycles of arrivals over seeds 1 to 40 (all 18,872 frames, at most
+       494 cells of a slice in use)
+     - Passed in RTL
    * - C7
      - The output FIFO's credit loop is 13 cycles by the handover table
        of section 8.3 (5 for the credit, 4 in the slice, 4 for the beat),
@@ -253,12 +260,15 @@ revision.
        would take about 732 cycles, during which the read order's mask
        opens at every credit gap.
      - Medium
-     - None yet. The rates measured so far do not show the limit: 4.000
-       cycles a 64-byte frame at each port, and 4.44 beats a cycle with
-       9,000-byte frames over 150,000 cycles, but no run times one slice
-       draining a 9,000-byte frame to an idle stream.
-     - Not covered
-     - Open
+     - None needed. The output FIFO has 14 entries, 10 and one for each
+       of the 4 cycles in the slice, which covers the loop. A 9,000-byte
+       frame that a slice sends with no other frame in progress leaves
+       its host in 562 cycles, one beat a cycle, and so do three such
+       frames of one slice for three streams, one after the other.
+     - A run outside the bench tests, with one 9,000-byte frame and then
+       three at 24 channels; no frame of the jumbo runs of C6 takes more
+       than 563 cycles
+     - Shown not to fail
    * - C8
      - A context at the 127-cycle rank that is on the last beat of its
        frame, or holds one credit, is never assured, so the mask holds no
@@ -267,10 +277,14 @@ revision.
        lower stream number. Seven contexts can also reach that rank
        together, so the bound is about 136 cycles, not 127.
      - Medium
-     - None yet. The slice bench's tenure test holds every tenure to a
-       beat within 200 cycles and passes, but no run builds this case.
-     - Not covered
-     - Open
+     - A frame in progress now goes first by design (C6), and the
+       127-cycle rank orders only the cycles that it leaves. Within those
+       cycles the rank holds every lower rank back whether or not it is
+       assured, and contexts at the rank go in stream order, so the bound
+       is about 134 of those cycles.
+     - Slice ``test=tenure`` and ``test=random`` (no tenure holds credit
+       for 200 cycles without a beat)
+     - Fixed
    * - C9
      - A stream counts as requested by other slices only through yield,
        which the arbiter raises after 32 credits of a tenure, so a
@@ -279,10 +293,13 @@ revision.
        every 128 cycles for up to 563 cycles, while the slices that want
        it fill their buffers.
      - Medium
-     - None yet. A separate contested bit from the arbiter to each tenant
-       would rank such a stream at once.
-     - Not covered
-     - Open
+     - A slice declines a grant while it holds another stream's tenure as
+       well as while it sends another stream's frame, when yield is high
+       at the grant. A grant taken with yield low, or after a decline,
+       still waits for the lead frame, up to 562 cycles, with no beat.
+     - Top ``test=jumbo`` with 60,000 cycles of arrivals over seeds 1 to
+       40 (no frame lost)
+     - Open in part; shown not to lose a frame under that load
 
 Below these findings, the review noted that the scan chain count of a
 slice depends on its flop count, so the count is set at the first

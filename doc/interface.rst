@@ -474,9 +474,9 @@ slice at a time (a tenure) and one beat of credit at a time.
   has no frame for s. Credits not used at release are lost to the slice,
   and the arbiter takes them back.
 - A slice that gets a grant of s while it is sending another stream's
-  frame, with ``xbar_rx_yield[s]`` high, releases s at once without
-  sending, unless it did so at the previous grant of s. This keeps the
-  streams spread over the slices.
+  frame or holds another stream's tenure, with ``xbar_rx_yield[s]`` high,
+  releases s at once without sending, unless it did so at the previous
+  grant of s. This keeps the streams spread over the slices.
 
 5.4 Configuration bus
 ---------------------

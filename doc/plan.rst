@@ -495,12 +495,20 @@ slice requests. A slice that declines a grant waits a second round, so the wait
 spans up to 14 other tenures: at most 892 cycles in the throughput run and
 753 cycles at 64-byte line rate, and the buffer covers it.
 
-A slice can hold tenures of several streams at once. The dequeue unit
-chooses each cell read among the contexts that have a tenure, credit and
-a cell, after a priority mask that is formed one cycle ahead from
-registers, so that the issue choice gains a single term. The table below
-gives the order. A stream counts as requested when yield was high at its
-grant or is high during its tenure.
+A slice can hold tenures of several streams at once, but it sends one
+frame at a time at one beat a cycle. The first frame to take a beat while
+no other frame leads becomes the lead frame. It takes every beat for which
+it has a tenure, credit and a cell, until its last beat. Another frame
+takes a beat only in a cycle that the lead frame cannot use, for example
+while its host holds back credit, so a stalled stream never holds back the
+others.
+
+In the cycles that the lead frame leaves, the dequeue unit chooses each
+cell read among the contexts that have a tenure, credit and a cell, after a
+priority mask that is formed one cycle ahead from registers. The issue
+choice gains two terms, the mask and the lead frame. The table below gives
+the order. A stream counts as requested when yield was high at its grant
+or is high during its tenure.
 
 ==== ==============================================================
 Rank Context
@@ -515,21 +523,30 @@ Rank Context
 Frames in progress of one rank go in stream order, and new frames of one
 rank in round-robin order. A context waits behind another only while that
 one is assured of a beat in the next cycle (two credits, a cell beyond the
-current beat, and neither its frame nor its tenure ending). A stream
-without credit, such as a stalled host, therefore never holds back the
-others. Rank 1 gives a beat within about 130 cycles to every tenure that
-holds credit and a cell.
+current beat, and neither its frame nor its tenure ending). Rank 1 gives
+every tenure that holds credit and a cell a beat within about 130 of the
+cycles that the lead frame leaves. A tenure still waits behind a lead
+frame that runs at one beat a cycle for the rest of that frame, up to 562
+cycles with 9,000-byte frames. To keep a stream from
+waiting idle in such a tenure, the slice declines a grant while it holds a
+tenure of another stream that is not ending, as well as while it sends
+another stream's frame (interface specification, section 5.3).
 
 Line rate with 9,000-byte frames (563 beats) needs 4.43 beats a cycle,
-because such frames carry almost no gap on the wire. With the order above
-a slice sends one frame at a time at one beat a cycle, and a frame that
-other slices wait for goes first, so a stream is held for about one frame
-a tenure. The top test jumbo at seed 1 delivers all 159 frames of its
-20,000 cycles of arrivals, with the hosts taking 4.60 beats a cycle
-against 4.40 offered. Over 150,000 cycles of arrivals (``+jumbo_cycles``,
-seeds 1 and 2) it delivers all 1,180 and 1,177 frames, and the hosts take
-4.44 and 4.42 beats a cycle against 4.43 offered. The buffer holds three
-such frames, and the margin is small (section 15.3).
+because such frames carry almost no gap on the wire. A 9,000-byte frame
+that a slice sends with no other frame in progress leaves its host in 562
+cycles from the first beat to the last, and three such frames of one slice
+for three streams leave one after the other in 562 cycles each. The output
+FIFO's 14 entries cover the credit loop of 13 cycles. Under load a read
+that meets the buffer write costs a cycle, and no frame of the runs below
+takes more than 563 cycles. The top test jumbo at seed 1 delivers all 159 frames of its 20,000
+cycles of arrivals, with the hosts taking 4.60 beats a cycle against 4.40
+offered. With 60,000 cycles of arrivals it delivers all 18,872 frames over
+seeds 1 to 40, with the hosts taking 4.37 to 4.45 beats a cycle against
+4.42 to 4.43 offered, and with at most 494 of the 512 cells of a slice in
+use. At 112 channels, 21,000 cycles of arrivals deliver all 2,640 frames
+over seeds 1 to 16. The buffer holds three such frames, and the margin is
+small (section 15.3).
 
 8.4 Cost in the top
 -------------------
@@ -1111,13 +1128,14 @@ needed, but a burst of only two frames a stream in each slice drains at
 3.26, because each tenure then carries only 8 beats.
 
 With 9,000-byte frames at line rate on all ports to random streams, a
-stream is at times asked for more than one beat a cycle over several
-frames, and the round-robin grant can then leave a slice with a fourth
-frame and no free cell. The jumbo test with 60,000 cycles of arrivals
-loses 1 of 18,872 frames over seeds 1 to 40 (one frame at seed 27), and
-no frame at its default length of 20,000 cycles over the same seeds
-(review finding C6). A tenure of a stream that no other slice requests
-can wait up to 127 cycles between beats while other frames go ahead.
+slice holds up to 494 of its 512 cells (three stored frames and half of a
+fourth as it arrives), which leaves a margin of 18 cells. The jumbo test
+with 60,000 cycles of arrivals delivers every frame over seeds 1 to 40. At
+its default length of 20,000 cycles it lost no frame before the read order
+of section 8.3 either, so only the longer runs separate the two (review
+finding C6). A grant that a slice takes after declining the one before, or
+with yield low, still waits for its lead frame, up to 562 cycles, and its
+stream takes no beat meanwhile (review finding C9).
 
 The default runs emulate a 2^20-cycle idle with stale stamps, and a real
 idle runs only with ``+idle_cycles``. Test mode is not simulated in the
