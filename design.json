@@ -68,7 +68,7 @@
       "+test=random +seed=1",
       "+test=contention",
       "+test=fan_in,throughput",
-      "+test=jumbo,stall",
+      "+test=jumbo,stall,jumbo_long",
       "+test=queues",
       "+test=errors",
       "+test=registers",

@@ -3210,13 +3210,22 @@ module pe_top_tb;
   // Wire time of 9,020 bytes at 100 Gb/s is 1,017.5 cycles, counted here in half cycles
   localparam int JUMBO_SPACING  = 2035;
 
+  // Arrivals of these seeds each lost a frame, 9,000 to 40,000 cycles in,
+  // while a slice served frames of several streams at once
+  localparam int JUMBO_LONG_CYCLES = 60000;
+  localparam int JUMBO_LONG_SEEDS[6] = '{15, 18, 24, 25, 35, 38};
+
   int jumbo_cycles;
   int jumbo_warmup;
+  int jumbo_seed;
 
   // Every port starts a frame every 1,017.5 cycles from its own random
-  // phase, to a random one of its channels, a quarter of them group frames
-  task automatic feed_jumbo(longint start, longint stop, output int sent);
+  // phase, to a random one of its channels, a quarter of them group frames.
+  // A seed other than 0 seeds this thread alone, so the tests that follow
+  // in the run draw the same numbers with or without it.
+  task automatic feed_jumbo(longint start, longint stop, int arrival_seed, output int sent);
     longint next_half[PORTS];
+    if (arrival_seed != 0) void'($urandom(arrival_seed));
     sent = 0;
     foreach (next_half[p]) next_half[p] = 2 * start + $urandom_range(JUMBO_SPACING - 1);
     while (cycle < stop) begin
@@ -3233,7 +3242,7 @@ module pe_top_tb;
 
   // Channels are spread over the streams as in the throughput test, with
   // policing off. Every frame must be delivered.
-  task automatic test_jumbo();
+  task automatic test_jumbo(int length, int arrival_seed, bit figure);
     entry_t    entry;
     longint    start, window_start, window_end, beats_start, beats_end, offered_beats;
     real       taken, offered;
@@ -3252,12 +3261,12 @@ module pe_top_tb;
     // Host beats are counted after the warm-up, while frames arrive
     start = cycle;
     fork
-      feed_jumbo(start, start + jumbo_cycles, sent);
+      feed_jumbo(start, start + length, arrival_seed, sent);
       begin
         cycles(jumbo_warmup);
         window_start = cycle;
         beats_start  = host_beats_total();
-        while (cycle < start + jumbo_cycles) @(posedge clk);
+        while (cycle < start + length) @(posedge clk);
         window_end = cycle;
         beats_end  = host_beats_total();
       end
@@ -3275,9 +3284,9 @@ module pe_top_tb;
     offered = real'(offered_beats) / real'(window_end - window_start);
     delivered = 0;
     foreach (board.host_seen[s]) delivered += board.host_seen[s].size();
-    pe_log::info($sformatf("jumbo: hosts took %.3f beats a cycle against %.3f offered over %0d cycles after %0d of warm-up; %0d of %0d frames delivered",
-                           taken, offered, window_end - window_start, window_start - start, delivered, sent));
-    $display("FIGURE jumbo_beats_per_cycle %.3f", taken);
+    pe_log::info($sformatf("jumbo: hosts took %.3f beats a cycle against %.3f offered over %0d cycles after %0d of warm-up; %0d of %0d frames delivered (arrival seed %0d)",
+                           taken, offered, window_end - window_start, window_start - start, delivered, sent, arrival_seed));
+    if (figure) $display("FIGURE jumbo_beats_per_cycle %.3f", taken);
 
     no_cells = 0;
     for (int p = 0; p < PORTS; p++) begin
@@ -3328,6 +3337,7 @@ module pe_top_tb;
     case (name)
       "throughput":    return 40000 + 4 * (warmup + window);
       "jumbo":         return 80000 + jumbo_cycles;
+      "jumbo_long":    return 40000 + $size(JUMBO_LONG_SEEDS) * (40000 + JUMBO_LONG_CYCLES);
       "policer_write": return 20000 + 2000 * order_trials;
       default:         return 40000;
     endcase
@@ -3350,7 +3360,8 @@ module pe_top_tb;
       "table_move":    test_table_move();
       "policer_write": test_policer_write();
       "throughput":    test_throughput();
-      "jumbo":         test_jumbo();
+      "jumbo":         test_jumbo(jumbo_cycles, jumbo_seed, 1);
+      "jumbo_long":    foreach (JUMBO_LONG_SEEDS[i]) test_jumbo(JUMBO_LONG_CYCLES, JUMBO_LONG_SEEDS[i], 0);
       default:         pe_log::error($sformatf("no test named %s", name));
     endcase
   endtask
@@ -3369,6 +3380,7 @@ module pe_top_tb;
     if (!$value$plusargs("window=%d", window)) window = 4000;
     if (!$value$plusargs("jumbo_cycles=%d", jumbo_cycles)) jumbo_cycles = 20000;
     if (!$value$plusargs("jumbo_warmup=%d", jumbo_warmup)) jumbo_warmup = 4000;
+    if (!$value$plusargs("jumbo_seed=%d", jumbo_seed)) jumbo_seed = 0;
     tests = split_tests(test_name);
     if (!$value$plusargs("watchdog=%d", watchdog)) begin
       watchdog = 0;
