@@ -3210,28 +3210,46 @@ module pe_top_tb;
   // Wire time of 9,020 bytes at 100 Gb/s is 1,017.5 cycles, counted here in half cycles
   localparam int JUMBO_SPACING  = 2035;
 
-  // Arrivals of these seeds each lost a frame, 9,000 to 40,000 cycles in,
-  // while a slice served frames of several streams at once
-  localparam int JUMBO_LONG_CYCLES = 60000;
-  localparam int JUMBO_LONG_SEEDS[6] = '{15, 18, 24, 25, 35, 38};
+  // Arrival seeds that lost a frame for lack of cells to a read order that
+  // served frames of several streams at once. Each runs 4,000 cycles or
+  // more past the lost frame's arrival (9,400, 14,600, 56,000 and 54,900).
+  localparam int JUMBO_LONG_SEEDS[4]  = '{22, 29, 15, 32};
+  localparam int JUMBO_LONG_CYCLES[4] = '{14000, 19000, 60000, 60000};
 
-  int jumbo_cycles;
-  int jumbo_warmup;
-  int jumbo_seed;
+  int              jumbo_cycles;
+  int              jumbo_warmup;
+  int              jumbo_seed;
+  longint unsigned jumbo_state;
+
+  // A seed other than 0 draws from the bench's own generator (SplitMix64)
+  // in place of the simulator's, because simulators differ in their random
+  // numbers and a seed must give the same arrivals in every one.
+  function automatic int unsigned jumbo_draw(int arrival_seed, int unsigned bound);
+    longint unsigned mixed;
+    if (arrival_seed == 0) return $urandom_range(bound - 1);
+    jumbo_state += 64'h9E37_79B9_7F4A_7C15;
+    mixed = jumbo_state;
+    mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+    mixed = mixed ^ (mixed >> 31);
+    return int'(mixed % 64'(bound));
+  endfunction
 
   // Every port starts a frame every 1,017.5 cycles from its own random
-  // phase, to a random one of its channels, a quarter of them group frames.
-  // A seed other than 0 seeds this thread alone, so the tests that follow
-  // in the run draw the same numbers with or without it.
+  // phase, to a random one of its channels, a quarter of them group frames
   task automatic feed_jumbo(longint start, longint stop, int arrival_seed, output int sent);
     longint next_half[PORTS];
-    if (arrival_seed != 0) void'($urandom(arrival_seed));
+    int     channel;
+    bit     group;
+    jumbo_state = 64'(arrival_seed);
     sent = 0;
-    foreach (next_half[p]) next_half[p] = 2 * start + $urandom_range(JUMBO_SPACING - 1);
+    foreach (next_half[p]) next_half[p] = 2 * start + jumbo_draw(arrival_seed, JUMBO_SPACING);
     while (cycle < stop) begin
       for (int p = 0; p < PORTS; p++) begin
         if (2 * cycle >= next_half[p]) begin
-          void'(send_rx(p, JUMBO_LENGTH, JUMBO_SVID + $urandom_range(JUMBO_CHANNELS - 1), chance(25), 0));
+          channel = jumbo_draw(arrival_seed, JUMBO_CHANNELS);
+          group   = jumbo_draw(arrival_seed, 100) < 25;
+          void'(send_rx(p, JUMBO_LENGTH, JUMBO_SVID + channel, group, 0));
           next_half[p] += JUMBO_SPACING;
           sent++;
         end
@@ -3337,7 +3355,7 @@ module pe_top_tb;
     case (name)
       "throughput":    return 40000 + 4 * (warmup + window);
       "jumbo":         return 80000 + jumbo_cycles;
-      "jumbo_long":    return 40000 + $size(JUMBO_LONG_SEEDS) * (40000 + JUMBO_LONG_CYCLES);
+      "jumbo_long":    return 40000 + $size(JUMBO_LONG_SEEDS) * 40000 + JUMBO_LONG_CYCLES.sum();
       "policer_write": return 20000 + 2000 * order_trials;
       default:         return 40000;
     endcase
@@ -3361,7 +3379,7 @@ module pe_top_tb;
       "policer_write": test_policer_write();
       "throughput":    test_throughput();
       "jumbo":         test_jumbo(jumbo_cycles, jumbo_seed, 1);
-      "jumbo_long":    foreach (JUMBO_LONG_SEEDS[i]) test_jumbo(JUMBO_LONG_CYCLES, JUMBO_LONG_SEEDS[i], 0);
+      "jumbo_long":    foreach (JUMBO_LONG_SEEDS[i]) test_jumbo(JUMBO_LONG_CYCLES[i], JUMBO_LONG_SEEDS[i], 0);
       default:         pe_log::error($sformatf("no test named %s", name));
     endcase
   endtask
