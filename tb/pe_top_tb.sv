@@ -3210,19 +3210,46 @@ module pe_top_tb;
   // Wire time of 9,020 bytes at 100 Gb/s is 1,017.5 cycles, counted here in half cycles
   localparam int JUMBO_SPACING  = 2035;
 
-  int jumbo_cycles;
-  int jumbo_warmup;
+  // Arrival seeds that lost a frame for lack of cells to a read order that
+  // served frames of several streams at once. Each runs 4,000 cycles or
+  // more past the lost frame's arrival (9,400, 14,600, 56,000 and 54,900).
+  localparam int JUMBO_LONG_SEEDS[4]  = '{22, 29, 15, 32};
+  localparam int JUMBO_LONG_CYCLES[4] = '{14000, 19000, 60000, 60000};
+
+  int              jumbo_cycles;
+  int              jumbo_warmup;
+  int              jumbo_seed;
+  longint unsigned jumbo_state;
+
+  // A seed other than 0 draws from the bench's own generator (SplitMix64)
+  // in place of the simulator's, because simulators differ in their random
+  // numbers and a seed must give the same arrivals in every one.
+  function automatic int unsigned jumbo_draw(int arrival_seed, int unsigned bound);
+    longint unsigned mixed;
+    if (arrival_seed == 0) return $urandom_range(bound - 1);
+    jumbo_state += 64'h9E37_79B9_7F4A_7C15;
+    mixed = jumbo_state;
+    mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+    mixed = mixed ^ (mixed >> 31);
+    return int'(mixed % 64'(bound));
+  endfunction
 
   // Every port starts a frame every 1,017.5 cycles from its own random
   // phase, to a random one of its channels, a quarter of them group frames
-  task automatic feed_jumbo(longint start, longint stop, output int sent);
+  task automatic feed_jumbo(longint start, longint stop, int arrival_seed, output int sent);
     longint next_half[PORTS];
+    int     channel;
+    bit     group;
+    jumbo_state = 64'(arrival_seed);
     sent = 0;
-    foreach (next_half[p]) next_half[p] = 2 * start + $urandom_range(JUMBO_SPACING - 1);
+    foreach (next_half[p]) next_half[p] = 2 * start + jumbo_draw(arrival_seed, JUMBO_SPACING);
     while (cycle < stop) begin
       for (int p = 0; p < PORTS; p++) begin
         if (2 * cycle >= next_half[p]) begin
-          void'(send_rx(p, JUMBO_LENGTH, JUMBO_SVID + $urandom_range(JUMBO_CHANNELS - 1), chance(25), 0));
+          channel = jumbo_draw(arrival_seed, JUMBO_CHANNELS);
+          group   = jumbo_draw(arrival_seed, 100) < 25;
+          void'(send_rx(p, JUMBO_LENGTH, JUMBO_SVID + channel, group, 0));
           next_half[p] += JUMBO_SPACING;
           sent++;
         end
@@ -3233,7 +3260,7 @@ module pe_top_tb;
 
   // Channels are spread over the streams as in the throughput test, with
   // policing off. Every frame must be delivered.
-  task automatic test_jumbo();
+  task automatic test_jumbo(int length, int arrival_seed, bit figure);
     entry_t    entry;
     longint    start, window_start, window_end, beats_start, beats_end, offered_beats;
     real       taken, offered;
@@ -3252,12 +3279,12 @@ module pe_top_tb;
     // Host beats are counted after the warm-up, while frames arrive
     start = cycle;
     fork
-      feed_jumbo(start, start + jumbo_cycles, sent);
+      feed_jumbo(start, start + length, arrival_seed, sent);
       begin
         cycles(jumbo_warmup);
         window_start = cycle;
         beats_start  = host_beats_total();
-        while (cycle < start + jumbo_cycles) @(posedge clk);
+        while (cycle < start + length) @(posedge clk);
         window_end = cycle;
         beats_end  = host_beats_total();
       end
@@ -3275,9 +3302,9 @@ module pe_top_tb;
     offered = real'(offered_beats) / real'(window_end - window_start);
     delivered = 0;
     foreach (board.host_seen[s]) delivered += board.host_seen[s].size();
-    pe_log::info($sformatf("jumbo: hosts took %.3f beats a cycle against %.3f offered over %0d cycles after %0d of warm-up; %0d of %0d frames delivered",
-                           taken, offered, window_end - window_start, window_start - start, delivered, sent));
-    $display("FIGURE jumbo_beats_per_cycle %.3f", taken);
+    pe_log::info($sformatf("jumbo: hosts took %.3f beats a cycle against %.3f offered over %0d cycles after %0d of warm-up; %0d of %0d frames delivered (arrival seed %0d)",
+                           taken, offered, window_end - window_start, window_start - start, delivered, sent, arrival_seed));
+    if (figure) $display("FIGURE jumbo_beats_per_cycle %.3f", taken);
 
     no_cells = 0;
     for (int p = 0; p < PORTS; p++) begin
@@ -3328,6 +3355,7 @@ module pe_top_tb;
     case (name)
       "throughput":    return 40000 + 4 * (warmup + window);
       "jumbo":         return 80000 + jumbo_cycles;
+      "jumbo_long":    return 40000 + $size(JUMBO_LONG_SEEDS) * 40000 + JUMBO_LONG_CYCLES.sum();
       "policer_write": return 20000 + 2000 * order_trials;
       default:         return 40000;
     endcase
@@ -3350,7 +3378,8 @@ module pe_top_tb;
       "table_move":    test_table_move();
       "policer_write": test_policer_write();
       "throughput":    test_throughput();
-      "jumbo":         test_jumbo();
+      "jumbo":         test_jumbo(jumbo_cycles, jumbo_seed, 1);
+      "jumbo_long":    foreach (JUMBO_LONG_SEEDS[i]) test_jumbo(JUMBO_LONG_CYCLES[i], JUMBO_LONG_SEEDS[i], 0);
       default:         pe_log::error($sformatf("no test named %s", name));
     endcase
   endtask
@@ -3369,6 +3398,7 @@ module pe_top_tb;
     if (!$value$plusargs("window=%d", window)) window = 4000;
     if (!$value$plusargs("jumbo_cycles=%d", jumbo_cycles)) jumbo_cycles = 20000;
     if (!$value$plusargs("jumbo_warmup=%d", jumbo_warmup)) jumbo_warmup = 4000;
+    if (!$value$plusargs("jumbo_seed=%d", jumbo_seed)) jumbo_seed = 0;
     tests = split_tests(test_name);
     if (!$value$plusargs("watchdog=%d", watchdog)) begin
       watchdog = 0;
