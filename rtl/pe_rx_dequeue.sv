@@ -34,6 +34,8 @@ module pe_rx_dequeue
   input  logic                         read_stall,
   input  logic [DATA_BITS-1:0]         read_data,
 
+  input  logic [CELL_BITS:0]           free_cells,
+
   output logic                         release_valid,
   output logic [CELL_BITS-1:0]         release_cell,
   output logic [CHANNEL_BITS-1:0]      release_channel,
@@ -44,6 +46,7 @@ module pe_rx_dequeue
   output logic [XBAR_RX_USER_BITS-1:0] xbar_rx_tuser,
   output logic [2:0]                   xbar_rx_tdest,
   output logic                         xbar_rx_tvalid,
+  output logic [STREAMS-1:0]           xbar_rx_request,
   output logic [STREAMS-1:0]           xbar_rx_release,
   input  logic [STREAMS-1:0]           xbar_rx_grant,
   input  logic [STREAMS-1:0]           xbar_rx_yield,
@@ -323,6 +326,26 @@ module pe_rx_dequeue
     end
   end
 
+  // ====================================================================
+  // Crossbar requests
+  // ====================================================================
+
+  // While a frame of one stream flows, the slice withholds its requests
+  // for the other streams. A grant for them would be declined or would
+  // hold a stream idle behind the whole frame, and the request alone asks
+  // the other streams' tenants to yield.
+  logic [STREAMS-1:0] flowing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xbar_rx_request <= '0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        xbar_rx_request[s] <= stream_request[s] & ~|(flowing & ~(STREAMS'(1) << s));
+      end
+    end
+  end
+
   // Issue stage, read by the tenure logic
   beat_t      issue_stage;
   logic [2:0] read_stream;
@@ -582,16 +605,21 @@ module pe_rx_dequeue
     logic                   finish;
     logic                   frame_next;
     logic                   release_now;
+    logic [STREAMS-1:0]     lower_streams;
+
+    assign lower_streams = (STREAMS'(1) << s) - STREAMS'(1);
 
     // Another held tenure counts as busy, because its frame goes first and
-    // this stream would wait idle behind it for up to a whole frame.
-    assign others_busy    = |((in_frame | (tenure & ~ending)) & ~(STREAMS'(1) << s));
+    // this stream would wait idle behind it for up to a whole frame. So
+    // does a grant of a lower stream in the same cycle.
+    assign others_busy    = |((in_frame | (tenure & ~ending) | (grant_q & lower_streams)) & ~(STREAMS'(1) << s));
     assign decline        = grant_q[s] & others_busy & yield_q[s] & ~declined;
     assign accept         = grant_q[s] & ~decline;
     assign in_flight      = read_valid & (read_stream == 3'(s));
     assign finish         = tenure[s] & ending[s] & ~in_flight;
     assign release_now    = decline | (accept & ~stream_request[s]) | finish;
     assign has_credit[s]  = (credits != '0);
+    assign flowing[s]     = in_frame[s] & has_credit[s];
 
     // Both sums are formed before the issue choice, which selects late
     logic [CREDIT_BITS-1:0] credits_kept;
@@ -804,9 +832,30 @@ module pe_rx_dequeue
   always_ff @(posedge output_clk) begin
     xbar_rx_tdata <= read_data;
     xbar_rx_tkeep <= memory_stage.frame_last ? last_keep : '1;
-    xbar_rx_tlast <= memory_stage.frame_last;
     xbar_rx_tuser <= {memory_stage.yellow, memory_stage.channel, memory_stage.host_function};
     xbar_rx_tdest <= memory_stage.stream;
+  end
+
+  // ====================================================================
+  // Cell pressure
+  // ====================================================================
+
+  // Between beats, tlast tells the top that the slice is short of cells,
+  // so that its streams grant it ahead of the other requesters. The mark
+  // is a frame and a half of 9,000 bytes, which leaves room for the frame
+  // that arrives while the slice waits for its grant.
+  localparam int CROWDED_FREE = 212;
+
+  logic crowded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crowded       <= 1'b0;
+      xbar_rx_tlast <= 1'b0;
+    end else begin
+      crowded       <= (free_cells < (CELL_BITS + 1)'(CROWDED_FREE));
+      xbar_rx_tlast <= memory_valid ? memory_stage.frame_last : crowded;
+    end
   end
 
 endmodule

@@ -511,6 +511,7 @@ module pe_slice
   logic [CELL_BITS-1:0]         pick_head;
   logic [STREAMS-1:0]           stream_space;
   logic [STREAMS-1:0]           stream_busy;
+  logic [STREAMS-1:0]           stream_request;
 
   // Dequeue
   logic                         link_read_valid;
@@ -728,7 +729,7 @@ module pe_slice
     .pick_valid     (pick_valid),
     .pick_queue     (pick_queue),
     .pick_stream    (pick_stream),
-    .xbar_rx_req    (xbar_rx_req)
+    .xbar_rx_req    (stream_request)
   );
 
   pe_rx_dequeue u_rx_dequeue (
@@ -742,7 +743,7 @@ module pe_slice
     .pick_head         (pick_head),
     .stream_space      (stream_space),
     .stream_busy       (stream_busy),
-    .stream_request    (xbar_rx_req),
+    .stream_request    (stream_request),
     .link_read_valid   (link_read_valid),
     .link_read_cell    (link_read_cell),
     .link_read_ready   (link_read_ready),
@@ -757,6 +758,7 @@ module pe_slice
     .read_beat         (read_beat),
     .read_stall        (read_stall),
     .read_data         (read_data),
+    .free_cells        (free_cells),
     .release_valid     (release_valid),
     .release_cell      (release_cell),
     .release_channel   (release_channel),
@@ -766,6 +768,7 @@ module pe_slice
     .xbar_rx_tuser     (xbar_rx_tuser),
     .xbar_rx_tdest     (xbar_rx_tdest),
     .xbar_rx_tvalid    (xbar_rx_tvalid),
+    .xbar_rx_request   (xbar_rx_req),
     .xbar_rx_release   (xbar_rx_release),
     .xbar_rx_grant     (xbar_rx_grant),
     .xbar_rx_yield     (xbar_rx_yield),
