@@ -82,6 +82,7 @@ module pe_xbar_rx
     logic [HALF_STREAMS-1:0] beat;
     logic [HALF_STREAMS-1:0] request;
     logic [HALF_STREAMS-1:0] release_;
+    logic                    crowded;
   } half_control_t;
 
   typedef struct packed {
@@ -180,10 +181,12 @@ module pe_xbar_rx
     assign west_reset_n    = half_rst_n[0];
     assign east_reset_n    = half_rst_n[1];
 
-    // Column register
+    // Column register. Between beats the slice's tlast tells whether it
+    // is short of cells, and the flag holds while beats pass.
     logic [STREAMS-1:0] column_beat_valid;
     logic [STREAMS-1:0] column_request;
     logic [STREAMS-1:0] column_release;
+    logic               column_crowded;
     bus_beat_t          column_beat;
     logic [STREAMS-1:0] slice_beat_valid;
     logic               column_clk;
@@ -198,10 +201,14 @@ module pe_xbar_rx
         column_beat_valid <= '0;
         column_request    <= '0;
         column_release    <= '0;
+        column_crowded    <= 1'b0;
       end else begin
         column_beat_valid <= slice_beat_valid;
         column_request    <= slice_request[p];
         column_release    <= slice_release[p];
+        if (!slice_tvalid[p]) begin
+          column_crowded <= slice_tlast[p];
+        end
       end
     end
 
@@ -228,6 +235,7 @@ module pe_xbar_rx
     logic               midspan1_east;
     logic [STREAMS-1:0] midspan1_request;
     logic [STREAMS-1:0] midspan1_release;
+    logic               midspan1_crowded;
     bus_beat_t          midspan1_beat;
 
     always_ff @(posedge clk) begin
@@ -237,12 +245,14 @@ module pe_xbar_rx
         midspan1_east       <= 1'b0;
         midspan1_request    <= '0;
         midspan1_release    <= '0;
+        midspan1_crowded    <= 1'b0;
       end else begin
         midspan1_beat_valid <= column_beat_valid;
         midspan1_west       <= |column_beat_valid[HALF_STREAMS-1:0];
         midspan1_east       <= |column_beat_valid[STREAMS-1:HALF_STREAMS];
         midspan1_request    <= column_request;
         midspan1_release    <= column_release;
+        midspan1_crowded    <= column_crowded;
       end
     end
 
@@ -262,7 +272,8 @@ module pe_xbar_rx
       end else begin
         west_control[p] <= '{beat:     midspan1_beat_valid[HALF_STREAMS-1:0],
                              request:  midspan1_request[HALF_STREAMS-1:0],
-                             release_: midspan1_release[HALF_STREAMS-1:0]};
+                             release_: midspan1_release[HALF_STREAMS-1:0],
+                             crowded:  midspan1_crowded};
       end
     end
 
@@ -272,7 +283,8 @@ module pe_xbar_rx
       end else begin
         east_control[p] <= '{beat:     midspan1_beat_valid[STREAMS-1:HALF_STREAMS],
                              request:  midspan1_request[STREAMS-1:HALF_STREAMS],
-                             release_: midspan1_release[STREAMS-1:HALF_STREAMS]};
+                             release_: midspan1_release[STREAMS-1:HALF_STREAMS],
+                             crowded:  midspan1_crowded};
       end
     end
 
@@ -340,6 +352,7 @@ module pe_xbar_rx
     logic [PORTS-1:0] beat_seen;
     logic [PORTS-1:0] request_seen;
     logic [PORTS-1:0] release_seen;
+    logic [PORTS-1:0] crowded_seen;
     bus_beat_t        arrival_beat [PORTS];
 
     for (genvar p = 0; p < PORTS; p++) begin : g_arrival
@@ -347,11 +360,13 @@ module pe_xbar_rx
         assign beat_seen[p]    = west_control[p].beat[s % HALF_STREAMS];
         assign request_seen[p] = west_control[p].request[s % HALF_STREAMS];
         assign release_seen[p] = west_control[p].release_[s % HALF_STREAMS];
+        assign crowded_seen[p] = west_control[p].crowded;
         assign arrival_beat[p] = west_beat[p];
       end else begin : g_east
         assign beat_seen[p]    = east_control[p].beat[s % HALF_STREAMS];
         assign request_seen[p] = east_control[p].request[s % HALF_STREAMS];
         assign release_seen[p] = east_control[p].release_[s % HALF_STREAMS];
+        assign crowded_seen[p] = east_control[p].crowded;
         assign arrival_beat[p] = east_beat[p];
       end
     end
@@ -372,6 +387,9 @@ module pe_xbar_rx
     logic [FIFO_DEPTH-1:0] promised;
     logic [FIFO_DEPTH-1:0] promised_next;
     logic [PORTS-1:0]      grant_pick;
+    logic [PORTS-1:0]      urgent_seen;
+    logic [PORTS-1:0]      urgent_pick;
+    logic [PORTS-1:0]      plain_pick;
     logic                  write_beat;
     logic                  release_now;
     logic                  credit_room;
@@ -386,9 +404,17 @@ module pe_xbar_rx
     // the beat multiplexer, which loads it 150 times over.
     assign start_from  = {start_above, 1'b0};
     assign start_after = after_tenant(tenant_select);
-    assign grant_pick  = pick_first(request_seen, start_from);
     assign write_beat  = |(beat_seen & tenant_select);
     assign release_now = |(release_seen & tenant_select);
+
+    // A crowded slice is granted ahead of the other requesters, because a
+    // round of 9,000-byte frames from the others can outlast its free
+    // cells. Both picks are formed side by side, so the grant gains a
+    // single multiplexer.
+    assign urgent_seen = request_seen & crowded_seen;
+    assign urgent_pick = pick_first(urgent_seen, start_from);
+    assign plain_pick  = pick_first(request_seen, start_from);
+    assign grant_pick  = (|urgent_seen) ? urgent_pick : plain_pick;
 
     // Credits go out while a slot is neither full nor promised. The
     // promised count is the FIFO level plus the credits not yet used. Both
