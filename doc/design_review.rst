@@ -242,15 +242,19 @@ revision.
        registered priority mask (a context that has waited 127 cycles
        with credit, then frames for streams that another slice requests,
        frames in progress before new ones). A grant is also declined
-       while the slice holds another stream's tenure (design
-       specification, section 8.3, interface specification, section
-       5.3). The mask alone had let a later frame of a lower stream
-       number overtake the frame in progress, which lost 1 of 18,872
-       frames over seeds 1 to 40 with 60,000 cycles of arrivals.
+       while the slice holds another stream's tenure. That still lost 8
+       of 18,867 frames over arrival seeds 1 to 40 with 60,000 cycles of
+       arrivals, because a slice that sent one frame was granted streams
+       that it could not serve, and because round-robin order gives a
+       slice that receives several frames for one stream only one of them
+       a round. The slice therefore withholds its requests for other
+       streams while a frame flows, and a slice with fewer than 212 free
+       cells is granted ahead of the others (design specification,
+       section 8.3, interface specification, section 5.3).
      - Top ``test=jumbo`` at 24 and 112 channels (seed 1: all 159 frames,
-       4.60 beats a cycle taken against 4.40 offered), and with 60,000
-       cycles of arrivals over seeds 1 to 40 (all 18,872 frames, at most
-       494 cells of a slice in use)
+       4.54 beats a cycle taken against 4.40 offered), ``test=jumbo_long``,
+       and with 60,000 cycles of arrivals over seeds 1 to 80 (all 37,734
+       frames)
      - Passed in RTL
    * - C7
      - The output FIFO's credit loop is 13 cycles by the handover table
@@ -293,13 +297,16 @@ revision.
        every 128 cycles for up to 563 cycles, while the slices that want
        it fill their buffers.
      - Medium
-     - A slice declines a grant while it holds another stream's tenure as
-       well as while it sends another stream's frame, when yield is high
-       at the grant. A grant taken with yield low, or after a decline,
-       still waits for the lead frame, up to 562 cycles, with no beat.
+     - A slice withholds its requests for other streams while a frame
+       flows, so a stream is granted to it only by a grant already on its
+       way when the frame starts. Such a grant is declined while the slice
+       holds another stream's tenure or sends another stream's frame, when
+       yield is high. A grant taken with yield low, or a second such grant
+       after a decline, still waits for the lead frame with no beat, which
+       needs a grant to meet the start of a frame twice.
      - Top ``test=jumbo`` with 60,000 cycles of arrivals over seeds 1 to
-       40 (no frame lost)
-     - Open in part; shown not to lose a frame under that load
+       80 (no frame lost)
+     - Shown not to fail
 
 Below these findings, the review noted that the scan chain count of a
 slice depends on its flop count, so the count is set at the first

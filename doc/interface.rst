@@ -418,11 +418,11 @@ Port                 Dir   Width  Function
 ``xbar_tx_stop``     out   1      Input FIFO near full
 ``xbar_rx_tdata``    out   128    Receive beat
 ``xbar_rx_tkeep``    out   16     Byte enables
-``xbar_rx_tlast``    out   1      Last beat
+``xbar_rx_tlast``    out   1      Last beat, or crowded between beats (5.3)
 ``xbar_rx_tuser``    out   18     Function [9:0], channel [16:10], yellow [17]
 ``xbar_rx_tdest``    out   3      Host stream of the beat
 ``xbar_rx_tvalid``   out   1      Beat valid
-``xbar_rx_req``      out   8      A complete frame waits for stream s
+``xbar_rx_req``      out   8      A complete frame waits for stream s (5.3)
 ``xbar_rx_release``  out   8      Tenure of stream s ends, one cycle
 ``xbar_rx_grant``    in    8      Tenure of stream s begins, one cycle
 ``xbar_rx_yield``    in    8      Another slice requests stream s (5.3)
@@ -457,7 +457,12 @@ Each host stream s has one arbiter in the top, which gives stream s to one
 slice at a time (a tenure) and one beat of credit at a time.
 
 - The slice holds ``xbar_rx_req[s]`` high while it has a complete frame for
-  stream s.
+  stream s, except while a frame of another stream flows from it (in
+  progress, with credit).
+- In a cycle without a beat, ``xbar_rx_tlast`` high marks the slice as
+  crowded, with fewer than 212 of its 512 cells free. The arbiter grants a
+  crowded slice ahead of those that are not, and holds the flag while beats
+  pass.
 - A one-cycle ``xbar_rx_grant[s]`` starts a tenure of stream s. During the
   tenure the slice sends beats of stream s, marked with ``xbar_rx_tdest``,
   one for each ``xbar_rx_credit[s]`` pulse received. Beats of different

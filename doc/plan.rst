@@ -155,8 +155,8 @@ The top contains the units below.
    * - Receive crossbar
      - ``pe_xbar_rx``
      - Eight slices to eight host streams. One arbiter a stream with
-       staggered start pointers and a share of 32 credits a tenure, one
-       output FIFO a stream and per-beat credits.
+       staggered start pointers, crowded slices first, and a share of 32
+       credits a tenure, one output FIFO a stream and per-beat credits.
    * - Register bridge
      - ``pe_reg_bridge``
      - Register port on ``mgmt_clk`` to the core-clock configuration bus
@@ -527,10 +527,26 @@ current beat, and neither its frame nor its tenure ending). Rank 1 gives
 every tenure that holds credit and a cell a beat within about 130 of the
 cycles that the lead frame leaves. A tenure still waits behind a lead
 frame that runs at one beat a cycle for the rest of that frame, up to 562
-cycles with 9,000-byte frames. To keep a stream from
-waiting idle in such a tenure, the slice declines a grant while it holds a
-tenure of another stream that is not ending, as well as while it sends
-another stream's frame (interface specification, section 5.3).
+cycles with 9,000-byte frames. To keep a stream from waiting idle in such
+a tenure, the slice withdraws its requests for the other streams while a
+frame flows (in progress with credit), so their arbiters pass it by. A
+grant already on its way when the frame starts is declined while the slice
+holds a tenure of another stream that is not ending, as well as while it
+sends another stream's frame (interface specification, section 5.3).
+
+Round-robin order alone does not keep a slice's cells. A slice whose port
+receives several 9,000-byte frames for one stream in a row gets one of
+them out for each round of that stream, and a round of seven other slices
+takes about 4,000 cycles, longer than its free cells last. A slice with
+fewer than 212 of its 512 cells free is therefore crowded. Between beats it
+drives ``xbar_rx_tlast`` high, and each stream's arbiter grants crowded
+requesters ahead of the others, in round-robin order within each of the
+two classes. The flag passes the column and mid-span registers with the
+requests, and the grant gains one multiplexer, as both picks are formed
+side by side. A cycle model of the jumbo load below, in which each stream
+takes frames in round-robin order from the slices that are not sending,
+loses a frame at arrival seeds 15, 32, 51 and 67 of 1 to 80, and none with
+crowded slices first.
 
 Line rate with 9,000-byte frames (563 beats) needs 4.43 beats a cycle,
 because such frames carry almost no gap on the wire. A 9,000-byte frame
@@ -539,14 +555,14 @@ cycles from the first beat to the last, and three such frames of one slice
 for three streams leave one after the other in 562 cycles each. The output
 FIFO's 14 entries cover the credit loop of 13 cycles. Under load a read
 that meets the buffer write costs a cycle, and no frame of the runs below
-takes more than 563 cycles. The top test jumbo at seed 1 delivers all 159 frames of its 20,000
-cycles of arrivals, with the hosts taking 4.60 beats a cycle against 4.40
-offered. With 60,000 cycles of arrivals it delivers all 18,872 frames over
-seeds 1 to 40, with the hosts taking 4.37 to 4.45 beats a cycle against
-4.42 to 4.43 offered, and with at most 494 of the 512 cells of a slice in
-use. At 112 channels, 21,000 cycles of arrivals deliver all 2,640 frames
-over seeds 1 to 16. The buffer holds three such frames, and the margin is
-small (section 15.3).
+takes more than 563 cycles. The top test jumbo at seed 1 delivers all
+159 frames of its 20,000 cycles of arrivals, with the hosts taking 4.54
+beats a cycle against 4.40 offered. With 60,000 cycles of arrivals it
+delivers all 37,734 frames over arrival seeds 1 to 80, with the hosts
+taking 4.34 to 4.46 beats a cycle against 4.42 to 4.44 offered, and with
+at most 446 of the 512 cells of a slice in use. At 112 channels, 21,000
+cycles of arrivals deliver all 2,656 frames over seeds 1 to 16. The buffer
+holds three such frames, and the margin is small (section 15.3).
 
 8.4 Cost in the top
 -------------------
@@ -1128,14 +1144,21 @@ needed, but a burst of only two frames a stream in each slice drains at
 3.26, because each tenure then carries only 8 beats.
 
 With 9,000-byte frames at line rate on all ports to random streams, a
-slice holds up to 494 of its 512 cells (three stored frames and half of a
-fourth as it arrives), which leaves a margin of 18 cells. The jumbo test
-with 60,000 cycles of arrivals delivers every frame over seeds 1 to 40. At
-its default length of 20,000 cycles it lost no frame before the read order
-of section 8.3 either, so only the longer runs separate the two (review
-finding C6). A grant that a slice takes after declining the one before, or
-with yield low, still waits for its lead frame, up to 562 cycles, and its
-stream takes no beat meanwhile (review finding C9).
+slice holds up to 446 of its 512 cells, which leaves a margin of 66
+cells. The jumbo test with 60,000 cycles of arrivals delivers every frame
+over seeds 1 to 80. At its default length of 20,000 cycles it lost no frame
+before the mends of section 8.3 either, so only the longer runs separate
+them (review finding C6). The margin rests on the crowded slices' priority
+and on the mark of 212 free cells, which were chosen with the cycle model
+of section 8.3, and a load that sends more frames of one stream to one
+port than these seeds do can still fill a slice.
+
+A crowded slice goes first at every stream that it requests, so while one
+stream is overloaded a slice that is not crowded can wait for it as long
+as crowded slices request it. A grant that meets the start of a frame at
+the slice, with yield low or after a decline, still waits for the lead
+frame, up to 562 cycles, and its stream takes no beat meanwhile (review
+finding C9).
 
 The default runs emulate a 2^20-cycle idle with stale stamps, and a real
 idle runs only with ``+idle_cycles``. Test mode is not simulated in the
