@@ -34,6 +34,8 @@ module pe_rx_dequeue
   input  logic                         read_stall,
   input  logic [DATA_BITS-1:0]         read_data,
 
+  input  logic [CELL_BITS:0]           free_cells,
+
   output logic                         release_valid,
   output logic [CELL_BITS-1:0]         release_cell,
   output logic [CHANNEL_BITS-1:0]      release_channel,
@@ -44,6 +46,7 @@ module pe_rx_dequeue
   output logic [XBAR_RX_USER_BITS-1:0] xbar_rx_tuser,
   output logic [2:0]                   xbar_rx_tdest,
   output logic                         xbar_rx_tvalid,
+  output logic [STREAMS-1:0]           xbar_rx_request,
   output logic [STREAMS-1:0]           xbar_rx_release,
   input  logic [STREAMS-1:0]           xbar_rx_grant,
   input  logic [STREAMS-1:0]           xbar_rx_yield,
@@ -205,10 +208,15 @@ module pe_rx_dequeue
   // Cell read arbitration
   // ====================================================================
 
+  logic [STREAMS-1:0] read_able;
   logic [STREAMS-1:0] read_ready;
   logic [STREAMS-1:0] read_allow;
   logic [2:0]         read_pointer;
+  logic [2:0]         rotate_choice;
   logic [2:0]         read_choice;
+  logic               lead_valid;
+  logic [2:0]         lead_stream;
+  logic               lead_ready;
   logic               issue_open;
   logic               issue;
   cell_t              desc_head [STREAMS];
@@ -221,13 +229,17 @@ module pe_rx_dequeue
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      read_ready[s] = (desc_count[s] != '0) & tenure[s] & ~ending[s] & has_credit[s] & read_allow[s];
+      read_able[s] = (desc_count[s] != '0) & tenure[s] & ~ending[s] & has_credit[s];
     end
   end
 
-  assign issue_open  = ~read_valid | ~read_stall;
-  assign read_choice = rotate_first(read_ready, read_pointer);
-  assign issue       = issue_open & (|read_ready);
+  // The lead frame takes every beat that it can, ahead of the mask
+  assign read_ready    = read_able & read_allow;
+  assign lead_ready    = lead_valid & read_able[lead_stream];
+  assign rotate_choice = rotate_first(read_ready, read_pointer);
+  assign read_choice   = lead_ready ? lead_stream : rotate_choice;
+  assign issue_open    = ~read_valid | ~read_stall;
+  assign issue         = issue_open & (lead_ready | (|read_ready));
 
   always_comb begin
     cell_t head;
@@ -250,17 +262,33 @@ module pe_rx_dequeue
     end
   end
 
+  // Lead frame, the first to take a beat while no other leads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_valid  <= 1'b0;
+      lead_stream <= '0;
+    end else if (issue) begin
+      if (!lead_valid) begin
+        lead_valid  <= ~issue_beat.frame_last;
+        lead_stream <= read_choice;
+      end else if (lead_ready && issue_beat.frame_last) begin
+        lead_valid <= 1'b0;
+      end
+    end
+  end
+
   // ====================================================================
   // Read priority
   // ====================================================================
 
-  // Order of service: a context kept waiting too long, a frame in progress
-  // for a stream that another slice requests, a new frame for such a
-  // stream, any other frame in progress, then any other new frame. Frames
-  // in progress of one rank go in stream order. The mask is registered to
-  // keep it off the issue path. A context waits behind another only while
-  // that one is assured of a beat in the next cycle, and the mask can
-  // therefore never stop every context that is ready.
+  // Order of service in the cycles that the lead frame leaves: a context
+  // kept waiting too long, a frame in progress for a stream that another
+  // slice requests, a new frame for such a stream, any other frame in
+  // progress, then any other new frame. Frames in progress of one rank go
+  // in stream order. The mask is registered to keep it off the issue path.
+  // A context waits behind another only while that one is assured of a
+  // beat in the next cycle, so the mask never stops every context that is
+  // ready.
   logic [STREAMS-1:0] assured;
   logic [STREAMS-1:0] overdue;
   logic [STREAMS-1:0] contended;
@@ -294,6 +322,26 @@ module pe_rx_dequeue
           ahead = overdue | wanted_frame | wanted_start | plain_frame;
         end
         read_allow[s] <= ~|(ahead & ~(STREAMS'(1) << s));
+      end
+    end
+  end
+
+  // ====================================================================
+  // Crossbar requests
+  // ====================================================================
+
+  // While a frame of one stream flows, the slice withholds its requests
+  // for the other streams. A grant for them would be declined or would
+  // hold a stream idle behind the whole frame, and the request alone asks
+  // the other streams' tenants to yield.
+  logic [STREAMS-1:0] flowing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xbar_rx_request <= '0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        xbar_rx_request[s] <= stream_request[s] & ~|(flowing & ~(STREAMS'(1) << s));
       end
     end
   end
@@ -550,21 +598,28 @@ module pe_rx_dequeue
     logic                   declined;
     logic                   served;
     logic                   served_next;
-    logic                   others_sending;
+    logic                   others_busy;
     logic                   decline;
     logic                   accept;
     logic                   in_flight;
     logic                   finish;
     logic                   frame_next;
     logic                   release_now;
+    logic [STREAMS-1:0]     lower_streams;
 
-    assign others_sending = |(in_frame & ~(STREAMS'(1) << s));
-    assign decline        = grant_q[s] & others_sending & yield_q[s] & ~declined;
+    assign lower_streams = (STREAMS'(1) << s) - STREAMS'(1);
+
+    // Another held tenure counts as busy, because its frame goes first and
+    // this stream would wait idle behind it for up to a whole frame. So
+    // does a grant of a lower stream in the same cycle.
+    assign others_busy    = |((in_frame | (tenure & ~ending) | (grant_q & lower_streams)) & ~(STREAMS'(1) << s));
+    assign decline        = grant_q[s] & others_busy & yield_q[s] & ~declined;
     assign accept         = grant_q[s] & ~decline;
     assign in_flight      = read_valid & (read_stream == 3'(s));
     assign finish         = tenure[s] & ending[s] & ~in_flight;
     assign release_now    = decline | (accept & ~stream_request[s]) | finish;
     assign has_credit[s]  = (credits != '0);
+    assign flowing[s]     = in_frame[s] & has_credit[s];
 
     // Both sums are formed before the issue choice, which selects late
     logic [CREDIT_BITS-1:0] credits_kept;
@@ -601,8 +656,9 @@ module pe_rx_dequeue
 
     assign contended[s] = asked_at_grant | yield_q[s];
 
-    // A context kept waiting with credit for 127 cycles goes first for
-    // one beat, so that no tenure holds its credits unused for long.
+    // A context kept waiting with credit for 127 cycles goes first in the
+    // cycles that the lead frame leaves, so that a stalled lead frame and
+    // a run of requested streams cannot hold a tenure's credits unused.
     logic [WAIT_BITS-1:0] wait_count;
 
     always_ff @(posedge clk) begin
@@ -776,9 +832,30 @@ module pe_rx_dequeue
   always_ff @(posedge output_clk) begin
     xbar_rx_tdata <= read_data;
     xbar_rx_tkeep <= memory_stage.frame_last ? last_keep : '1;
-    xbar_rx_tlast <= memory_stage.frame_last;
     xbar_rx_tuser <= {memory_stage.yellow, memory_stage.channel, memory_stage.host_function};
     xbar_rx_tdest <= memory_stage.stream;
+  end
+
+  // ====================================================================
+  // Cell pressure
+  // ====================================================================
+
+  // Between beats, tlast tells the top that the slice is short of cells,
+  // so that its streams grant it ahead of the other requesters. The mark
+  // is a frame and a half of 9,000 bytes, which leaves room for the frame
+  // that arrives while the slice waits for its grant.
+  localparam int CROWDED_FREE = 212;
+
+  logic crowded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crowded       <= 1'b0;
+      xbar_rx_tlast <= 1'b0;
+    end else begin
+      crowded       <= (free_cells < (CELL_BITS + 1)'(CROWDED_FREE));
+      xbar_rx_tlast <= memory_valid ? memory_stage.frame_last : crowded;
+    end
   end
 
 endmodule
