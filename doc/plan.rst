@@ -936,7 +936,7 @@ and the configuration bus, and checks what the top's runs reach only
 lightly. The tests are listed below. Sign-off takes at most twelve runs
 of a bench, so three runs of the top name several tests, which run in
 turn after one power-up (``test=fan_in,throughput``,
-``test=jumbo,stall`` and ``test=mgmt_reset,mgmt_pulse,ack_edge``), and
+``test=jumbo,stall,jumbo_long`` and ``test=mgmt_reset,mgmt_pulse,ack_edge``), and
 every test can also be run alone by its own name.
 
 .. list-table::
@@ -1025,6 +1025,13 @@ every test can also be run alone by its own name.
        arrivals. Every frame must be delivered whole and in order, and
        no frame may be dropped for lack of cells; the run prints the
        beats a cycle that the hosts took.
+   * - ``test=jumbo_long``
+     - Top
+     - The same load from the bench's own arrival generator, which gives
+       the same arrivals in every simulator, at arrival seeds 22, 29, 15
+       and 32 for 14,000, 19,000, 60,000 and 60,000 cycles of arrivals.
+       No frame may be lost. ``make jumbo-sweep`` runs the load at seeds
+       1 to 40 for 60,000 cycles each, by hand.
    * - ``test=table_move``
      - Top
      - A channel moved to another stream by a table write at points
