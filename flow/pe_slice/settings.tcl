@@ -265,6 +265,13 @@ set eco_port_hold_steps        8
 set eco_port_restore_masters {HB*}
 set eco_port_restore_buffer  BUFx4_ASAP7_75t_R
 
+# Rounds of repair on extracted wires
+# The padding at the inputs comes after the setup repair, and with the
+# crowded receive grant one transmit input came out at -5.3 ps
+# (xbar_tx_tuser[1], through a hold buffer, its input buffer and a delay
+# cell). A second round repairs setup on the padded layout's wires.
+set eco_rounds                 2
+
 # ----------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------
