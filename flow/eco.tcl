@@ -16,6 +16,7 @@ foreach {name default} {
   eco_afresh_nets     0
   eco_route_calls     1
   eco_route_violations 0
+  eco_repair          1
   eco_rounds          1
   eco_slew_rounds     {}
   repair_slew_margin  0
@@ -89,8 +90,11 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     set route_violations [regexp -all -line {^\s*violation type:} [read $file]]
     close $file
   }
-  if {$route_violations > $eco_route_violations} {
-    puts "eco: the route has $route_violations router violations, so the repair is left out"
+  if {!$eco_repair} {
+    puts "eco: the level's settings leave the repair out"
+  }
+  if {!$eco_repair || $route_violations > $eco_route_violations} {
+    puts "eco: the route has $route_violations router violations, and the repair is left out"
     if {$route_drc ne $eco_drc} {
       file copy -force $route_drc $eco_drc
     }

@@ -511,6 +511,16 @@ set eco_route_calls            3
 # worst path (run route-top-12).
 set eco_rounds                 2
 
+# Repair on the extracted wires of this RTL
+# On the clean route of run route-top-21 the first round levelled the
+# clock units and slice pins and repaired setup from -235.9 to -174.7 ps,
+# but its delay buffers left hold at FF at -119.9 ps (TNS -279.6 ns) from
+# -68.9 ps, and the second round's fresh route of 142,983 nets still had
+# 33,000 violations after six passes when it was stopped. The repair is
+# left out until its clock levelling keeps hold, and the routed layout is
+# the final one.
+set eco_repair                 0
+
 # Slew on the extracted wires
 # After two rounds 6 pins stood over the SDC's 320 ps at SS, the worst at
 # 412.4 ps, since no step after the tree repairs slew (run route-top-12).
