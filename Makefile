@@ -134,10 +134,10 @@ $(foreach level,$(LEVELS),$(level)-cts):%-cts: %-place
 
 # Routing, with timing on extracted wires
 # The top's route is carried on from its own wires while violations are
-# left, up to its settings' number of router calls. A carried-on route
-# goes through the repair stage, which routes every wire afresh, and
-# the two take longer than CI's three hours, so CI routes the top in one
-# call and gives TOP_ROUTE_CALLS=1.
+# left, up to TOP_ROUTE_CALLS router calls in all. The last CI run took
+# 8,816 s of its 10,800 s with the top routed in one call, and how long
+# the later calls take depends on what the first leaves, so CI routes the
+# top in one call and gives TOP_ROUTE_CALLS=1.
 TOP_ROUTE_CALLS ?= 3
 ROUTE_CALLS_pe_top = FLOW_ROUTE_CALLS=$(TOP_ROUTE_CALLS)
 
