@@ -77,6 +77,10 @@ signoff-slice-4  pe_slice   sign-off    +5.4      0.0        +3.8 FF  n/a       
 route-top-18     pe_top     final       -236.3    -378.7     -68.9 FF 10,647 GR  5,462   38.1       256,532
 route-top-19     pe_top     detail rt   -218.1 GR n/a        -163 GR  11,264 GR  56,209  n/a        n/a
 route-top-20     pe_top     detail rt   -257.7 GR n/a        -159 GR  21,129 GR  154,687 n/a        n/a
+route-top-21     pe_top     final       -235.9    -390.4     -68.9 FF n/a        0       38.1       256,532
+flat-top-7       both       flat        -235.9    n/a        -50.6 FF n/a        n/a     n/a        n/a
+mend-3           both       RTL sim     n/a       n/a        n/a      n/a        n/a     n/a        n/a
+route-slice-5    pe_slice   final       +5.5      0.0        +5.5 FF  n/a        0       62.4       82,800
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -201,3 +205,12 @@ The records are:
   stopped in its detailed route; taken out.
 - route-top-20: the receive copy registers padded as well, stopped after
   the router's first pass; taken out.
+- route-top-21: the routed top of run route-top-18 routed on from its
+  own wires to no violations; its repair stage cost hold and was left
+  out.
+- flat-top-7: flat timing on the layouts of runs route-top-21 and
+  route-slice-4; fails.
+- mend-3: the slice sends one frame at a time and the streams grant
+  crowded slices first; every 9,000-byte frame delivered over 80 seeds.
+- route-slice-5: the slice of the RTL of run mend-3, with two rounds of
+  repair on extracted wires.
