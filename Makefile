@@ -134,7 +134,7 @@ $(foreach level,$(LEVELS),$(level)-cts):%-cts: %-place
 
 # Routing, with timing on extracted wires
 # The top's route is carried on from its own wires while violations are
-# left, up to TOP_ROUTE_CALLS router calls in all. The last CI run took
+# left, up to TOP_ROUTE_CALLS router calls in all. CI of commit d224186 took
 # 8,816 s of its 10,800 s with the top routed in one call, and how long
 # the later calls take depends on what the first leaves, so CI routes the
 # top in one call and gives TOP_ROUTE_CALLS=1.

@@ -18,110 +18,120 @@ groups in bands above them, with the launch rows under the stream band.
 
 ## Status
 
-The design is **not signed off** as a whole. The slice is signed off;
-the top's layout of record misses timing and has router violations.
+The design is **not signed off** as a whole. Neither level has been laid
+out on the present RTL at both levels together: the slice has (run
+route-slice-5), the top has not, and the top's layout of record misses
+timing.
 
-RTL. A register request sampled at the edge at which the outstanding
-request's `reg_ack` rises is ignored and gets no answer (interface
-specification 4.1), for top and slice registers alike; the top bench's
-test `ack_edge` fails on the RTL before that change and passes on this
-one (run mend-2). The slice's receive dequeue serves a slice's frames one
-after another, streams that other slices request first, with a bound of
-127 cycles for a context kept waiting with credit (plan section 8.3,
-design review C6); with 9,000-byte frames at line rate on every port to
-every stream the top bench's test `jumbo` delivers every frame of its
-20,000 cycles of arrivals at 24 and 112 channels, and fails on the RTL
-before the change (run mend-2). The 64-byte figures hold: 4.000 cycles a
-frame at each port and 4.29 beats a cycle sustained in the full-length
-throughput run. The earlier defects of run mend-1 stay mended with their
-tests. Design review cases C7 to C9 are open.
+RTL. The slice sends one frame at a time at one beat a cycle, and
+withholds its requests for other streams while a frame flows; a slice
+with fewer than 212 of its 512 cells free drives `xbar_rx_tlast` high
+between beats, and each stream's arbiter grants such crowded slices
+first (design specification, section 8.3; interface specification,
+section 5.3; design review C6 to C9). With 9,000-byte frames at line rate
+on every port to every stream, the bench's own arrival generator
+delivers every frame over seeds 1 to 80 at 60,000 cycles of arrivals
+(`make jumbo-sweep`), and the test `jumbo_long` fails on the RTL before
+the change (run mend-3). A register request sampled at the edge at which
+the outstanding request's `reg_ack` rises is ignored (test `ack_edge`,
+run mend-2). The 64-byte figures hold: 4.000 cycles a frame at each
+port, 11 cycles of transmit latency, 4.62 beats a cycle sustained in the
+bench's throughput run.
 
-Slice. The slice of this RTL (run route-slice-4) meets timing, and its
-whole sign-off run of commit 611e5e7 ended in SIGNOFF PASS, 28 checks
-passed, with `--record` writing its figures to `runs/signoff.csv` (run
-signoff-slice-4); later commits change only the top's rows of the
-pending list among the slice's inputs. Its cells, taps and memories take 62.4% of its core against the
-specification's 62.0%.
+Slice. The slice of the present RTL (run route-slice-5, commit 6b08873)
+meets timing in the flow (+5.5 ps setup at SS, +5.5 ps hold at FF),
+passes the routing gate, the equivalence proof of its final netlist and
+the four-state netlist run, and the sign-off's input checks (design,
+bench, mutants) pass on its RTL. No whole sign-off run was made of it;
+the last SIGNOFF PASS of the slice is run signoff-slice-4, on the RTL
+before run mend-3. Its cells, taps and memories take 62.4% of its core
+against the specification's 62.0%.
 
-Top. The layout of record is run route-top-18 (commit b0434df, whose
-layout settings the present commit has). Its detailed router ended
-its 15 passes with 5,462 violations, most of them over the receive FIFOs
-of stream 5 and the receive copy registers at the west edge of the east
-copies block, so the repair after routing, which takes a route with at
-most 1,000, was left out: the flow reads setup -236.3 ps at SS (TNS
--378.7 ns) and hold -68.9 ps at FF. These are worse than the top of the
-RTL before the last two mends (run route-top-15: routed clean, sign-off
--109.7 ps of setup at SS and -46.1 ps of hold at FF, run signoff-top-8).
-Two placement changes tried against the violations routed worse and
-were taken out (runs route-top-19 and route-top-20); what makes this
-RTL's top route worse than the earlier one's was not found. Sign-off's
-timing checks, flat timing across both levels and the top's own checks
-other than the routing gate were not run on this layout, so the flat
-rows in `signoff/pending` still give the figures of run flat-top-6. No
-whole sign-off run of the top has ended on this machine; the checks
-that none has reached stand open in `signoff/pending` with reasons that
-start with `tool:`. RTL freeze is not declared.
+Top. The layout of record is run route-top-21, on the RTL and slice of
+run route-slice-4 (the RTL before run mend-3, commit dc993d3 with the
+top settings of commit 9335bf0). Its router, called again from its own
+wires, left no violations, and its repair stage, whose first round
+traded 61 ps of setup for 51 ps of hold at FF, is left out. The flow
+reads setup -235.9 ps at SS (TNS -390.4 ns) and hold -68.9 ps at FF, and
+flat timing across both levels fails (run flat-top-7), with the slice
+inputs missing hold at FF by up to 41.6 ps. These are worse than the top
+before the last mends (sign-off -90.4 ps setup, -50.3 ps hold at FF, run
+signoff-top-7), and the pending rows keep those earlier figures. What
+makes the top of the later RTL route and time worse than run
+route-top-16's was not found. Sign-off's timing checks, the top's
+equivalence proof and a whole sign-off run of the top were not run on
+this layout; the sign-off's input checks of the top on the present RTL
+were stopped without a verdict. CI routes the top in one router call,
+so CI's top keeps router violations (listed as `router-pe_top`). RTL
+freeze is not declared.
 
-The figures below come from the runs named in `runs/runs.rst`; the top's
-layout figures from run route-top-18 at commit b0434df, the slice's from
-runs route-slice-4 and signoff-slice-4 at commit 611e5e7.
+The figures below come from the runs named in `runs/runs.rst`: the top's
+from runs route-top-21 and flat-top-7 (top settings of commit 9335bf0,
+RTL of commit dc993d3), the slice's from run route-slice-5 (commit
+6b08873) and, for sign-off, run signoff-slice-4 (commit 611e5e7).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +5.4 ps (sign-off) | signoff-slice-4 | Met |
-| Hold at FF, slice | >= 0 with 8 ps uncertainty | +3.8 ps (sign-off) | signoff-slice-4 | Met |
-| Core clock at SS, top, placed | WNS within 5% (-35 ps) | +18.2 ps | route-top-18 | Met |
-| Core clock at SS, top, final layout | setup slack >= 0 | -236.3 ps, TNS -378.7 ns (flow, extracted with vias); sign-off not run | route-top-18 | Open |
-| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -68.9 ps, TNS -91.0 ns (flow); sign-off not run | route-top-18 | Open |
+| Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +5.5 ps (flow); +5.4 ps in sign-off on the earlier RTL | route-slice-5, signoff-slice-4 | Met in the flow |
+| Hold at FF, slice | >= 0 with 8 ps uncertainty | +5.5 ps (flow); +3.8 ps in sign-off on the earlier RTL | route-slice-5, signoff-slice-4 | Met in the flow |
+| Core clock at SS, top, final layout | setup slack >= 0 | -235.9 ps, TNS -390.4 ns (flow, extracted with vias); sign-off not run | route-top-21 | Open |
+| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -68.9 ps, TNS -90.7 ns (flow); flat -50.6 ps | route-top-21, flat-top-7 | Open |
 | Transmit latency, host pins to MAC pins | <= 12 cycles | 11 cycles | bench workload | Met in RTL simulation |
 | 64-byte frames, receive, at host pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
 | 64-byte frames, transmit, at MAC pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
-| All ports to all streams: beats a cycle that the hosts take, sustained, with every slice kept full of 64-byte frames for every stream | >= 3.4 beats a cycle | 4.292 | bench throughput at full length (`make pe_top-long-runs`) | Met in RTL simulation |
-| Line rate with 9,000-byte frames on all ports to all streams | 4.43 beats a cycle, no drop | no drop in 20,000 cycles of arrivals; 4.44 and 4.42 beats a cycle over 150,000 cycles at seeds 1 and 2; 1 of 18,872 frames lost over seeds 1 to 40 at 60,000 cycles | bench jumbo (run mend-2) | Met in the bench's run; the longer runs' loss is listed below |
-| Slice utilization | 62% at RTL freeze | 62.4% after routing | route-slice-4 | Open |
+| All ports to all streams: beats a cycle that the hosts take, sustained | >= 3.4 beats a cycle | 4.62 in the bench's throughput run; the full-length run not repeated on this RTL | mend-3 | Met in RTL simulation |
+| Line rate with 9,000-byte frames on all ports to all streams | 4.43 beats a cycle, no drop | every frame of 37,734 over arrival seeds 1 to 80 at 60,000 cycles, 4.34 to 4.46 beats a cycle taken | jumbo sweep, mend-3 | Met in RTL simulation |
+| Slice utilization | 62% at RTL freeze | 62.4% after routing | route-slice-5 | Open |
 | Channel between slices | <= 12 um | 10.368 um | layout check | Met |
 | Outline | about four times as wide as tall | 2,053.728 x 516.24 um (3.98) | floorplan | Met |
-| SLVT share | <= 28% at each level | slice 12.9%, top 5.6% | route-slice-4, route-top-18 | Met |
-| Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice 0.227%; top not measured | signoff-slice-4 | Open at the top |
-| Router violations | none | slice 0, top 5,462 | route-slice-4, route-top-18 | Open at the top |
-| Mutants | 26 of 30 and 14 of 20 | slice 28 and 17 | signoff-slice-4 | Met at the slice; the top's run on this RTL had not ended when these figures were written |
-| Coverage | 90% of lines and branches | slice 100% and 99.67% | signoff-slice-4 | Met at the slice |
-| Slice cells | 36,000 estimated | 66,755 at 24 channels | signoff-slice-4 | Over the estimate |
+| SLVT share | <= 28% at each level | slice 9.3%, top 5.6% | route-slice-5, route-top-21 | Met |
+| Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice 0.227% on the earlier RTL; top not measured | signoff-slice-4 | Open at the top |
+| Router violations | none | slice 0, top 0 (CI's one-call route of the top keeps some) | route-slice-5, route-top-21 | Met in the layouts of record |
+| Mutants | 26 of 30 and 14 of 20 | slice 28 and 17 on the earlier RTL; the slice's mutant check passes on this RTL; the top's has no verdict on it | signoff-slice-4, mend-3 | Met at the slice |
+| Coverage | 90% of lines and branches | slice 100% and 99.67% on the earlier RTL | signoff-slice-4 | Met at the slice |
+| Slice cells | 36,000 estimated | 67,010 at 24 channels | route-slice-5 | Over the estimate |
 
 CHANNELS is 24, the bottom of its accepted range, because no value in
 range brings the slice near its estimated 36,000 cells (run synth-first).
 The slice outline grew to 242.352 x 190.08 um to hold its cells under the
 utilization target (run place-slice-wide).
 
-What is closed: the specification and its review table, the RTL of every
-unit at full size with the defects of runs mend-1 and mend-2 mended and
-tested, the reference model and both self-checking testbenches, the
-full-length runs in CI, constraints for both modes at both levels, the
-slice from RTL to a routed, filled and merged GDS signed off with
-SIGNOFF PASS, extraction with each via's resistance at both levels, and
+What is closed: the specification and its review table, with cases C6
+to C9 settled in RTL simulation, the RTL of every unit at full size with
+the defects of runs mend-1 to mend-3 mended and tested, the reference
+model and both self-checking testbenches, the full-length runs in CI,
+constraints for both modes at both levels, the slice of the present RTL
+routed clean and meeting timing in the flow, extraction with each via's
+resistance at both levels, a top route with no router violations, and
 the project's own checks (scan shift, four-state runs after reset, pin
 tables, SLVT share, channels and the monitor keep-out, flat timing
 judged against its pending rows, the hand-off SDC read back alone, the
 top's bump feed points, the routing gate) with their bad-input cases.
 
 What is open, each with its figure in `signoff/pending` (and, where CI
-runs the check, in `.ci/open`): the top's router violations and timing
-(setup -236.3 ps at SS, hold -68.9 ps at FF, run route-top-18); the
-slice pins' lead, 121.1 to 142.4 ps at FF against the slice's 181.8 ps,
-so the slice registers are clocked up to 60.7 ps after the top's; flat
-timing, not run on the present layouts, whose rows give the figures of
-run flat-top-6; the slice's utilization, 62.4% against 62.0%; the
-slice's standalone hand-off SDC, 2.0 ps past the read-back check's
-tolerance at TT; the top's DRC rule M4.W.3 inside the slices' memories,
-as judged at the top only; a whole sign-off run of the top; design
-review cases C7 to C9; and RTL freeze.
+runs the check, in `.ci/open`): the top's layout on the present RTL and
+the slice of run route-slice-5; the top's timing (setup -235.9 ps at SS,
+hold -68.9 ps at FF, run route-top-21, against -90.4 and -50.3 ps before
+the last mends); its repair stage, whose clock levelling loses hold; the
+slice registers clocked up to 48.3 ps after the top's at FF (43 ps
+before the last mends); flat timing, which fails on the layout of record
+(run flat-top-7); the slice's utilization, 62.4% against 62.0%; a whole
+sign-off run of the slice of the present RTL; the sign-off's input
+checks of the top on the present RTL; the slice's standalone hand-off
+SDC, 2.0 ps past the read-back check's tolerance at TT; the top's DRC
+rule M4.W.3 inside the slices' memories, as judged at the top only; a
+whole sign-off run of the top; and RTL freeze.
 
-Weaknesses known and not mended: with 60,000 cycles of arrivals the
-jumbo load still loses 1 of 18,872 frames over seeds 1 to 40, so the
-bench's 20,000-cycle run shows no drop where longer runs can; the jumbo
-test's result depends on its length and seed; the top bench's runs take
-107 to 160 s together in sign-off against the 40 s that it advises for its
-mutant and gate runs; the sign-off bench runs the policer-write test
+Weaknesses known and not mended: the crowded slices' mark of 212 free
+cells was chosen with a cycle model of the bench's arrivals, and a load
+that sends more 9,000-byte frames of one stream to one port than these
+seeds do can still fill a slice; while crowded slices keep asking for an
+overloaded stream, a slice that is not crowded waits as long as that
+lasts; `xbar_rx_tlast` carries the crowded flag between beats, a second
+meaning for a pin; CI's top is routed in one router call and so keeps
+router violations that the layout of record does not have; the top
+bench's runs take longer in sign-off than the 40 s that it advises for
+its mutant and gate runs; the sign-off bench runs the policer-write test
 with 8 writes each way, at which it does not meet the race that it was
 written for, and only the full-length run in CI does; the slice's move
 test catches the scheduler's turn mutant at two of its 24 offsets; the
@@ -185,11 +195,12 @@ and 14 threads (run threads-1), and CI runs the layout at 12. Build
 results go to `build/`, which may be a link to a cache folder.
 
 A clean clone of commit 13c4446 (with an empty HOME) ran `.ci/run` in
-10,692 s, with 24 checks passed (run ci-1), on the RTL before the last
-two mends. No clean-clone CI run of the present commit was made here:
-its top layout takes longer to route, since its router ends with
-violations after all 15 passes (8,196 s at eight threads in run
-route-top-18), so CI's margin against its 10,800 s is not known. The top
-bench has twelve runs, the most that sign-off takes.
+10,692 s, with 24 checks passed (run ci-1), on an earlier RTL. CI routes
+the top in one router call (`TOP_ROUTE_CALLS=1`); the layout of record
+calls the router again while violations are left, which the make call
+does by default. No clean-clone CI run of the present commit was made
+here, so its time against CI's 10,800 s is not known. The top bench has
+twelve runs, the most that sign-off takes; `make jumbo-sweep` runs the
+9,000-byte load at 40 arrival seeds by hand.
 
-Only SIGNOFF PASS from `signoff` at both levels signs the design off; the slice has it, the top does not.
+Only SIGNOFF PASS from `signoff` at both levels signs the design off; the slice had it on the RTL before run mend-3, and the top does not.
