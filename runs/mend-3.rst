@@ -67,14 +67,14 @@ transmit latency, and 4.62 beats a cycle sustained in the bench's
 throughput run (4.35 before). The sign-off's input checks of the slice
 pass on commit 9aab6d9: design, bench (15 of 15) and mutants (2 of 2).
 
-3 What was not run
-==================
+3 Other checks
+==============
 
 The sign-off's input checks of the top were stopped in their bench and
 mutant runs, which had taken the machine's memory beside the top's
-repair stage, and have no verdict on this RTL. The full-length 64-byte
-runs of CI were not run beside these, and the
-share of declined grants in section 8.3 was not measured again. The
+repair stage, and have no verdict on this RTL. The full-length runs of
+CI (``make pe_top-long-runs``) pass on commit ee59eb7, with 4.607 beats
+a cycle sustained in the throughput run. The share of declined grants in section 8.3 was not measured again. The
 212-cell mark rests on the cycle model; a load that sends more frames of
 one stream to one port than these seeds do can still fill a slice. While
 crowded slices keep asking for an overloaded stream, a slice that is not

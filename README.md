@@ -35,8 +35,8 @@ delivers every frame over seeds 1 to 80 at 60,000 cycles of arrivals
 the change (run mend-3). A register request sampled at the edge at which
 the outstanding request's `reg_ack` rises is ignored (test `ack_edge`,
 run mend-2). The 64-byte figures hold: 4.000 cycles a frame at each
-port, 11 cycles of transmit latency, 4.62 beats a cycle sustained in the
-bench's throughput run.
+port, 11 cycles of transmit latency, and 4.607 beats a cycle sustained in
+the full-length throughput run.
 
 Slice. The slice of the present RTL (run route-slice-5, commit 6b08873)
 meets timing in the flow (+5.5 ps setup at SS, +5.5 ps hold at FF),
@@ -79,7 +79,7 @@ RTL of commit dc993d3), the slice's from run route-slice-5 (commit
 | Transmit latency, host pins to MAC pins | <= 12 cycles | 11 cycles | bench workload | Met in RTL simulation |
 | 64-byte frames, receive, at host pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
 | 64-byte frames, transmit, at MAC pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
-| All ports to all streams: beats a cycle that the hosts take, sustained | >= 3.4 beats a cycle | 4.62 in the bench's throughput run; the full-length run not repeated on this RTL | mend-3 | Met in RTL simulation |
+| All ports to all streams: beats a cycle that the hosts take, sustained | >= 3.4 beats a cycle | 4.607 | bench throughput at full length (`make pe_top-long-runs`, commit ee59eb7) | Met in RTL simulation |
 | Line rate with 9,000-byte frames on all ports to all streams | 4.43 beats a cycle, no drop | every frame of 37,734 over arrival seeds 1 to 80 at 60,000 cycles, 4.34 to 4.46 beats a cycle taken | jumbo sweep, mend-3 | Met in RTL simulation |
 | Slice utilization | 62% at RTL freeze | 62.4% after routing | route-slice-5 | Open |
 | Channel between slices | <= 12 um | 10.368 um | layout check | Met |
