@@ -33,3 +33,14 @@ route-slice-4; the clock tree stage ends at 62.0%, and the hold repair on
 the global routes adds the rest. The sign-off's input checks of the
 slice (design, bench and mutants) pass on this RTL; no whole sign-off run
 was made of this layout, and the top was not laid out again on its views.
+
+The sign-off's input checks of the slice, on commit 9aab6d9 (``signoff
+run signoff/pe_slice.toml -j 2 --only lock,design,bench,mutants``), read:
+
+::
+
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        15 of 15 items passed, 382 s
+    PASS  mutants      2 of 2 items passed, 1313 s
+
+The lock compare was not applicable in that run's folder.

@@ -67,9 +67,15 @@ its clock levelling is open.
 3 What was run and what was not
 ===============================
 
-The routing gate reads no router violations and lists the slack as open
-under ``pe_top:slack``. Flat timing on this layout and route-slice-4 is
+The layout of record is the routed layout taken through the repair stage
+with its repair left out, as the top's settings now give, and the final
+stage; its final figures equal the first column above. The routing gate
+reads no router violations and lists the slack as open under
+``pe_top:slack``, the layout check passes (SLVT 5.6%, channels 10.368
+um, nothing in the monitor keep-out) and the pin check passes 8 of 8.
+Flat timing on this layout and route-slice-4 is
 run flat-top-7. Sign-off's timing checks, the top's whole sign-off, its
 equivalence proof and four-state run of the final netlist were not run
-on this layout. The RTL of this layout is that before run mend-3; the top
-was not laid out again on the present RTL.
+on this layout. The RTL of
+this layout is that before run mend-3; the top was not laid out again on
+the present RTL.
