@@ -26,3 +26,15 @@ proc layout_tool_tree_options {} {
   }
   return $options
 }
+
+# Hold repair
+# Without -hold_missed_only the hold repair also pads ends that already
+# meet its margin, to keep slack in hand. A level that sets
+# hold_missed_only to 1 has its hold repair mend only the ends that miss
+# the margin.
+proc layout_tool_hold_options {} {
+  if {[info exists ::hold_missed_only] && $::hold_missed_only} {
+    return {-hold_missed_only}
+  }
+  return {}
+}
