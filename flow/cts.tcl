@@ -258,7 +258,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
+  {*}[layout_tool_hold_options]
 detailed_placement
 check_placement
 estimate_parasitics -placement

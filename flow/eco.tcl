@@ -119,7 +119,8 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
       repair_timing -setup -setup_margin $eco_setup_margin
     }
     if {$eco_hold_repair && [worst_slack -min] < $eco_hold_margin} {
-      repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+      repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+        {*}[layout_tool_hold_options]
     }
     if {[info exists eco_port_hold_ports]} {
       source [file join [file dirname [info script]] port_hold.tcl]

@@ -20,6 +20,7 @@ foreach {name default} {
   route_hold_repair   1
   route_after_repair  incremental
   route_calls         1
+  route_recover_power 0
 } {
   if {![info exists $name]} {
     set $name $default
@@ -80,8 +81,14 @@ estimate_parasitics -global_routing
 if {$route_setup_repair} {
   repair_timing -setup -setup_margin $route_setup_margin
 }
+# Slack beyond the setup margin given back for area, on the share of
+# paths that the level names
+if {$route_recover_power > 0} {
+  repair_timing -recover_power $route_recover_power -setup_margin $route_setup_margin
+}
 if {$route_hold_repair} {
-  repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
+  repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin \
+    {*}[layout_tool_hold_options]
 }
 detailed_placement
 check_placement

@@ -238,6 +238,19 @@ set route_adjustments    {M2-M6 0.20}
 set route_setup_margin         5
 set route_hold_margin          5
 
+# Hold repair mends only the ends that miss its margin. Left to keep
+# slack in hand, it put 2,200 hold buffers on the global routes, where
+# 18 ends missed the 5 ps margin and none missed hold, and 319 more on
+# the extracted wires for 2 ends, which took the cells from 62.0% to
+# 62.4% of the core (run route-slice-5).
+set hold_missed_only           1
+
+# The slack beyond the setup margin on the global routes is given back
+# for area: with hold mended only where it missed, this took the cells
+# from 62.1% to 62.04% of the core, setup from +19.3 to +20.3 ps and the
+# SLVT share from 10.0% to 7.4% (trial layouts beside run route-slice-6).
+set route_recover_power      100
+
 # Repair on extracted wires, in ps
 # Hold buffers put in on estimated wires can prove needless once the
 # wires are extracted, and their setup cost shows on the port paths.
