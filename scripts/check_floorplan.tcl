@@ -87,11 +87,11 @@ foreach inst [$block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-puts [format "utilization %.1f%% of the core" $utilization]
+puts [format "utilization %.2f%% of the core" $utilization]
 if {[info exists utilization_limit]} {
   set faults {}
   if {$utilization > $utilization_limit} {
-    lappend faults [format %.1f%% $utilization]
+    lappend faults [format %.2f%% $utilization]
   }
   judge utilization "at most $utilization_limit%" $faults
 }

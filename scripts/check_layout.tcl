@@ -96,10 +96,10 @@ if {$level eq "pe_slice"} {
     }
   }
   set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-  puts [format "utilization %.1f%% of the core" $utilization]
+  puts [format "utilization %.2f%% of the core" $utilization]
   set faults {}
   if {$utilization > $utilization_limit} {
-    lappend faults [format %.1f%% $utilization]
+    lappend faults [format %.2f%% $utilization]
   }
   judge utilization "cells, taps and memories at most $utilization_limit% of the core" $faults
 }
