@@ -81,6 +81,7 @@ route-top-21     pe_top     final       -235.9    -390.4     -68.9 FF n/a       
 flat-top-7       both       flat        -235.9    n/a        -50.6 FF n/a        n/a     n/a        n/a
 mend-3           both       RTL sim     n/a       n/a        n/a      n/a        n/a     n/a        n/a
 route-slice-5    pe_slice   final       +5.5      0.0        +5.5 FF  n/a        0       62.4       82,800
+route-slice-6    pe_slice   final       +20.3     0.0        +5.0 FF  n/a        0       62.04      80,316
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -214,3 +215,5 @@ The records are:
   crowded slices first; every 9,000-byte frame delivered over 80 seeds.
 - route-slice-5: the slice of the RTL of run mend-3, with two rounds of
   repair on extracted wires.
+- route-slice-6: the slice's hold repairs mend only the ends that miss,
+  and spare slack on the global routes goes back for area; 62.04%.
