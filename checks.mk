@@ -19,8 +19,8 @@ LAYOUT_pe_slice ?= $(call latest_layout,pe_slice)
 LAYOUT_pe_top   ?= $(call latest_layout,pe_top)
 SLICE_ABSTRACT  ?= $(LAYOUT_BUILD)/pe_slice/pe_slice.lef
 
-NETLIST_pe_slice ?= $(LAYOUT_BUILD)/pe_slice/1_synth.v
-NETLIST_pe_top   ?= $(LAYOUT_BUILD)/pe_top/1_synth.v $(NETLIST_pe_slice)
+NETLIST_pe_slice ?= $(LAYOUT_BUILD)/pe_slice/6_final.v
+NETLIST_pe_top   ?= $(LAYOUT_BUILD)/pe_top/6_final.v $(NETLIST_pe_slice)
 
 IR_REPORT_pe_slice ?= $(BUILD)/signoff/pe_slice/report.json
 IR_REPORT_pe_top   ?= $(BUILD)/signoff/pe_top/report.json
