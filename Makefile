@@ -144,9 +144,19 @@ ROUTE_CALLS_pe_top = FLOW_ROUTE_CALLS=$(TOP_ROUTE_CALLS)
 $(foreach level,$(LEVELS),$(level)-route):%-route: %-cts
 	$(call stage,$*,6_route,$(BUILD)/$*/5_cts.odb flow/route.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/6_route.odb $(BUILD)/$*/6_route.spef,FLOW_CLOCK_TREE_BUILT=1 $(ROUTE_CALLS_$*) $(call layout_cmd,$*,6_route,$(BUILD)/$*/5_cts.odb,$(BUILD)/$*/6_route.odb,flow/route.tcl flow/reports.tcl,SS FF))
 
-# Last timing repair on the routed layout, and the route of what it changed
+# Last timing repair on the routed layout, and the route of what it changed.
+# A top whose route was left with violations and whose repair is left out
+# is routed on from its wires with router seed TOP_ECO_REROUTE, then the
+# next seeds, up to the level's eco_route_calls calls. The route of run
+# route-top-22 rested at 7,069 violations in its own session; in this
+# stage each seeded call gave up after four or five rounds, at 6,960,
+# 6,308 and 6,204. CI gives none, since it routes the top once within
+# its time.
+TOP_ECO_REROUTE ?= 1
+ECO_REROUTE_pe_top = $(if $(filter-out none,$(TOP_ECO_REROUTE)),FLOW_ECO_REROUTE_SEED=$(TOP_ECO_REROUTE))
+
 $(foreach level,$(LEVELS),$(level)-eco):%-eco: %-route
-	$(call stage,$*,6_eco,$(BUILD)/$*/6_route.odb $(BUILD)/$*/6_route.spef flow/eco.tcl flow/clock_level.tcl flow/slice_lead.tcl flow/port_hold.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/6_eco.odb $(BUILD)/$*/6_eco.spef,FLOW_CLOCK_TREE_BUILT=1 $(call layout_cmd,$*,6_eco,$(BUILD)/$*/6_route.odb,$(BUILD)/$*/6_eco.odb,flow/eco.tcl flow/reports.tcl,SS FF))
+	$(call stage,$*,6_eco,$(BUILD)/$*/6_route.odb $(BUILD)/$*/6_route.spef flow/eco.tcl flow/clock_level.tcl flow/slice_lead.tcl flow/port_hold.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/6_eco.odb $(BUILD)/$*/6_eco.spef,FLOW_CLOCK_TREE_BUILT=1 $(ECO_REROUTE_$*) $(call layout_cmd,$*,6_eco,$(BUILD)/$*/6_route.odb,$(BUILD)/$*/6_eco.odb,flow/eco.tcl flow/reports.tcl,SS FF))
 
 # Fill, final checks, netlist and parasitics, then the GDS
 $(foreach level,$(LEVELS),$(level)-final):%-final: %-eco
@@ -408,9 +418,9 @@ ci:
 	@rm -rf $(CI_STATUS) $(CI_MARKS)
 	@mkdir -p $(CI_MARKS)
 	@start=$$(date +%s); \
-	( $(MAKE) --no-print-directory ci-layout CI_START=$$start TOP_ROUTE_CALLS=1; touch $(CI_MARKS)/layout-ended ) & \
+	( $(MAKE) --no-print-directory ci-layout CI_START=$$start TOP_ROUTE_CALLS=1 TOP_ECO_REROUTE=none; touch $(CI_MARKS)/layout-ended ) & \
 	layout=$$!; \
-	$(CI_NICE) $(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-others CI_START=$$start TOP_ROUTE_CALLS=1; \
+	$(CI_NICE) $(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-others CI_START=$$start TOP_ROUTE_CALLS=1 TOP_ECO_REROUTE=none; \
 	wait $$layout; \
 	passed=0; failed=0; open=0; \
 	echo; \

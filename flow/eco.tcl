@@ -18,6 +18,7 @@ foreach {name default} {
   eco_route_violations 0
   eco_repair          1
   eco_rounds          1
+  eco_reroute_seed    {}
   eco_slew_rounds     {}
   repair_slew_margin  0
   route_adjustments   {}
@@ -25,6 +26,9 @@ foreach {name default} {
   if {![info exists $name]} {
     set $name $default
   }
+}
+if {[info exists ::env(FLOW_ECO_REROUTE_SEED)]} {
+  set eco_reroute_seed $::env(FLOW_ECO_REROUTE_SEED)
 }
 if {$signal_wire_layers ne {}} {
   set_wire_rc -signal -layers $signal_wire_layers
@@ -99,6 +103,30 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
       file copy -force $route_drc $eco_drc
     }
     set repaired 0
+
+    # A route left with violations goes on from its own wires in this
+    # session, with a router seed of the level's, since a router that has
+    # rested on the same violations in its own session starts again only
+    # on a new seed. Each further call, up to eco_route_calls in all,
+    # takes the next seed.
+    if {$route_violations > 0 && $eco_reroute_seed ne {}} {
+      lassign [split $signal_layers -] bottom_layer top_layer
+      set route_options {}
+      if {[info exists route_end_iteration]} {
+        lappend route_options -droute_end_iter $route_end_iteration
+      }
+      set left $route_violations
+      for {set call 0} {$call < $eco_route_calls && $left > 0} {incr call} {
+        set seed [expr {$eco_reroute_seed + $call}]
+        puts "eco: $left router violations left, routing on with seed $seed"
+        detailed_route -output_drc $eco_drc -or_seed $seed \
+          -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}$route_options
+        set file [open $eco_drc]
+        set left [regexp -all -line {^\s*violation type:} [read $file]]
+        close $file
+      }
+      puts "eco: $left router violations left"
+    }
   } else {
     set repaired 1
     # Only a side that misses its margin is repaired, since hold repair also
