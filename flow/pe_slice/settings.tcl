@@ -285,6 +285,13 @@ set eco_port_restore_buffer  BUFx4_ASAP7_75t_R
 # cell). A second round repairs setup on the padded layout's wires.
 set eco_rounds                 2
 
+# Slew on the extracted wires
+# The slack given back for area on the global routes took one inverter
+# from INVx8 to INVx4 (rebuffer7841), whose output then read 389 ps of
+# slew at SS against the SDC's 320 ps, in the flow's final report and in
+# sign-off (run route-slice-6). The second round repairs slew first.
+set eco_slew_rounds            {2}
+
 # ----------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------
