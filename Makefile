@@ -161,7 +161,7 @@ $(foreach level,$(LEVELS),$(level)-eco):%-eco: %-route
 # Fill, final checks, netlist and parasitics, then the GDS
 $(foreach level,$(LEVELS),$(level)-final):%-final: %-eco
 	$(call stage,$*,6_final,$(BUILD)/$*/6_eco.odb flow/final.tcl flow/reports.tcl $(call LAYOUT_COMMON,$*),$(BUILD)/$*/6_final.odb $(BUILD)/$*/6_final.v $(BUILD)/$*/6_final.spef,FLOW_CLOCK_TREE_BUILT=1 $(call layout_cmd,$*,6_final,$(BUILD)/$*/6_eco.odb,$(BUILD)/$*/6_final.odb,flow/final.tcl flow/reports.tcl,SS FF))
-	$(call stage,$*,6_final_gds,$(BUILD)/$*/6_final.def scripts/merge_gds.py,$(BUILD)/$*/6_final.gds,$(call gds_cmd,$*))
+	$(call stage,$*,6_final_gds,$(BUILD)/$*/6_final.def scripts/merge_gds.py $(EXTRA_GDS_$*),$(BUILD)/$*/6_final.gds,$(call gds_cmd,$*))
 
 # The kit's cells have a layout in each threshold; the memories have
 # none and stay empty cells.
