@@ -82,6 +82,10 @@ flat-top-7       both       flat        -235.9    n/a        -50.6 FF n/a       
 mend-3           both       RTL sim     n/a       n/a        n/a      n/a        n/a     n/a        n/a
 route-slice-5    pe_slice   final       +5.5      0.0        +5.5 FF  n/a        0       62.4       82,800
 route-slice-6    pe_slice   final       +20.3     0.0        +5.0 FF  n/a        0       62.04      80,316
+route-top-22     pe_top     final       -292.1    -358.5     -90.5 FF 11,620 GR  6,204   38.0       257,069
+signoff-slice-5  pe_slice   sign-off    +20.5     0.0        +5.4 FF  n/a        0       62.04      66,992
+route-slice-7    pe_slice   final       +20.3     0.0        +5.0 FF  n/a        0       62.04      80,316
+flat-top-8       both       flat        -292.1    n/a        -59.8 FF n/a        n/a     n/a        n/a
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -217,3 +221,12 @@ The records are:
   repair on extracted wires.
 - route-slice-6: the slice's hold repairs mend only the ends that miss,
   and spare slack on the global routes goes back for area; 62.04%.
+- route-top-22: the top of the present RTL on the slice of run
+  route-slice-6; its route keeps 6,204 violations and its repair stage is
+  left out.
+- signoff-slice-5: whole run on the slice of run route-slice-6; fails on
+  one pin's slew and on the recorded slack.
+- route-slice-7: the slice with slew repaired on the extracted wires;
+  the slice of record.
+- flat-top-8: flat timing on the layouts of runs route-top-22 and
+  route-slice-7; fails.
