@@ -12,16 +12,16 @@ hardened slice `pe_slice` (18 SRAM macros each) stand under the top level
 
 ![Placed top level](doc/layout_top.png)
 
-The picture shows the placed top of run route-top-15 (commit 23f468e):
+The picture shows the placed top of run route-top-22 (commit ed50d79):
 the eight slices along the south edge, and the crossbar's register
 groups in bands above them, with the launch rows under the stream band.
 
 ## Status
 
-The design is **not signed off** as a whole. Neither level has been laid
-out on the present RTL at both levels together: the slice has (run
-route-slice-5), the top has not, and the top's layout of record misses
-timing.
+The design is **not signed off**. Both levels are laid out on the
+present RTL (runs route-slice-7 and route-top-22), but the top's route
+keeps 6,204 router violations and the top misses timing by more than it
+did before the last RTL mends.
 
 RTL. The slice sends one frame at a time at one beat a cycle, and
 withholds its requests for other streams while a frame flows; a slice
@@ -36,60 +36,72 @@ the change (run mend-3). A register request sampled at the edge at which
 the outstanding request's `reg_ack` rises is ignored (test `ack_edge`,
 run mend-2). The 64-byte figures hold: 4.000 cycles a frame at each
 port, 11 cycles of transmit latency, and 4.607 beats a cycle sustained in
-the full-length throughput run.
+the full-length throughput run. CI of commit 0e4b5d9, on this RTL,
+passed every check that it runs, the sign-off's input checks of both
+levels (lock, design, bench, mutants) among them.
 
-Slice. The slice of the present RTL (run route-slice-5, commit 6b08873)
-meets timing in the flow (+5.5 ps setup at SS, +5.5 ps hold at FF),
-passes the routing gate, the equivalence proof of its final netlist and
-the four-state netlist run, and the sign-off's input checks (design,
-bench, mutants) pass on its RTL. No whole sign-off run was made of it;
-the last SIGNOFF PASS of the slice is run signoff-slice-4, on the RTL
-before run mend-3. Its cells, taps and memories take 62.4% of its core
-against the specification's 62.0%.
+Slice. The slice of record is run route-slice-7 (commit e1a2841): its
+hold repairs mend only the ends that miss their margin, spare slack on
+the global routes goes back for area, and the second repair round on
+extracted wires repairs slew. The flow reads +20.3 ps setup at SS and
++5.0 ps hold at FF; the routing gate, the equivalence proof of its final
+netlist, the four-state run of that netlist and the scan shift pass. Its
+cells, taps and memories take 62.04% of the core against the
+specification's 62.0%, about 18 um2 too many (62.4% before). The whole
+sign-off run of the layout before the slew repair (run signoff-slice-5)
+passed 27 checks and failed only on that one pin's slew and on the
+figures recorded from the earlier slice; sign-off's timing checks of
+route-slice-7 are run signoff-slice-6. The last SIGNOFF PASS of the
+slice is run signoff-slice-4, on the RTL before run mend-3.
 
-Top. The layout of record is run route-top-21, on the RTL and slice of
-run route-slice-4 (the RTL before run mend-3, commit dc993d3 with the
-top settings of commit 9335bf0). Its router, called again from its own
-wires, left no violations, and its repair stage, whose first round
-traded 61 ps of setup for 51 ps of hold at FF, is left out. The flow
-reads setup -235.9 ps at SS (TNS -390.4 ns) and hold -68.9 ps at FF, and
-flat timing across both levels fails (run flat-top-7), with the slice
-inputs missing hold at FF by up to 41.6 ps. These are worse than the top
-before the last mends (sign-off -90.4 ps setup, -50.3 ps hold at FF, run
-signoff-top-7), and the pending rows keep those earlier figures. What
-makes the top of the later RTL route and time worse than run
-route-top-16's was not found. Sign-off's timing checks, the top's
-equivalence proof and a whole sign-off run of the top were not run on
-this layout; the sign-off's input checks of the top on the present RTL
-were stopped without a verdict. CI routes the top in one router call,
-so CI's top keeps router violations (listed as `router-pe_top`). RTL
-freeze is not declared.
+Top. The layout of record is run route-top-22, on the RTL of run mend-3
+and the views of the slice of run route-slice-6 (commit ed50d79). The
+slice of run route-slice-7 has the same LEF and views within 1.1 ps, and
+stands under it in the GDS and in flat timing; `make` from the present
+commit lays the top out again on the new views. The router's first call
+gave up after eight rounds with 7,235 violations, two further calls in
+its session rested at 7,069 and 7,071, and three calls with new router
+seeds in the repair stage left 6,204; two thirds of them lie in one
+square under host stream 6 (x 1,440 to 1,500 um, y 440 to 480 um), over
+the receive crossbar's column registers and their buffers. The repair on
+extracted wires is left out, as in run route-top-21. The flow reads setup
+-292.1 ps at SS (TNS -358.5 ns) and hold -90.5 ps at FF, against -90.4
+and -50.3 ps in sign-off before the last mends (run signoff-top-7), and
+flat timing fails (run flat-top-8), with the slice inputs missing hold at
+FF by up to 59.8 ps. The equivalence proof of the top's final netlist,
+the four-state run of the final netlists of the top and its slices, the
+layout check and the pin check pass. Sign-off's timing checks of this
+layout are run signoff-top-10. What makes the top of this RTL route and
+time worse than run route-top-16's was not found (run route-top-22,
+section 3). CI routes the top in one call and leaves the seeded calls
+out, so CI's top keeps the first call's violations. RTL freeze is not
+declared.
 
 The figures below come from the runs named in `runs/runs.rst`: the top's
-from runs route-top-21 and flat-top-7 (top settings of commit 9335bf0,
-RTL of commit dc993d3), the slice's from run route-slice-5 (commit
-6b08873) and, for sign-off, run signoff-slice-4 (commit 611e5e7).
+from runs route-top-22 and flat-top-8 (commit ed50d79), the slice's from
+run route-slice-7 (commit e1a2841) and, for sign-off, runs signoff-slice-5
+and signoff-slice-4.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +5.5 ps (flow); +5.4 ps in sign-off on the earlier RTL | route-slice-5, signoff-slice-4 | Met in the flow |
-| Hold at FF, slice | >= 0 with 8 ps uncertainty | +5.5 ps (flow); +3.8 ps in sign-off on the earlier RTL | route-slice-5, signoff-slice-4 | Met in the flow |
-| Core clock at SS, top, final layout | setup slack >= 0 | -235.9 ps, TNS -390.4 ns (flow, extracted with vias); sign-off not run | route-top-21 | Open |
-| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -68.9 ps, TNS -90.7 ns (flow); flat -50.6 ps | route-top-21, flat-top-7 | Open |
+| Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +20.3 ps (flow); +20.5 ps in sign-off before the slew repair | route-slice-7, signoff-slice-5 | Met in the flow and in sign-off's slack check |
+| Hold at FF, slice | >= 0 with 8 ps uncertainty | +5.0 ps (flow); +5.4 ps in sign-off before the slew repair | route-slice-7, signoff-slice-5 | Met in the flow and in sign-off's slack check |
+| Core clock at SS, top, final layout | setup slack >= 0 | -292.1 ps, TNS -358.5 ns (flow, extracted with vias); flat -292.1 ps | route-top-22, flat-top-8 | Open |
+| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -90.5 ps, TNS -93.0 ns (flow); flat -59.8 ps | route-top-22, flat-top-8 | Open |
 | Transmit latency, host pins to MAC pins | <= 12 cycles | 11 cycles | bench workload | Met in RTL simulation |
 | 64-byte frames, receive, at host pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
 | 64-byte frames, transmit, at MAC pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
 | All ports to all streams: beats a cycle that the hosts take, sustained | >= 3.4 beats a cycle | 4.607 | bench throughput at full length (`make pe_top-long-runs`, commit ee59eb7) | Met in RTL simulation |
 | Line rate with 9,000-byte frames on all ports to all streams | 4.43 beats a cycle, no drop | every frame of 37,734 over arrival seeds 1 to 80 at 60,000 cycles, 4.34 to 4.46 beats a cycle taken | jumbo sweep, mend-3 | Met in RTL simulation |
-| Slice utilization | 62% at RTL freeze | 62.4% after routing | route-slice-5 | Open |
+| Slice utilization | 62% at RTL freeze | 62.04% after routing | route-slice-7 | Open |
 | Channel between slices | <= 12 um | 10.368 um | layout check | Met |
 | Outline | about four times as wide as tall | 2,053.728 x 516.24 um (3.98) | floorplan | Met |
-| SLVT share | <= 28% at each level | slice 9.3%, top 5.6% | route-slice-5, route-top-21 | Met |
-| Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice 0.227% on the earlier RTL; top not measured | signoff-slice-4 | Open at the top |
-| Router violations | none | slice 0, top 0 (CI's one-call route of the top keeps some) | route-slice-5, route-top-21 | Met in the layouts of record |
-| Mutants | 26 of 30 and 14 of 20 | slice 28 and 17 on the earlier RTL; the slice's mutant check passes on this RTL; the top's has no verdict on it | signoff-slice-4, mend-3 | Met at the slice |
-| Coverage | 90% of lines and branches | slice 100% and 99.67% on the earlier RTL | signoff-slice-4 | Met at the slice |
-| Slice cells | 36,000 estimated | 67,010 at 24 channels | route-slice-5 | Over the estimate |
+| SLVT share | <= 28% at each level | slice 7.4%, top 6.7% | route-slice-7, route-top-22 | Met |
+| Static IR drop | slice 0.3%, top 1.7%, 2% in sum | slice passes sign-off's ir check (before the slew repair); top not measured | signoff-slice-5 | Open at the top |
+| Router violations | none | slice 0, top 6,204 (CI's top keeps its first call's) | route-slice-7, route-top-22 | Open at the top |
+| Mutants | 26 of 30 and 14 of 20 | slice 28 and 17 on the earlier RTL; the mutant checks of both levels pass on this RTL | signoff-slice-4, signoff-slice-5, CI of commit 0e4b5d9 | Met |
+| Coverage | 90% of lines and branches | the slice's coverage check passes | signoff-slice-5 | Met at the slice |
+| Slice cells | 36,000 estimated | 66,992 at 24 channels | signoff-slice-5 | Over the estimate |
 
 CHANNELS is 24, the bottom of its accepted range, because no value in
 range brings the slice near its estimated 36,000 cells (run synth-first).
@@ -100,27 +112,25 @@ What is closed: the specification and its review table, with cases C6
 to C9 settled in RTL simulation, the RTL of every unit at full size with
 the defects of runs mend-1 to mend-3 mended and tested, the reference
 model and both self-checking testbenches, the full-length runs in CI,
-constraints for both modes at both levels, the slice of the present RTL
-routed clean and meeting timing in the flow, extraction with each via's
-resistance at both levels, a top route with no router violations, and
-the project's own checks (scan shift, four-state runs after reset, pin
+constraints for both modes at both levels, both levels laid out on the
+present RTL, the slice routed clean and meeting timing in the flow,
+extraction with each via's resistance at both levels, and the project's
+own checks (scan shift, four-state runs of the final netlists, pin
 tables, SLVT share, channels and the monitor keep-out, flat timing
 judged against its pending rows, the hand-off SDC read back alone, the
 top's bump feed points, the routing gate) with their bad-input cases.
 
 What is open, each with its figure in `signoff/pending` (and, where CI
-runs the check, in `.ci/open`): the top's layout on the present RTL and
-the slice of run route-slice-5; the top's timing (setup -235.9 ps at SS,
-hold -68.9 ps at FF, run route-top-21, against -90.4 and -50.3 ps before
-the last mends); its repair stage, whose clock levelling loses hold; the
-slice registers clocked up to 48.3 ps after the top's at FF (43 ps
-before the last mends); flat timing, which fails on the layout of record
-(run flat-top-7); the slice's utilization, 62.4% against 62.0%; a whole
-sign-off run of the slice of the present RTL; the sign-off's input
-checks of the top on the present RTL; the slice's standalone hand-off
-SDC, 2.0 ps past the read-back check's tolerance at TT; the top's DRC
-rule M4.W.3 inside the slices' memories, as judged at the top only; a
-whole sign-off run of the top; and RTL freeze.
+runs the check, in `.ci/open`): the top's route (6,204 router
+violations, run route-top-22); the top's timing (setup -292.1 ps at SS,
+hold -90.5 ps at FF, against -90.4 and -50.3 ps before the last mends);
+its repair stage, whose clock levelling loses hold and which is left
+out; the slice registers' lead at FF, not levelled on this layout; flat
+timing, which fails (run flat-top-8); the slice's utilization, 62.04%
+against 62.0%; a whole sign-off run of the slice of record; the slice's
+standalone hand-off SDC, 2.0 ps past the read-back check's tolerance at
+TT; the top's DRC rule M4.W.3 inside the slices' memories, as judged at
+the top only; a whole sign-off run of the top; and RTL freeze.
 
 Weaknesses known and not mended: the crowded slices' mark of 212 free
 cells was chosen with a cycle model of the bench's arrivals, and a load
@@ -128,24 +138,26 @@ that sends more 9,000-byte frames of one stream to one port than these
 seeds do can still fill a slice; while crowded slices keep asking for an
 overloaded stream, a slice that is not crowded waits as long as that
 lasts; `xbar_rx_tlast` carries the crowded flag between beats, a second
-meaning for a pin; CI's top is routed in one router call and so keeps
-router violations that the layout of record does not have; the top
-bench's runs take longer in sign-off than the 40 s that it advises for
-its mutant and gate runs; the sign-off bench runs the policer-write test
-with 8 writes each way, at which it does not meet the race that it was
-written for, and only the full-length run in CI does; the slice's move
-test catches the scheduler's turn mutant at two of its 24 offsets; the
-moved lists hold two entries a stream for a pending walk report, on an
-argument from the pick spacing, and the RTL does not detect an
-overflow; the top bench's errors test catches one mutant only while the
-buffer manager allocates cells as it does now (run mutants-top-1); the
-slice's equivalence proof takes an x of the RTL as any value, so a read
-past the end of one of its 33 short tables is assumed never to happen
-rather than proved; the slice's five mutant survivors (run
-signoff-slice-4) are not proved equivalent; the host inputs whose paths
-carry logic have a setup and hold window that the clock's OCV shuts;
-and the routing gate reads only the router's count, not sign-off's
-routing check.
+meaning for a pin; the top of record was laid out on slice views that
+differ from those of the slice of record by up to 1.1 ps; CI's top keeps
+the router's first-call violations; the four-state netlist runs read the
+synthesized netlists until commit 291887a, though earlier run records
+call them runs of the final netlist; the top bench's runs take longer in
+sign-off than the 40 s that it advises for its mutant and gate runs; the
+sign-off bench runs the policer-write test with 8 writes each way, at
+which it does not meet the race that it was written for, and only the
+full-length run in CI does; the slice's move test catches the
+scheduler's turn mutant at two of its 24 offsets; the moved lists hold
+two entries a stream for a pending walk report, on an argument from the
+pick spacing, and the RTL does not detect an overflow; the top bench's
+errors test catches one mutant only while the buffer manager allocates
+cells as it does now (run mutants-top-1); the slice's equivalence proof
+takes an x of the RTL as any value, so a read past the end of one of its
+33 short tables is assumed never to happen rather than proved; the
+slice's mutant survivors (run signoff-slice-4) are not proved
+equivalent; the host inputs whose paths carry logic have a setup and
+hold window that the clock's OCV shuts; and the routing gate reads only
+the router's count, not sign-off's routing check.
 
 ## Layout of the repository
 
