@@ -201,18 +201,19 @@ check of a layout starts when the stage that it reads has passed. A
 check listed in `.ci/open` with its reason is reported as open; the
 slice's layout check is listed, for its utilization. Each check prints
 when it ended, and CI ends with a line `N passed, N failed`. The layout
-stages are stamped with their thread count. The recorded runs used
-eight threads; the slice's layout came out the same byte for byte at 8
-and 14 threads (run threads-1), and CI runs the layout at 12. Build
-results go to `build/`, which may be a link to a cache folder.
+stages are stamped with their thread count. The runs of record used
+twelve threads, as CI does; the slice's layout came out the same byte for
+byte at 8 and 14 threads (run threads-1), and its repair-stage database
+and views the same at 6 and 12 (trials of run route-slice-6).
+Build results go to `build/`, which may be a link to a cache folder.
 
 A clean clone of commit 13c4446 (with an empty HOME) ran `.ci/run` in
-10,692 s, with 24 checks passed (run ci-1), on an earlier RTL. CI routes
-the top in one router call (`TOP_ROUTE_CALLS=1`); the layout of record
-calls the router again while violations are left, which the make call
-does by default. No clean-clone CI run of the present commit was made
-here, so its time against CI's 10,800 s is not known. The top bench has
-twelve runs, the most that sign-off takes; `make jumbo-sweep` runs the
-9,000-byte load at 40 arrival seeds by hand.
+10,692 s, with 24 checks passed (run ci-1), on an earlier RTL, and CI of
+commit 0e4b5d9 passed in 10,166 s. CI routes the top in one router call
+(`TOP_ROUTE_CALLS=1`) and leaves out the repair stage's calls with new
+router seeds (`TOP_ECO_REROUTE=none`); the layout of record makes both,
+which the make call does by default. The top bench has twelve runs, the
+most that sign-off takes; `make jumbo-sweep` runs the 9,000-byte load at
+40 arrival seeds by hand.
 
 Only SIGNOFF PASS from `signoff` at both levels signs the design off; the slice had it on the RTL before run mend-3, and the top does not.
