@@ -86,6 +86,7 @@ route-top-22     pe_top     final       -292.1    -358.5     -90.5 FF 11,620 GR 
 signoff-slice-5  pe_slice   sign-off    +20.5     0.0        +5.4 FF  n/a        0       62.04      66,992
 route-slice-7    pe_slice   final       +20.3     0.0        +5.0 FF  n/a        0       62.04      80,316
 flat-top-8       both       flat        -292.1    n/a        -59.8 FF n/a        n/a     n/a        n/a
+signoff-slice-6  pe_slice   sign-off    +20.5     0.0        +5.4 FF  n/a        n/a     n/a        n/a
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -230,3 +231,5 @@ The records are:
   the slice of record.
 - flat-top-8: flat timing on the layouts of runs route-top-22 and
   route-slice-7; fails.
+- signoff-slice-6: sign-off's slack and electrical checks of the slice of
+  record; both pass.
