@@ -50,8 +50,8 @@ cells, taps and memories take 62.04% of the core against the
 specification's 62.0%, about 18 um2 too many (62.4% before). The whole
 sign-off run of the layout before the slew repair (run signoff-slice-5)
 passed 27 checks and failed only on that one pin's slew and on the
-figures recorded from the earlier slice; sign-off's timing checks of
-route-slice-7 are run signoff-slice-6. The last SIGNOFF PASS of the
+figures recorded from the earlier slice; sign-off's slack and electrical
+checks pass on route-slice-7 (run signoff-slice-6). The last SIGNOFF PASS of the
 slice is run signoff-slice-4, on the RTL before run mend-3.
 
 Top. The layout of record is run route-top-22, on the RTL of run mend-3
@@ -79,13 +79,13 @@ declared.
 
 The figures below come from the runs named in `runs/runs.rst`: the top's
 from runs route-top-22 and flat-top-8 (commit ed50d79), the slice's from
-run route-slice-7 (commit e1a2841) and, for sign-off, runs signoff-slice-5
-and signoff-slice-4.
+run route-slice-7 (commit e1a2841) and, for sign-off, runs signoff-slice-6,
+signoff-slice-5 and signoff-slice-4.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +20.3 ps (flow); +20.5 ps in sign-off before the slew repair | route-slice-7, signoff-slice-5 | Met in the flow and in sign-off's slack check |
-| Hold at FF, slice | >= 0 with 8 ps uncertainty | +5.0 ps (flow); +5.4 ps in sign-off before the slew repair | route-slice-7, signoff-slice-5 | Met in the flow and in sign-off's slack check |
+| Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +20.3 ps (flow); +20.5 ps in sign-off | route-slice-7, signoff-slice-6 | Met in the flow and in sign-off's slack check |
+| Hold at FF, slice | >= 0 with 8 ps uncertainty | +5.0 ps (flow); +5.4 ps in sign-off | route-slice-7, signoff-slice-6 | Met in the flow and in sign-off's slack check |
 | Core clock at SS, top, final layout | setup slack >= 0 | -292.1 ps, TNS -358.5 ns (flow, extracted with vias); flat -292.1 ps | route-top-22, flat-top-8 | Open |
 | Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -90.5 ps, TNS -93.0 ns (flow); flat -59.8 ps | route-top-22, flat-top-8 | Open |
 | Transmit latency, host pins to MAC pins | <= 12 cycles | 11 cycles | bench workload | Met in RTL simulation |
