@@ -51,8 +51,9 @@ slew buffers, 239 hold buffers and about 470 buffers and inverters of
 the timing repair. The cells leave room; the wires that pass over and into
 the square do not. It is the square where runs route-top-18 and
 route-top-19 failed. The global route after the route stage's repair
-already had its worst overflow there: 782 of its 10,906 tracks over
-capacity in the 60 x 40 um box at x 1,440, y 440 um, the next being 620
+already had its worst overflow there: 782 of the 10,906 tracks over
+capacity in its congestion report lie in the 60 x 40 um box at x 1,440,
+y 440 um, the next being 620
 in the crossbar band at x 1,440, y 280 um, nearly all of it horizontal.
 A cure belongs in the placement, where the global route can judge it.
 
