@@ -87,6 +87,7 @@ signoff-slice-5  pe_slice   sign-off    +20.5     0.0        +5.4 FF  n/a       
 route-slice-7    pe_slice   final       +20.3     0.0        +5.0 FF  n/a        0       62.04      80,316
 flat-top-8       both       flat        -292.1    n/a        -59.8 FF n/a        n/a     n/a        n/a
 signoff-slice-6  pe_slice   sign-off    +20.5     0.0        +5.4 FF  n/a        n/a     n/a        n/a
+signoff-top-10   pe_top     sign-off    -291.2    -305.8     -90.5 FF n/a        n/a     n/a        n/a
 ================ ========== =========== ========= ========== ======== ========== ======= ========== ===========
 
 Cells are synthesized cells for a synthesis run and placed instances
@@ -233,3 +234,5 @@ The records are:
   route-slice-7; fails.
 - signoff-slice-6: sign-off's slack and electrical checks of the slice of
   record; both pass.
+- signoff-top-10: sign-off's slack and electrical checks of the top of
+  record; slack past its pending figures, 44 pins over the slew limit.

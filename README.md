@@ -71,14 +71,16 @@ flat timing fails (run flat-top-8), with the slice inputs missing hold at
 FF by up to 59.8 ps. The equivalence proof of the top's final netlist,
 the four-state run of the final netlists of the top and its slices, the
 layout check and the pin check pass. Sign-off's timing checks of this
-layout are run signoff-top-10. What makes the top of this RTL route and
+layout read setup -291.2 ps at SS and hold -90.5 ps at FF, and 44 pins
+over the slew limit at SS, since the repair stage that repaired slew is
+left out (run signoff-top-10). What makes the top of this RTL route and
 time worse than run route-top-16's was not found (run route-top-22,
 section 3). CI routes the top in one call and leaves the seeded calls
 out, so CI's top keeps the first call's violations. RTL freeze is not
 declared.
 
 The figures below come from the runs named in `runs/runs.rst`: the top's
-from runs route-top-22 and flat-top-8 (commit ed50d79), the slice's from
+from runs route-top-22, signoff-top-10 and flat-top-8 (commit ed50d79), the slice's from
 run route-slice-7 (commit e1a2841) and, for sign-off, runs signoff-slice-6,
 signoff-slice-5 and signoff-slice-4.
 
@@ -86,8 +88,8 @@ signoff-slice-5 and signoff-slice-4.
 |---|---|---|---|---|
 | Core clock at SS (0.63 V, 100 C), slice | 709 ps, setup slack >= 0 | +20.3 ps (flow); +20.5 ps in sign-off | route-slice-7, signoff-slice-6 | Met in the flow and in sign-off's slack check |
 | Hold at FF, slice | >= 0 with 8 ps uncertainty | +5.0 ps (flow); +5.4 ps in sign-off | route-slice-7, signoff-slice-6 | Met in the flow and in sign-off's slack check |
-| Core clock at SS, top, final layout | setup slack >= 0 | -292.1 ps, TNS -358.5 ns (flow, extracted with vias); flat -292.1 ps | route-top-22, flat-top-8 | Open |
-| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -90.5 ps, TNS -93.0 ns (flow); flat -59.8 ps | route-top-22, flat-top-8 | Open |
+| Core clock at SS, top, final layout | setup slack >= 0 | -292.1 ps, TNS -358.5 ns (flow, extracted with vias); sign-off -291.2 ps; flat -292.1 ps | route-top-22, signoff-top-10, flat-top-8 | Open |
+| Hold at FF, top, final layout | >= 0 with 8 ps uncertainty | -90.5 ps, TNS -93.0 ns (flow); sign-off -90.5 ps; flat -59.8 ps | route-top-22, signoff-top-10, flat-top-8 | Open |
 | Transmit latency, host pins to MAC pins | <= 12 cycles | 11 cycles | bench workload | Met in RTL simulation |
 | 64-byte frames, receive, at host pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
 | 64-byte frames, transmit, at MAC pins | <= 4.0 cycles a frame | 4.000 | bench workload | Met in RTL simulation |
@@ -124,6 +126,7 @@ What is open, each with its figure in `signoff/pending` (and, where CI
 runs the check, in `.ci/open`): the top's route (6,204 router
 violations, run route-top-22); the top's timing (setup -292.1 ps at SS,
 hold -90.5 ps at FF, against -90.4 and -50.3 ps before the last mends);
+slew at the top, 44 pins over the limit at SS (none before);
 its repair stage, whose clock levelling loses hold and which is left
 out; the slice registers' lead at FF, not levelled on this layout; flat
 timing, which fails (run flat-top-8); the slice's utilization, 62.04%
